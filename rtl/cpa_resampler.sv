@@ -11,6 +11,7 @@ module cpa_resampler (
   input  logic [15:0]       cfg_grid_step,
 
   input  logic              axis_done,
+  input  logic              start_hold,
   input  logic              axis_bank,
 
   output logic [1:0]        ax_rd_en,
@@ -129,7 +130,9 @@ module cpa_resampler (
   logic        read_pending;
 
   assign read_pending = (|ax_rd_en) | read_1 | read_2;
-  assign start        = queued & ~walk_active & ~read_pending;
+  // A record starts only once the previous one has left the fit and its
+  // result is in the output FIFO, so that no finished fit waits for room.
+  assign start        = queued & ~running & ~start_hold;
 
   // ----------------------------------------------------------------------------
   // Interval search

@@ -30,6 +30,9 @@ module cpa_result_packer
   output logic [33:0]                ofifo_data,
   input  logic                       ofifo_full,
 
+  output logic                       result_done,
+  output logic                       result_done_bank,
+  output logic                       result_pending,
   output logic                       readout_done,
   output logic                       readout_bank,
   output logic                       busy
@@ -54,7 +57,6 @@ module cpa_result_packer
   // Result capture
   // --------------------------------------------------------------------------
 
-  logic                       result_pending;
   logic                       result_bank;
   logic [FIT_TERMS-1:0][31:0] result_word;
   logic [11:0]                result_seq;
@@ -65,16 +67,13 @@ module cpa_result_packer
   logic                       result_readout;
   logic                       error_seen;
   logic                       result_sent;
-  logic                       result_take;
-  logic                       result_drop;
 
   assign result_sent = write_now && (out_state == SEND_RESULT) && packet_end;
 
-  // A fit that finds the previous result still unsent is dropped, so that the
-  // packet being written stays whole. Its pair is released here if it was
-  // flagged for readout.
-  assign result_take = fit_valid && (!result_pending || result_sent);
-  assign result_drop = fit_valid && !result_take;
+  // Stage 2 starts a record only with no result pending, so a fit never
+  // finds the previous result unsent.
+  assign result_done      = result_sent;
+  assign result_done_bank = result_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +86,7 @@ module cpa_result_packer
       result_clamp_low  <= 1'b0;
       result_clamp_high <= 1'b0;
       result_readout    <= 1'b0;
-    end else if (result_take) begin
+    end else if (fit_valid) begin
       result_pending    <= 1'b1;
       result_bank       <= fit_bank;
       result_word       <= fit_result;
@@ -119,8 +118,6 @@ module cpa_result_packer
   logic        queue_valid;
   logic        queue_bank;
   logic [11:0] queue_seq;
-  logic        release_pending;
-  logic        release_bank;
 
   logic        readout_active;
   logic        readout_pair;
@@ -160,28 +157,14 @@ module cpa_result_packer
     end
   end
 
-  // Release of a dropped result's pair, kept apart from a readout finishing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_pending <= 1'b0;
-      release_bank    <= 1'b0;
-      readout_done    <= 1'b0;
-      readout_bank    <= 1'b0;
+      readout_done <= 1'b0;
+      readout_bank <= 1'b0;
     end else begin
+      readout_done <= readout_finish;
       if (readout_finish) begin
-        readout_done <= 1'b1;
         readout_bank <= readout_pair;
-      end else if (release_pending) begin
-        readout_done <= 1'b1;
-        readout_bank <= release_bank;
-      end else begin
-        readout_done <= 1'b0;
-      end
-      if (result_drop && bank_readout[fit_bank]) begin
-        release_pending <= 1'b1;
-        release_bank    <= fit_bank;
-      end else if (!readout_finish) begin
-        release_pending <= 1'b0;
       end
     end
   end

@@ -1,0 +1,1868 @@
+// ----------------------------------------------------------------------------
+// cpa_tb.sv
+// Self-checking testbench of the chirp analyzer
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module cpa_tb;
+
+  import cpa_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_period = 12.5;
+  real adc_period  = 16.0;
+  real host_period = 20.0;
+  real aon_period  = 83.333;
+  real test_period = 40.0;
+
+  logic clk_core = 1'b0;
+  logic clk_adc  = 1'b0;
+  logic clk_host = 1'b0;
+  logic clk_aon  = 1'b0;
+  logic clk_test = 1'b0;
+
+  bit clocks_on    = 1'b0;
+  bit adc_clock_on = 1'b1;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The ADC clock stops low, after a whole high phase
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(adc_period / 2.0);
+      if (adc_clock_on || clk_adc) begin
+        clk_adc = ~clk_adc;
+      end
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(host_period / 2.0);
+      clk_host = ~clk_host;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(aon_period / 2.0);
+      clk_aon = ~clk_aon;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(test_period / 2.0);
+      clk_test = ~clk_test;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [23:0] adc_data         = 24'd0;
+  logic        adc_trigger      = 1'b0;
+  logic        adc_sleep        = 1'b0;
+  logic [31:0] s_axis_tdata     = 32'd0;
+  logic        s_axis_tvalid    = 1'b0;
+  logic        s_axis_tlast     = 1'b0;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready    = 1'b0;
+  logic        rst_core_n       = 1'b0;
+  logic        rst_adc_n        = 1'b0;
+  logic        rst_host_n       = 1'b0;
+  logic        rst_aon_n        = 1'b0;
+  logic        pm_core_stop_req = 1'b0;
+  logic        pm_core_stop_ack;
+  logic        pm_host_stop_req = 1'b0;
+  logic        pm_host_stop_ack;
+  logic        test_mode        = 1'b0;
+  logic        scan_en          = 1'b0;
+  logic [10:0] scan_in          = 11'd0;
+  logic [10:0] scan_out;
+
+  cpa dut (
+    .clk_adc          (clk_adc),
+    .adc_data         (adc_data),
+    .adc_trigger      (adc_trigger),
+    .adc_sleep        (adc_sleep),
+    .clk_host         (clk_host),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tready    (s_axis_tready),
+    .m_axis_tdata     (m_axis_tdata),
+    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tlast     (m_axis_tlast),
+    .m_axis_tready    (m_axis_tready),
+    .clk_core         (clk_core),
+    .clk_aon          (clk_aon),
+    .clk_test         (clk_test),
+    .rst_core_n       (rst_core_n),
+    .rst_adc_n        (rst_adc_n),
+    .rst_host_n       (rst_host_n),
+    .rst_aon_n        (rst_aon_n),
+    .pm_core_stop_req (pm_core_stop_req),
+    .pm_core_stop_ack (pm_core_stop_ack),
+    .pm_host_stop_req (pm_host_stop_req),
+    .pm_host_stop_ack (pm_host_stop_ack),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and verdict
+  // ==========================================================================
+
+  localparam int RECORD_LENGTH = 512;
+  localparam int MAX_ERRORS    = 20;
+
+  // Judging modes: ordered runs compare every packet in order, tracked runs
+  // (resets, stops, wake) match each result to the records that were driven.
+  string test_name   = "workload";
+  string case_name   = "";
+  string case_root   = "tests/cases";
+  int    seed        = 1;
+  bit    tracked     = 1'b0;
+  int    sink_stall  = 0;
+  int    source_gap  = 0;
+  int    error_count = 0;
+  bit    verbose     = 1'b0;
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (expect_host_abort && monitor_on) begin
+      fail("no 0xF0000002 after the last host reset");
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (error_count >= MAX_ERRORS);
+    $display("too many errors, run stopped");
+    finish_run();
+  end
+
+  realtime deadline = 10.0e6;
+
+  initial begin
+    wait (clocks_on);
+    while ($realtime < deadline) begin
+      #(1000.0);
+    end
+    fail($sformatf("watchdog: run %s passed its deadline of %0.0f ns", test_name, deadline));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [23:0] record_words[$];
+  logic [32:0] packet_words[$];
+  logic [32:0] expected_words[$];
+  int          params[$];
+
+  int record_count    = 0;
+  int trigger_spacing = 625;
+  int terms           = FIT_TERMS;
+  int early_words     = 0;
+  int split_record    = -1;
+
+  // Expected packets, as start indices into expected_words
+  int expected_result_start[$];
+  int expected_record_start[$];
+
+  // Configuration that the initial packets set
+  int avg_exp      = 0;
+  int avg_count    = 1;
+  int record_every = 0;
+  int config_start[$];
+
+  function automatic bit read_hex(string path, output logic [35:0] values[$]);
+    int    fd;
+    string line;
+    int    cut;
+    logic [35:0] value;
+    values = {};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) begin
+        break;
+      end
+      cut = -1;
+      for (int i = 0; i + 1 < line.len(); i++) begin
+        if (line[i] == "/" && line[i + 1] == "/") begin
+          cut = i;
+          break;
+        end
+      end
+      if (cut == 0) begin
+        continue;
+      end
+      if (cut > 0) begin
+        line = line.substr(0, cut - 1);
+      end
+      if ($sscanf(line, "%h", value) == 1) begin
+        values.push_back(value);
+      end
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string       folder;
+    logic [35:0] values[$];
+    int          start;
+    int          kind;
+
+    folder = {case_root, "/", case_name, "/"};
+
+    if (!read_hex({folder, "params.hex"}, values)) begin
+      fail({"cannot read ", folder, "params.hex"});
+      finish_run();
+    end
+    foreach (values[i]) begin
+      params.push_back(int'(values[i][31:0]));
+    end
+    if (params.size() < 4) begin
+      fail("params.hex has fewer than 4 lines");
+      finish_run();
+    end
+    if (params.size() < 11) begin
+      fail("params.hex has fewer than 11 lines");
+      finish_run();
+    end
+    record_count    = params[0];
+    trigger_spacing = params[1];
+    terms           = params[3];
+    early_words     = params[5];
+    if (params[5] < params[4]) begin
+      split_record = params[6] - 1;
+    end
+    avg_exp      = params[7];
+    record_every = params[8];
+
+    if (!read_hex({folder, "records.hex"}, values)) begin
+      fail({"cannot read ", folder, "records.hex"});
+      finish_run();
+    end
+    foreach (values[i]) begin
+      record_words.push_back(values[i][23:0]);
+    end
+
+    if (!read_hex({folder, "packets.hex"}, values)) begin
+      fail({"cannot read ", folder, "packets.hex"});
+      finish_run();
+    end
+    foreach (values[i]) begin
+      packet_words.push_back(values[i][32:0]);
+    end
+
+    if (!read_hex({folder, "expected.hex"}, values)) begin
+      fail({"cannot read ", folder, "expected.hex"});
+      finish_run();
+    end
+    foreach (values[i]) begin
+      expected_words.push_back(values[i][32:0]);
+    end
+
+    // Consistency of the case
+    if (terms != FIT_TERMS) begin
+      fail($sformatf("case has K = %0d, the design has %0d", terms, FIT_TERMS));
+    end
+    if (record_words.size() != record_count * RECORD_LENGTH) begin
+      fail($sformatf("records.hex has %0d words for %0d records", record_words.size(), record_count));
+    end
+    if (expected_words.size() != params[2]) begin
+      fail($sformatf("expected.hex has %0d words, params say %0d", expected_words.size(), params[2]));
+    end
+    if (packet_words.size() != params[4] || early_words > packet_words.size()) begin
+      fail($sformatf("packets.hex has %0d words, params say %0d of which %0d first",
+                     packet_words.size(), params[4], early_words));
+    end
+    if (packet_words.size() > 0 && !packet_words[packet_words.size() - 1][32]) begin
+      fail("packets.hex ends inside a packet");
+    end
+
+    // Expected packets by kind
+    start = 0;
+    foreach (expected_words[i]) begin
+      if (expected_words[i][32]) begin
+        kind = int'(expected_words[start][31:28]);
+        if (kind == int'(OUT_RESULT) && i - start + 1 == terms + 2) begin
+          expected_result_start.push_back(start);
+        end
+        else if (kind == int'(OUT_RECORD) && i - start + 1 == 17) begin
+          expected_record_start.push_back(start);
+        end
+        else begin
+          fail($sformatf("expected.hex: packet at line %0d is malformed", start + 1));
+        end
+        start = i + 1;
+      end
+    end
+
+    // Configuration set before the first trigger
+    start = 0;
+    for (int i = 0; i < early_words; i++) begin
+      if (packet_words[i][32]) begin
+        if (packet_words[start][31:28] == PKT_CONFIG && i - start == 1) begin
+          config_start.push_back(start);
+        end
+        start = i + 1;
+      end
+    end
+    if (avg_exp > 12) begin
+      avg_exp = 12;
+    end
+    avg_count = 1 << avg_exp;
+    if (expected_result_start.size() != params[9] || expected_record_start.size() != params[10]) begin
+      fail($sformatf("expected.hex has %0d results and %0d record packets, params say %0d and %0d",
+                     expected_result_start.size(), expected_record_start.size(), params[9], params[10]));
+    end
+
+    $display("case %s: %0d records, spacing %0d, N %0d, record every %0d, %0d results, %0d record packets",
+             case_name, record_count, trigger_spacing, avg_count, record_every,
+             expected_result_start.size(), expected_record_start.size());
+  endtask
+
+  function automatic logic [31:0] expected_result_word(int result, int word);
+    return expected_words[expected_result_start[result] + word][31:0];
+  endfunction
+
+  // ==========================================================================
+  // Resets and power manager
+  // ==========================================================================
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_ADC  = 2;
+  localparam int RESET_HOST = 4;
+  localparam int RESET_AON  = 8;
+
+  int      core_resets     = 0;
+  int      core_resets_pending = 0;
+  bit      core_reset_seen = 1'b0;
+  bit      host_reset_seen = 1'b0;
+  realtime reset_assert_time  = 0.0;
+  realtime reset_release_time = 0.0;
+  realtime last_io_reset      = -1.0e9;
+
+  // The power manager must lower both requests before it releases rst_aon_n
+  always @(posedge rst_aon_n) begin
+    if (pm_core_stop_req || pm_host_stop_req) begin
+      fail("rst_aon_n released with a stop request still high");
+    end
+  end
+
+  function automatic string reset_names(int mask);
+    string text = "";
+    if (mask & RESET_CORE) text = {text, " rst_core_n"};
+    if (mask & RESET_ADC)  text = {text, " rst_adc_n"};
+    if (mask & RESET_HOST) text = {text, " rst_host_n"};
+    if (mask & RESET_AON)  text = {text, " rst_aon_n"};
+    return text;
+  endfunction
+
+  // Every reset is held exactly the minimum length of four clk_aon cycles
+  task automatic reset_pulse(int mask);
+    reset_assert_time = $realtime;
+    if (mask & RESET_CORE) begin
+      rst_core_n = 1'b0;
+      core_resets++;
+      core_resets_pending++;
+      core_reset_seen = 1'b1;
+    end
+    if (mask & RESET_ADC) begin
+      rst_adc_n = 1'b0;
+    end
+    if (mask & RESET_HOST) begin
+      rst_host_n = 1'b0;
+      host_reset_seen = 1'b1;
+    end
+    if (mask & RESET_AON) begin
+      rst_aon_n = 1'b0;
+    end
+    if (mask & (RESET_CORE | RESET_HOST)) begin
+      last_io_reset = reset_assert_time;
+    end
+    excuse_from(reset_assert_time, mask);
+    #(4.0 * aon_period);
+    if (mask & RESET_AON) begin
+      pm_core_stop_req = 1'b0;
+      pm_host_stop_req = 1'b0;
+    end
+    rst_core_n = 1'b1;
+    rst_adc_n  = 1'b1;
+    rst_host_n = 1'b1;
+    rst_aon_n  = 1'b1;
+    reset_release_time = $realtime;
+  endtask
+
+  // Four-phase stop and restart of clk_core or clk_host
+  int  restart_worst  = 0;
+  int  stops_done[2]  = '{0, 0};
+
+  task automatic stop_domain(int domain, output bit stopped);
+    int waited;
+    @(posedge clk_aon);
+    #1;
+    if (domain == 0) pm_core_stop_req = 1'b1;
+    else             pm_host_stop_req = 1'b1;
+    waited = 0;
+    stopped = 1'b0;
+    while (waited < 600) begin
+      @(posedge clk_aon);
+      #1;
+      waited++;
+      if ((domain == 0 && pm_core_stop_ack) || (domain == 1 && pm_host_stop_ack)) begin
+        stopped = 1'b1;
+        break;
+      end
+    end
+    if (!stopped) begin
+      fail($sformatf("%s stop not acknowledged within 600 clk_aon cycles", domain == 0 ? "core" : "host"));
+    end
+  endtask
+
+  task automatic restart_domain(int domain);
+    int waited;
+    @(posedge clk_aon);
+    #1;
+    if (domain == 0) pm_core_stop_req = 1'b0;
+    else             pm_host_stop_req = 1'b0;
+    waited = 0;
+    while (1) begin
+      @(posedge clk_aon);
+      #1;
+      waited++;
+      if ((domain == 0 && !pm_core_stop_ack) || (domain == 1 && !pm_host_stop_ack)) begin
+        break;
+      end
+      if (waited > 200) begin
+        break;
+      end
+    end
+    if (waited > restart_worst) begin
+      restart_worst = waited;
+    end
+    if (waited > 16) begin
+      fail($sformatf("%s restart acknowledged after %0d clk_aon cycles (limit 16)",
+                     domain == 0 ? "core" : "host", waited));
+    end
+    stops_done[domain]++;
+  endtask
+
+  // ==========================================================================
+  // Host input stream
+  // ==========================================================================
+
+  // After every host reset the source cuts its packet in progress and offers
+  // a NULL packet in the first cycle, because host_rx discards input through
+  // the first tlast.
+  logic [32:0] host_queue[$];
+  int          host_words_sent = 0;
+
+  initial begin
+    bit handshake;
+    bit after_reset;
+    bit inside_packet;
+    bit keep;
+    bit last;
+    after_reset   = 1'b1;
+    inside_packet = 1'b0;
+    forever begin
+      @(negedge clk_host);
+      handshake = s_axis_tvalid && s_axis_tready;
+      @(posedge clk_host);
+      handshake = handshake && rst_host_n;
+      #1;
+      if (!rst_host_n) begin
+        s_axis_tvalid = 1'b0;
+        after_reset   = 1'b1;
+        continue;
+      end
+      if (handshake) begin
+        inside_packet = !host_queue[0][32];
+        void'(host_queue.pop_front());
+        host_words_sent++;
+      end
+      keep = s_axis_tvalid && !handshake;
+      if (after_reset) begin
+        while (inside_packet && host_queue.size() > 0) begin
+          last = host_queue[0][32];
+          void'(host_queue.pop_front());
+          if (last) begin
+            inside_packet = 1'b0;
+          end
+        end
+        inside_packet = 1'b0;
+        host_queue.push_front({1'b1, PKT_NULL, 28'd0});
+        after_reset = 1'b0;
+        keep        = 1'b1;
+      end
+      if (host_queue.size() > 0 && (keep || $urandom_range(99) >= source_gap)) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata  = host_queue[0][31:0];
+        s_axis_tlast  = host_queue[0][32];
+      end
+      else begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata  = $urandom;
+        s_axis_tlast  = 1'b0;
+      end
+    end
+  end
+
+  task automatic send_packets(int first, int count);
+    for (int i = first; i < first + count; i++) begin
+      host_queue.push_back(packet_words[i]);
+    end
+  endtask
+
+  task automatic send_config();
+    foreach (config_start[i]) begin
+      send_packets(config_start[i], 2);
+    end
+  endtask
+
+  task automatic wait_input_sent(realtime limit);
+    realtime start = $realtime;
+    while (host_queue.size() > 0 && $realtime - start < limit) begin
+      @(posedge clk_host);
+    end
+    if (host_queue.size() > 0) begin
+      fail($sformatf("input stream stalled with %0d words left", host_queue.size()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Host output stream
+  // ==========================================================================
+
+  bit          monitor_on        = 1'b0;
+  bit          sink_hold         = 1'b0;
+  bit          expect_host_abort = 1'b1;
+  logic [31:0] packet[$];
+  realtime     packet_offer_time = -1.0;
+  int          packets_seen      = 0;
+  int          result_beat       = -1;
+  int          cut_packets       = 0;
+
+  initial begin
+    bit          valid;
+    bit          ready;
+    logic [31:0] data;
+    bit          last;
+    bit          pending;
+    logic [31:0] pending_data;
+    bit          pending_last;
+    pending = 1'b0;
+    forever begin
+      @(negedge clk_host);
+      valid = m_axis_tvalid;
+      ready = m_axis_tready;
+      data  = m_axis_tdata;
+      last  = m_axis_tlast;
+
+      // no transfer while the host logic is in reset
+      if (monitor_on && !rst_host_n && (m_axis_tvalid || s_axis_tready)) begin
+        fail($sformatf("rst_host_n low with m_axis_tvalid %0d, s_axis_tready %0d", m_axis_tvalid, s_axis_tready));
+      end
+      @(posedge clk_host);
+      if (monitor_on) begin
+        if (!rst_host_n) begin
+          if (packet.size() > 0) begin
+            cut_packets++;
+          end
+          packet = {};
+          packet_offer_time = -1.0;
+          pending = 1'b0;
+          expect_host_abort = 1'b1;
+        end
+        else begin
+          if (pending) begin
+            if (!valid) begin
+              fail("m_axis_tvalid fell before its handshake");
+            end
+            else if (data !== pending_data || last !== pending_last) begin
+              fail($sformatf("m_axis beat changed while stalled: %08h/%0d to %08h/%0d",
+                             pending_data, pending_last, data, last));
+            end
+          end
+          if (valid && packet.size() == 0 && packet_offer_time < 0.0) begin
+            packet_offer_time = $realtime - host_period;
+          end
+          if (valid && $isunknown({data, last})) begin
+            fail("m_axis beat has unknown bits");
+          end
+          if (valid && ready) begin
+            packet.push_back(data);
+            result_beat = (packet[0][31:28] == OUT_RESULT) ? packet.size() - 1 : -1;
+            if (last) begin
+              take_packet(packet_offer_time);
+              packet = {};
+              packet_offer_time = -1.0;
+            end
+          end
+          pending      = valid && !ready;
+          pending_data = data;
+          pending_last = last;
+        end
+      end
+      #1;
+      m_axis_tready = !sink_hold && ($urandom_range(99) >= sink_stall);
+    end
+  end
+
+  // ==========================================================================
+  // Record source
+  // ==========================================================================
+
+  // Record log: the n-th record driven uses case record n modulo record_count
+  realtime record_start[$];
+  realtime record_end[$];
+  bit      record_cut[$];
+  bit      record_excused[$];
+  int      records_driven  = 0;
+  int      records_ended   = 0;
+
+  bit      hold_triggers   = 1'b0;
+  bit      traffic_on      = 1'b0;
+  bit      adc_idle        = 1'b1;
+
+  // Sleep request, served between records or at sample sleep_at of the next
+  bit      sleep_request   = 1'b0;
+  int      sleep_at        = -1;
+  int      sleep_run       = 8;
+  bit      wake_permit     = 1'b0;
+  int      wake_sleep_edge = 0;
+  int      wake_triggers   = 0;
+  bit      sleep_done      = 1'b0;
+  bit      adc_asleep      = 1'b0;
+
+  // ADC reset request, at sample reset_at of the next record (-1: in the gap)
+  bit      adc_reset_request = 1'b0;
+  int      adc_reset_at      = -1;
+  bit      adc_reset_done    = 1'b0;
+  int      adc_reset_count   = 0;
+
+  bit      excuse_open = 1'b0;
+
+  task automatic adc_tick();
+    @(posedge clk_adc);
+    #1;
+  endtask
+
+  task automatic adc_gap_cycle();
+    adc_trigger = 1'b0;
+    adc_data    = $urandom;
+  endtask
+
+  function automatic logic [23:0] sample(int record, int index);
+    return record_words[(record % record_count) * RECORD_LENGTH + index];
+  endfunction
+
+  // Assert rst_adc_n at a random point of the present clk_adc cycle
+  task automatic adc_reset_now();
+    fork
+      begin
+        #($urandom_range(int'(adc_period) - 3) + 0.5);
+        reset_pulse(RESET_ADC);
+        adc_reset_done = 1'b1;
+        adc_reset_count++;
+      end
+    join_none
+  endtask
+
+  // The driver tasks keep one rule: each cycle is driven right after its
+  // clk_adc edge, and a task returns with its last cycle driven unless it
+  // reports the cycle as left free.
+
+  // Sleep, stop the clock at least 8 cycles later, wait for leave to wake,
+  // then optionally drive triggers on the first edges after wake-up.
+  task automatic adc_sleep_sequence(bit tick_first);
+    if (tick_first) begin
+      adc_tick();
+    end
+    adc_gap_cycle();
+    adc_sleep = 1'b1;
+    for (int i = 0; i < sleep_run; i++) begin
+      adc_tick();
+      adc_gap_cycle();
+    end
+    adc_asleep   = 1'b1;
+    adc_clock_on = 1'b0;
+    wait (wake_permit);
+    wake_permit = 1'b0;
+    if (wake_sleep_edge == 0) begin
+      adc_sleep = 1'b0;
+    end
+    if (wake_triggers > 0) begin
+      adc_trigger = 1'b1;
+      adc_data    = sample(0, 0);
+    end
+    #(adc_period / 2.0);
+    adc_clock_on = 1'b1;
+    adc_asleep   = 1'b0;
+    for (int i = 0; i < RECORD_LENGTH + 32; i++) begin
+      adc_tick();
+      if (i + 1 >= wake_sleep_edge) begin
+        adc_sleep = 1'b0;
+      end
+      if (wake_triggers > 0 && i < RECORD_LENGTH - 1) begin
+        adc_trigger = (i + 1 < wake_triggers);
+        adc_data    = sample(0, i + 1);
+      end
+      else begin
+        adc_gap_cycle();
+      end
+      if (wake_triggers == 0 && i >= wake_sleep_edge + 12) begin
+        break;
+      end
+    end
+    adc_sleep     = 1'b0;
+    sleep_request = 1'b0;
+    sleep_done    = 1'b1;
+  endtask
+
+  // Drive the next record from the next cycle on (from this cycle with
+  // now set). Outcome: 0 complete, 1 cut by a sleep, 2 cut by an ADC reset,
+  // 3 no sample driven; after 1 to 3 the present cycle is left free.
+  task automatic drive_record(bit now, output int outcome);
+    int n;
+    n = records_driven;
+    record_start.push_back(0.0);
+    record_end.push_back(-1.0);
+    record_cut.push_back(1'b0);
+    record_excused.push_back(excuse_open);
+    records_driven++;
+    outcome  = 0;
+    adc_idle = 1'b0;
+    for (int i = 0; i < RECORD_LENGTH; i++) begin
+      if (i > 0 || !now) begin
+        adc_tick();
+      end
+      if (adc_reset_done) begin
+        // first cycle after the reset: the record is abandoned
+        outcome = 2;
+        break;
+      end
+      if (sleep_request && sleep_at == i) begin
+        outcome = 1;
+        break;
+      end
+      adc_trigger = (i == 0);
+      adc_data    = sample(n, i);
+      if (i == 0) begin
+        record_start[n] = $realtime - 1.0 + adc_period;
+      end
+      if (adc_reset_request && adc_reset_at == i) begin
+        adc_reset_request = 1'b0;
+        adc_reset_now();
+      end
+    end
+    if (outcome != 0 && record_start[n] == 0.0) begin
+      // nothing driven: no record
+      void'(record_start.pop_back());
+      void'(record_end.pop_back());
+      void'(record_cut.pop_back());
+      void'(record_excused.pop_back());
+      records_driven--;
+      outcome  = 3;
+      adc_idle = 1'b1;
+      return;
+    end
+    record_end[n] = $realtime - 1.0 + adc_period;
+    record_cut[n] = (outcome != 0);
+    if (outcome == 2) begin
+      record_excused[n] = 1'b1;
+    end
+    records_ended++;
+    adc_idle = 1'b1;
+  endtask
+
+  // Ordered runs: the case's records in order at its spacing, with the
+  // remaining packets sent after record split_record.
+  task automatic adc_ordered();
+    int outcome;
+    adc_tick();
+    adc_gap_cycle();
+    for (int r = 0; r < record_count; r++) begin
+      drive_record(1'b0, outcome);
+      if (r == split_record) begin
+        send_packets(early_words, packet_words.size() - early_words);
+        wait_input_sent(200000.0);
+        wait (next_result >= (split_record + 1) / avg_count);
+        #(2000.0);
+        adc_tick();
+        adc_gap_cycle();
+      end
+      for (int i = RECORD_LENGTH; i < trigger_spacing; i++) begin
+        adc_tick();
+        adc_gap_cycle();
+      end
+    end
+    adc_tick();
+    adc_gap_cycle();
+  endtask
+
+  // Tracked runs: records cycle through the case while traffic_on, held
+  // off by hold_triggers, with sleeps and ADC resets on request.
+  task automatic adc_tracked();
+    int gap;
+    int outcome;
+    adc_tick();
+    adc_gap_cycle();
+    while (traffic_on) begin
+      if (adc_reset_done) begin
+        // first cycle after an ADC reset, still free: try to start a record
+        adc_reset_done = 1'b0;
+        drive_record(1'b1, outcome);
+      end
+      else if (sleep_request && sleep_at < 0) begin
+        adc_sleep_sequence(1'b1);
+        continue;
+      end
+      else if (hold_triggers) begin
+        adc_tick();
+        adc_gap_cycle();
+        continue;
+      end
+      else begin
+        drive_record(1'b0, outcome);
+      end
+      if (adc_reset_done) begin
+        continue;
+      end
+      if (sleep_request && sleep_at >= 0) begin
+        sleep_at = -1;
+        adc_sleep_sequence(outcome == 0);
+      end
+      else if (outcome != 0) begin
+        adc_gap_cycle();
+      end
+      gap = trigger_spacing - RECORD_LENGTH;
+      for (int i = 0; i < gap; i++) begin
+        adc_tick();
+        if (adc_reset_done) begin
+          break;
+        end
+        adc_gap_cycle();
+        if (adc_reset_request && adc_reset_at < 0 && i == gap / 2) begin
+          adc_reset_request = 1'b0;
+          adc_reset_now();
+        end
+      end
+    end
+    adc_tick();
+    adc_gap_cycle();
+  endtask
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  int      results_seen  = 0;
+  int      records_seen  = 0;
+  int      next_result   = 0;
+  int      next_record   = 0;
+  realtime result_time[$];
+  real     latency_worst = 0.0;
+  real     latency_limit = 0.0;
+
+  function automatic string words_text(logic [31:0] words[$]);
+    string text = "";
+    foreach (words[i]) begin
+      text = {text, $sformatf(" %08h", words[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic string expected_text(int start, int length);
+    string text = "";
+    for (int i = 0; i < length; i++) begin
+      text = {text, $sformatf(" %08h", expected_words[start + i][31:0])};
+    end
+    return text;
+  endfunction
+
+  function automatic void take_packet(realtime offered);
+    int n;
+    n = packet.size();
+    packets_seen++;
+    if (verbose) begin
+      $display("%0.1f ns: packet%s", $realtime, words_text(packet));
+    end
+
+    // host reset marker
+    if (expect_host_abort) begin
+      expect_host_abort = 1'b0;
+      if (n == 1 && packet[0] == ABORT_HOST_RESET) begin
+        return;
+      end
+      fail($sformatf("first packet after a host reset is not 0xF0000002:%s", words_text(packet)));
+    end
+    else if (n == 1 && packet[0] == ABORT_HOST_RESET) begin
+      fail("0xF0000002 without a host reset");
+      return;
+    end
+
+    // packet cut by a core reset
+    // (no status or record data word can equal 0xF0000001)
+    if (packet[n - 1] == ABORT_CORE_RESET &&
+        ((packet[0][31:28] == OUT_RESULT && n <= terms + 2) ||
+         (packet[0][31:28] == OUT_RECORD && n <= 17) || n == 1)) begin
+      if (core_resets == 0) begin
+        fail($sformatf("packet closed by 0xF0000001 without a core reset:%s", words_text(packet)));
+      end
+      cut_packets++;
+      return;
+    end
+
+    case (packet[0][31:28])
+      OUT_RESULT: begin
+        if (n != terms + 2) begin
+          fail($sformatf("result packet of %0d words:%s", n, words_text(packet)));
+        end
+        else begin
+          results_seen++;
+          if (tracked) begin
+            track_result(offered);
+          end
+          else begin
+            order_result(offered);
+          end
+        end
+      end
+      OUT_RECORD: begin
+        if (n != 17) begin
+          fail($sformatf("record packet of %0d words:%s", n, words_text(packet)));
+        end
+        else begin
+          records_seen++;
+          if (tracked) begin
+            track_record();
+          end
+          else begin
+            order_record();
+          end
+        end
+      end
+      default: begin
+        fail($sformatf("unknown output packet:%s", words_text(packet)));
+      end
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ordered runs
+  // --------------------------------------------------------------------------
+
+  function automatic void order_result(realtime offered);
+    int  start;
+    int  final_record;
+    real latency;
+    bit  same;
+    if (next_result >= expected_result_start.size()) begin
+      fail($sformatf("result beyond the %0d expected:%s", expected_result_start.size(), words_text(packet)));
+      return;
+    end
+    start = expected_result_start[next_result];
+    same = 1'b1;
+    for (int i = 0; i < terms + 2; i++) begin
+      if (packet[i] !== expected_words[start + i][31:0]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      fail($sformatf("result %0d (expected.hex line %0d) differs\n  expected%s\n  seen    %s",
+                     next_result, start + 1, expected_text(start, terms + 2), words_text(packet)));
+    end
+    if (packet[terms + 1][7:0] != 8'd0) begin
+      fail($sformatf("result %0d reports %0d skipped triggers", next_result, packet[terms + 1][7:0]));
+    end
+
+    // latency from the last sample of the average's final record
+    final_record = (next_result + 1) * avg_count - 1;
+    if (final_record < records_ended && record_end[final_record] > 0.0) begin
+      latency = (offered - record_end[final_record]) / core_period;
+      if (latency > latency_worst) begin
+        latency_worst = latency;
+      end
+      if (latency_limit > 0.0 && latency > latency_limit) begin
+        fail($sformatf("result %0d reached the host port %0.1f core cycles after its last sample (limit %0.1f)",
+                       next_result, latency, latency_limit));
+      end
+    end
+    result_time.push_back(offered);
+    next_result++;
+  endfunction
+
+  function automatic bit result_sent(logic [11:0] sequence_number);
+    for (int i = 0; i < next_result; i++) begin
+      if (expected_words[expected_result_start[i]][11:0] == sequence_number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void order_record();
+    int start;
+    bit same;
+    if (next_record >= expected_record_start.size()) begin
+      fail($sformatf("record packet beyond the %0d expected:%s", expected_record_start.size(), words_text(packet)));
+      return;
+    end
+    start = expected_record_start[next_record];
+    if (!result_sent(packet[0][11:0])) begin
+      fail($sformatf("record packet %08h left before its result", packet[0]));
+    end
+    same = 1'b1;
+    for (int i = 0; i < 17; i++) begin
+      if (packet[i] !== expected_words[start + i][31:0]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      fail($sformatf("record packet %0d (expected.hex line %0d) differs\n  expected%s\n  seen    %s",
+                     next_record, start + 1, expected_text(start, 17), words_text(packet)));
+    end
+    next_record++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tracked runs
+  // --------------------------------------------------------------------------
+
+  // A result must equal the expected result of the record that completed its
+  // average. Between two results the records passed over must match the
+  // skipped and aborted counts of the status word, except records excused by
+  // a reset near them. Sequence numbers advance by one, restart at 0 after a
+  // core reset and may jump after a host reset cut a result.
+  int track_next      = 0;
+  int last_sequence   = -1;
+  int completed       = 0;
+  int lost            = 0;
+  int duplicated      = 0;
+  int corrupted       = 0;
+  int aborted_total   = 0;
+  int skipped_total   = 0;
+  int sequence_record[int];
+
+  // In the resets run a result must also come within match_window core
+  // cycles of its last record, which places it when records are excused.
+  real match_window = 0.0;
+
+  // With N > 1 the bench cannot tell which records formed an average, so the
+  // case must repeat one record and expect one result.
+  function automatic void check_tracked_case();
+    if (avg_count == 1) begin
+      return;
+    end
+    foreach (expected_result_start[i]) begin
+      for (int t = 1; t <= terms; t++) begin
+        if (expected_result_word(i, t) !== expected_result_word(0, t)) begin
+          fail($sformatf("case %s averages %0d records but its results differ", case_name, avg_count));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit result_matches(int record);
+    int          expected;
+    logic [31:0] status;
+    expected = (avg_count == 1) ? (record % record_count) : 0;
+    if (expected >= expected_result_start.size()) begin
+      return 1'b0;
+    end
+    for (int t = 1; t <= terms; t++) begin
+      if (packet[t] !== expected_result_word(expected, t)) begin
+        return 1'b0;
+      end
+    end
+    status = expected_result_word(expected, terms + 1);
+    return packet[terms + 1][17:16] == status[17:16];
+  endfunction
+
+  function automatic void track_result(realtime offered);
+    int          sequence_number;
+    logic [31:0] status;
+    int          lost_count;
+    int          span;
+    int          excused;
+    int          whole;
+    int          found;
+    int          first_found;
+    int          first_span;
+    int          first_excused;
+    real         latency;
+
+    sequence_number = int'(packet[0][11:0]);
+    status          = packet[terms + 1];
+    lost_count      = int'(status[7:0]) + int'(status[15:8]);
+    skipped_total  += int'(status[7:0]);
+    aborted_total  += int'(status[15:8]);
+
+    if (packet[0][27:24] != 4'(terms) || packet[0][23:12] != 12'd0) begin
+      fail($sformatf("result header %08h malformed", packet[0]));
+    end
+    if (status[31:19] != 13'd0) begin
+      fail($sformatf("result status %08h has bits above 18", status));
+    end
+    // a reset may cut an input packet, which is then an input error
+    if (status[18] && $realtime - last_io_reset > 100000.0 && last_sequence >= 0) begin
+      fail($sformatf("result %0d flags an input error, none was sent", sequence_number));
+    end
+
+    // sequence number
+    if (last_sequence < 0) begin
+      if (sequence_number != 0) begin
+        fail($sformatf("first result has sequence %0d", sequence_number));
+      end
+    end
+    else if (core_reset_seen && sequence_number == 0) begin
+      // results already queued before a later core reset may still come out
+      core_resets_pending--;
+      core_reset_seen = (core_resets_pending > 0);
+    end
+    else if (host_reset_seen || core_reset_seen) begin
+      if (((sequence_number - last_sequence) & 12'hFFF) == 0 ||
+          ((sequence_number - last_sequence) & 12'hFFF) > 64) begin
+        fail($sformatf("result sequence %0d after %0d", sequence_number, last_sequence));
+      end
+    end
+    else if (sequence_number != ((last_sequence + 1) & 12'hFFF)) begin
+      fail($sformatf("result sequence %0d after %0d", sequence_number, last_sequence));
+    end
+    last_sequence = sequence_number;
+    if (!core_reset_seen) begin
+      host_reset_seen = 1'b0;
+    end
+
+    // find the record that completed this average
+    found       = -1;
+    first_found = -1;
+    excused     = 0;
+    whole       = 0;
+    for (int q = track_next; q < records_ended; q++) begin
+      span = q - track_next + 1;
+      if (!record_cut[q]) begin
+        whole++;
+      end
+      if (!record_cut[q] && whole >= avg_count && result_matches(q) &&
+          (match_window == 0.0 || record_end[q] >= offered - match_window * core_period)) begin
+        if (first_found < 0) begin
+          first_found   = q;
+          first_span    = span;
+          first_excused = excused;
+        end
+        if (span - avg_count - excused <= lost_count && lost_count <= span - avg_count) begin
+          found = q;
+          break;
+        end
+      end
+      excused += record_excused[q];
+    end
+
+    if (found < 0 && first_found >= 0) begin
+      fail($sformatf("result %0d completes record %0d after %0d records, its status counts %0d skipped and %0d aborted",
+                     sequence_number, first_found, first_span - avg_count, status[7:0], status[15:8]));
+      if (first_span - avg_count - first_excused > lost_count) begin
+        lost += first_span - avg_count - first_excused - lost_count;
+      end
+      found = first_found;
+    end
+    if (found < 0) begin
+      for (int q = 0; q < track_next && found < 0; q++) begin
+        if (result_matches(q)) begin
+          found = q;
+        end
+      end
+      if (found >= 0) begin
+        duplicated++;
+        fail($sformatf("result %0d repeats record %0d:%s", sequence_number, found, words_text(packet)));
+      end
+      else begin
+        corrupted++;
+        fail($sformatf("result %0d matches no record from %0d to %0d:%s",
+                       sequence_number, track_next, records_ended - 1, words_text(packet)));
+        if (track_next < records_ended) begin
+          $display("  expected for record %0d:%s", track_next,
+                   expected_text(expected_result_start[(avg_count == 1) ? track_next % record_count : 0], terms + 2));
+        end
+      end
+      return;
+    end
+    if (verbose) begin
+      $display("  result %0d completes record %0d, counts %0d skipped %0d aborted", sequence_number, found,
+               status[7:0], status[15:8]);
+    end
+    sequence_record[sequence_number] = found;
+    completed += avg_count;
+    latency = (offered - record_end[found]) / core_period;
+    if (latency < 1500.0) begin
+      typical_latency = latency;
+    end
+    track_next = found + 1;
+  endfunction
+
+  // Record packets carry the sums of the average that the result with the
+  // same sequence number completed.
+  int readout_sequence = -1;
+  int readout_next     = 0;
+
+  function automatic void track_record();
+    int sequence_number;
+    int channel;
+    int offset;
+    int record;
+    logic [23:0] word;
+    logic [23:0] expected;
+    sequence_number = int'(packet[0][11:0]);
+    channel         = int'(packet[0][27]);
+    offset          = int'(packet[0][24:16]);
+    if (packet[0][15:12] != 4'd0 || packet[0][26:25] != 2'd0 || offset % 16 != 0 || offset > 496) begin
+      fail($sformatf("record header %08h malformed", packet[0]));
+      return;
+    end
+    if (readout_sequence == sequence_number && channel * 512 + offset != readout_next &&
+        !core_reset_seen && !host_reset_seen) begin
+      fail($sformatf("record packet %08h out of order (expected position %0d)", packet[0], readout_next));
+    end
+    readout_sequence = sequence_number;
+    readout_next     = channel * 512 + offset + 16;
+    if (!sequence_record.exists(sequence_number)) begin
+      return;
+    end
+    record = sequence_record[sequence_number];
+    for (int i = 0; i < 16; i++) begin
+      word     = sample(record, offset + i);
+      expected = channel ? 24'(avg_count * int'(word[11:0])) : 24'(avg_count * int'(word[23:12]));
+      if (packet[i + 1] !== {8'd0, expected}) begin
+        fail($sformatf("record packet %08h word %0d is %08h, expected %08h",
+                       packet[0], i + 1, packet[i + 1], {8'd0, expected}));
+        return;
+      end
+    end
+  endfunction
+
+  // Records near a reset may be lost without being counted: those in
+  // progress or in an average whose result may still be on its way, and
+  // those started while excuse_open is set.
+  real excuse_back_cycles = 2400.0;
+
+  function automatic void set_excuse_window();
+    excuse_back_cycles = 2400.0 + (avg_count - 1) * trigger_spacing * adc_period / core_period;
+  endfunction
+
+  function automatic void excuse_from(realtime when, int mask);
+    if ((mask & (RESET_CORE | RESET_ADC | RESET_HOST)) == 0) begin
+      return;
+    end
+    excuse_open = 1'b1;
+    foreach (record_end[i]) begin
+      if (record_end[i] < 0.0 || record_end[i] >= when - excuse_back_cycles * core_period) begin
+        record_excused[i] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic close_excuse(realtime after);
+    #(after);
+    excuse_open = 1'b0;
+  endtask
+
+  function automatic void print_tracking();
+    $display("records driven %0d, completed %0d, lost %0d, duplicated %0d, corrupted %0d, aborted %0d, skipped %0d, cut packets %0d",
+             records_ended, completed, lost, duplicated, corrupted, aborted_total, skipped_total, cut_packets);
+  endfunction
+
+  // Every record after the last disturbance must be accounted for
+  task automatic drain_tracked(realtime limit);
+    realtime start = $realtime;
+    int unaccounted;
+    traffic_on = 1'b0;
+    wait (adc_idle);
+    while ($realtime - start < limit) begin
+      #(1000.0);
+      if (records_ended - track_next < avg_count) begin
+        break;
+      end
+    end
+    #(2000.0);
+    unaccounted = 0;
+    for (int q = track_next; q < records_ended; q++) begin
+      if (!record_excused[q] && !record_cut[q]) begin
+        unaccounted++;
+      end
+    end
+    if (unaccounted >= avg_count) begin
+      lost += unaccounted;
+      fail($sformatf("%0d records from record %0d on never completed", unaccounted, track_next));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_adc_n  = 1'b0;
+    rst_host_n = 1'b0;
+    rst_aon_n  = 1'b0;
+    clocks_on  = 1'b1;
+    #(1.0);
+    monitor_on = 1'b1;
+    #(4.0 * aon_period);
+    rst_core_n = 1'b1;
+    rst_adc_n  = 1'b1;
+    rst_host_n = 1'b1;
+    rst_aon_n  = 1'b1;
+    send_packets(0, early_words);
+    wait_input_sent(400000.0);
+    #(2000.0);
+  endtask
+
+  task automatic wait_outputs(realtime limit);
+    realtime start = $realtime;
+    while ((next_result < expected_result_start.size() || next_record < expected_record_start.size()) &&
+           $realtime - start < limit) begin
+      #(500.0);
+    end
+    #(3000.0);
+    if (next_result < expected_result_start.size()) begin
+      fail($sformatf("%0d of %0d results seen, next expected at expected.hex line %0d:%s",
+                     next_result, expected_result_start.size(), expected_result_start[next_result] + 1,
+                     expected_text(expected_result_start[next_result], terms + 2)));
+    end
+    if (next_record < expected_record_start.size()) begin
+      fail($sformatf("%0d of %0d record packets seen", next_record, expected_record_start.size()));
+    end
+  endtask
+
+  function automatic realtime ordered_length();
+    return (record_count + 4) * trigger_spacing * adc_period + 200000.0 +
+           packet_words.size() * 2.0 * host_period + expected_words.size() * 4.0 * host_period;
+  endfunction
+
+  // Workload, steep, errors, basis_after_stop and records: every output
+  // packet in order
+  task automatic run_ordered();
+    deadline = ordered_length();
+    start_up();
+    adc_ordered();
+    wait_outputs(100000.0 + expected_words.size() * 4.0 * host_period);
+  endtask
+
+  task automatic run_workload();
+    run_ordered();
+    $display("FIGURE latency_cycles %0d", int'($ceil(latency_worst)));
+  endtask
+
+  // A result may wait behind one record packet, and that packet behind a
+  // full output FIFO
+  task automatic run_records();
+    latency_limit = 700.0 + (17.0 + 32.0) * host_period / core_period;
+    run_ordered();
+    $display("records latency_cycles %0d (limit %0d)", int'($ceil(latency_worst)), int'(latency_limit));
+  endtask
+
+  task automatic run_capacity();
+    real spacing;
+    adc_period = 13.0;
+    run_ordered();
+    if (result_time.size() >= 2) begin
+      spacing = (result_time[result_time.size() - 1] - result_time[0]) / (result_time.size() - 1) / core_period;
+      $display("FIGURE record_cycles %0d", int'($ceil(spacing)));
+    end
+    else begin
+      fail("capacity run saw fewer than two results");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  real typical_latency = 650.0;
+
+  task automatic wait_records(int count);
+    int target = records_ended + count;
+    wait (records_ended >= target);
+  endtask
+
+  task automatic recover(int mask);
+    if (mask & (RESET_CORE | RESET_HOST)) begin
+      send_config();
+      wait_input_sent(100000.0);
+    end
+    #(3000.0);
+    excuse_open = 1'b0;
+    wait_records(avg_count + 2);
+  endtask
+
+  task automatic at_random_phase(real period);
+    #(($urandom_range(999) + 1) * period / 1000.0);
+  endtask
+
+  task automatic adc_reset_event(int at);
+    int base = adc_reset_count;
+    adc_reset_at      = at;
+    adc_reset_request = 1'b1;
+    wait (adc_reset_count > base);
+    #(40.0 * adc_period);
+    recover(RESET_ADC);
+  endtask
+
+  // Host reset in word `word` of an input packet
+  task automatic host_input_reset_event(int word);
+    int base;
+    base = host_words_sent;
+    send_config();
+    wait (host_words_sent >= base + word);
+    @(posedge clk_host);
+    at_random_phase(host_period);
+    reset_pulse(RESET_HOST);
+    recover(RESET_HOST);
+  endtask
+
+  // Host reset after word `word` of a result packet, optionally with the
+  // sink holding the next beat
+  task automatic wait_result_words(int count);
+    do begin
+      @(posedge clk_host);
+      #2;
+    end while (result_beat != count - 1);
+  endtask
+
+  task automatic host_output_reset_event(int word, bit stall);
+    wait_result_words(word + 1);
+    if (stall) begin
+      sink_hold = 1'b1;
+      repeat (3) @(posedge clk_host);
+    end
+    at_random_phase(host_period);
+    reset_pulse(RESET_HOST);
+    sink_hold = 1'b0;
+    recover(RESET_HOST);
+  endtask
+
+  // Core reset a number of core cycles after a record's last sample
+  task automatic core_record_reset_event(real cycles);
+    int seen = records_ended;
+    wait (records_ended > seen);
+    #(cycles * core_period);
+    at_random_phase(core_period);
+    reset_pulse(RESET_CORE);
+    recover(RESET_CORE);
+  endtask
+
+  // Core reset in word `word` of an input packet
+  task automatic core_input_reset_event(int word);
+    int base;
+    base = host_words_sent;
+    send_config();
+    wait (host_words_sent >= base + word);
+    at_random_phase(host_period);
+    reset_pulse(RESET_CORE);
+    wait_input_sent(100000.0);
+    recover(RESET_CORE);
+  endtask
+
+  // Core reset while the sink holds a result half sent
+  task automatic core_stalled_sink_event();
+    wait_result_words(3);
+    sink_hold = 1'b1;
+    repeat (2) @(posedge clk_host);
+    at_random_phase(host_period);
+    reset_pulse(RESET_CORE);
+    #(1000.0);
+    sink_hold = 1'b0;
+    recover(RESET_CORE);
+  endtask
+
+  // Aon reset in mid-traffic, then a stop request in its first cycle after
+  task automatic aon_reset_event();
+    bit stopped;
+    wait_records(1);
+    #($urandom_range(5000));
+    reset_pulse(RESET_AON);
+    stop_domain(1, stopped);
+    #(2000.0);
+    restart_domain(1);
+    wait_records(2);
+  endtask
+
+  task automatic together_event();
+    int mask;
+    mask = 0;
+    while (mask == 0 || mask == RESET_CORE || mask == RESET_ADC || mask == RESET_HOST || mask == RESET_AON) begin
+      mask = $urandom_range(15);
+    end
+    #($urandom_range(20000) + 0.5);
+    $display("%0.1f ns: resets together:%s", $realtime, reset_names(mask));
+    reset_pulse(mask);
+    if (mask & RESET_ADC) begin
+      #(40.0 * adc_period);
+    end
+    recover(mask);
+  endtask
+
+  task automatic run_resets();
+    int core_points[$];
+    tracked    = 1'b1;
+    check_tracked_case();
+    match_window = 1500.0;
+    set_excuse_window();
+    sink_stall = 20;
+    source_gap = 10;
+    deadline   = 1.0e6 * (avg_count + 2);
+    start_up();
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(3);
+
+    $display("%0.1f ns: ADC resets", $realtime);
+    for (int i = 0; i < 8; i++) begin
+      adc_reset_event(i == 7 ? -1 : (i < 3 ? i : (i == 3 ? 255 : 506 + i - 1)));
+    end
+
+    $display("%0.1f ns: host resets", $realtime);
+    for (int word = 0; word < 4; word++) begin
+      host_input_reset_event(word);
+    end
+    for (int word = 0; word < terms + 2; word += 2) begin
+      host_output_reset_event(word, 1'b0);
+      host_output_reset_event(word + 1, 1'b1);
+    end
+
+    $display("%0.1f ns: core resets", $realtime);
+    core_points = '{5, 60, 300, 500};
+    for (int d = 16; d >= 0; d -= 2) begin
+      core_points.push_back(int'(typical_latency) - d);
+    end
+    foreach (core_points[i]) begin
+      core_record_reset_event(real'(core_points[i]));
+    end
+    core_input_reset_event(0);
+    core_input_reset_event(1);
+    core_stalled_sink_event();
+
+    $display("%0.1f ns: aon resets", $realtime);
+    aon_reset_event();
+    aon_reset_event();
+
+    $display("%0.1f ns: resets together", $realtime);
+    for (int i = 0; i < 6; i++) begin
+      together_event();
+    end
+
+    wait_records(3);
+    drain_tracked(200000.0);
+    print_tracking();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stops
+  // --------------------------------------------------------------------------
+
+  bit host_stops_done = 1'b0;
+  int sleeps_done     = 0;
+
+  task automatic host_stopper(int count);
+    bit stopped;
+    for (int i = 0; i < count; i++) begin
+      #($urandom_range(30000, 5000));
+      stop_domain(1, stopped);
+      #($urandom_range(15000, 500));
+      restart_domain(1);
+    end
+    host_stops_done = 1'b1;
+  endtask
+
+  // Triggers are held while capture may be paused, because a trigger that
+  // capture ignores is counted nowhere.
+  task automatic core_stop_event();
+    bit stopped;
+    if ($urandom_range(1)) begin
+      wait (!adc_idle);
+      #($urandom_range(6000));
+    end
+    hold_triggers = 1'b1;
+    stop_domain(0, stopped);
+    #($urandom_range(12000, 300));
+    restart_domain(0);
+    #(20.0 * adc_period + 2.0 * aon_period);
+    hold_triggers = 1'b0;
+  endtask
+
+  task automatic adc_sleep_event(int at, real off_time);
+    sleep_at      = at;
+    sleep_run     = $urandom_range(20, 8);
+    sleep_done    = 1'b0;
+    sleep_request = 1'b1;
+    wait (adc_asleep);
+    #(off_time);
+    wake_sleep_edge = $urandom_range(3);
+    wake_triggers   = 0;
+    wake_permit     = 1'b1;
+    wait (sleep_done);
+    sleeps_done++;
+  endtask
+
+  task automatic core_stop_in_sleep_event();
+    bit stopped;
+    hold_triggers = 1'b1;
+    sleep_at      = -1;
+    sleep_run     = 8;
+    sleep_done    = 1'b0;
+    sleep_request = 1'b1;
+    wait (adc_asleep);
+    stop_domain(0, stopped);
+    #(3000.0);
+    restart_domain(0);
+    #(1000.0);
+    wake_sleep_edge = 1;
+    wake_triggers   = 0;
+    wake_permit     = 1'b1;
+    wait (sleep_done);
+    sleeps_done++;
+    #(20.0 * adc_period);
+    hold_triggers = 1'b0;
+  endtask
+
+  task automatic aon_reset_in_stop_event();
+    bit stopped;
+    hold_triggers = 1'b1;
+    wait (adc_idle);
+    stop_domain(0, stopped);
+    stop_domain(1, stopped);
+    #(2000.0);
+    rst_aon_n = 1'b0;
+    #(2.0 * aon_period);
+    if (pm_core_stop_ack || pm_host_stop_ack) begin
+      fail("stop acknowledge still high in rst_aon_n");
+    end
+    pm_core_stop_req = 1'b0;
+    pm_host_stop_req = 1'b0;
+    #(2.0 * aon_period);
+    rst_aon_n = 1'b1;
+    #(8.0 * aon_period);
+    if (pm_core_stop_ack || pm_host_stop_ack) begin
+      fail("stop acknowledge high after rst_aon_n");
+    end
+    #(20.0 * adc_period);
+    hold_triggers = 1'b0;
+  endtask
+
+  task automatic run_stops();
+    int order[$];
+    tracked    = 1'b1;
+    check_tracked_case();
+    sink_stall = 20;
+    source_gap = 10;
+    deadline   = 4.0e6;
+    start_up();
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+      host_stopper(12);
+    join_none
+    wait_records(2);
+
+    for (int i = 0; i < 12; i++) begin
+      order.push_back(0);
+      order.push_back(1);
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      wait_records(1);
+      #($urandom_range(4000));
+      if (order[i] == 0) begin
+        core_stop_event();
+      end
+      else begin
+        adc_sleep_event($urandom_range(1) ? int'($urandom_range(511, 1)) : -1, $urandom_range(8000, 200));
+      end
+    end
+    wait_records(1);
+    core_stop_in_sleep_event();
+    wait (host_stops_done);
+    wait_records(1);
+    aon_reset_in_stop_event();
+    wait_records(3);
+    drain_tracked(200000.0);
+    print_tracking();
+    $display("stops core %0d host %0d adc %0d", stops_done[0], stops_done[1], sleeps_done);
+    $display("stops records_counted %0d", records_ended);
+    $display("stops records_lost %0d", lost);
+    $display("stops records_duplicated %0d", duplicated);
+    $display("stops records_corrupted %0d", corrupted);
+    $display("stops records_aborted %0d", aborted_total);
+    $display("stops restart_worst_aon_cycles %0d", restart_worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Wake-up with the core stopped
+  // --------------------------------------------------------------------------
+
+  // Triggers on the first clk_adc edges after wake-up, while the core is
+  // stopped, must not start a record: such a record would show up as an
+  // abort, a skip or an extra result in the strict count that follows.
+  task automatic wake_event(int sleep_edge, int triggers);
+    bit stopped;
+    hold_triggers = 1'b1;
+    wait (adc_idle);
+    stop_domain(0, stopped);
+    sleep_at      = -1;
+    sleep_run     = $urandom_range(12, 8);
+    sleep_done    = 1'b0;
+    sleep_request = 1'b1;
+    wait (adc_asleep);
+    #($urandom_range(3000, 500));
+    wake_sleep_edge = sleep_edge;
+    wake_triggers   = triggers;
+    wake_permit     = 1'b1;
+    wait (sleep_done);
+    #(100.0 * adc_period);
+    restart_domain(0);
+    #(20.0 * adc_period + 2.0 * aon_period);
+    hold_triggers = 1'b0;
+  endtask
+
+  // Sleep first and stop the core while clk_adc is stopped, so that the pause
+  // synchronizer still holds the low reads from before the sleep at wake-up
+  task automatic wake_after_late_stop_event(int sleep_edge, int triggers);
+    bit stopped;
+    hold_triggers = 1'b1;
+    wait (adc_idle);
+    sleep_at      = -1;
+    sleep_run     = $urandom_range(12, 8);
+    sleep_done    = 1'b0;
+    sleep_request = 1'b1;
+    wait (adc_asleep);
+    stop_domain(0, stopped);
+    #($urandom_range(2000, 200));
+    wake_sleep_edge = sleep_edge;
+    wake_triggers   = triggers;
+    wake_permit     = 1'b1;
+    wait (sleep_done);
+    #(100.0 * adc_period);
+    restart_domain(0);
+    #(20.0 * adc_period + 2.0 * aon_period);
+    hold_triggers = 1'b0;
+  endtask
+
+  task automatic run_wake();
+    tracked    = 1'b1;
+    check_tracked_case();
+    sink_stall = 20;
+    deadline   = 1.5e6;
+    start_up();
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(2);
+    wake_event(0, 16);
+    wait_records(2);
+    wake_event(1, 16);
+    wait_records(2);
+    wake_event(2, 4);
+    wait_records(2);
+    wake_event(0, 1);
+    wait_records(2);
+    wake_after_late_stop_event(0, 16);
+    wait_records(2);
+    wake_after_late_stop_event(1, 16);
+    wait_records(2);
+    wake_after_late_stop_event(3, 8);
+    wait_records(3);
+    drain_tracked(200000.0);
+    print_tracking();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_root=%s", case_root));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    $display("run %s, case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period);
+
+    load_case();
+    if (error_count > 0) begin
+      finish_run();
+    end
+
+    case (test_name)
+      "workload":         begin sink_stall = 10; run_workload(); end
+      "capacity":         run_capacity();
+      "records":          run_records();
+      "steep":            begin sink_stall = 25; source_gap = 20; run_ordered(); end
+      "errors":           begin sink_stall = 25; source_gap = 20; run_ordered(); end
+      "basis_after_stop": begin
+        if (split_record < 0) begin
+          fail("basis_after_stop needs params.hex lines 4 and 5");
+        end
+        sink_stall = 10;
+        run_ordered();
+      end
+      "resets":           run_resets();
+      "stops":            run_stops();
+      "wake":             run_wake();
+      default:            fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
