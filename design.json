@@ -96,7 +96,9 @@
       "+test=errors",
       "+test=resets +case=steep",
       "+test=stops +case=steep",
-      "+test=wake +case=steep"
+      "+test=wake +case=steep",
+      "+test=stops +case=average",
+      "+test=reconfig"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,6 +25,8 @@
 #                   [8]  RECORD_EVERY
 #                   [9]  result packets
 #                   [10] record packets
+#                   [11] reconfiguration steps, reconfig case only
+#                   [12] on: input words of each step, in order
 #
 # Output order. expected.hex lists, for each completed average in sequence
 # order, its result packet followed by its record packets (32 etalon packets
@@ -38,6 +40,15 @@
 # aborted. The basis_after_stop case sends its remaining input words right
 # after the last sample of record [6], and its next trigger must wait until
 # those words are accepted and the last result of the first part has left.
+#
+# The average and reconfig cases repeat one record exactly, so every average
+# of N = 4 gives the same sums whichever complete records form it, and a
+# bench that skips or aborts records can still predict each result. The
+# reconfig case lists its input after the first average as steps, which the
+# bench sends while triggers keep running. Each step ends with a NULL packet
+# longer than the input FIFO, so s_axis_tready shows when the step's
+# configuration was taken. expected.hex holds one result for the setting
+# before the steps and one after each step that leaves RUN = 1.
 
 import argparse
 import random
@@ -78,10 +89,15 @@ class Case:
         self.records = []
         self.split_words = None
         self.split_records = None
+        self.steps = []
 
     def send(self, beats):
         self.core.input(beats)
         self.inputs += beats
+
+    def step(self, beats):
+        self.send(beats)
+        self.steps.append(len(beats))
 
     def configure(self, registers, basis_rows, run=1):
         beats = []
@@ -107,6 +123,11 @@ class Case:
         registers = self.core.registers
         results = len(self.core.averages)
         records = sum(len(a["record_packets"]) for a in self.core.averages) // 17
+        steps = []
+        if self.steps:
+            steps.append((len(self.steps), "reconfiguration steps"))
+            steps += [(words, f"input words of step {n + 1}")
+                      for n, words in enumerate(self.steps)]
         return [
             (len(self.records),                         "records"),
             (self.spacing,                              "trigger spacing, clk_adc cycles"),
@@ -119,7 +140,7 @@ class Case:
             (registers[model.REG_RECORD_EVERY],         "RECORD_EVERY"),
             (results,                                   "result packets"),
             (records,                                   "record packets"),
-        ]
+        ] + steps
 
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
@@ -287,6 +308,47 @@ def errors(terms):
     return case
 
 
+def average(terms):
+    # One record repeated exactly, two averages of four
+    case = Case("average", terms, 625)
+    registers = registers_for(UP_CHIRP, -256, 2, 0)
+    case.send(model.null_packet()
+              + case.configure(registers, basis_for(terms, UP_CHIRP, registers)))
+    etalon, gas = next(records_of([UP_CHIRP], 1, 808))
+    for _ in range(8):
+        case.trigger(etalon, gas)
+    return case
+
+
+def reconfig(terms):
+    # One record repeated exactly. Steps 1 to 4 move the grid by fractions of
+    # a fringe, step 5 stops the averages and step 6 moves the grid while
+    # stopped and starts them again.
+    case = Case("reconfig", terms, 625)
+    registers = registers_for(UP_CHIRP, -256, 2, 0)
+    case.send(model.null_packet()
+              + case.configure(registers, basis_for(terms, UP_CHIRP, registers)))
+    etalon, gas = next(records_of([UP_CHIRP], 1, 909))
+    for _ in range(4):
+        case.trigger(etalon, gas)
+    case.mark_split()
+
+    start = model.signed(registers[model.REG_GRID_START], 32)
+    fringe = model.TURN * abs(model.signed(registers[model.REG_AXIS_SCALE], 16)) // 256
+    filler = [(0, model.PKT_NULL << 28)] + [(0, 0)] * 22 + [(1, 0)]
+    for shift in (0.25, -0.25, 0.125, -0.375):
+        case.step(model.config_packet(model.REG_GRID_START, start + int(shift * fringe))
+                  + filler)
+        for _ in range(4):
+            case.trigger(etalon, gas)
+    case.step(model.config_packet(model.REG_RUN, 0) + filler)
+    case.step(model.config_packet(model.REG_GRID_START, start + int(0.375 * fringe))
+              + model.config_packet(model.REG_RUN, 1) + filler)
+    for _ in range(4):
+        case.trigger(etalon, gas)
+    return case
+
+
 def long_run(terms):
     # full-scale input at N = 4096, one average
     etalon = dict(dc=2048, amplitude=2047, ramp=0.0, noise=2.0)
@@ -300,7 +362,7 @@ def long_run(terms):
     return case
 
 
-CASES = [workload, capacity, steep, records, basis_after_stop, errors]
+CASES = [workload, capacity, steep, records, basis_after_stop, errors, average, reconfig]
 
 
 # ----------------------------------------------------------------------------

@@ -963,7 +963,10 @@ module cpa_tb;
         end
         else begin
           results_seen++;
-          if (tracked) begin
+          if (reconfig_mode) begin
+            reconfig_result(offered);
+          end
+          else if (tracked) begin
             track_result(offered);
           end
           else begin
@@ -1341,6 +1344,144 @@ module cpa_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Reconfiguration while running
+  // --------------------------------------------------------------------------
+
+  // Every average repeats one record, so a result is placed by time alone: it
+  // must leave within the latency window after the last sample of its final
+  // record, and a trigger period (800 core cycles) is longer than the window.
+  // The window is the specification's 700 core cycles plus the ADC input and
+  // output FIFO crossings.
+  localparam int STEADY  = 0;
+  localparam int PENDING = 1;
+  localparam int WAITING = 2;
+  localparam int STOPPED = 3;
+  localparam int STARTED = 4;
+
+  bit      reconfig_mode    = 1'b0;
+  real     reconfig_window  = 750.0;
+  int      step_state       = STEADY;
+  int      setting          = 0;
+  int      setting_next     = 0;
+  int      final_next       = -1;
+  int      step_boundary    = -1;
+  bit      step_stops       = 1'b0;
+  int      restart_first    = -1;
+  int      step_number      = 0;
+  int      reconfig_results = 0;
+  realtime step_accepted    = -1.0;
+  realtime stop_accepted    = -1.0;
+  int      skip_floor       = 0;
+  int      skip_ceiling     = 0;
+
+  // Records that started after the boundary average's last sample and before
+  // a time, so triggers the bench sent in that interval
+  function automatic int triggers_before(realtime limit);
+    int count = 0;
+    for (int q = step_boundary + 1; q < records_driven; q++) begin
+      if (record_start[q] > 0.0 && record_start[q] < limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void reconfig_result(realtime offered);
+    int          sequence_number;
+    logic [31:0] status;
+    int          final_record;
+    int          skipped;
+    real         latency;
+    bit          same;
+    logic [31:0] clamps;
+
+    sequence_number = int'(packet[0][11:0]);
+    status          = packet[terms + 1];
+    skipped         = int'(status[7:0]);
+    if (packet[0][27:24] != 4'(terms) || packet[0][23:12] != 12'd0 ||
+        sequence_number != (reconfig_results & 12'hFFF)) begin
+      fail($sformatf("result header %08h, expected sequence %0d", packet[0], reconfig_results));
+    end
+    reconfig_results++;
+    if (status[31:18] != 14'd0 || status[15:8] != 8'd0) begin
+      fail($sformatf("result %0d status %08h flags aborts, errors or bits above 18", sequence_number, status));
+    end
+
+    // final record of this average
+    case (step_state)
+      WAITING, STARTED: begin
+        // skips decide where the new average started
+        skip_ceiling = triggers_before((step_state == STARTED ? stop_accepted : step_accepted) + 1000.0);
+        if (skipped < skip_floor || skipped > skip_ceiling) begin
+          fail($sformatf("result %0d after step %0d counts %0d skipped triggers, the bench sent %0d before the previous result and %0d before the step was taken",
+                         sequence_number, step_number, skipped, skip_floor, skip_ceiling));
+        end
+        final_record = (step_state == STARTED ? restart_first : step_boundary + 1 + skipped) + avg_count - 1;
+      end
+      STOPPED: begin
+        fail($sformatf("result %0d while RUN = 0:%s", sequence_number, words_text(packet)));
+        return;
+      end
+      default: begin
+        final_record = final_next;
+        if (skipped != 0) begin
+          fail($sformatf("result %0d counts %0d skipped triggers, no packet was waiting", sequence_number, skipped));
+        end
+      end
+    endcase
+
+    // placed by time
+    if (final_record >= records_ended) begin
+      fail($sformatf("result %0d left before the last sample of record %0d, its average's last", sequence_number, final_record));
+    end
+    else begin
+      latency = (offered - record_end[final_record]) / core_period;
+      if (latency > reconfig_window) begin
+        fail($sformatf("result %0d left %0.1f core cycles after the last sample of record %0d, its average's last (window %0.0f)",
+                       sequence_number, latency, final_record, reconfig_window));
+      end
+      if (latency > latency_worst) begin
+        latency_worst = latency;
+      end
+    end
+
+    // values of the setting in force when the average started
+    same = 1'b1;
+    for (int t = 1; t <= terms; t++) begin
+      if (packet[t] !== expected_result_word(setting, t)) begin
+        same = 1'b0;
+      end
+    end
+    clamps = expected_result_word(setting, terms + 1);
+    if (!same || status[17:16] != clamps[17:16]) begin
+      fail($sformatf("result %0d (record %0d) differs from setting %0d\n  expected%s\n  seen    %s",
+                     sequence_number, final_record, setting,
+                     expected_text(expected_result_start[setting], terms + 2), words_text(packet)));
+    end
+    if (verbose) begin
+      $display("  result %0d completes record %0d, setting %0d, %0d skipped, latency %0.1f",
+               sequence_number, final_record, setting, skipped, latency);
+    end
+
+    final_next = final_record + avg_count;
+    case (step_state)
+      PENDING: begin
+        if (final_record == step_boundary) begin
+          skip_floor       = triggers_before(offered - 1000.0);
+          step_state       = step_stops ? STOPPED : WAITING;
+          if (!step_stops) begin
+            setting = setting_next;
+          end
+        end
+      end
+      WAITING, STARTED: begin
+        step_state = STEADY;
+      end
+      default: ;
+    endcase
+  endfunction
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1697,6 +1838,26 @@ module cpa_tb;
     hold_triggers = 1'b0;
   endtask
 
+  // ADC sleep inside record `position` of an average. The records not cut
+  // since the last matched result give the position, because nothing is
+  // skipped while triggers run freely at 100 kHz. Run in order from position
+  // 0, the events cut one average four times, and its result must still come
+  // after exactly N whole records, so every abort kept the earlier sum.
+  task automatic sleep_in_average_event(int position);
+    int whole;
+    int at;
+    do begin
+      wait_records(1);
+      whole = 0;
+      for (int q = track_next; q < records_ended; q++) begin
+        whole += !record_cut[q];
+      end
+    end while (whole % avg_count != position);
+    at = 1 + position * (RECORD_LENGTH / avg_count) + $urandom_range(RECORD_LENGTH / avg_count - 2);
+    $display("%0.1f ns: ADC sleep at sample %0d of record %0d of an average", $realtime, at, position);
+    adc_sleep_event(at, $urandom_range(3000, 200));
+  endtask
+
   task automatic run_stops();
     int order[$];
     tracked    = 1'b1;
@@ -1725,6 +1886,11 @@ module cpa_tb;
       end
       else begin
         adc_sleep_event($urandom_range(1) ? int'($urandom_range(511, 1)) : -1, $urandom_range(8000, 200));
+      end
+    end
+    if (avg_count > 1) begin
+      for (int position = 0; position < avg_count; position++) begin
+        sleep_in_average_event(position);
       end
     end
     wait_records(1);
@@ -1824,6 +1990,183 @@ module cpa_tb;
     print_tracking();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Reconfiguration while running
+  // --------------------------------------------------------------------------
+
+  // A step is sent while triggers run at 100 kHz, inside record 0 to N - 1 of
+  // an average or in the gap after its last record, and must be taken within
+  // the average in progress, its result and the step's own words. Worst case
+  // the packet reaches the core just after an average's first start word.
+  // The average then ends N - 1 trigger periods and one record (8.2 us)
+  // later, within N trigger periods of the send. Its result leaves the core
+  // within the specification's 700 core cycles, which holds stage 1, stage 2
+  // and the packer (616). The input FIFO then frees and the remaining words
+  // of the step pass at one per host cycle, well within 64 host cycles with
+  // the synchronizers. At N = 4 this is 40.0 + 8.75 + 1.28 = 50.0 us.
+  realtime step_bound = 0.0;
+
+  task automatic wait_record_start(int record, realtime offset);
+    while (records_driven <= record || record_start[record] == 0.0) begin
+      @(posedge clk_adc);
+    end
+    if ($realtime > record_start[record] + offset) begin
+      fail($sformatf("bench missed its send time in record %0d", record));
+    end
+    else begin
+      #(record_start[record] + offset - $realtime);
+    end
+  endtask
+
+  task automatic send_step(int first, int count, output realtime accepted);
+    realtime sent = $realtime;
+    send_packets(first, count);
+    while (host_queue.size() > 0 && $realtime - sent < step_bound) begin
+      @(posedge clk_host);
+    end
+    accepted = $realtime;
+    if (host_queue.size() > 0) begin
+      fail($sformatf("step %0d: s_axis_tready took %0d of %0d words within %0.0f ns",
+                     step_number, count - host_queue.size(), count, step_bound));
+      finish_run();
+    end
+    else begin
+      $display("%0.1f ns: step %0d taken after %0.0f ns (bound %0.0f)", $realtime, step_number,
+               accepted - sent, step_bound);
+    end
+  endtask
+
+  // RUN value that a step leaves, -1 when it does not write RUN
+  function automatic int step_run(int first, int count);
+    int run   = -1;
+    int start = first;
+    for (int i = first; i < first + count; i++) begin
+      if (packet_words[i][32]) begin
+        if (i - start == 1 && packet_words[start][31:28] == PKT_CONFIG &&
+            packet_words[start][7:0] == REG_RUN) begin
+          run = int'(packet_words[i][0]);
+        end
+        start = i + 1;
+      end
+    end
+    return run;
+  endfunction
+
+  task automatic wait_steady_result();
+    int seen;
+    seen = reconfig_results;
+    while (reconfig_results == seen || step_state != STEADY) begin
+      @(posedge clk_host);
+    end
+  endtask
+
+  task automatic run_reconfig();
+    int      step_count;
+    int      first;
+    int      run;
+    int      settings;
+    int      position;
+    int      average_first;
+    int      target;
+    realtime period;
+    string   place;
+
+    period     = trigger_spacing * adc_period;
+    step_count = (params.size() > 11) ? params[11] : 0;
+    settings   = 1;
+    first      = early_words;
+    run        = 1;
+    if (step_count == 0 || params.size() != 12 + step_count || avg_count < 2 || record_every != 0) begin
+      fail("reconfig needs a case with N > 1, no record output and its steps in params.hex");
+      finish_run();
+    end
+    for (int s = 0; s < step_count; s++) begin
+      if (step_run(first, params[12 + s]) == 0) begin
+        run = 0;
+      end
+      else begin
+        run = 1;
+        settings++;
+      end
+      first += params[12 + s];
+    end
+    if (first != packet_words.size() || settings != expected_result_start.size() || run != 1) begin
+      fail($sformatf("reconfig case: %0d step words and %0d settings for %0d input words and %0d results",
+                     first - early_words, settings, packet_words.size(), expected_result_start.size()));
+      finish_run();
+    end
+
+    reconfig_mode = 1'b1;
+    final_next    = avg_count - 1;
+    sink_stall    = 10;
+    step_bound    = avg_count * period + 700.0 * core_period + 64.0 * host_period;
+    deadline      = 300000.0 + (step_count + 3) * 4.0 * avg_count * period;
+    start_up();
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_steady_result();
+
+    first = early_words;
+    for (int s = 0; s < step_count; s++) begin
+      step_number = s + 1;
+      if (step_state == STOPPED) begin
+        // restart two trigger periods after the last result, inside a record
+        // whose start word meets RUN = 0, so the next record starts the average
+        #(2.0 * period);
+        target = records_driven;
+        wait_record_start(target, 1000.0 + $urandom_range(2000));
+        restart_first = target + 1;
+        setting       = setting + 1;
+        step_state    = STARTED;
+        $display("%0.1f ns: step %0d in record %0d while stopped", $realtime, step_number, target);
+        send_step(first, params[12 + s], step_accepted);
+        wait_steady_result();
+      end
+      else begin
+        position = s % (avg_count + 1);
+        wait_steady_result();
+        average_first = final_next - avg_count + 1;
+        if (position == 0) begin
+          average_first += avg_count;
+        end
+        if (position < avg_count) begin
+          target = average_first + position;
+          wait_record_start(target, 1000.0 + $urandom_range(6000));
+        end
+        else begin
+          target = average_first + avg_count - 1;
+          wait_record_start(target, RECORD_LENGTH * adc_period + 900.0);
+        end
+        step_boundary = average_first + avg_count - 1;
+        step_stops    = (step_run(first, params[12 + s]) == 0);
+        setting_next  = setting + 1;
+        step_state    = PENDING;
+        place = (position < avg_count) ? $sformatf("in record %0d of", position) : "after";
+        place = $sformatf("%s the average ending with record %0d", place, step_boundary);
+        if (step_stops) begin
+          place = {place, ", RUN = 0"};
+        end
+        $display("%0.1f ns: step %0d %s", $realtime, step_number, place);
+        if (step_stops) begin
+          send_step(first, params[12 + s], stop_accepted);
+          while (step_state != STOPPED) begin
+            @(posedge clk_host);
+          end
+        end
+        else begin
+          send_step(first, params[12 + s], step_accepted);
+          wait_steady_result();
+        end
+      end
+      first += params[12 + s];
+    end
+    wait_steady_result();
+    $display("reconfig: %0d steps, %0d results, latency_cycles %0d", step_count, reconfig_results,
+             int'($ceil(latency_worst)));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1860,6 +2203,7 @@ module cpa_tb;
       "resets":           run_resets();
       "stops":            run_stops();
       "wake":             run_wake();
+      "reconfig":         run_reconfig();
       default:            fail({"unknown run ", test_name});
     endcase
     finish_run();
