@@ -6,7 +6,7 @@
 package cpa_pkg;
 
   // Fit size
-  localparam int FIT_TERMS    = 4;
+  localparam int FIT_TERMS    = 3;
   localparam int BASIS_MACROS = (FIT_TERMS + 1) / 2;
 
   // Register addresses

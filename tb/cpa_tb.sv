@@ -1716,7 +1716,9 @@ module cpa_tb;
     end
     for (int word = 0; word < terms + 2; word += 2) begin
       host_output_reset_event(word, 1'b0);
-      host_output_reset_event(word + 1, 1'b1);
+      if (word + 1 < terms + 2) begin
+        host_output_reset_event(word + 1, 1'b1);
+      end
     end
 
     $display("%0.1f ns: core resets", $realtime);
