@@ -54,28 +54,28 @@ D16   Reset ports timed to ``clk_aon`` in shift mode left a       Minor     Rese
       3.3 ns window                                                                                                                     shift mode
 ====  ==========================================================  ========  ==========================================================  ==============================
 
-2. Review of the revised plan
-=============================
+2. Second reading of the plan
+============================
 
-The revised plan was reviewed again with the same method. The cases and their changes are given in
-the following table, and the outcome of each is recorded once its run has passed.
+A second reading of the plan and the requirements found the cases in the following table. Each
+outcome names the run that shows it.
 
-====  ==========================================================  ==========================================================  =======
+====  ==========================================================  ==========================================================  ====================================
 No.   Failing case                                                Change                                                      Outcome
-====  ==========================================================  ==========================================================  =======
-R1    At 100 kHz the core was never quiet, so a waiting packet    While a packet waits, no new average starts and its         open
+====  ==========================================================  ==========================================================  ====================================
+R1    At 100 kHz the core was never quiet, so a waiting packet    While a packet waits, no new average starts and its         fixed, test=reconfig
       was never applied                                           triggers are skipped and counted
-R2    Axis entries 0 to 14 and 497 to 511 had incomplete FIR      The axis uses entries 15 to 496 only                        open
+R2    Axis entries 0 to 14 and 497 to 511 had incomplete FIR      The axis uses entries 15 to 496 only                        fixed, model self-test, test=steep
       windows
-R3    After an ADC wake-up, capture could start a record while    Capture leaves the pause only after 3 consecutive low       open
+R3    After an ADC wake-up, capture could start a record while    Capture leaves the pause only after 3 consecutive low       fixed, test=wake
       the core clock was still stopped, from stale                reads of the pause request
       synchronizer contents
-R4    A one-sided reset cleared FIFO registers that fed the       FIFO halves are cleared only when both sides are in         open
+R4    A one-sided reset cleared FIFO registers that fed the       FIFO halves are cleared only when both sides are in         fixed, test=resets
       running side                                                reset, and a one-sided reset is signalled through
                                                                   synchronizers
-R5    A host reset lost the packet position on both streams       Input is discarded through the first ``s_axis_tlast``,      open
+R5    A host reset lost the packet position on both streams       Input is discarded through the first ``s_axis_tlast``,      fixed, test=resets
                                                                   and output starts with an abort word
 R6    Record output at 100 kHz costs triggers, because a readout  Not fixed in this design. The rule is stated in the         open
       of 1,088 host cycles holds its bank pair past the next      Bergamot-CPA Interface, and skipped triggers are counted
       triggers that need it
-====  ==========================================================  ==========================================================  =======
+====  ==========================================================  ==========================================================  ====================================
