@@ -55,7 +55,7 @@ D16   Reset ports timed to ``clk_aon`` in shift mode left a       Minor     Rese
 ====  ==========================================================  ========  ==========================================================  ==============================
 
 2. Second reading of the plan
-============================
+=============================
 
 A second reading of the plan and the requirements found the cases in the following table. Each
 outcome names the run that shows it.
