@@ -392,8 +392,13 @@ module cpa_averager (
   logic [23:0] etalon_total;
   logic [23:0] gas_total;
 
-  assign etalon_previous = add_first ? 24'd0 : et_rdata1[!add_bank][23:0];
-  assign gas_previous    = add_first ? 24'd0 : gas_rdata1[!add_bank][23:0];
+  logic [31:0] etalon_source;
+  logic [31:0] gas_source;
+
+  assign etalon_source   = add_bank ? et_rdata1[0] : et_rdata1[1];
+  assign gas_source      = add_bank ? gas_rdata1[0] : gas_rdata1[1];
+  assign etalon_previous = add_first ? 24'd0 : etalon_source[23:0];
+  assign gas_previous    = add_first ? 24'd0 : gas_source[23:0];
   assign etalon_total    = etalon_previous + {12'd0, add_etalon};
   assign gas_total       = gas_previous + {12'd0, add_gas};
 

@@ -115,7 +115,10 @@ module cpa_line_fit
 
   always_comb begin
     for (int t = 0; t < FIT_TERMS; t++) begin
-      coefficient[t] = basis_rdata[t / 2][16 * (t % 2) +: 16];
+      logic [31:0] word;
+
+      word = basis_rdata[t / 2];
+      coefficient[t] = (t % 2 == 1) ? word[31:16] : word[15:0];
     end
   end
 

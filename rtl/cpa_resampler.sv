@@ -385,8 +385,8 @@ module cpa_resampler (
   logic [7:0]               output_count;
 
   assign gas_bank_select = fraction_tag[0];
-  assign sample_low      = gas_rdata0[gas_bank_select][23:0];
-  assign sample_high     = gas_rdata1[gas_bank_select][23:0];
+  assign sample_low      = gas_bank_select ? gas_rdata0[1][23:0] : gas_rdata0[0][23:0];
+  assign sample_high     = gas_bank_select ? gas_rdata1[1][23:0] : gas_rdata1[0][23:0];
   assign product_sum     = (41'(product_high) <<< 8) + 41'(product_low);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -230,7 +230,12 @@ module cpa_result_packer
 
   logic [23:0] arrive_word;
 
-  assign arrive_word = arrive_channel ? ro_gas_rdata0[readout_pair][23:0] : ro_et_rdata0[readout_pair][23:0];
+  logic [31:0] arrive_etalon;
+  logic [31:0] arrive_gas;
+
+  assign arrive_etalon = readout_pair ? ro_et_rdata0[1] : ro_et_rdata0[0];
+  assign arrive_gas    = readout_pair ? ro_gas_rdata0[1] : ro_gas_rdata0[0];
+  assign arrive_word   = arrive_channel ? arrive_gas[23:0] : arrive_etalon[23:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
