@@ -98,7 +98,8 @@
       "+test=stops +case=steep",
       "+test=wake +case=steep",
       "+test=stops +case=average",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=steep +case=rough"
     ]
   },
   "spec": "doc/interface.rst",

@@ -349,6 +349,22 @@ def reconfig(terms):
     return case
 
 
+def rough(terms):
+    # A faint steep chirp, so that one unit of X or Y moves the phase, and
+    # full-scale random gas, so that every interpolation fraction shows in
+    # the fit. The 1.5 axis scale makes axis steps above 2^14.
+    case = Case("rough", terms, 625)
+    etalon = dict(dc=2048, amplitude=60, ramp=0.0, noise=0.0)
+    registers = registers_for(STEEP_CHIRP, -384, 0, 0)
+    case.send(model.null_packet()
+              + case.configure(registers, basis_for(terms, STEEP_CHIRP, registers)))
+    generator = random.Random(1001)
+    for etalon_samples, _ in records_of([STEEP_CHIRP, DOWN_CHIRP], 4, 1002, etalon):
+        gas_samples = [generator.randrange(4096) for _ in etalon_samples]
+        case.trigger(etalon_samples, gas_samples)
+    return case
+
+
 def long_run(terms):
     # full-scale input at N = 4096, one average
     etalon = dict(dc=2048, amplitude=2047, ramp=0.0, noise=2.0)
@@ -362,7 +378,7 @@ def long_run(terms):
     return case
 
 
-CASES = [workload, capacity, steep, records, basis_after_stop, errors, average, reconfig]
+CASES = [workload, capacity, steep, records, basis_after_stop, errors, average, reconfig, rough]
 
 
 # ----------------------------------------------------------------------------

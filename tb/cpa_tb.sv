@@ -383,6 +383,8 @@ module cpa_tb;
   realtime reset_assert_time  = 0.0;
   realtime reset_release_time = 0.0;
   realtime last_io_reset      = -1.0e9;
+  realtime last_error_sent    = -1.0e9;
+  bit      clean_status_due   = 1'b0;
 
   // The power manager must lower both requests before it releases rst_aon_n
   always @(posedge rst_aon_n) begin
@@ -437,6 +439,7 @@ module cpa_tb;
 
   // Four-phase stop and restart of clk_core or clk_host
   int  restart_worst  = 0;
+  int  restart_best   = 1000;
   int  stops_done[2]  = '{0, 0};
 
   task automatic stop_domain(int domain, output bit stopped);
@@ -485,6 +488,17 @@ module cpa_tb;
     if (waited > 16) begin
       fail($sformatf("%s restart acknowledged after %0d clk_aon cycles (limit 16)",
                      domain == 0 ? "core" : "host", waited));
+    end
+
+    // The acknowledge may only fall once the gate enable has come back as the
+    // echo: request register, sequencer state and the two-flop echo
+    // synchronizer take four clk_aon edges at least.
+    if (waited < 4) begin
+      fail($sformatf("%s acknowledge fell %0d clk_aon cycles after the request, before the clock could restart",
+                     domain == 0 ? "core" : "host", waited));
+    end
+    if (waited < restart_best) begin
+      restart_best = waited;
     end
     stops_done[domain]++;
   endtask
@@ -578,6 +592,8 @@ module cpa_tb;
 
   bit          monitor_on        = 1'b0;
   bit          sink_hold         = 1'b0;
+  bit          hold_last_beats   = 1'b0;
+  bit          last_held         = 1'b0;
   bit          expect_host_abort = 1'b1;
   logic [31:0] packet[$];
   realtime     packet_offer_time = -1.0;
@@ -601,9 +617,12 @@ module cpa_tb;
       data  = m_axis_tdata;
       last  = m_axis_tlast;
 
-      // no transfer while the host logic is in reset
+      // no transfer while the host logic is in reset or stopped
       if (monitor_on && !rst_host_n && (m_axis_tvalid || s_axis_tready)) begin
         fail($sformatf("rst_host_n low with m_axis_tvalid %0d, s_axis_tready %0d", m_axis_tvalid, s_axis_tready));
+      end
+      if (monitor_on && rst_aon_n && pm_host_stop_req && pm_host_stop_ack && (m_axis_tvalid || s_axis_tready)) begin
+        fail($sformatf("host stopped with m_axis_tvalid %0d, s_axis_tready %0d", m_axis_tvalid, s_axis_tready));
       end
       @(posedge clk_host);
       if (monitor_on) begin
@@ -648,6 +667,13 @@ module cpa_tb;
       end
       #1;
       m_axis_tready = !sink_hold && ($urandom_range(99) >= sink_stall);
+      if (valid && ready && last) begin
+        last_held = 1'b0;
+      end
+      if (hold_last_beats && m_axis_tvalid && m_axis_tlast && !last_held) begin
+        m_axis_tready = 1'b0;
+        last_held     = 1'b1;
+      end
     end
   end
 
@@ -684,6 +710,10 @@ module cpa_tb;
   int      adc_reset_count   = 0;
 
   bit      excuse_open = 1'b0;
+
+  // Reset release followed by a record on the first cycle that may start one
+  bit      release_request = 1'b0;
+  bit      release_done    = 1'b0;
 
   task automatic adc_tick();
     @(posedge clk_adc);
@@ -818,6 +848,38 @@ module cpa_tb;
     adc_idle = 1'b1;
   endtask
 
+  // rst_adc_n is asserted and released a quarter period after a clk_adc
+  // edge, so the edges after release are counted exactly. The synchronizer
+  // takes two edges and paused falls on the third low pause read, two edges
+  // later, so the trigger driven after the fourth edge starts the record.
+  // The one driven a cycle earlier, with other data, must be ignored.
+  task automatic adc_release_record();
+    int outcome;
+    adc_tick();
+    adc_gap_cycle();
+    #(adc_period / 4.0 - 1.0);
+    rst_adc_n = 1'b0;
+
+    // 21 cycles (336 ns) cover the 334 ns minimum reset length
+    for (int i = 0; i < 21; i++) begin
+      adc_tick();
+      adc_gap_cycle();
+    end
+    #(adc_period / 4.0 - 1.0);
+    rst_adc_n = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      adc_tick();
+      adc_gap_cycle();
+    end
+    adc_tick();
+    adc_trigger = 1'b1;
+    adc_data    = ~sample(records_driven, 0);
+    adc_tick();
+    drive_record(1'b1, outcome);
+    release_request = 1'b0;
+    release_done    = 1'b1;
+  endtask
+
   // Ordered runs: the case's records in order at its spacing, with the
   // remaining packets sent after record split_record.
   task automatic adc_ordered();
@@ -859,6 +921,9 @@ module cpa_tb;
       else if (sleep_request && sleep_at < 0) begin
         adc_sleep_sequence(1'b1);
         continue;
+      end
+      else if (release_request) begin
+        adc_release_record();
       end
       else if (hold_triggers) begin
         adc_tick();
@@ -1152,8 +1217,15 @@ module cpa_tb;
       fail($sformatf("result status %08h has bits above 18", status));
     end
     // a reset may cut an input packet, which is then an input error
-    if (status[18] && $realtime - last_io_reset > 100000.0 && last_sequence >= 0) begin
+    if (status[18] && $realtime - last_io_reset > 100000.0 && $realtime - last_error_sent > 100000.0 &&
+        last_sequence >= 0) begin
       fail($sformatf("result %0d flags an input error, none was sent", sequence_number));
+    end
+    if (clean_status_due) begin
+      clean_status_due = 1'b0;
+      if (status[18]) begin
+        fail($sformatf("result %0d flags an input error from before the resets of all domains", sequence_number));
+      end
     end
 
     // sequence number
@@ -1535,6 +1607,16 @@ module cpa_tb;
     wait_outputs(100000.0 + expected_words.size() * 4.0 * host_period);
   endtask
 
+  // The sink holds off for three trigger periods after the second result, so
+  // that later results queue in the output FIFO. As every last beat is held
+  // for a cycle, it then waits with the next packet's first word behind it.
+  task automatic sink_hold_after(int result);
+    wait (next_result >= result);
+    sink_hold = 1'b1;
+    #(3.0 * trigger_spacing * adc_period);
+    sink_hold = 1'b0;
+  endtask
+
   task automatic run_workload();
     run_ordered();
     $display("FIGURE latency_cycles %0d", int'($ceil(latency_worst)));
@@ -1689,6 +1771,27 @@ module cpa_tb;
     recover(mask);
   endtask
 
+  // Resets of all domains after single-word packets of an unknown type.
+  // The input FIFO may still hold them, and they must not reach the core
+  // after the resets, so the next result reports no input error.
+  task automatic stale_input_event(int count);
+    for (int i = 0; i < count; i++) begin
+      host_queue.push_back({1'b1, 4'h3, 28'(i)});
+    end
+    last_error_sent = $realtime;
+    wait_input_sent(100000.0);
+    last_error_sent = $realtime;
+    #($urandom_range(400) + 0.5);
+    $display("%0.1f ns: resets of all domains after %0d error packets", $realtime, count);
+    reset_pulse(RESET_CORE | RESET_ADC | RESET_HOST | RESET_AON);
+    clean_status_due = 1'b1;
+    #(40.0 * adc_period);
+    recover(RESET_CORE | RESET_ADC | RESET_HOST);
+    if (clean_status_due) begin
+      fail("no result after the resets of all domains");
+    end
+  endtask
+
   task automatic run_resets();
     int core_points[$];
     tracked    = 1'b1;
@@ -1708,6 +1811,14 @@ module cpa_tb;
     $display("%0.1f ns: ADC resets", $realtime);
     for (int i = 0; i < 8; i++) begin
       adc_reset_event(i == 7 ? -1 : (i < 3 ? i : (i == 3 ? 255 : 506 + i - 1)));
+    end
+
+    $display("%0.1f ns: records at ADC reset release", $realtime);
+    for (int i = 0; i < 2; i++) begin
+      release_done    = 1'b0;
+      release_request = 1'b1;
+      wait (release_done);
+      wait_records(2);
     end
 
     $display("%0.1f ns: host resets", $realtime);
@@ -1741,6 +1852,8 @@ module cpa_tb;
     for (int i = 0; i < 6; i++) begin
       together_event();
     end
+    stale_input_event(12);
+    stale_input_event(11);
 
     wait_records(3);
     drain_tracked(200000.0);
@@ -1754,12 +1867,19 @@ module cpa_tb;
   bit host_stops_done = 1'b0;
   int sleeps_done     = 0;
 
+  // Two of the stops also pulse rst_host_n while the host clock is off. The
+  // domain must stay in reset until the clock restarts, so the ports stay idle.
   task automatic host_stopper(int count);
     bit stopped;
     for (int i = 0; i < count; i++) begin
       #($urandom_range(30000, 5000));
       stop_domain(1, stopped);
       #($urandom_range(15000, 500));
+      if (stopped && (i == 2 || i == count - 1)) begin
+        $display("%0.1f ns: rst_host_n in a host stop", $realtime);
+        reset_pulse(RESET_HOST);
+        #($urandom_range(3000, 1000));
+      end
       restart_domain(1);
     end
     host_stops_done = 1'b1;
@@ -1910,6 +2030,7 @@ module cpa_tb;
     $display("stops records_corrupted %0d", corrupted);
     $display("stops records_aborted %0d", aborted_total);
     $display("stops restart_worst_aon_cycles %0d", restart_worst);
+    $display("stops restart_best_aon_cycles %0d", restart_best);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2193,7 +2314,15 @@ module cpa_tb;
       "workload":         begin sink_stall = 10; run_workload(); end
       "capacity":         run_capacity();
       "records":          run_records();
-      "steep":            begin sink_stall = 25; source_gap = 20; run_ordered(); end
+      "steep":            begin
+        sink_stall      = 25;
+        source_gap      = 20;
+        hold_last_beats = 1'b1;
+        fork
+          sink_hold_after(2);
+        join_none
+        run_ordered();
+      end
       "errors":           begin sink_stall = 25; source_gap = 20; run_ordered(); end
       "basis_after_stop": begin
         if (split_record < 0) begin
