@@ -91,7 +91,7 @@
       "+test=workload",
       "+test=capacity",
       "+test=steep",
-      "+test=records",
+      "+test=records +case=record_pairs",
       "+test=basis_after_stop",
       "+test=errors",
       "+test=resets +case=steep",

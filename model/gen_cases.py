@@ -249,6 +249,18 @@ def records(terms):
     return case
 
 
+def record_pairs(terms):
+    # Every third average is output, so the readouts alternate between the
+    # two bank pairs.
+    case = Case("record_pairs", terms, 1300)
+    registers = registers_for(LATE_CHIRP, -256, 0, 3)
+    case.send(model.null_packet()
+              + case.configure(registers, basis_for(terms, LATE_CHIRP, registers)))
+    for etalon, gas in records_of([LATE_CHIRP], 12, 1101):
+        case.trigger(etalon, gas)
+    return case
+
+
 def basis_after_stop(terms):
     case = Case("basis_after_stop", terms, 625)
     registers = registers_for(UP_CHIRP, -256, 1, 0)
@@ -378,7 +390,8 @@ def long_run(terms):
     return case
 
 
-CASES = [workload, capacity, steep, records, basis_after_stop, errors, average, reconfig, rough]
+CASES = [workload, capacity, steep, records, record_pairs, basis_after_stop, errors, average, reconfig,
+         rough]
 
 
 # ----------------------------------------------------------------------------

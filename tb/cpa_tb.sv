@@ -1312,6 +1312,7 @@ module cpa_tb;
                status[7:0], status[15:8]);
     end
     sequence_record[sequence_number] = found;
+    stall_check(found, status, sequence_number);
     completed += avg_count;
     latency = (offered - record_end[found]) / core_period;
     if (latency < 1500.0) begin
@@ -1356,6 +1357,34 @@ module cpa_tb;
         fail($sformatf("record packet %08h word %0d is %08h, expected %08h",
                        packet[0], i + 1, packet[i + 1], {8'd0, expected}));
         return;
+      end
+    end
+  endfunction
+
+  // Input error while a result waits for the sink. The result pending at
+  // the send must not flag the error, and the next one must flag it and come
+  // from a record that started after the sink was released.
+  int      stall_last_record = -1;
+  realtime stall_release     = -1.0;
+  bit      stall_flag_due    = 1'b0;
+
+  function automatic void stall_check(int record, logic [31:0] status, int sequence_number);
+    if (stall_last_record < 0) begin
+      return;
+    end
+    if (record <= stall_last_record) begin
+      if (status[18]) begin
+        fail($sformatf("result %0d flags the input error sent after its last record %0d", sequence_number, record));
+      end
+    end
+    else if (stall_flag_due) begin
+      stall_flag_due = 1'b0;
+      if (!status[18]) begin
+        fail($sformatf("result %0d after the stalled input error does not flag it", sequence_number));
+      end
+      if (stall_release < 0.0 || record_start[record] < stall_release) begin
+        fail($sformatf("result %0d completes record %0d, which started before the sink took the result ahead of the input packet",
+                       sequence_number, record));
       end
     end
   endfunction
@@ -1628,6 +1657,97 @@ module cpa_tb;
     latency_limit = 700.0 + (17.0 + 32.0) * host_period / core_period;
     run_ordered();
     $display("records latency_cycles %0d (limit %0d)", int'($ceil(latency_worst)), int'(latency_limit));
+  endtask
+
+  // Input error sent once the output FIFO (32 words) and the output register
+  // refuse the last result of a burst. The core is then quiet apart from that
+  // result, so the packet waits for the sink alone, and the triggers until
+  // then are skipped and counted.
+  task automatic stalled_error_event();
+    int burst;
+    int release_record;
+    burst = 33 / (terms + 2) + 1;
+    tracked       = 1'b1;
+    track_next    = records_ended;
+    last_sequence = int'(expected_result_word(next_result - 1, 0) & 32'hFFF);
+    deadline      = $realtime + 600000.0;
+    sink_hold     = 1'b1;
+    traffic_on    = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(burst);
+
+    stall_last_record = records_ended - 1;
+    stall_flag_due    = 1'b1;
+    host_queue.push_back({1'b1, 4'h7, 28'd0});
+    last_error_sent   = $realtime;
+    $display("%0.1f ns: input error sent with the sink held after record %0d", $realtime, stall_last_record);
+
+    // release well inside the third trigger period after the burst
+    release_record = stall_last_record + 3;
+    while (records_driven <= release_record || record_start[release_record] == 0.0) begin
+      @(posedge clk_adc);
+    end
+    #(3000.0);
+    stall_release = $realtime;
+    sink_hold     = 1'b0;
+    wait_records(4);
+    drain_tracked(200000.0);
+    if (stall_flag_due) begin
+      fail("no result after the stalled input error");
+    end
+    print_tracking();
+  endtask
+
+  // Core reset inside a basis load that rewrites the loaded row of term 0
+  // with packet types in the ignored bits [31:28]. The tail left in the input
+  // FIFO must be discarded up to the next first word, so the row, the
+  // registers and the results keep their values.
+  task automatic cut_basis_event();
+    int header;
+    int base;
+    header = -1;
+    for (int i = 0; i + 256 < early_words; i++) begin
+      if ((i == 0 || packet_words[i - 1][32]) && packet_words[i][31:28] == PKT_BASIS &&
+          packet_words[i][2:0] == 3'd0) begin
+        header = i;
+      end
+    end
+    if (header < 0) begin
+      fail("case has no basis load of term 0 to repeat");
+      return;
+    end
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(2);
+
+    base = host_words_sent;
+    host_queue.push_back(packet_words[header]);
+    for (int k = 1; k <= 256; k++) begin
+      host_queue.push_back({k == 256, (k % 2) ? PKT_CONFIG : PKT_BASIS, 12'(k), packet_words[header + k][15:0]});
+    end
+    wait (host_words_sent >= base + 60);
+    at_random_phase(host_period);
+    $display("%0.1f ns: rst_core_n in a basis load, %0d words sent", $realtime, host_words_sent - base);
+    last_error_sent = $realtime;
+    reset_pulse(RESET_CORE);
+    wait_input_sent(100000.0);
+    recover(RESET_CORE);
+    last_error_sent = $realtime;
+    wait_records(3);
+    drain_tracked(200000.0);
+    print_tracking();
+  endtask
+
+  task automatic run_errors();
+    sink_stall = 25;
+    source_gap = 20;
+    run_ordered();
+    stalled_error_event();
+    cut_basis_event();
   endtask
 
   task automatic run_capacity();
@@ -2323,7 +2443,7 @@ module cpa_tb;
         join_none
         run_ordered();
       end
-      "errors":           begin sink_stall = 25; source_gap = 20; run_ordered(); end
+      "errors":           run_errors();
       "basis_after_stop": begin
         if (split_record < 0) begin
           fail("basis_after_stop needs params.hex lines 4 and 5");
