@@ -1,0 +1,248 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, keep-out, macros, pins and taps
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage_setup.tcl]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The core less the keep-out must hold cells and macros at the target
+# utilization. With width W, height W / aspect, margin m and keep-out side
+# W * fraction, that area is a*W^2 - b*W + c.
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set m      $core_margin
+set a      [expr {1.0 / $aspect_ratio - $keepout_fraction ** 2}]
+set b      [expr {2.0 * $m * (1.0 + 1.0 / $aspect_ratio) - 2.0 * $m * $keepout_fraction}]
+set c      [expr {3.0 * $m * $m - $needed}]
+set die_width  [expr {(($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a))}]
+set die_width  [expr {ceil($die_width / 0.46) * 0.46}]
+set die_height [expr {ceil($die_width / $aspect_ratio / 2.72) * 2.72}]
+
+initialize_floorplan -site unithd \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+source $platform_dir/make_tracks.tcl
+
+set core      [$block getCoreArea]
+set core_xmin [expr {[$core xMin] / double($dbu)}]
+set core_ymin [expr {[$core yMin] / double($dbu)}]
+set core_xmax [expr {[$core xMax] / double($dbu)}]
+set core_ymax [expr {[$core yMax] / double($dbu)}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
+  $cell_area $macro_area $die_width $die_height]
+
+# ------------------------------------------------------------------------------
+# Keep-out
+# ------------------------------------------------------------------------------
+
+# Square for the SoC's process and temperature monitor at the north-west
+# corner: no cells and no met1 to met4 inside it, met5 may cross.
+set keepout_side [expr {$die_width * $keepout_fraction}]
+set keepout [list 0 [expr {$die_height - $keepout_side}] $keepout_side $die_height]
+set keepout_dbu {}
+foreach value $keepout {
+  lappend keepout_dbu [expr {round($value * $dbu)}]
+}
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer_name $keepout_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_dbu
+}
+
+# Rows that reach into the keep-out start again east of it, far enough
+# that the met1 rails' line ends stay outside too.
+lassign $keepout_dbu keepout_xmin keepout_ymin keepout_xmax keepout_ymax
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_ymin || [$box xMin] >= $keepout_xmax} continue
+  set name    [$row getName]
+  set site    [$row getSite]
+  set orient  [$row getOrient]
+  set spacing [$row getSpacing]
+  set start   [expr {[$box xMin] + int(ceil(double($keepout_xmax + $dbu - [$box xMin]) / $spacing)) * $spacing}]
+  set count   [expr {([$box xMax] - $start) / $spacing}]
+  set y       [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL $count $spacing
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Rows along the data flow from west to east. Etalon banks and axis map 1
+# are mirrored so that their port-1 data faces the central band, and the
+# lower basis macro is mirrored so that both port-0 edges face one channel.
+set macro_plan {
+  u_bank_etalon_0 north MX
+  u_bank_etalon_1 north MX
+  u_axis_map_1    north MX
+  u_bank_gas_0    south R0
+  u_bank_gas_1    south R0
+  u_axis_map_0    south R0
+  u_basis_0       basis MX
+  u_basis_1       basis R0
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+proc find_macro {macros unit} {
+  foreach inst $macros {
+    if {[regexp "^${unit}\[./\]" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "floorplan: no macro found for $unit"
+}
+
+# Top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly
+# past the SRAMs' pins; other offsets overflowed at their mouths.
+proc top_below {limit} {
+  global macro_top_pitch macro_top_offset
+  return [expr {floor(($limit - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+}
+proc top_above {limit} {
+  global macro_top_pitch macro_top_offset
+  return [expr {ceil(($limit - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+}
+proc on_sites {x} {
+  return [expr {round($x / 0.46) * 0.46}]
+}
+
+set north_x [on_sites [expr {$keepout_side + $macro_channel + 1.0}]]
+set south_x [on_sites [expr {$core_xmin + $macro_edge_gap + 1.0}]]
+set placed  {}
+
+# place_macro snaps to the pin grid by up to a micron, so each next macro
+# starts from the placed edge with that much to spare.
+foreach {unit row orientation} $macro_plan {
+  set inst   [find_macro $macros $unit]
+  set master [$inst getMaster]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  switch $row {
+    north {
+      set x $north_x
+      set y [expr {[top_below [expr {$core_ymax - $macro_edge_gap}]] - $height}]
+    }
+    south {
+      set x $south_x
+      set y [expr {[top_above [expr {$core_ymin + $macro_edge_gap + $height}]] - $height}]
+    }
+    basis {
+      set x [on_sites [expr {$core_xmax - $macro_edge_gap - $width}]]
+      if {![info exists basis_top]} {
+        set y [expr {[top_above [expr {$core_ymin + $macro_edge_gap + $height}]] - $height}]
+      } else {
+        set y [expr {[top_above [expr {$basis_top + $macro_channel + 1.0 + $height}]] - $height}]
+      }
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+
+  set box [$inst getBBox]
+  set box [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  lappend placed [list $unit {*}$box]
+  switch $row {
+    north { set north_x [on_sites [expr {[lindex $box 2] + $macro_channel + 1.0}]] }
+    south { set south_x [on_sites [expr {[lindex $box 2] + $macro_channel + 1.0}]] }
+    basis { set basis_top [lindex $box 3] }
+  }
+}
+
+# Every pair of macros keeps a routing channel between them
+foreach first $placed {
+  foreach second $placed {
+    if {[lindex $first 0] >= [lindex $second 0]} continue
+    lassign $first  name1 ax1 ay1 ax2 ay2
+    lassign $second name2 bx1 by1 bx2 by2
+    set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+    set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+    if {max($gap_x, $gap_y) < $macro_channel - 0.5} {
+      error [format "floorplan: %s and %s are %.1f um apart" $name1 $name2 [expr {max($gap_x, $gap_y)}]]
+    }
+  }
+}
+if {$north_x - $macro_channel > $core_xmax} {
+  error "floorplan: the north row runs past the core"
+}
+
+# Soft blockages over the channels between the macros of a row keep the
+# placer from filling their mouths.
+foreach {first second} {u_bank_etalon_0 u_bank_etalon_1 u_bank_etalon_1 u_axis_map_1
+                         u_bank_gas_0 u_bank_gas_1 u_bank_gas_1 u_axis_map_0} {
+  set a [lsearch -inline -index 0 $placed $first]
+  set b [lsearch -inline -index 0 $placed $second]
+  set channel [odb::dbBlockage_create $block \
+    [expr {round([lindex $a 3] * $dbu)}] [expr {round([lindex $a 2] * $dbu)}] \
+    [expr {round([lindex $b 1] * $dbu)}] [expr {round([lindex $a 4] * $dbu)}]]
+  $channel setSoft
+}
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+
+# The core root mux and gate sit at the die centre, so that clk_test's
+# insertion in shift mode stays within its limit through the core tree.
+set centre_x [on_sites [expr {$die_width / 2.0}]]
+set centre_y [expr {round($die_height / 2.0 / 2.72) * 2.72}]
+foreach unit {u_core_mux u_core_root_gate} {
+  foreach inst [$block getInsts] {
+    if {[regexp "^${unit}\[./\]" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      set centre_x [expr {$centre_x + 8.28}]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set west_pins  [get_ports {clk_adc adc_data[*] adc_trigger adc_sleep}]
+set east_pins  [get_ports {clk_host s_axis_* m_axis_*}]
+set south_pins [get_ports {clk_core clk_aon clk_test rst_* pm_* test_mode scan_en scan_in[*] scan_out[*]}]
+
+set keepout_bottom [expr {$die_height - $keepout_side}]
+set_io_pin_constraint -pin_names $west_pins  -region [format "left:0-%.2f" [expr {$keepout_bottom - 20.0}]]
+set_io_pin_constraint -pin_names $east_pins  -region right:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+cut_rows -halo_width_x 2 -halo_width_y 2
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
