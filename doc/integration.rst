@@ -72,7 +72,12 @@ matter to the host software.
 * Packets are applied only when the core is quiet. While a packet waits, triggers are skipped and
   counted, so configuration is best sent with RUN = 0 or between bursts.
 * The basis memory is not reset, so every term must be loaded after power-up.
-* AXIS_SCALE must be negative for a rising axis, whatever the chirp direction.
+* AXIS_SCALE must be negative for a rising axis, whatever the chirp direction. Its reset value
+  0x0100 (+1.0) gives a falling axis, so it is written before RUN (Bergamot-CPA Interface,
+  section 3).
+* A host that stops taking output loses no result, but the pending result and the next completed
+  average then hold both bank pairs, and every trigger is skipped and counted until output flows
+  again.
 * Record output at 100 kHz should be requested for every third average or less often, and each
   output still costs triggers, as given in the Bergamot-CPA Interface, section 6.
 
@@ -112,7 +117,9 @@ South   clk_core, clk_aon, clk_test, rst_*_n, pm_*                 clk_aon     3
 South   test_mode, scan_en, scan_in[10:0], scan_out[10:0]          clk_test    shift mode only
 ======  =========================================================  ==========  ==========================
 
-Ports are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load. The keep-out
-square at the north-west corner is reserved for the SoC's process and temperature monitor. The
+Ports are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load. The current
+outline is 3032.32 um by 2023.68 um. It follows the synthesized cell area until RTL freeze, which
+has not yet been reached, and is fixed from then on. The keep-out square at the north-west corner,
+about 303 um on a side, is reserved for the SoC's process and temperature monitor. The
 block places no cells and routes no met1 to met4 inside it, and only its met5 power straps cross
 it.

@@ -6,8 +6,8 @@ The block ``cpa`` takes two 12-bit ADC channels framed into 512-sample records b
 averages 2^AVG_EXP records, derives an optical-frequency axis from the etalon channel, resamples the
 gas-cell channel onto a 256-point grid of that axis and projects it onto K basis rows. Results leave
 on an AXI4-Stream master, and configuration and basis loads arrive in-band on an AXI4-Stream slave.
-K is ``FIT_TERMS`` in the RTL package (4 at present, 3 to 6 allowed). This document gives everything
-that is visible at the ports. Sizes, budgets and the floorplan are in the Bergamot-CPA Specification.
+K is ``FIT_TERMS`` in the RTL package and is 3 in this design. This document gives everything that
+is visible at the ports. Sizes, budgets and the floorplan are in the Bergamot-CPA Specification.
 
 1. Ports
 ========
@@ -80,10 +80,12 @@ started (section 6).
 2.3 Completion
 --------------
 
-A completed average is held in its bank pair until the resampler has walked it and, if it is
-output, until its records have been read out. The phase chain writes the axis within 48 core cycles
-of the last accumulate, and the result packet's first word leaves the core domain within 700 core
-cycles of the last accumulate.
+A completed average is held in its bank pair until its result packet is complete in the output FIFO
+and, if it is output, until its records have been read out. Stage 2 starts the next completed
+average only once the fit and the previous result are clear, so a host that stops taking output
+holds both pairs (section 6), and no completed result is dropped. The phase chain writes the axis
+within 48 core cycles of the last accumulate, and the result packet's first word leaves the core
+domain within 700 core cycles of the last accumulate while the output FIFO has room.
 
 3. Registers
 ============
@@ -97,7 +99,8 @@ Address  Name            Bits     Reset        Function
 0x00     RUN             [0]      0            1: triggers start averages. 0: triggers are ignored
 0x01     AVG_EXP         [3:0]    0            N = 2^AVG_EXP records per average. Values above 12
                                                act as 12
-0x02     AXIS_SCALE      [15:0]   0x0100       signed axis scale, 8 fraction bits
+0x02     AXIS_SCALE      [15:0]   0x0100       signed axis scale, 8 fraction bits. Negative for a
+                                               rising axis
 0x03     GRID_START      [31:0]   0x00000000   signed first grid value
 0x04     GRID_STEP       [15:0]   0x0100       unsigned grid spacing
 0x05     RECORD_EVERY    [7:0]    0            0: no record output. M: every M-th average is output
@@ -105,11 +108,12 @@ Address  Name            Bits     Reset        Function
 
 The basis memory is not reset. All K rows must be loaded after power-up before RUN is set.
 
-The measured phase falls with the sample index for every chirp direction, because a real fringe
-signal carries no sign of its frequency. A rising axis therefore needs a negative AXIS_SCALE
-(0xFF00 is -1.0). With the reset value 0x0100 the axis falls, and every grid point is clamped.
-For a down-chirp the rising axis runs towards lower optical frequency, and the basis rows must be
-computed in that order.
+With the signs of HQ in section 4.2, the measured phase falls with the sample index for either chirp
+direction, because a real fringe signal carries no sign of its frequency and the filter pair sets
+the direction of rotation. A rising axis therefore needs a negative AXIS_SCALE (0xFF00 is -1.0). The
+reset value 0x0100 (+1.0) gives a falling axis, on which every grid point is clamped, so AXIS_SCALE
+must be written before RUN is set. For a down-chirp the rising axis runs towards lower optical
+frequency, and the basis rows must be computed in that order.
 
 Record output counts completed averages since the last output. At each completed average the count
 is compared with M = RECORD_EVERY: if M is 0 the count is cleared and nothing is output, if the count
@@ -226,8 +230,8 @@ The following malformed packets are errors. Each sets status bit 18 of the next 
 5.2 Result packet
 -----------------
 
-A result packet has K + 2 words, with ``m_axis_tlast`` on the last. Its words are given in the
-following table.
+A result packet has K + 2 words (5 at K = 3), with ``m_axis_tlast`` on the last. Its words are
+given in the following table.
 
 =========  =========  ==========================================================================
 Word       Bits       Content
@@ -292,13 +296,22 @@ work (basis load against a fit)      quiet. While it waits, no new average start
                                      processed before anything else starts
 Configuration while running          Same rule: the write waits for quiet, so RUN = 0 takes effect
                                      after the average in progress and its result
-Trigger against a held bank pair     A pair is held from its last accumulate until its walk ends
-                                     and, if output, until its readout ends. A record that needs a
-                                     held pair is skipped and counted
-Record readout against bank reuse    Covered by the hold above. With N = 1 the next record into
-                                     the output pair starts two trigger periods later, so output
-                                     without skips needs 2T >= 8.2 us + latency + 21.8 us, which
-                                     is T >= 19 us at 50 MHz with ``m_axis_tready`` high
+Trigger with no free bank pair       A pair is held from its last accumulate until its result
+                                     packet is complete in the output FIFO and, if output, until
+                                     its readout ends. Stage 2 starts the next completed average
+                                     only once the fit and the previous result are clear. A record
+                                     that needs a held pair is not started, and its trigger is
+                                     skipped and counted. With the sink stalled, the pending
+                                     result holds one pair and the next completed average the
+                                     other, so every trigger is skipped and counted until the sink
+                                     resumes. No completed result is dropped
+Record readout against bank reuse    The output pair stays held until its readout ends, and the
+                                     readout starts once its result packet is in the output FIFO.
+                                     With N = 1 the next record into that pair starts two trigger
+                                     periods later, so output without skips needs 2T >= 8.2 us +
+                                     latency + 21.8 us, which is T >= 19 us at 50 MHz with
+                                     ``m_axis_tready`` high. A stalled sink lengthens the hold,
+                                     and the triggers meanwhile are skipped and counted
 Trigger while paused (stop, sleep)   Ignored, not counted
 Trigger during a record              Ignored, not counted
 Trigger with RUN = 0                 Record discarded, not counted

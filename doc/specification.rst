@@ -11,7 +11,8 @@ by the laser trigger, and sums 1 to 4,096 records coherently. The etalon sum giv
 optical-frequency axis through a Hilbert filter pair, a CORDIC, an unwrap and a scale. The gas-cell
 sum is interpolated onto a uniform 256-point grid of that axis and projected onto K pseudo-inverse
 rows, which give line areas and baseline terms. The block is built flat in sky130hd with a core
-clock of 80 MHz, eight SRAM macros at K = 4 and about 38,000 cells. What is visible at the ports,
+clock of 80 MHz, K = 3 fit terms and eight SRAM macros. Synthesis gives 90,555 standard cells,
+far above the plan's estimate of about 38,000 (section 3.1). What is visible at the ports,
 including the exact numerics, is specified in the Bergamot-CPA Interface.
 
 2. Data flow
@@ -37,7 +38,22 @@ Stage 2      cpa_resampler,       walk of axis entries 15 to 496, 256 grid point
 Result       cpa_result_packer    header, K results and status into the output FIFO   8
 ===========  ===================  ==================================================  ==============
 
-2.1 Derived rates and margins
+2.1 Bank pair holds
+-------------------
+
+A completed average holds its bank pair from its last accumulate until its result packet is
+complete in the output FIFO and, if the average is flagged for record output, until its record
+readout has ended. The pair is not released at the end of the walk. Stage 2 keeps one completed
+axis in queue and starts it only once the fit is idle and the previous result has been written
+to the output FIFO. A record whose destination pair is held is not started, and its trigger is
+skipped and counted in the next result's status.
+
+When the host stops taking output, the output FIFO fills and the last result stays pending in the
+packer, which holds its pair. The next average completes into the other pair and waits for stage
+2, so both pairs are held, and every further trigger is skipped and counted until the host takes
+output again. A completed result is never dropped.
+
+2.2 Derived rates and margins
 -----------------------------
 
 The figures below follow from the budgets and clocks.
@@ -61,32 +77,49 @@ The figures below follow from the budgets and clocks.
 3. Units
 ========
 
-The units, their clocks and their estimated sizes at K = 4 are given in the following table. Each
-additional term adds about 2,600 cells. The cell counts are estimates until synthesis of the full
-RTL.
+The units and their clocks are given in the following table, with the plan's cell estimate at
+K = 4 and the cells of the first synthesis at K = 4 (run 01_first_synthesis). Capture, the host
+ports, the power sequencer and the clock roots fell below the synthesis keep size and were
+flattened into the top, so they have no figure of their own.
 
-==============================  ==========  ===================================================  ===========
-Unit                            Clock       Function                                             Est. cells
-==============================  ==========  ===================================================  ===========
-cpa_adc_capture                 clk_adc     input registers, framing, sleep, pause, FIFO write   1,200
-cpa_averager                    clk_core    alternating read-modify-write of the bank pairs      2,500
-cpa_phase_chain                 clk_core    31-tap FIR pair, 16-step CORDIC, unwrap, scale       13,500
-cpa_resampler                   clk_core    two-entry axis walk, divider, interpolation          7,000
-cpa_line_fit                    clk_core    K multiply-accumulates, 24 x 16 bits                 11,200
-cpa_config, cpa_result_packer   clk_core    packet decode, registers, basis load, output         2,000
-cpa_host_rx, cpa_host_tx        clk_host    AXI4-Stream ports, FIFO halves, resynchronization    1,800
-cpa_power_sequencer, roots      clk_aon     stop and restart, clock roots, reset synchronizers   400
-==============================  ==========  ===================================================  ===========
+==============================  ==========  ===================================================  ===========  ===========
+Unit                            Clock       Function                                             Est. cells   Synthesized
+==============================  ==========  ===================================================  ===========  ===========
+cpa_adc_capture                 clk_adc     input registers, framing, sleep, pause, FIFO write   1,200        in top
+cpa_averager                    clk_core    alternating read-modify-write of the bank pairs      2,500        1,909
+cpa_phase_chain                 clk_core    31-tap FIR pair, 16-step CORDIC, unwrap, scale       13,500       41,127
+cpa_resampler                   clk_core    two-entry axis walk, divider, interpolation          7,000        18,949
+cpa_line_fit                    clk_core    K multiply-accumulates, 24 x 16 bits                 11,200       23,793
+cpa_config, cpa_result_packer   clk_core    packet decode, registers, basis load, output         2,000        2,578
+cpa_host_rx, cpa_host_tx        clk_host    AXI4-Stream ports, FIFO halves, resynchronization    1,800        in top
+cpa_power_sequencer, roots      clk_aon     stop and restart, clock roots, reset synchronizers   400          in top
+cpa_async_fifo (three)          two each    ADC, input and output FIFOs                                       6,745
+SRAM wrappers, top              clk_core    macro port muxes, wrappers, flattened units                       1,563
+total                                                                                            38,000       96,664
+==============================  ==========  ===================================================  ===========  ===========
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through the wrappers
 ``cpa_sram_512x32``, ``cpa_sram_256x32``, ``cpa_clock_gate``, ``cpa_clock_mux``, ``cpa_sync`` and
 ``cpa_reset_sync``. The unwrap's running phase is a one-cycle loop and stays one register.
 
+3.1 Fit size
+------------
+
+The plan set K = 4 and allowed 3 to 6 once synthesis gave the area. ORFS synthesis of the full RTL
+gave 96,664 standard cells (617,386 um2) at K = 4 (run 01_first_synthesis). K was then set to 3, the
+smallest value that the architecture allows, and the next synthesis, which also carried a revised
+resampler and result packer, gave 90,555 cells (585,753 um2), recorded with run 03_k3_placement. The
+design therefore remains about 2.4 times the plan's estimate of 38,000 cells. Most of the excess is
+in the phase chain, the fit and the resampler, whose adders and multipliers are mapped into many
+small cells. K = 3 still needs two basis macros (ceil(3/2) = 2), so the block keeps eight macros in
+all.
+
 4. Memories
 ===========
 
-The macros at K = 4 are given in the following table. Each basis macro holds two terms, so K = 5
-or 6 adds a third basis macro.
+The eight macros at K = 3 are given in the following table. Each basis macro holds two terms, so
+u_basis_0 holds terms 0 and 1, u_basis_1 holds term 2 in its lower half, and the upper half of
+u_basis_1 is unused.
 
 ==========================  ===================================  ==============================  ==================
 Instance                    Macro                                Port 0 (read-write)             Port 1 (read)
@@ -201,7 +234,8 @@ other domains to clk_aon         two-flop synchronizers                drained, 
 one side's reset to the other    two-flop synchronizers (level)        one-sided reset indication
 ===============================  ====================================  ===========================================
 
-The output FIFO holds a result packet (at most 8 words) and a record packet (17 words) together.
+The output FIFO (32 words) holds a result packet (5 words at K = 3) and a record packet (17 words)
+together.
 The pointers of each FIFO half are cleared only when both sides are in reset, so a one-sided reset
 never clears state that the running side is using. The storage registers have no reset.
 
@@ -212,16 +246,21 @@ never clears state that the running side is using. The storage registers have no
 -----------
 
 The outline is a 3:2 rectangle sized so that the standard cells and macros fill 45% of the core
-less the keep-out. With W = 1.5 H and a keep-out square of side W / 10, the usable area is
-1.5 H^2 - 0.0225 H^2 = 1.4775 H^2. The macro area at K = 4 is
+less the keep-out. The core is inset 10 um from the die edge, and the keep-out is a square of side
+W / 10 at the die's north-west corner. With die width W and height H = W / 1.5, the usable area is
+therefore (W - 20 um) (H - 20 um) - (W / 10 - 10 um)^2. The macro area is
 
 * 6 x 683.10 um x 416.54 um = 1.707 mm^2 for the 512x32 macros,
 * 2 x 479.78 um x 397.50 um = 0.381 mm^2 for the basis macros,
 
-2.089 mm^2 in total. With the estimated cell area of 0.45 mm^2 the usable area is
-(0.45 + 2.089) / 0.45 = 5.64 mm^2, so H = 1.954 mm, W = 2.931 mm and the keep-out is 293 um square.
-The cell area is an estimate until synthesis of the full RTL. The outline is recomputed by the same
-arithmetic from the measured cell area and fixed at RTL freeze.
+2.089 mm^2 in total. With the synthesized cell area of 0.586 mm^2 at K = 3 (section 3.1), the
+usable area must be (0.586 + 2.089) / 0.45 = 5.943 mm^2, which gives W = 3032.27 um. Rounded up to
+whole sites (0.46 um) and rows (2.72 um), the die is 3032.32 um by 2023.68 um, the keep-out is
+303 um square and the utilization is 44.95%.
+
+This is the current outline. It is recomputed by the same arithmetic from each synthesis and
+becomes fixed at RTL freeze, which has not yet been reached. The plan's estimate of 0.45 mm^2 of
+cells gave about 2.93 mm by 1.95 mm.
 
 9.2 Placement
 -------------
@@ -262,24 +301,60 @@ meet it, and the static drop analysis uses 8 mW for each SRAM macro. Each rail m
 
 The bit-exact Python model and its generated cases come before the RTL, and the self-checking
 testbench is written from this specification and the Bergamot-CPA Interface by someone other than
-the RTL's author. Its runs are listed in the following table.
+the RTL's author. The sign-off bench consists of the twelve runs in the following table, each named
+by its plusargs. A run without ``+case`` uses the case of its own name.
 
-==================  ============================================================================
-Run                 Content
-==================  ============================================================================
-workload            sustained 100 kHz triggers at N = 2, gives the activity for power and
-                    ``FIGURE latency_cycles``
-capacity            ``clk_adc`` at 13.0 ns, back-to-back triggers at N = 1, fails on any skipped
-                    record, gives ``FIGURE record_cycles``
-steep               steep up- and down-chirps, grids below and past the axis
-records             record output every second average with results interleaved
-basis_after_stop    a basis load sent right after RUN = 0, during the walk
-resets              each reset alone in mid-traffic and in each cycle of a transfer between
-                    clocks, an access in the first cycle after it, resets together
-stops               12 random stops per domain, core stop during ADC sleep, ``rst_aon_n``
-                    during a stop, counting records
-errors              malformed input packets
-==================  ============================================================================
+=======================================  ======================================================================
+Run                                      Checks
+=======================================  ======================================================================
+``+test=workload``                       sustained 100 kHz triggers at N = 2 with random sink stalls, every
+                                         packet in order, gives the activity for power and ``latency_cycles``
+``+test=capacity``                       ``clk_adc`` at 13.0 ns and back-to-back triggers at N = 1, fails on
+                                         any skipped record, gives ``record_cycles``
+``+test=steep``                          steep up- and down-chirps on a grid clamped at both ends, with the
+                                         sink held for three trigger periods so that results queue behind it
+``+test=records +case=record_pairs``     record output of every third average from both bank pairs, with
+                                         results interleaved and latency held within 700 cycles plus one
+                                         record packet and a full output FIFO
+``+test=basis_after_stop``               RUN = 0 and a new basis load sent right after a record, during the
+                                         walk, so that no result mixes old and new rows
+``+test=errors``                         every malformed input packet, an error packet waiting behind a
+                                         stalled result, and a core reset inside a basis load
+``+test=resets +case=steep``             each reset alone in mid-traffic and at each word of a transfer,
+                                         an access in the first cycle after it, and resets together
+``+test=stops +case=steep``              12 random stops per domain, host resets while stopped, a core stop
+                                         during ADC sleep and ``rst_aon_n`` during a stop, counting records
+``+test=wake +case=steep``               ADC wake-up with the core stopped, where early triggers must not
+                                         start a record
+``+test=stops +case=average``            the stop regression at N = 4, with an ADC sleep in each record
+                                         position of one average
+``+test=reconfig``                       configuration packets at 100 kHz, each taken within its derived
+                                         bound, including a stop and restart by RUN
+``+test=steep +case=rough``              a faint steep chirp with full-scale random gas, so that single steps
+                                         of the phase and of the interpolation fraction reach the fit
+=======================================  ======================================================================
 
-An average at N = 4,096 takes about 3.3 million core cycles and stands outside the testbench's time
-limit. It is a separate long run with full-scale input, written by ``model/gen_cases.py --long``.
+The sign-off run ``signoff run --only design,bench,coverage,mutants`` on the RTL as it stands gave
+the figures in the following table.
+
+==================================  ===============  =====================
+Figure                              Result           Limit
+==================================  ===============  =====================
+``latency_cycles`` (workload)       359 cycles       700 cycles
+``record_cycles`` (capacity)        533 cycles       560 cycles
+line coverage                       98.6%            90%
+branch coverage                     97.2%            90%
+mutants caught, all modules         26 of 30         85%
+mutants caught, control logic       19 of 20         70%
+==================================  ===============  =====================
+
+One surviving mutant sits in the configuration decoder's header test. No port sequence reaches the
+state in which it differs from the original, so it is equivalent as seen from the ports.
+
+Two checks stand outside the sign-off bench. An average at N = 4,096 takes about 3.3 million core
+cycles, beyond the bench's time limit, so ``make long`` runs it separately with full-scale input,
+written by ``model/gen_cases.py --long``. It passed with a result equal to the model's and a
+latency of 359 cycles, in 49 s of wall time in Verilator. ``make xcheck`` runs a four-state
+simulation of the RTL in Icarus, in which no control output may be unknown after reset. It passes
+on the RTL and was seen to fail on a copy with the reset of ``m_axis_tvalid`` removed
+(``make xcheck-bad``).
