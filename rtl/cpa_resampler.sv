@@ -43,9 +43,10 @@ module cpa_resampler (
   localparam logic [8:0] LAST_ENTRY  = 9'd496;
   localparam logic [8:0] LAST_PAIR   = 9'd495;
 
-  // Intervals examined per cycle and entries held ahead of the walk
+  // Intervals examined per cycle and entries held ahead of the walk. DEPTH
+  // must stay below 16 because the queue count is four bits wide.
   localparam int SPAN  = 3;
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 14;
 
   // Axis steps are at most 2^22 (a phase step of -32768 turns at an
   // AXIS_SCALE of -32768, shifted by 8), so 23-bit divisors are exact.
@@ -102,25 +103,10 @@ module cpa_resampler (
   logic        record_low;
   logic        record_high;
 
-  // Ring of axis entries, entry_index at the head. Reads land as pairs in
-  // even and odd slots, so the tail is always even.
-  logic [31:0] ring [DEPTH];
-  logic [3:0]  ring_head;
-  logic [3:0]  ring_tail;
-  logic [3:0]  window_count;
-  logic [31:0] window [SPAN+1];
-
-  always_comb begin
-    for (int p = 0; p <= SPAN; p++) begin
-      logic [4:0] slot;
-
-      slot = {1'b0, ring_head} + 5'(p);
-      if (slot >= 5'(DEPTH)) begin
-        slot = slot - 5'(DEPTH);
-      end
-      window[p] = ring[slot[3:0]];
-    end
-  end
+  // Axis entries in a shift queue, entry_index at slot 0. The interval
+  // compares read the first slots straight from flops.
+  logic [31:0] queue [DEPTH];
+  logic [3:0]  queue_count;
 
   // Axis fetch, two entries per read
   logic [8:0]  fetch_index;
@@ -128,11 +114,22 @@ module cpa_resampler (
   logic        read_1;
   logic        read_2;
   logic        read_pending;
+  logic [4:0]  queue_reserved;
 
   assign read_pending = (|ax_rd_en) | read_1 | read_2;
   // A record starts only once the previous one has left the fit and its
   // result is in the output FIFO, so that no finished fit waits for room.
   assign start        = queued & ~running & ~start_hold;
+
+  // The fetch decision ignores this cycle's consumption, so that it depends
+  // on registers only. It counts every entry in the queue or in flight.
+  assign queue_reserved = {1'b0, queue_count}
+                        + {3'b000, |ax_rd_en, 1'b0}
+                        + {3'b000, read_1, 1'b0}
+                        + {3'b000, read_2, 1'b0};
+  assign read_issue     = walk_active
+                        & (fetch_index <= LAST_PAIR)
+                        & (queue_reserved + 5'd2 <= 5'(DEPTH));
 
   // ----------------------------------------------------------------------------
   // Interval search
@@ -140,6 +137,8 @@ module cpa_resampler (
 
   logic [32:0]       offset [SPAN+2];
   logic [SPAN:0]     above;
+  logic [SPAN:0]     filled;
+  logic [SPAN:0]     at_end;
   logic [SPAN:0]     stop;
   logic              below;
   logic              found;
@@ -150,39 +149,66 @@ module cpa_resampler (
   logic              emit;
   logic              last_point;
 
+  // Signed compare built as a tree of nibble compares, so that its depth
+  // does not follow the carry chain of the offset subtraction.
+  function automatic logic at_or_above(logic [31:0] point, logic [31:0] entry);
+    logic [31:0] left;
+    logic [31:0] right;
+    logic [7:0]  greater;
+    logic [7:0]  equal;
+
+    left  = {~point[31], point[30:0]};
+    right = {~entry[31], entry[30:0]};
+    for (int n = 0; n < 8; n++) begin
+      greater[n] = left[4*n +: 4] > right[4*n +: 4];
+      equal[n]   = left[4*n +: 4] == right[4*n +: 4];
+    end
+
+    for (int level = 1; level < 8; level *= 2) begin
+      for (int n = 0; n + level < 8; n += 2 * level) begin
+        greater[n] = greater[n+level] | (equal[n+level] & greater[n]);
+        equal[n]   = equal[n+level] & equal[n];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
   always_comb begin
     for (int p = 0; p <= SPAN; p++) begin
-      offset[p] = {grid_point[31], grid_point} - {window[p][31], window[p]};
-      above[p]  = ~offset[p][32];
+      offset[p] = {grid_point[31], grid_point} - {queue[p][31], queue[p]};
+      above[p]  = at_or_above(grid_point, queue[p]);
+      filled[p] = 4'(p) < queue_count;
+      at_end[p] = entry_index == LAST_ENTRY - 9'(p);
     end
     offset[SPAN+1] = '0;
 
     // An interval holds the point when a[j] <= g < a[j+1]; entry 496 ends the walk
     for (int i = 0; i <= SPAN; i++) begin
-      stop[i] = (4'(i) < window_count) & (entry_index == LAST_ENTRY - 9'(i));
+      stop[i] = filled[i] & at_end[i];
       if (i < SPAN) begin
-        stop[i] = stop[i] | ((4'(i + 1) < window_count) & above[i] & ~above[i+1]);
+        stop[i] = stop[i] | (filled[i+1] & above[i] & ~above[i+1]);
       end
     end
 
-    found = 1'b0;
-    pick  = '0;
+    found     = 1'b0;
+    found_end = 1'b0;
+    pick      = '0;
     for (int i = SPAN; i >= 0; i--) begin
       if (stop[i]) begin
-        found = 1'b1;
-        pick  = 3'(i);
+        found     = 1'b1;
+        found_end = at_end[i];
+        pick      = 3'(i);
       end
     end
-    found_end = entry_index + 9'(pick) == LAST_ENTRY;
 
-    below = (entry_index == FIRST_ENTRY) & (window_count != 0) & ~above[0];
+    below = (entry_index == FIRST_ENTRY) & filled[0] & ~above[0];
 
-    if (window_count > 4'(SPAN)) begin
+    if (queue_count > 4'(SPAN)) begin
       examined = 3'(SPAN);
-    end else if (window_count == 0) begin
+    end else if (queue_count == 0) begin
       examined = '0;
     end else begin
-      examined = 3'(window_count - 1);
+      examined = 3'(queue_count - 1);
     end
 
     emit       = walk_active & (below | found);
@@ -198,28 +224,38 @@ module cpa_resampler (
   end
 
   // ----------------------------------------------------------------------------
-  // Ring refill
+  // Queue refill and shift
   // ----------------------------------------------------------------------------
 
-  logic [3:0] window_count_next;
-  logic [4:0] head_sum;
-  logic [3:0] ring_head_next;
+  // Arriving entries land behind the last one held, then the whole queue
+  // moves down by the entries consumed.
+  logic [31:0] queue_loaded [DEPTH+SPAN];
+  logic [31:0] queue_next   [DEPTH];
+  logic [3:0]  queue_count_next;
 
   always_comb begin
-    window_count_next = window_count - 4'(consume) + (read_2 ? 4'd2 : 4'd0);
-
-    head_sum = {1'b0, ring_head} + 5'(consume);
-    if (head_sum >= 5'(DEPTH)) begin
-      ring_head_next = 4'(head_sum - 5'(DEPTH));
-    end else begin
-      ring_head_next = head_sum[3:0];
+    for (int q = 0; q < DEPTH + SPAN; q++) begin
+      if (q >= DEPTH) begin
+        queue_loaded[q] = '0;
+      end else if (read_2 && 4'(q) == queue_count) begin
+        queue_loaded[q] = ax_rdata0[record_bank];
+      end else if (read_2 && 4'(q) == queue_count + 4'd1) begin
+        queue_loaded[q] = ax_rdata1[record_bank];
+      end else begin
+        queue_loaded[q] = queue[q];
+      end
     end
 
-    // Never let reads in flight overrun the ring
-    read_issue = walk_active
-               & (fetch_index <= LAST_PAIR)
-               & ({1'b0, window_count_next} + {3'b000, |ax_rd_en, 1'b0} + {3'b000, read_1, 1'b0}
-                  + 5'd2 <= 5'(DEPTH));
+    for (int q = 0; q < DEPTH; q++) begin
+      case (consume)
+        3'd1:    queue_next[q] = queue_loaded[q+1];
+        3'd2:    queue_next[q] = queue_loaded[q+2];
+        3'd3:    queue_next[q] = queue_loaded[q+3];
+        default: queue_next[q] = queue_loaded[q];
+      endcase
+    end
+
+    queue_count_next = queue_count - 4'(consume) + (read_2 ? 4'd2 : 4'd0);
   end
 
   // ----------------------------------------------------------------------------
@@ -244,9 +280,7 @@ module cpa_resampler (
       record_high    <= 1'b0;
       clamp_low      <= 1'b0;
       clamp_high     <= 1'b0;
-      window_count   <= '0;
-      ring_head      <= '0;
-      ring_tail      <= '0;
+      queue_count    <= '0;
       fetch_index    <= '0;
       ax_rd_en       <= '0;
       ax_addr0       <= '0;
@@ -259,8 +293,8 @@ module cpa_resampler (
       walk_index     <= '0;
       walk_last      <= 1'b0;
       walk_tag_bank  <= 1'b0;
-      for (int e = 0; e < DEPTH; e++) begin
-        ring[e] <= '0;
+      for (int q = 0; q < DEPTH; q++) begin
+        queue[q] <= '0;
       end
     end else begin
 
@@ -274,14 +308,11 @@ module cpa_resampler (
         fetch_index <= fetch_index + 9'd2;
       end
 
-      // ring
-      window_count <= window_count_next;
-      ring_head    <= ring_head_next;
-      entry_index  <= entry_index + 9'(consume);
-      if (read_2) begin
-        ring[ring_tail]        <= ax_rdata0[record_bank];
-        ring[ring_tail + 4'd1] <= ax_rdata1[record_bank];
-        ring_tail              <= (ring_tail == 4'(DEPTH - 2)) ? 4'd0 : ring_tail + 4'd2;
+      // queue
+      queue_count <= queue_count_next;
+      entry_index <= entry_index + 9'(consume);
+      for (int q = 0; q < DEPTH; q++) begin
+        queue[q] <= queue_next[q];
       end
 
       // grid points
@@ -310,17 +341,15 @@ module cpa_resampler (
 
       // record start
       if (start) begin
-        walk_active  <= 1'b1;
-        record_bank  <= queued_bank;
-        entry_index  <= FIRST_ENTRY;
-        point_count  <= '0;
-        grid_point   <= cfg_grid_start;
-        record_low   <= 1'b0;
-        record_high  <= 1'b0;
-        window_count <= '0;
-        ring_head    <= '0;
-        ring_tail    <= '0;
-        fetch_index  <= FIRST_ENTRY;
+        walk_active <= 1'b1;
+        record_bank <= queued_bank;
+        entry_index <= FIRST_ENTRY;
+        point_count <= '0;
+        grid_point  <= cfg_grid_start;
+        record_low  <= 1'b0;
+        record_high <= 1'b0;
+        queue_count <= '0;
+        fetch_index <= FIRST_ENTRY;
       end
     end
   end
