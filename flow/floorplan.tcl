@@ -60,8 +60,15 @@ foreach value $keepout {
   lappend keepout_dbu [expr {round($value * $dbu)}]
 }
 odb::dbBlockage_create $block {*}$keepout_dbu
+
+# pdngen ends a strap on its own grid, up to a fraction of a micron inside
+# an obstruction, so the routing obstruction reaches 2 um past the square on
+# its two inner sides.
+lassign $keepout_dbu keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set wire_margin [expr {round(2.0 * $dbu)}]
 foreach layer_name $keepout_layers {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_dbu
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    $keepout_x0 [expr {$keepout_y0 - $wire_margin}] [expr {$keepout_x1 + $wire_margin}] $keepout_y1
 }
 
 # Rows that reach into the keep-out start again east of it, far enough
