@@ -118,7 +118,7 @@ South   test_mode, scan_en, scan_in[10:0], scan_out[10:0]          clk_test    s
 ======  =========================================================  ==========  ==========================
 
 Ports are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load. The current
-outline is 3032.32 um by 2023.68 um. It follows the synthesized cell area until RTL freeze, which
+outline is 3037.38 um by 2026.40 um (run 05_walk_queue_placement). It follows the synthesized cell area until RTL freeze, which
 has not yet been reached, and is fixed from then on. The keep-out square at the north-west corner,
 about 303 um on a side, is reserved for the SoC's process and temperature monitor. The
 block places no cells and routes no met1 to met4 inside it, and only its met5 power straps cross

@@ -11,7 +11,7 @@ by the laser trigger, and sums 1 to 4,096 records coherently. The etalon sum giv
 optical-frequency axis through a Hilbert filter pair, a CORDIC, an unwrap and a scale. The gas-cell
 sum is interpolated onto a uniform 256-point grid of that axis and projected onto K pseudo-inverse
 rows, which give line areas and baseline terms. The block is built flat in sky130hd with a core
-clock of 80 MHz, K = 3 fit terms and eight SRAM macros. Synthesis gives 90,555 standard cells,
+clock of 80 MHz, K = 3 fit terms and eight SRAM macros. Synthesis gives 92,761 standard cells,
 far above the plan's estimate of about 38,000 (section 3.1). What is visible at the ports,
 including the exact numerics, is specified in the Bergamot-CPA Interface.
 
@@ -108,8 +108,9 @@ SRAMs, clock gates, clock muxes and synchronizers are used only through the wrap
 The plan set K = 4 and allowed 3 to 6 once synthesis gave the area. ORFS synthesis of the full RTL
 gave 96,664 standard cells (617,386 um2) at K = 4 (run 01_first_synthesis). K was then set to 3, the
 smallest value that the architecture allows, and the next synthesis, which also carried a revised
-resampler and result packer, gave 90,555 cells (585,753 um2), recorded with run 03_k3_placement. The
-design therefore remains about 2.4 times the plan's estimate of 38,000 cells. Most of the excess is
+resampler and result packer, gave 90,555 cells (585,753 um2), recorded with run 03_k3_placement.
+After the resampler's walk was rewritten for timing, synthesis gave 92,761 cells (594,234 um2, run
+05_walk_queue_placement). The design therefore remains about 2.4 times the plan's estimate of 38,000 cells. Most of the excess is
 in the phase chain, the fit and the resampler, whose adders and multipliers are mapped into many
 small cells. K = 3 still needs two basis macros (ceil(3/2) = 2), so the block keeps eight macros in
 all.
@@ -253,10 +254,10 @@ therefore (W - 20 um) (H - 20 um) - (W / 10 - 10 um)^2. The macro area is
 * 6 x 683.10 um x 416.54 um = 1.707 mm^2 for the 512x32 macros,
 * 2 x 479.78 um x 397.50 um = 0.381 mm^2 for the basis macros,
 
-2.089 mm^2 in total. With the synthesized cell area of 0.586 mm^2 at K = 3 (section 3.1), the
-usable area must be (0.586 + 2.089) / 0.45 = 5.943 mm^2, which gives W = 3032.27 um. Rounded up to
-whole sites (0.46 um) and rows (2.72 um), the die is 3032.32 um by 2023.68 um, the keep-out is
-303 um square and the utilization is 44.95%.
+2.089 mm^2 in total. With the synthesized cell area of 0.594 mm^2 of run 05_walk_queue_placement,
+the usable area must be (0.594 + 2.089) / 0.45 = 5.962 mm^2. Rounded up to whole sites (0.46 um)
+and rows (2.72 um), the die is 3037.38 um by 2026.40 um, the keep-out is 303.7 um square and the
+utilization is 45.0%.
 
 This is the current outline. It is recomputed by the same arithmetic from each synthesis and
 becomes fixed at RTL freeze, which has not yet been reached. The plan's estimate of 0.45 mm^2 of

@@ -4,7 +4,7 @@ Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrar
 
 ![Placed layout](doc/images/cpa_placed.png)
 
-The picture shows the placed database of run 03_k3_placement (die 3032 by 2024 um): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
+The picture shows the placed database of run 05_walk_queue_placement (die 3037 by 2026 um): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
 
 ## Status
 
@@ -16,9 +16,9 @@ The design is not signed off. RTL, bench, constraints and the flow through place
 | Throughput (capacity run) | 560 core cycles | 533 | bench run test=capacity |
 | Coverage, lines and branches | 90% | 98.6%, 97.2% | `signoff run --only coverage,mutants` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same |
-| Cells | about 38,000 | 90,555 synthesized at K = 3 | runs/02_first_placement.rst |
-| Placed setup slack, clk_core, ss_100C_1v60 | no worse than -0.63 ns | see runs/runs.csv | runs/runs.csv |
-| Utilization at the floorplan | 45% | 44.95% | runs/02_first_placement.rst |
+| Cells | about 38,000 | 92,761 synthesized at K = 3, 94,181 placed | runs/05_walk_queue_placement.rst |
+| Placed setup slack at ss_100C_1v60, ideal clocks | no worse than 5% of each period | clk_core +1.489, clk_adc +7.190, clk_host +5.500, clk_aon +45.368, clk_test +15.174 ns | runs/05_walk_queue_placement.rst |
+| Utilization at the floorplan | 45% | 45.0% | `scripts/check_floorplan.py`, run 05 |
 | Long run, N = 4,096, full scale | result equal to the model's | equal | `make long` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
 | Clock skew and insertion, reset tree, IR drop, DRC, LVS | see the specification | not run yet | |
@@ -27,9 +27,9 @@ Figures come from the commit that lands with this file unless a run record says 
 
 ## Known weaknesses
 
-- The design is 2.4 times the planned cell count. K was set to 3, the smallest the architecture allows. The locked planned size of 76,000 cells lets the size check pass, so the gap is listed in `signoff/pending` under a project key.
+- The design is 2.4 times the planned cell count (92,761 synthesized cells against about 38,000). K was set to 3, the smallest the architecture allows. The locked planned size of 76,000 cells lets the size check pass, so the gap is listed in `signoff/pending` under a project key.
 - Record output at 100 kHz costs triggers, because a readout holds its bank pair past the next trigger that needs it. The rule is stated in the interface, and skipped triggers are counted.
-- One mutant in the configuration decoder's header test survives. No port sequence found reaches the state in which it differs.
+- Six mutants survive while both bars pass (26 of 30, 19 of 20, in `signoff run --only coverage,mutants` after the resampler rewrite). Four are lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`) or a read flag whose data no consumer takes (`read0_pending`), one acts only with `test_mode` high (the ADC clock mux), and one is the configuration decoder's header test, whose differing state no port sequence found reaches.
 - The SRAM models are typical-only, so every figure that depends on their timing is an estimate.
 
 ## Use
