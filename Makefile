@@ -22,7 +22,8 @@ MACRO_VIEWS := $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef $(BUILD)/macros/$(
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all synth floorplan pdn place early check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts global-route route final clock-report clock-report-bad early \
+        check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -47,6 +48,18 @@ $(BUILD)/floorplan.sig: $(BUILD)/synth.sig flow/floorplan.tcl $(STAGE_TCL) FORCE
 $(BUILD)/pdn.sig: $(BUILD)/floorplan.sig flow/pdn.tcl FORCE
 	$(call signature)
 $(BUILD)/place.sig: $(BUILD)/pdn.sig flow/place.tcl flow/scan.tcl flow/report_modes.tcl FORCE
+	$(call signature)
+
+# The stages after placement may start from a placed database elsewhere
+# (PLACED_DIR) and write to their own folder (LAYOUT_DIR).
+PLACED_DIR ?= $(BUILD)
+LAYOUT_DIR ?= $(BUILD)
+
+$(LAYOUT_DIR)/cts.sig: $(PLACED_DIR)/place.sig flow/cts.tcl flow/report_timing.tcl $(STAGE_TCL) FORCE
+	$(call signature)
+$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl FORCE
+	$(call signature)
+$(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig FORCE
 	$(call signature)
 
 # ------------------------------------------------------------------------------
@@ -94,10 +107,10 @@ synth: $(BUILD)/synth.odb
 # ------------------------------------------------------------------------------
 
 define stage
-	@mkdir -p $(LOGS)
-	FLOW_IN=$(abspath $(1)) FLOW_OUT=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(LOGS)/$(notdir $(basename $@)).log $(2) > /dev/null \
-	  || { tail -30 $(LOGS)/$(notdir $(basename $@)).log; rm -f $@; exit 1; }
+	@mkdir -p $(dir $@)logs
+	FLOW_IN=$(abspath $(1)) FLOW_OUT=$(abspath $@) $(3) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(dir $@)logs/$(notdir $(basename $@)).log $(2) > /dev/null \
+	  || { tail -30 $(dir $@)logs/$(notdir $(basename $@)).log; rm -f $@; exit 1; }
 	@test -f $@
 endef
 
@@ -121,6 +134,80 @@ endef
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+# Slack per clock and corner in one mode, with the stage's parasitics
+define stage_report
+	FLOW_IN=$(abspath $(1)) FLOW_MODE=$(2) FLOW_SPEF=$(3) \
+	  FLOW_REPORT=$(abspath $(basename $(1)))_slack_$(2).txt \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(dir $(1))logs/$(notdir $(basename $(1)))_$(2).log \
+	  flow/report_timing.tcl > /dev/null || { tail -30 $(dir $(1))logs/$(notdir $(basename $(1)))_$(2).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sig $(PLACED_DIR)/place.odb
+	$(call stage,$(PLACED_DIR)/place.odb,flow/cts.tcl)
+	$(call stage_report,$@,func,)
+	$(call stage_report,$@,shift,)
+	@cat $(LAYOUT_DIR)/cts_slack_func.txt $(LAYOUT_DIR)/cts_slack_shift.txt
+
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/global_route.sig $(LAYOUT_DIR)/cts.odb
+	$(call stage,$(LAYOUT_DIR)/cts.odb,flow/route.tcl,FLOW_STEP=global)
+	awk '/^Total +[0-9]+ +[0-9]+/ {total = $$NF} END {print "overflow", total}' \
+	  $(LAYOUT_DIR)/logs/global_route.log > $(LAYOUT_DIR)/global_route_overflow.txt
+	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/global_route.spef)
+	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/global_route.spef)
+	@cat $(LAYOUT_DIR)/global_route_overflow.txt
+	@cat $(LAYOUT_DIR)/global_route_slack_func.txt $(LAYOUT_DIR)/global_route_slack_shift.txt
+
+# Detailed routing starts only from a global route without overflow
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sig $(LAYOUT_DIR)/global_route.odb
+	grep -q "^overflow 0$$" $(LAYOUT_DIR)/global_route_overflow.txt
+	$(call stage,$(LAYOUT_DIR)/global_route.odb,flow/route.tcl,FLOW_STEP=detailed)
+	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/final.spef)
+	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/final.spef)
+	@cat $(LAYOUT_DIR)/final_slack_func.txt $(LAYOUT_DIR)/final_slack_shift.txt
+
+# KLayout finds the LEFs from the DEF's folder, so the run-time layer file
+# names them relative to it; otherwise the GDS loses its vias with a warning.
+CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+             $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef)
+CELL_GDS  := $(wildcard $(FLOW_HOME)/platforms/sky130hd/gds/*.gds) \
+             $(foreach m,$(MACROS),$(SRAMS)/gds/$(m).gds)
+
+$(LAYOUT_DIR)/final.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	sed 's,<lef-files>.*</lef-files>,$(foreach f,$(CELL_LEFS),<lef-files>$(shell realpath -m --relative-to=$(LAYOUT_DIR) $(f))</lef-files>),g' $< > $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.lyt
+	klayout -zz -rd design_name=cpa -rd in_def=$(LAYOUT_DIR)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd config_file= -rd seal_file= -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/final_gds.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/final_gds.log; rm -f $@; exit 1; }
+	@! grep -i "warning.*lef\|no such" $(LAYOUT_DIR)/logs/final_gds.log
+
+cts: $(LAYOUT_DIR)/cts.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
+route: $(LAYOUT_DIR)/final.odb
+final: $(LAYOUT_DIR)/final.gds
+
+# Insertion delay and skew per domain tree in each mode, at both corners
+CLOCK_TABLES := $(foreach m,func shift,$(foreach c,ss ff,$(LAYOUT_DIR)/clock_$(m)_$(c).tsv))
+
+$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/final.odb scripts/clock_sinks.tcl
+	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/final.spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
+	  FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_REPORT=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/clock_$*.log scripts/clock_sinks.tcl \
+	  > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/clock_$*.log; exit 1; }
+
+clock-report: $(CLOCK_TABLES)
+	python3 scripts/clock_report.py $(CLOCK_TABLES)
+
+# The report must fail on a tree that misses its limits
+clock-report-bad:
+	! python3 scripts/clock_report.py tests/cases/clock_report_late/clock_*.tsv
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -6,3 +6,9 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 03_k3_placement,place,K = 3 with revised resampler and packer,shift,15.333,0.000,0,0.173,,,585753,90555,clk_test 40 ns
 05_walk_queue_placement,place,resampler walk as a shift queue,func,1.489,0.000,0,0.173,,,594234,92761,ideal clocks; keep-out obstruction 2 um wider
 05_walk_queue_placement,place,resampler walk as a shift queue,shift,15.174,0.000,0,0.173,,,594234,92761,clk_test 40 ns
+04_clock_tree_1,cts,K = 3 with revised resampler and packer,func,0.073,0.000,0,-0.085,,,,,core insertion 5.45 to 7.73 ns at ss; reset tree 2.00 to 2.31 ns ss
+04_clock_tree_1,cts,K = 3 with revised resampler and packer,shift,15.315,0.000,0,-5.306,,,,,370 hold misses between domain trees; 6 removal misses
+04_clock_tree_3,cts,K = 3 with revised resampler and packer,func,0.075,0.000,0,0.060,,,,94321,gates at the root and balanced trees; core insertion 5.80 ns at ss
+04_clock_tree_3,cts,K = 3 with revised resampler and packer,shift,15.240,0.000,0,-2.764,,,,94321,201 hold misses between domain trees
+04_clock_tree_3,global_route,K = 3 with revised resampler and packer,func,-0.720,,63,0.058,144,,,101707,met2 55 met3 79 met4 10 at the SRAM pin rows; 31 antenna violations left; 949 slew misses
+04_clock_tree_3,global_route,K = 3 with revised resampler and packer,shift,14.864,,0,-2.588,144,,,101707,166 hold misses between domain trees

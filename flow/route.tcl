@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------------------
+# route.tcl
+# Global route with antenna repair, or detailed route with fill
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage_setup.tcl]
+set ::clock_tree_built 1
+read_sdc $project_root/flow/cpa_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set out_base [file rootname $::env(FLOW_OUT)]
+set out_dir  [file dirname $::env(FLOW_OUT)]
+
+if {$::env(FLOW_STEP) eq "global"} {
+
+  # ----------------------------------------------------------------------------
+  # Global route
+  # ----------------------------------------------------------------------------
+
+  # Lower layers are reserved harder than the stock 0.2, which routes the
+  # SRAM channels without overflow. Set here only, because the placer reads
+  # the same figures and would inflate the cells.
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.10
+  set_global_routing_layer_adjustment met4 0.10
+
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/global_route_congestion.rpt
+
+  # ----------------------------------------------------------------------------
+  # Antennas
+  # ----------------------------------------------------------------------------
+
+  # Diodes on the reset tree leave its timing as built, so its nets are
+  # released for them
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+
+  # Repair reroutes the nets it touches, which stops at the first overflow
+  # unless congestion is allowed there too
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  # ----------------------------------------------------------------------------
+  # Results
+  # ----------------------------------------------------------------------------
+
+  estimate_parasitics -global_routing -spef_file $out_base.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $::env(FLOW_OUT)
+
+} else {
+
+  # ----------------------------------------------------------------------------
+  # Detailed route
+  # ----------------------------------------------------------------------------
+
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $out_dir/route_antenna.rpt
+
+  # ----------------------------------------------------------------------------
+  # Keep-out
+  # ----------------------------------------------------------------------------
+
+  # No signal wire on met1 to met4 may enter the monitor's square
+  set keepout ""
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] eq "met1"} {
+      set keepout [$obstruction getBBox]
+    }
+  }
+  if {$keepout eq ""} {
+    error "route: no keep-out obstruction found"
+  }
+  set intruders {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set box [[$net getWire] getBBox]
+    if {$box eq "NULL" || [$box xMin] >= [$keepout xMax] || [$box yMax] <= [$keepout yMin]} continue
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    set inside 0
+    while {!$inside && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [lsearch $keepout_layers [$layer getName]] < 0} continue
+        if {[$shape xMin] < [$keepout xMax] && [$shape xMax] > [$keepout xMin] &&
+            [$shape yMin] < [$keepout yMax] && [$shape yMax] > [$keepout yMin]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      lappend intruders [$net getName]
+    }
+  }
+  if {[llength $intruders] > 0} {
+    error "route: [llength $intruders] nets cross the keep-out: [lrange $intruders 0 9]"
+  }
+  puts "route: keep-out free of met1 to met4 wires"
+
+  # ----------------------------------------------------------------------------
+  # Fill and results
+  # ----------------------------------------------------------------------------
+
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement -verbose
+
+  # The router's patches are lost once parasitics are extracted, so the
+  # database and DEF are written first.
+  write_db $::env(FLOW_OUT)
+  write_def $out_base.def
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_base.spef
+}
