@@ -8,7 +8,7 @@ The picture shows the placed database of run 05_walk_queue_placement (die 3037 b
 
 ## Status
 
-The design is not signed off. RTL, bench, constraints and the flow through placement are in place. Clock trees, routing, GDS and the whole sign-off run are not done yet, and the RTL is not frozen. The following table gives the targets against the measured results, each with its run.
+The design is not signed off. RTL, bench, constraints and the flow through placement are in place and meet their targets. The clock-tree and routing stages exist (`make cts`, `global-route`, `route`, `final`, `clock-report`) but have only run on an earlier placement (run 04), where the core tree missed its insertion limit and global routing overflowed. Detailed routing, the GDS and the whole sign-off run have not run, and the RTL is not frozen. The following table gives the targets against the measured results, each with its run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,10 @@ The design is not signed off. RTL, bench, constraints and the flow through place
 | Utilization at the floorplan | 45% | 45.0% | `scripts/check_floorplan.py`, run 05 |
 | Long run, N = 4,096, full scale | result equal to the model's | equal | `make long` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Clock skew and insertion, reset tree, IR drop, DRC, LVS | see the specification | not run yet | |
+| Reset tree delay to every reset pin | at least 1.5 ns ss, 0.5 ns ff, transition 0.5 ns | 2.00 to 2.31 ns ss, 0.80 to 0.96 ns ff, 0.286 ns | runs/04_first_clock_tree.rst |
+| Clock insertion, clk_core | 4.0 ns (tree budget 3.0 ns from the mux) | 5.80 ns at ss, missed | runs/04_first_clock_tree.rst |
+| Global-route overflow | 0 | 144, at the SRAM pin rows | runs/04_first_clock_tree.rst |
+| Skew, IR drop, DRC, LVS, antennas, extracted timing | see the specification | not run yet | |
 
 Figures come from the commit that lands with this file unless a run record says otherwise.
 
