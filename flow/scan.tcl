@@ -19,10 +19,10 @@ proc scan_swap {block} {
   set swapped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__df(rtp|stp|xtp|rbp|sbp|xbp|bbp|rtn)_(\d+)$} $master -> kind drive]} continue
-    set twin [$db findMaster sky130_fd_sc_hd__sdf${kind}_$drive]
+    if {![regexp {^sky130_fd_sc_hd__(e?)df(rtp|stp|xtp|rbp|sbp|xbp|bbp|rtn)_(\d+)$} $master -> enable kind drive]} continue
+    set twin [$db findMaster sky130_fd_sc_hd__s${enable}df${kind}_$drive]
     if {$twin eq "NULL"} {
-      set twin [$db findMaster sky130_fd_sc_hd__sdf${kind}_1]
+      set twin [$db findMaster sky130_fd_sc_hd__s${enable}df${kind}_1]
     }
     if {$twin eq "NULL"} {
       error "scan: no scan twin for $master"
@@ -86,7 +86,7 @@ proc clock_domain {inst} {
 }
 
 proc is_scan_flop {inst} {
-  return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
+  return [string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]
 }
 
 proc port_net {block name} {
@@ -210,8 +210,15 @@ proc scan_stitch {block} {
         }
       }
       set out [$block findBTerm "scan_out\[$port\]"]
+      set old [$out getNet]
       $out disconnect
       $out connect $previous
+      if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+          if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+        }
+        odb::dbNet_destroy $old
+      }
       puts "scan: chain $port in $domain, $cells flops"
     }
   }

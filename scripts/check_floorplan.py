@@ -317,8 +317,8 @@ def run(args):
     if stitched:
         total = sum(SCAN_CHAINS.values())
         chains = trace_chains(placed, total)
-        flops = {c[0] for c in placed["components"] if c[1].startswith("sky130_fd_sc_hd__sdf")}
-        plain = [c[0] for c in placed["components"] if re.match(r"sky130_fd_sc_hd__df", c[1])]
+        flops = {c[0] for c in placed["components"] if re.match(r"sky130_fd_sc_hd__se?df", c[1])}
+        plain = [c[0] for c in placed["components"] if re.match(r"sky130_fd_sc_hd__e?df", c[1])]
         on_chain = [cell for chain in chains for cell in chain[1]]
         broken = ["scan_in[%d] ends at %s" % (i, end) for i, cells, end in chains if end != "scan_out[%d]" % i]
         checks.judge("scan_chains", planned == SCAN_CHAINS and not broken and not plain
