@@ -438,9 +438,9 @@ module cpa_tb;
   endtask
 
   // Four-phase stop and restart of clk_core or clk_host
-  int  restart_worst  = 0;
-  int  restart_best   = 1000;
-  int  stops_done[2]  = '{0, 0};
+  int  restart_worst[2] = '{0, 0};
+  int  restart_best[2]  = '{1000, 1000};
+  int  stops_done[2]    = '{0, 0};
 
   task automatic stop_domain(int domain, output bit stopped);
     int waited;
@@ -482,8 +482,8 @@ module cpa_tb;
         break;
       end
     end
-    if (waited > restart_worst) begin
-      restart_worst = waited;
+    if (waited > restart_worst[domain]) begin
+      restart_worst[domain] = waited;
     end
     if (waited > 16) begin
       fail($sformatf("%s restart acknowledged after %0d clk_aon cycles (limit 16)",
@@ -497,8 +497,8 @@ module cpa_tb;
       fail($sformatf("%s acknowledge fell %0d clk_aon cycles after the request, before the clock could restart",
                      domain == 0 ? "core" : "host", waited));
     end
-    if (waited < restart_best) begin
-      restart_best = waited;
+    if (waited < restart_best[domain]) begin
+      restart_best[domain] = waited;
     end
     stops_done[domain]++;
   endtask
@@ -1153,6 +1153,7 @@ module cpa_tb;
   int corrupted       = 0;
   int aborted_total   = 0;
   int skipped_total   = 0;
+  int reset_lost      = 0;
   int sequence_record[int];
 
   // In the resets run a result must also come within match_window core
@@ -1312,6 +1313,7 @@ module cpa_tb;
                status[7:0], status[15:8]);
     end
     sequence_record[sequence_number] = found;
+    reset_lost += found - track_next + 1 - avg_count - lost_count;
     stall_check(found, status, sequence_number);
     completed += avg_count;
     latency = (offered - record_end[found]) / core_period;
@@ -1978,6 +1980,7 @@ module cpa_tb;
     wait_records(3);
     drain_tracked(200000.0);
     print_tracking();
+    print_stop_figures();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1986,6 +1989,29 @@ module cpa_tb;
 
   bit host_stops_done = 1'b0;
   int sleeps_done     = 0;
+
+  // Tallies of a tracked run, one name and value a line. A record passed
+  // over with no status count, which a reset excused, is a reset loss.
+  function automatic void print_stop_figures();
+    string domains[2] = '{"core", "host"};
+    $display("%s records_counted %0d", test_name, records_ended);
+    $display("%s records_completed %0d", test_name, completed);
+    $display("%s records_aborted %0d", test_name, aborted_total);
+    $display("%s records_skipped %0d", test_name, skipped_total);
+    $display("%s records_lost %0d", test_name, lost);
+    $display("%s records_duplicated %0d", test_name, duplicated);
+    $display("%s records_corrupted %0d", test_name, corrupted);
+    $display("%s records_reset_lost %0d", test_name, reset_lost);
+    $display("%s records_open %0d", test_name, records_ended - track_next);
+    $display("%s adc_sleeps %0d", test_name, sleeps_done);
+    foreach (domains[d]) begin
+      $display("%s restarts_%s %0d", test_name, domains[d], stops_done[d]);
+      if (stops_done[d] > 0) begin
+        $display("%s restart_%s_worst_aon_cycles %0d", test_name, domains[d], restart_worst[d]);
+        $display("%s restart_%s_best_aon_cycles %0d", test_name, domains[d], restart_best[d]);
+      end
+    end
+  endfunction
 
   // Two of the stops also pulse rst_host_n while the host clock is off. The
   // domain must stay in reset until the clock restarts, so the ports stay idle.
@@ -2144,13 +2170,7 @@ module cpa_tb;
     drain_tracked(200000.0);
     print_tracking();
     $display("stops core %0d host %0d adc %0d", stops_done[0], stops_done[1], sleeps_done);
-    $display("stops records_counted %0d", records_ended);
-    $display("stops records_lost %0d", lost);
-    $display("stops records_duplicated %0d", duplicated);
-    $display("stops records_corrupted %0d", corrupted);
-    $display("stops records_aborted %0d", aborted_total);
-    $display("stops restart_worst_aon_cycles %0d", restart_worst);
-    $display("stops restart_best_aon_cycles %0d", restart_best);
+    print_stop_figures();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2175,6 +2195,7 @@ module cpa_tb;
     wake_triggers   = triggers;
     wake_permit     = 1'b1;
     wait (sleep_done);
+    sleeps_done++;
     #(100.0 * adc_period);
     restart_domain(0);
     #(20.0 * adc_period + 2.0 * aon_period);
@@ -2198,6 +2219,7 @@ module cpa_tb;
     wake_triggers   = triggers;
     wake_permit     = 1'b1;
     wait (sleep_done);
+    sleeps_done++;
     #(100.0 * adc_period);
     restart_domain(0);
     #(20.0 * adc_period + 2.0 * aon_period);
@@ -2231,6 +2253,7 @@ module cpa_tb;
     wait_records(3);
     drain_tracked(200000.0);
     print_tracking();
+    print_stop_figures();
   endtask
 
   // --------------------------------------------------------------------------
