@@ -22,7 +22,7 @@ MACRO_VIEWS := $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef $(BUILD)/macros/$(
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all synth floorplan pdn place cts global-route route final clock-report clock-report-bad early \
+.PHONY: all synth floorplan pdn place cts global-route route final clock-report clock-report-bad early signoff \
         check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
 
@@ -55,7 +55,9 @@ $(BUILD)/place.sig: $(BUILD)/pdn.sig flow/place.tcl flow/scan.tcl flow/report_mo
 PLACED_DIR ?= $(BUILD)
 LAYOUT_DIR ?= $(BUILD)
 
-$(LAYOUT_DIR)/cts.sig: $(PLACED_DIR)/place.sig flow/cts.tcl flow/report_timing.tcl $(STAGE_TCL) FORCE
+$(LAYOUT_DIR)/cts_tree.sig: $(PLACED_DIR)/place.sig flow/cts.tcl $(STAGE_TCL) FORCE
+	$(call signature)
+$(LAYOUT_DIR)/cts.sig: $(LAYOUT_DIR)/cts_tree.sig flow/repair.tcl flow/repair_shift.tcl flow/report_timing.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl FORCE
 	$(call signature)
@@ -147,8 +149,14 @@ define stage_report
 	  flow/report_timing.tcl > /dev/null || { tail -30 $(dir $(1))logs/$(notdir $(basename $(1)))_$(2).log; exit 1; }
 endef
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sig $(PLACED_DIR)/place.odb
+$(LAYOUT_DIR)/cts_tree.odb: $(LAYOUT_DIR)/cts_tree.sig $(PLACED_DIR)/place.odb
 	$(call stage,$(PLACED_DIR)/place.odb,flow/cts.tcl)
+
+$(LAYOUT_DIR)/cts_repair.odb: $(LAYOUT_DIR)/cts.sig $(LAYOUT_DIR)/cts_tree.odb
+	$(call stage,$(LAYOUT_DIR)/cts_tree.odb,flow/repair.tcl)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts_repair.odb
+	$(call stage,$(LAYOUT_DIR)/cts_repair.odb,flow/repair_shift.tcl)
 	$(call stage_report,$@,func,)
 	$(call stage_report,$@,shift,)
 	@cat $(LAYOUT_DIR)/cts_slack_func.txt $(LAYOUT_DIR)/cts_slack_shift.txt
@@ -210,6 +218,207 @@ clock-report-bad:
 	! python3 scripts/clock_report.py tests/cases/clock_report_late/clock_*.tsv
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views come from the routed database and its extraction. VIEW_DB and
+# VIEW_SPEF may name another database, an empty VIEW_SPEF estimates the
+# parasitics from placement, and VIEW_CLOCKS = ideal serves a database
+# without its clock tree.
+VIEW_DB      ?= $(LAYOUT_DIR)/final.odb
+VIEW_SPEF    ?= $(LAYOUT_DIR)/final.spef
+VIEW_CLOCKS  ?= propagated
+VIEW_DIR     := $(LAYOUT_DIR)/views
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss ff
+VIEW_TCL     := flow/views.tcl flow/corner_setup.tcl
+
+VIEW_LAYOUT := $(VIEW_DIR)/cpa.lef $(VIEW_DIR)/cpa.v $(VIEW_DIR)/cpa_pg.v $(VIEW_DIR)/cpa.spef
+VIEW_SDCS   := $(foreach m,$(VIEW_MODES),$(VIEW_DIR)/cpa_$(m).sdc)
+VIEW_MODELS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_$(m)_$(c).lib))
+VIEW_FILES  := $(VIEW_LAYOUT) $(VIEW_SDCS) $(VIEW_MODELS)
+
+.PHONY: views view-files views-test reset-report reset-report-bad
+
+# One openroad session with one corner loaded: step, mode, corner, log name
+define view_session
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
+	FLOW_IN=$(abspath $(VIEW_DB)) FLOW_SPEF=$(if $(VIEW_SPEF),$(abspath $(VIEW_SPEF))) FLOW_OUT=$(abspath $(VIEW_DIR)) \
+	  FLOW_CLOCKS=$(VIEW_CLOCKS) FLOW_STEP=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/$(4).log flow/views.tcl > /dev/null \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(4).log; rm -f $@; exit 1; }
+endef
+
+# Abstract, both netlists and the parasitics come from one session
+$(VIEW_LAYOUT) &: $(VIEW_DB) $(VIEW_TCL)
+	$(call view_session,layout,,ss,views_layout)
+	@for view in $(VIEW_LAYOUT); do test -s $$view || { echo "views: $$view missing"; rm -f $(VIEW_LAYOUT); exit 1; }; done
+
+# The written SDC names the reference pins chosen at the slow corner
+$(VIEW_DIR)/cpa_%.sdc: $(VIEW_DB) flow/cpa_%.sdc $(VIEW_TCL)
+	$(call view_session,sdc,$*,ss,views_sdc_$*)
+	@test -s $@
+
+# Timing model of one mode at one corner
+$(VIEW_DIR)/cpa_%.lib: $(VIEW_DB) flow/cpa_func.sdc flow/cpa_shift.sdc $(VIEW_TCL)
+	$(call view_session,model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),views_model_$*)
+	@test -s $@
+
+$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+view-files: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_DIR)/cpa.gds
+	@ls -l $^
+
+# The views and the reset report of a placed database, in a folder of their
+# own, with estimated parasitics, ideal clocks and no GDS. A copy of the
+# database keeps make away from the flow's own rules for it and from a
+# placement that is being rewritten.
+VIEW_TEST_DIR ?= build/views-test
+views-test:
+	test -f $(BUILD)/place.odb
+	@mkdir -p $(VIEW_TEST_DIR)
+	cp -p $(BUILD)/place.odb $(VIEW_TEST_DIR)/place.odb
+	$(MAKE) --no-print-directory $(foreach f,$(MAKEFILE_LIST),-f $(f)) view-files reset-report \
+	  LAYOUT_DIR=$(VIEW_TEST_DIR) VIEW_DB=$(VIEW_TEST_DIR)/place.odb VIEW_SPEF= VIEW_CLOCKS=ideal
+
+# ------------------------------------------------------------------------------
+# Reset timing
+# ------------------------------------------------------------------------------
+
+# Recovery and removal at every asynchronous reset pin, one session for each
+# mode and corner
+RESET_REPORTS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(LAYOUT_DIR)/reset_$(m)_$(c).txt))
+
+$(LAYOUT_DIR)/reset_%.txt: $(VIEW_DB) flow/report_reset.tcl flow/corner_setup.tcl flow/cpa_func.sdc flow/cpa_shift.sdc
+	@mkdir -p $(LAYOUT_DIR)/logs
+	FLOW_IN=$(abspath $(VIEW_DB)) FLOW_SPEF=$(if $(VIEW_SPEF),$(abspath $(VIEW_SPEF))) FLOW_CLOCKS=$(VIEW_CLOCKS) \
+	  FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_REPORT=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/reset_$*.log flow/report_reset.tcl \
+	  > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/reset_$*.log; rm -f $@; exit 1; }
+	@test -s $@
+
+# The table is written even when pins fail, and the target then fails
+reset-report: $(RESET_REPORTS) scripts/reset_report.py
+	python3 scripts/reset_report.py --out $(LAYOUT_DIR)/reset_report.txt $(RESET_REPORTS)
+
+# The table must fail on a session report that lost a row and on a late pin
+reset-report-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	! python3 scripts/reset_report.py tests/cases/reset_report_bad/reset_*.txt > $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^FAIL reset_shift_ff.txt has no removal row" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^func   ff     removal .* -0.042       3$$" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^RESET FAIL (2 read faults, 3 failing pins)" $(LAYOUT_DIR)/reset_report_bad.txt
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# The netlist comes from the routed database unless SCAN_DB names another,
+# and it is named after that database.
+SCAN_DB      ?= $(LAYOUT_DIR)/final.odb
+SCAN_DIR     := $(LAYOUT_DIR)/scan_shift
+SCAN_NETLIST := $(SCAN_DIR)/$(notdir $(basename $(SCAN_DB))).v
+SCAN_REMOVED := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_*
+
+.PHONY: scan-shift scan-shift-bad
+
+# Cells without logic are left out to shorten the compile
+$(SCAN_NETLIST): $(SCAN_DB)
+	@mkdir -p $(SCAN_DIR) $(LAYOUT_DIR)/logs
+	echo 'read_db $(abspath $<); write_verilog -remove_cells {$(SCAN_REMOVED)} $(abspath $@)' \
+	  | $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/scan_netlist.log /dev/stdin > /dev/null \
+	  || { tail -30 $(LAYOUT_DIR)/logs/scan_netlist.log; rm -f $@; exit 1; }
+	@test -s $@
+
+scan-shift: $(SCAN_NETLIST) scripts/scan_shift.py flow/scan.tcl
+	python3 scripts/scan_shift.py $< --out $(SCAN_DIR)/run > $(SCAN_DIR)/scan_shift.txt \
+	  || { cat $(SCAN_DIR)/scan_shift.txt; exit 1; }
+	@cat $(SCAN_DIR)/scan_shift.txt
+
+# The check must fail on a copy with the host chain cut in its middle
+scan-shift-bad: $(SCAN_NETLIST)
+	python3 tests/cases/scan_cut/cut_chain.py $< $(SCAN_DIR)/cut.v 9
+	! python3 scripts/scan_shift.py $(SCAN_DIR)/cut.v --out $(SCAN_DIR)/cut > $(SCAN_DIR)/cut.txt
+	grep -q "^FAIL chain 9 netlist chain broken .* tied to 1'b0, pattern never seen at scan_out$$" $(SCAN_DIR)/cut.txt
+	grep -q "^SCAN FAIL$$" $(SCAN_DIR)/cut.txt
+
+# ------------------------------------------------------------------------------
+# Stop and restart regression
+# ------------------------------------------------------------------------------
+
+STOP         := build/stop
+STOP_THREADS ?= 4
+
+# Runs of the sign-off bench, with its seed and the core period
+STOP_RUNS    := stops/steep stops/average wake/steep resets/steep
+STOP_SEED    ?= 1
+STOP_PERIOD  := 12.5
+STOP_LOGS    := $(foreach r,$(STOP_RUNS),$(STOP)/logs/$(subst /,_,$(r)).log $(STOP)/logs/$(subst /,_,$(r))_probe.log)
+
+# The probe is bound into the design, which the sign-off bench may not do, so
+# it gets its own build of the same sources. The kit cell and SRAM models are
+# the ones that signoff wrote for its bench.
+STOP_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                 print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: stop-report stop-report-runs stop-report-bad
+
+stop-report:
+	@mkdir -p $(STOP)/logs
+	signoff run $(SIGNOFF_CONFIG) -j $(STOP_THREADS) --only design,bench --out $(STOP)/signoff \
+	  > $(STOP)/signoff.txt 2>&1 || { tail -20 $(STOP)/signoff.txt; exit 1; }
+	test -f $(STOP)/signoff/bench/models.sv
+	verilator --binary -j $(STOP_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --Mdir $(STOP)/probe --prefix Vbench --top-module cpa_tb -o bench -Itb -Irtl \
+	  $(STOP)/signoff/bench/models.sv $(STOP_SOURCES) tb/cpa_stop_probe.sv \
+	  > $(STOP)/probe_build.log 2>&1 || { tail -20 $(STOP)/probe_build.log; exit 1; }
+	for run in $(subst /,_,$(STOP_RUNS)); do \
+	  plusargs="+verilator+seed+$(STOP_SEED) +test=$${run%_*} +case=$${run#*_} +period_ns=$(STOP_PERIOD)"; \
+	  timeout 600 $(STOP)/signoff/bench/obj/bench $$plusargs > $(STOP)/logs/$$run.log 2>&1 \
+	    || { tail -20 $(STOP)/logs/$$run.log; exit 1; }; \
+	  timeout 600 $(STOP)/probe/bench $$plusargs > $(STOP)/logs/$${run}_probe.log 2>&1 \
+	    || { tail -20 $(STOP)/logs/$${run}_probe.log; exit 1; }; \
+	done
+	python3 scripts/stop_report.py --command "make stop-report" --out $(STOP)/stop_restart.rst $(STOP_LOGS)
+
+# Committed reports are refreshed by hand
+stop-report-runs: stop-report
+	cp $(STOP)/stop_restart.rst runs/stop_restart.rst
+
+# The report must fail on a log with a repeated record
+stop-report-bad:
+	@mkdir -p $(STOP)/bad
+	! python3 scripts/stop_report.py --out $(STOP)/bad/stop_restart.rst tests/cases/stop_report_bad/*.log \
+	    > $(STOP)/bad/report.txt
+	grep -q "^FAIL stops steep: duplicated records 1$$" $(STOP)/bad/report.txt
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every result from a clean checkout to the GDS and the views, then the
+# project's own scripts and the command's whole run. A failing step is
+# recorded and the next one still runs; the target fails if any failed.
+SIGNOFF_STEPS := final views clock-report clock-report-bad reset-report reset-report-bad scan-shift \
+                 scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad
+
+signoff:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; status=1; fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff > $(LOGS)/signoff_run.log 2>&1 \
+	  || status=1; \
+	tail -1 $(LOGS)/signoff_run.log; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -250,6 +459,11 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) scan-shift SCAN_DB=$(BUILD)/place.odb
+	$(MAKE) scan-shift-bad SCAN_DB=$(BUILD)/place.odb
+	$(MAKE) clock-report-bad
+	$(MAKE) reset-report-bad
+	$(MAKE) stop-report-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,14 +1,10 @@
 # ------------------------------------------------------------------------------
 # cts.tcl
-# Core reset tree, clock trees and timing repair
+# Core reset tree and clock trees
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_setup.tcl]
 read_sdc $project_root/flow/cpa_func.sdc
-
-# Scan enable stays free in this stage, so that repair buffers its net and
-# gives the shift paths their hold margin.
-unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -53,14 +49,136 @@ foreach unit {u_core_mux u_core_root_gate} {
 }
 
 # ------------------------------------------------------------------------------
+# Buffer trees
+# ------------------------------------------------------------------------------
+
+# Reset and clock nets are driven by trees built by recursive bisection of
+# their pins, with a buffer level at every second cut and each buffer at the
+# centroid of its loads, so that every path has the same number of stages
+# and similar wire.
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc collect_loads {net buffers_name} {
+  upvar $buffers_name buffers
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend buffers $inst
+      lappend loads {*}[collect_loads [[$inst findITerm X] getNet] buffers]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits {x y item} entries in two equal halves across their longer extent
+proc bisect {entries} {
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc tree_node {entries depth leaf_depth cell prefix} {
+  global block tree_insts
+  if {$depth == $leaf_depth} {
+    set loads $entries
+  } else {
+    set groups [list $entries]
+    foreach cut {1 2} {
+      set groups [concat {*}[lmap group $groups {bisect $group}]]
+    }
+    set loads {}
+    foreach group $groups {
+      if {[llength $group] > 0} {
+        lappend loads [tree_node $group [expr {$depth + 2}] $leaf_depth $cell $prefix]
+      }
+    }
+  }
+
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+  set name "${prefix}_${depth}_[llength $tree_insts]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    [lindex $load 2] connect $net
+  }
+  lappend tree_insts $buffer
+  return [list $x $y [$buffer findITerm A]]
+}
+
+# Replaces whatever drives the loads of a net with a tree, and returns the
+# tree's root buffer. With a pull above zero, every buffer above the leaves
+# moves by that fraction towards its driver, which shares a long branch
+# between the two stages instead of loading the upper one alone.
+proc build_tree {net cell leaf_size prefix {pull 0.0}} {
+  global tree_insts
+  set old_buffers {}
+  set loads [collect_loads $net old_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $old_buffers {
+    set old_net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+  }
+
+  set leaf_depth 0
+  while {[llength $loads] > $leaf_size * (1 << $leaf_depth)} {
+    incr leaf_depth 2
+  }
+  set tree_insts {}
+  set entries [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+  set root [tree_node $entries 0 $leaf_depth $cell $prefix]
+  [lindex $root 2] connect $net
+
+  if {$pull > 0.0} {
+    foreach buffer [lreverse $tree_insts] {
+      if {[regexp "_${leaf_depth}_\\d+\$" [$buffer getName]]} continue
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        set driver_xy [pin_centre [lindex [[[$buffer findITerm A] getNet] getBTerms] 0]]
+      } else {
+        set driver_xy [centre_of [$driver getInst]]
+      }
+      lassign [centre_of $buffer] x y
+      $buffer setLocation [expr {round($x + $pull * ([lindex $driver_xy 0] - $x))}] \
+        [expr {round($y + $pull * ([lindex $driver_xy 1] - $y))}]
+    }
+  }
+  puts [format "cts: %s: %d pins, %d buffers in %d levels, %d old buffers removed" $prefix \
+    [llength $loads] [llength $tree_insts] [expr {$leaf_depth / 2 + 1}] [llength $old_buffers]]
+  return [[lindex $root 2] getInst]
+}
+
+# ------------------------------------------------------------------------------
 # Core reset tree
 # ------------------------------------------------------------------------------
 
-# The synchronizer's output mux drives every reset pin of the core domain.
-# The buffers that placement repair left on it are replaced by a tree built
-# by recursive bisection of the pins, with a buffer level at every second
-# cut, so that each path has the same number of stages and similar wire.
-set reset_leaf_size   24
+# The synchronizer's output mux drives every reset pin of the core domain
 set reset_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set reset_delay_cell  sky130_fd_sc_hd__dlygate4sd3_1
 set reset_min_ss      1.60
@@ -80,98 +198,9 @@ if {$reset_mux eq ""} {
 set reset_net [[$reset_mux findITerm X] getNet]
 set reset_pin "[$reset_mux getName]/X"
 
-proc is_buffer {inst} {
-  return [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
-}
-
-proc collect_reset_loads {net buffers_name} {
-  upvar $buffers_name buffers
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend buffers $inst
-      lappend loads {*}[collect_reset_loads [[$inst findITerm X] getNet] buffers]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Splits {x y item} entries in two equal halves across their longer extent
-proc bisect {entries} {
-  set xs [lmap entry $entries {lindex $entry 0}]
-  set ys [lmap entry $entries {lindex $entry 1}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-
-proc reset_node {entries depth} {
-  global block reset_leaf_depth reset_buffer_cell reset_tree_insts
-  if {$depth == $reset_leaf_depth} {
-    set loads $entries
-  } else {
-    set groups [list $entries]
-    foreach cut {1 2} {
-      set groups [concat {*}[lmap group $groups {bisect $group}]]
-    }
-    set loads {}
-    foreach group $groups {
-      if {[llength $group] > 0} {
-        lappend loads [reset_node $group [expr {$depth + 2}]]
-      }
-    }
-  }
-
-  set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
-  set name "core_reset_tree_${depth}_[llength $reset_tree_insts]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_buffer_cell] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  [$buffer findITerm X] connect $net
-  foreach load $loads {
-    [lindex $load 2] connect $net
-  }
-  lappend reset_tree_insts $buffer
-  return [list $x $y [$buffer findITerm A]]
-}
-
-# Old buffers out
-set old_buffers {}
-set reset_loads [collect_reset_loads $reset_net old_buffers]
-foreach iterm $reset_loads {
-  $iterm disconnect
-}
-foreach inst $old_buffers {
-  set net [[$inst findITerm X] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-puts "cts: core reset has [llength $reset_loads] pins, [llength $old_buffers] buffers removed"
-
-# Tree
-set reset_leaf_depth 0
-while {[llength $reset_loads] > $reset_leaf_size * (1 << $reset_leaf_depth)} {
-  incr reset_leaf_depth 2
-}
-set reset_tree_insts {}
-set entries [lmap iterm $reset_loads {concat [centre_of [$iterm getInst]] [list $iterm]}]
-set root [reset_node $entries 0]
-[lindex $root 2] connect $reset_net
+build_tree $reset_net $reset_buffer_cell 24 core_reset_tree
+set reset_loads [collect_loads $reset_net unused]
 global_connect
-puts "cts: core reset tree of [llength $reset_tree_insts] buffers, [expr {$reset_leaf_depth / 2 + 1}] levels"
 
 # Arrival at every reset pin less the arrival at the mux output, and the
 # worst transition, for one corner
@@ -240,10 +269,9 @@ set_dont_touch [get_nets [$reset_net getName]]
 # Clock trunks
 # ------------------------------------------------------------------------------
 
-# The root muxes stand near the centre, up to 1.5 mm from their ports, and
-# the tree builder skips a net with one load. At the slow corner a repeater
-# costs more than the wire, so each port gets one strong buffer at its pin
-# that drives the whole trunk.
+# The root muxes stand up to 1.5 mm from their ports. At the slow corner a
+# repeater costs more than the wire, so each port gets one strong buffer at
+# its pin that drives the whole trunk.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 
 proc buffer_trunk {port} {
@@ -251,11 +279,6 @@ proc buffer_trunk {port} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set source [$bterm getBBox]
-  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
-  if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
-    set source [[lindex $loads 0] getBBox]
-    set net [[[lindex $loads 0] findITerm X] getNet]
-  }
   set x [micron [expr {([$source xMin] + [$source xMax]) / 2}]]
   set y [micron [expr {([$source yMin] + [$source yMax]) / 2}]]
   insert_buffer -net [$net getName] -buffer_cell $trunk_cell -location [list $x $y] \
@@ -267,13 +290,18 @@ foreach port {clk_core clk_adc clk_host clk_aon clk_test} {
 }
 
 # ------------------------------------------------------------------------------
-# Core gates at the root
+# Clock trees
 # ------------------------------------------------------------------------------
 
-# The functional clock gates stand beside the root gate. They are taken off
-# its net while the trees are built and then hung on it directly, so that
-# each gated tree starts at the centre after one cell, like the free tree,
-# and not at a leaf of it.
+# Every tree is built by the same bisection, with clkbuf_16 at every level
+# and up to 48 pins on a leaf. The functional core gates stand beside the
+# root gate and are hung on its net once the free tree is built, so that
+# each gated tree starts at the centre after one cell, like the free tree.
+set clock_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf 48
+set free_leaf  12
+set clock_pull 0.5
+
 set root_gate [find_inst {^u_core_root_gate[./]}]
 set root_box  [$root_gate getBBox]
 set core_net  [[$root_gate findITerm GCLK] getNet]
@@ -291,68 +319,63 @@ foreach gate $gates {
   set y [expr {$y + round(2 * 2.72 * $dbu)}]
 }
 puts "cts: [llength $gates] core clock gates beside the root gate"
-detailed_placement
 
-# ------------------------------------------------------------------------------
-# Clock trees
-# ------------------------------------------------------------------------------
-
-# Trees are built below the domain muxes and gates only, so the trunks and
-# the core root nets stay as placed.
-set tree_nets {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^u_(adc|host|aon)_mux[./]} [$inst getName]]} {
-    lappend tree_nets [[[$inst findITerm X] getNet] getName]
-  } elseif {[string match *__sdlclkp_* $master] && $inst ne $root_gate} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-lappend tree_nets [$core_net getName]
-
-clock_tree_synthesis \
-  -clk_nets $tree_nets \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  -apply_ndr none \
-  -dont_use_dummy_load
-
+# Tree roots, one entry per balanced group: the pins ahead of the group
+# and the sinks below it
+set groups {}
+set free_root [build_tree $core_net $clock_cell $free_leaf core_free_tree $clock_pull]
 foreach gate $gates {
   [$gate findITerm CLK] connect $core_net
+  set prefix [string map {/ _ . _} [regsub {[./]u_cell$} [$gate getName] {}]]
+  build_tree [[$gate findITerm GCLK] getNet] $clock_cell $clock_leaf ${prefix}_tree $clock_pull
 }
 
-# The root gate is too weak for the gates and the tree roots together
-insert_buffer -net [$core_net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-  -location [list [micron [expr {[$root_box xMax] + round(2 * $dbu)}]] [micron [$root_box yMin]]] \
-  -buffer_name core_root_buffer -net_name core_root_clock
-foreach iterm [[[$root_gate findITerm GCLK] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root_buffer [$iterm getInst]
-  }
+set host_gate [find_inst {^u_host_root_gate[./]}]
+build_tree [[$host_gate findITerm GCLK] getNet] $clock_cell $clock_leaf host_tree $clock_pull
+foreach unit {u_adc_mux u_aon_mux} {
+  build_tree [[[find_inst "^${unit}\[./\]"] findITerm X] getNet] $clock_cell $clock_leaf \
+    [string range $unit 2 end]_tree $clock_pull
 }
-set core_net [[$root_buffer findITerm X] getNet]
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+
+# Latest arrival at each level of every tree
+set levels {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*_tree)_(\d+)_\d+$} [$inst getName]  -> tree depth]} {
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    set slew    [get_property [get_pins [$inst getName]/X] slew_max]
+    set key [list $tree $depth]
+    if {![dict exists $levels $key] || [lindex [dict get $levels $key] 0] < $arrival} {
+      dict set levels $key [list $arrival $slew]
+    }
+  }
+}
+foreach key [lsort [dict keys $levels]] {
+  puts [format "cts: %s level %d: latest %.3f ns, slew %.3f ns" {*}$key {*}[dict get $levels $key]]
+}
 
 # ------------------------------------------------------------------------------
-# Core tree balance
+# Tree balance
 # ------------------------------------------------------------------------------
 
-# The gated and free trees are built apart, so a tree whose latest sink is
-# early is delayed at its root, one cell at a time.
-set balance_cell      sky130_fd_sc_hd__clkbuf_2
-set balance_tolerance 0.15
+# Within the core and host domains, a group whose latest sink is early is
+# delayed ahead of its root, one cell at a time, towards the latest group
+# as first built. Each cell is chosen below the gap, so that no group
+# overtakes the target. The ungated registers on a mux output, the enable
+# synchronizers of the root gates, are one group.
+set balance_tolerance 0.25
 
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] || [regexp {^core_balance|^host_balance} [$inst getName]]} {
       lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
     } else {
       lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
@@ -360,38 +383,91 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-set tree_roots {}
-foreach iterm [$core_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
-  dict set tree_roots [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
-    [tree_sinks [[$inst findITerm $output] getNet]]
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-for {set round 0} {$round < 16} {incr round} {
-  set latencies {}
-  dict for {root sinks} $tree_roots {
-    dict set latencies $root [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+# Group roots for a domain: each load of the gate's net, and the registers
+# on the mux output together
+proc domain_groups {mux_net gate_net} {
+  set groups {}
+  set ungated {}
+  foreach iterm [$mux_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend ungated [pin_of $iterm]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-  puts [format "cts: balance round %d: %s" $round \
-    [join [lmap {root latency} $latencies {format "%s %.3f" [get_full_name $root] $latency}] ", "]]
-  set inserted 0
-  dict for {root latency} $latencies {
-    if {$latency < $latest - $balance_tolerance} {
-      set owner [$block findInst [file dirname [get_full_name $root]]]
-      lassign [centre_of $owner] x y
-      insert_buffer -load_pins [list $root] -buffer_cell $balance_cell \
-        -location [list [micron $x] [micron [expr {$y + 2.72 * $dbu}]]] \
-        -buffer_name core_balance_${round}_$inserted -net_name core_balance_${round}_$inserted
-      incr inserted
-    }
+  if {[llength $ungated] > 0} {
+    lappend groups [list $ungated $ungated]
   }
-  if {$inserted == 0} break
-  detailed_placement
-  estimate_parasitics -placement
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    lappend groups [list [list [pin_of $iterm]] [tree_sinks [[$inst findITerm $output] getNet]]]
+  }
+  return $groups
 }
+
+proc group_latency {group} {
+  return [tcl::mathfunc::max {*}[lmap pin [lindex $group 1] {get_property $pin arrival_max_rise}]]
+}
+
+proc balance_domain {name groups} {
+  global block dbu balance_tolerance
+  set touched [lmap group $groups {expr 0}]
+  set target 1e9
+  for {set round 0} {$round < 24} {incr round} {
+    set latencies [lmap group $groups {group_latency $group}]
+
+    # The target follows the groups that are not delayed yet, since a delay
+    # cell that unloads a long wire can speed the others up
+    set untouched [lmap latency $latencies flag $touched {expr {$flag ? 0.0 : $latency}}]
+    if {[lsearch $touched 0] >= 0} {
+      set target [expr {min($target, [tcl::mathfunc::max {*}$untouched])}]
+    }
+    puts [format "cts: %s balance round %d to %.3f ns: %s" $name $round $target [join [lmap group $groups latency $latencies {
+      format "%s %.3f" [get_full_name [lindex $group 0 0]] $latency}] ", "]]
+    set inserted 0
+    set next {}
+    set flags {}
+    foreach group $groups latency $latencies flag $touched {
+      set gap [expr {$target - $latency}]
+      set cell ""
+      if {$gap > 0.9} {
+        set cell sky130_fd_sc_hd__clkdlybuf4s50_2
+      } elseif {$gap > 0.5} {
+        set cell sky130_fd_sc_hd__clkdlybuf4s25_2
+      } elseif {$gap > $balance_tolerance} {
+        set cell sky130_fd_sc_hd__clkbuf_2
+      }
+      if {$cell ne ""} {
+        set load [$block findITerm [get_full_name [lindex $group 0 0]]]
+        lassign [centre_of [$load getInst]] x y
+        set buffer ${name}_balance_${round}_$inserted
+        insert_buffer -load_pins [lindex $group 0] -buffer_cell $cell \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
+          -buffer_name $buffer -net_name $buffer
+        set driver [[$load getNet] getFirstOutput]
+        lset group 0 [list [pin_of [[$driver getInst] findITerm A]]]
+        set flag 1
+        incr inserted
+      }
+      lappend next $group
+      lappend flags $flag
+    }
+    set groups $next
+    set touched $flags
+    if {$inserted == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+set core_mux [find_inst {^u_core_mux[./]}]
+set host_mux [find_inst {^u_host_mux[./]}]
+balance_domain core [domain_groups [[$core_mux findITerm X] getNet] $core_net]
+balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate findITerm GCLK] getNet]]
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree
@@ -400,34 +476,28 @@ for {set round 0} {$round < 16} {incr round} {
 # Port budgets follow the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
 read_sdc $project_root/flow/cpa_func.sdc
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------------------
-# Timing repair
-# ------------------------------------------------------------------------------
-
-# Test mode is freed for repair_design alone, since nets that are constant
-# under case analysis are skipped and its own net reaches every root
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05
+# Scan enable and test mode are freed for repair_design alone, since nets
+# that are constant under case analysis are skipped, and each one reaches
+# thousands of pins. Tie cells that synthesis shares across hundreds of
+# pins are split first.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 detailed_placement
-optimize_mirroring
-check_placement -verbose
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 lassign [reset_tree_figures ss] min_ss max_ss slew_ss
 lassign [reset_tree_figures ff] min_ff max_ff slew_ff
-puts [format "cts: final reset tree: ss %.3f to %.3f ns, ff %.3f to %.3f ns, slew %.3f ns" \
+puts [format "cts: reset tree: ss %.3f to %.3f ns, ff %.3f to %.3f ns, slew %.3f ns" \
   $min_ss $max_ss $min_ff $max_ff $slew_ss]
 report_worst_slack -max
 report_worst_slack -min
-report_tns
 
 # ------------------------------------------------------------------------------
 # Results

@@ -166,12 +166,20 @@ foreach {unit row orientation} $macro_plan {
     }
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  # place_macro snaps to the pin tracks in y as well, by up to a micron, so
+  # the pin edge is put back at its offset above the global-route grid.
+  $inst setPlacementStatus PLACED
+  set origin [$inst getOrigin]
+  $inst setOrigin [lindex $origin 0] [expr {[lindex $origin 1] + round(($y - [[$inst getBBox] yMin] / double($dbu)) * $dbu)}]
   $inst setPlacementStatus FIRM
 
   set box [$inst getBBox]
   set box [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   lappend placed [list $unit {*}$box]
+  puts [format "floorplan: %s %s at (%.2f, %.2f), top edge %.2f um above the 6.9 um grid" $unit $orientation \
+    [lindex $box 0] [lindex $box 1] [expr {fmod([lindex $box 3], $macro_top_pitch)}]]
   switch $row {
     north { set north_x [on_sites [expr {[lindex $box 2] + $macro_channel + 1.0}]] }
     south { set south_x [on_sites [expr {[lindex $box 2] + $macro_channel + 1.0}]] }
@@ -232,20 +240,74 @@ foreach unit {u_core_mux u_core_root_gate} {
 
 set west_pins  [get_ports {clk_adc adc_data[*] adc_trigger adc_sleep}]
 set east_pins  [get_ports {clk_host s_axis_* m_axis_*}]
-set south_pins [get_ports {clk_core clk_aon clk_test rst_* pm_* test_mode scan_en scan_in[*] scan_out[*]}]
+set south_pins [get_ports {rst_* pm_* test_mode scan_en scan_in[*] scan_out[*]}]
 
+# The core clock and the test clock enter below the root mux, so that
+# their trunks are as short as the die allows.
+set root_pins [get_ports {clk_core clk_test clk_aon}]
 set keepout_bottom [expr {$die_height - $keepout_side}]
+set_io_pin_constraint -pin_names $root_pins  -region [format "bottom:%.2f-%.2f" \
+  [expr {$die_width / 2.0 - 40.0}] [expr {$die_width / 2.0 + 40.0}]]
 set_io_pin_constraint -pin_names $west_pins  -region [format "left:0-%.2f" [expr {$keepout_bottom - 20.0}]]
 set_io_pin_constraint -pin_names $east_pins  -region right:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2
 
 # ------------------------------------------------------------------------------
+# Edge clock roots
+# ------------------------------------------------------------------------------
+
+# The ADC mux stands at the west edge and the host mux and root gate at the
+# east edge, beside their clock ports and logic.
+foreach {port units} {clk_adc {u_adc_mux} clk_host {u_host_mux u_host_root_gate}} {
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set y [expr {$core_ymin + round(($pin_y - $core_ymin) / 2.72) * 2.72}]
+  if {[$pin xMin] == 0} {
+    set x [on_sites [expr {$core_xmin + 10.0}]]
+    set step 8.28
+  } else {
+    set x [on_sites [expr {$core_xmax - 20.0}]]
+    set step -8.28
+  }
+  foreach unit $units {
+    foreach inst [$block getInsts] {
+      if {[regexp "^${unit}\[./\]" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $step}]
+      }
+    }
+  }
+  puts [format "floorplan: %s roots at y %.2f um" $port $y]
+}
+
+# ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 
-cut_rows -halo_width_x 2 -halo_width_y 2
+# No row within 7.5 um of a macro's top or bottom edge, so that the
+# global-route cells that hold the SRAM pins keep every track for them.
+# With 2 um, repair buffers settled in those cells and overflowed them.
+cut_rows -halo_width_x 2 -halo_width_y 7.5
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# ------------------------------------------------------------------------------
+# Pin bands
+# ------------------------------------------------------------------------------
+
+# Soft blockages along the pin edges leave the SRAMs' data pins the tracks
+# that a full row of cells would take. The detailed placer treats a partial
+# blockage as a hard one, taps included, so these are soft.
+set pin_band 12.0
+foreach entry $placed {
+  lassign $entry unit x1 y1 x2 y2
+  foreach {low high} [list $y2 [expr {$y2 + $pin_band}] [expr {$y1 - $pin_band}] $y1] {
+    set band [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($high * $dbu)}]]
+    $band setSoft
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Results

@@ -10,10 +10,11 @@ set ::clock_tree_built 1
 read_sdc $project_root/flow/cpa_$mode.sdc
 
 # Extracted or global-route parasitics where the stage wrote them. The
-# global route writes one file a corner, extraction one for both.
+# global route writes one file for each mode and corner, extraction one
+# for both.
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   foreach corner {ss ff} {
-    set spef [file rootname $::env(FLOW_SPEF)]_$corner.spef
+    set spef [file rootname $::env(FLOW_SPEF)]_${mode}_$corner.spef
     if {![file exists $spef]} {
       set spef $::env(FLOW_SPEF)
     }

@@ -3,10 +3,9 @@
 # Global route with antenna repair, or detailed route with fill
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] stage_setup.tcl]
 set ::clock_tree_built 1
-read_sdc $project_root/flow/cpa_func.sdc
-unset_case_analysis [get_ports scan_en]
+set ::env(FLOW_SCENES) modes
+source [file join [file dirname [info script]] stage_setup.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -31,6 +30,25 @@ if {$::env(FLOW_STEP) eq "global"} {
 
   global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $out_dir/global_route_congestion.rpt
+
+  # ----------------------------------------------------------------------------
+  # Repair with global-route parasitics
+  # ----------------------------------------------------------------------------
+
+  # Cells that repair adds or moves are legalized and their nets routed
+  # again incrementally.
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin 0.02
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
 
   # ----------------------------------------------------------------------------
   # Antennas

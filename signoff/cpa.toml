@@ -23,7 +23,8 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/place.odb"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +57,31 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_adc_fifo.rd_binary[4]", "u_adc_fifo.rd_gray", "u_adc_fifo.wr_binary[4]", "u_adc_fifo.wr_gray",
+          "u_input_fifo.rd_binary[4]", "u_input_fifo.rd_gray", "u_input_fifo.wr_binary[4]", "u_input_fifo.wr_gray",
+          "u_output_fifo.rd_binary[5]", "u_output_fifo.rd_gray", "u_output_fifo.wr_binary[5]", "u_output_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers; the top binary bit is merged with the equal Gray bit by synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_drained", "host_drained", "u_adc_capture.paused", "u_core_gate_sync.q", "u_host_gate_sync.q",
+          "u_power_sequencer.adc_pause_req", "u_power_sequencer.core_gate_enable", "u_power_sequencer.host_drain_req",
+          "u_power_sequencer.host_gate_enable"]
+reason = "Stop and restart handshake levels, each held until its echo returns through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_adc_fifo.storage", "u_input_fifo.storage", "u_output_fifo.storage"]
+reason = "FIFO words are read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_adc_n", "rst_host_n", "rst_aon_n"]
+reason = "Each reset asserts asynchronously and deasserts through a reset synchronizer in every domain that it clears"
