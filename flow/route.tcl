@@ -84,8 +84,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Detailed route
   # ----------------------------------------------------------------------------
 
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $out_dir/route_antenna.rpt
 
   # ----------------------------------------------------------------------------
