@@ -22,7 +22,7 @@ MACRO_VIEWS := $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef $(BUILD)/macros/$(
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all synth floorplan pdn place cts global-route route final clock-report clock-report-bad early signoff \
+.PHONY: all synth floorplan pdn place cts global-route route final eco clock-report clock-report-bad early signoff \
         check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
 
@@ -189,23 +189,32 @@ CELL_GDS  := $(wildcard $(FLOW_HOME)/platforms/sky130hd/gds/*.gds) \
 $(LAYOUT_DIR)/final.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed 's,<lef-files>.*</lef-files>,$(foreach f,$(CELL_LEFS),<lef-files>$(shell realpath -m --relative-to=$(LAYOUT_DIR) $(f))</lef-files>),g' $< > $@
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.lyt
-	klayout -zz -rd design_name=cpa -rd in_def=$(LAYOUT_DIR)/final.def -rd in_files="$(CELL_GDS)" \
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/final.lyt
+	klayout -zz -rd design_name=cpa -rd in_def=$(LAYOUT_DIR)/$*.def -rd in_files="$(CELL_GDS)" \
 	  -rd config_file= -rd seal_file= -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/final.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/final_gds.log 2>&1 \
-	  || { tail -30 $(LAYOUT_DIR)/logs/final_gds.log; rm -f $@; exit 1; }
-	@! grep -i "warning.*lef\|no such" $(LAYOUT_DIR)/logs/final_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/$*_gds.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$*_gds.log; rm -f $@; exit 1; }
+	@! grep -i "warning.*lef\|no such" $(LAYOUT_DIR)/logs/$*_gds.log
+
+# The routed database's last fixes: net names that a SPEF reader takes for
+# pins, rail orientation of hand-placed cells, hold, slew and antennas
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl
+	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco.tcl)
+	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco.spef)
+	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco.spef)
+	@cat $(LAYOUT_DIR)/eco_slack_func.txt $(LAYOUT_DIR)/eco_slack_shift.txt
 
 cts: $(LAYOUT_DIR)/cts.odb
 global-route: $(LAYOUT_DIR)/global_route.odb
 route: $(LAYOUT_DIR)/final.odb
 final: $(LAYOUT_DIR)/final.gds
+eco: $(LAYOUT_DIR)/eco.gds
 
 # Insertion delay and skew per domain tree in each mode, at both corners
 CLOCK_TABLES := $(foreach m,func shift,$(foreach c,ss ff,$(LAYOUT_DIR)/clock_$(m)_$(c).tsv))
 
-$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/final.odb scripts/clock_sinks.tcl
-	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/final.spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
+$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/eco.odb scripts/clock_sinks.tcl
+	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco.spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
 	  FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_REPORT=$(abspath $@) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/clock_$*.log scripts/clock_sinks.tcl \
 	  > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/clock_$*.log; exit 1; }
@@ -225,8 +234,8 @@ clock-report-bad:
 # VIEW_SPEF may name another database, an empty VIEW_SPEF estimates the
 # parasitics from placement, and VIEW_CLOCKS = ideal serves a database
 # without its clock tree.
-VIEW_DB      ?= $(LAYOUT_DIR)/final.odb
-VIEW_SPEF    ?= $(LAYOUT_DIR)/final.spef
+VIEW_DB      ?= $(LAYOUT_DIR)/eco.odb
+VIEW_SPEF    ?= $(LAYOUT_DIR)/eco.spef
 VIEW_CLOCKS  ?= propagated
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_MODES   := func shift
@@ -264,7 +273,7 @@ $(VIEW_DIR)/cpa_%.lib: $(VIEW_DB) flow/cpa_func.sdc flow/cpa_shift.sdc $(VIEW_TC
 	$(call view_session,model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),views_model_$*)
 	@test -s $@
 
-$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/final.gds
+$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/eco.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -318,7 +327,7 @@ reset-report-bad:
 
 # The netlist comes from the routed database unless SCAN_DB names another,
 # and it is named after that database.
-SCAN_DB      ?= $(LAYOUT_DIR)/final.odb
+SCAN_DB      ?= $(LAYOUT_DIR)/eco.odb
 SCAN_DIR     := $(LAYOUT_DIR)/scan_shift
 SCAN_NETLIST := $(SCAN_DIR)/$(notdir $(basename $(SCAN_DB))).v
 SCAN_REMOVED := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_*
@@ -403,7 +412,7 @@ stop-report-bad:
 # Every result from a clean checkout to the GDS and the views, then the
 # project's own scripts and the command's whole run. A failing step is
 # recorded and the next one still runs; the target fails if any failed.
-SIGNOFF_STEPS := final views clock-report clock-report-bad reset-report reset-report-bad scan-shift \
+SIGNOFF_STEPS := eco views clock-report clock-report-bad reset-report reset-report-bad scan-shift \
                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad
 
 signoff:

@@ -12,3 +12,10 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 04_clock_tree_3,cts,K = 3 with revised resampler and packer,shift,15.240,0.000,0,-2.764,,,,94321,201 hold misses between domain trees
 04_clock_tree_3,global_route,K = 3 with revised resampler and packer,func,-0.720,,63,0.058,144,,,101707,met2 55 met3 79 met4 10 at the SRAM pin rows; 31 antenna violations left; 949 slew misses
 04_clock_tree_3,global_route,K = 3 with revised resampler and packer,shift,14.864,,0,-2.588,144,,,101707,166 hold misses between domain trees
+06_own_clock_trees,place,full scan; macros at grid offset; 7.5 um row halo,func,1.676,0.000,0,0.173,,,594234,92761,ideal clocks; 7989 flops in 11 chains
+06_own_clock_trees,place,full scan; macros at grid offset; 7.5 um row halo,shift,14.773,0.000,0,0.173,,,594234,92761,clk_test 40 ns
+06_own_clock_trees,cts,bisection trees; repair in both modes,func,0.982,0.000,0,0.051,,,,,core insertion 4.40 ns at ss; reset tree 2.08 to 2.33 ns ss
+06_own_clock_trees,cts,bisection trees; repair in both modes,shift,14.587,0.000,0,0.051,,,,,
+06_own_clock_trees,global_route,trial on 2 um row halos,func,,,,,43,0,,,detailed route of the trial: 0 violations in 18 min on 8 threads; 85 antenna nets; database lost to a keep-out check error
+06_own_clock_trees,global_route,bisection trees; repair in both modes,func,0.532,0.000,0,-0.105,0,,711796,102956,54 hold endpoints in u_line_fit; 73 slew misses; 30 antenna violations before detailed route
+06_own_clock_trees,global_route,bisection trees; repair in both modes,shift,14.254,0.000,0,-0.105,0,,711796,102956,59 hold endpoints

@@ -5,6 +5,7 @@
 
 include = "signoff/cpa.limits.toml"
 design  = "design.json"
+patience = 3
 
 # Activity for power comes from the sustained workload
 [power]
@@ -23,8 +24,8 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "build/flow/eco.odb"
+gds   = "build/flow/eco.gds"
 
 [[mode]]
 name = "func"
