@@ -22,7 +22,7 @@ MACRO_VIEWS := $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef $(BUILD)/macros/$(
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all synth floorplan pdn place cts global-route route final eco clock-report clock-report-bad early signoff \
+.PHONY: all synth floorplan pdn place cts global-route route final eco eco-repair layout-picture clock-report clock-report-bad early signoff \
         check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
 
@@ -197,9 +197,16 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/final.lyt
 	@! grep -i "warning.*lef\|no such" $(LAYOUT_DIR)/logs/$*_gds.log
 
 # The routed database's last fixes: net names that a SPEF reader takes for
-# pins, rail orientation of hand-placed cells, hold, slew and antennas
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl
-	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco.tcl)
+# pins, then, in a second step that does not complete yet, rail orientation
+# of hand-placed cells, hold, slew and antennas
+$(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl
+	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco.tcl,FLOW_STEP=names)
+	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco_names.spef)
+	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco_names.spef)
+	@cat $(LAYOUT_DIR)/eco_names_slack_func.txt $(LAYOUT_DIR)/eco_names_slack_shift.txt
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_names.odb
+	$(call stage,$(LAYOUT_DIR)/eco_names.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco.spef)
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco.spef)
 	@cat $(LAYOUT_DIR)/eco_slack_func.txt $(LAYOUT_DIR)/eco_slack_shift.txt
@@ -208,13 +215,14 @@ cts: $(LAYOUT_DIR)/cts.odb
 global-route: $(LAYOUT_DIR)/global_route.odb
 route: $(LAYOUT_DIR)/final.odb
 final: $(LAYOUT_DIR)/final.gds
-eco: $(LAYOUT_DIR)/eco.gds
+eco: $(LAYOUT_DIR)/eco_names.gds
+eco-repair: $(LAYOUT_DIR)/eco.gds
 
 # Insertion delay and skew per domain tree in each mode, at both corners
 CLOCK_TABLES := $(foreach m,func shift,$(foreach c,ss ff,$(LAYOUT_DIR)/clock_$(m)_$(c).tsv))
 
-$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/eco.odb scripts/clock_sinks.tcl
-	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco.spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
+$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/eco_names.odb scripts/clock_sinks.tcl
+	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
 	  FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_REPORT=$(abspath $@) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/clock_$*.log scripts/clock_sinks.tcl \
 	  > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/clock_$*.log; exit 1; }
@@ -234,8 +242,8 @@ clock-report-bad:
 # VIEW_SPEF may name another database, an empty VIEW_SPEF estimates the
 # parasitics from placement, and VIEW_CLOCKS = ideal serves a database
 # without its clock tree.
-VIEW_DB      ?= $(LAYOUT_DIR)/eco.odb
-VIEW_SPEF    ?= $(LAYOUT_DIR)/eco.spef
+VIEW_DB      ?= $(LAYOUT_DIR)/eco_names.odb
+VIEW_SPEF    ?= $(LAYOUT_DIR)/eco_names.spef
 VIEW_CLOCKS  ?= propagated
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_MODES   := func shift
@@ -273,7 +281,7 @@ $(VIEW_DIR)/cpa_%.lib: $(VIEW_DB) flow/cpa_func.sdc flow/cpa_shift.sdc $(VIEW_TC
 	$(call view_session,model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),views_model_$*)
 	@test -s $@
 
-$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/eco.gds
+$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/eco_names.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -327,7 +335,7 @@ reset-report-bad:
 
 # The netlist comes from the routed database unless SCAN_DB names another,
 # and it is named after that database.
-SCAN_DB      ?= $(LAYOUT_DIR)/eco.odb
+SCAN_DB      ?= $(LAYOUT_DIR)/eco_names.odb
 SCAN_DIR     := $(LAYOUT_DIR)/scan_shift
 SCAN_NETLIST := $(SCAN_DIR)/$(notdir $(basename $(SCAN_DB))).v
 SCAN_REMOVED := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_*
@@ -404,6 +412,14 @@ stop-report-bad:
 	! python3 scripts/stop_report.py --out $(STOP)/bad/stop_restart.rst tests/cases/stop_report_bad/*.log \
 	    > $(STOP)/bad/report.txt
 	grep -q "^FAIL stops steep: duplicated records 1$$" $(STOP)/bad/report.txt
+
+# Picture of the routed layout for the README, met3 and met4 over the cell
+# outlines
+doc/images/cpa_routed.png: $(LAYOUT_DIR)/eco_names.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def_path=$(LAYOUT_DIR)/eco_names.def -rd png=$@ \
+	  -rd lefs="$(abspath $(CELL_LEFS))" -rd layers="OUTLINE met3 met4"
+
+layout-picture: doc/images/cpa_routed.png
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -14,33 +14,39 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set out_base [file rootname $::env(FLOW_OUT)]
 set out_dir  [file dirname $::env(FLOW_OUT)]
 
-# ------------------------------------------------------------------------------
-# Net names
-# ------------------------------------------------------------------------------
+if {$::env(FLOW_STEP) eq "names"} {
 
-# The tree nets carry the names of their buffers, and a SPEF reader then
-# takes their inner nodes for pins of those cells and drops them. Such
-# nets are renamed before the database is extracted again.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
+  # ----------------------------------------------------------------------------
+  # Net names
+  # ----------------------------------------------------------------------------
+
+  # The tree nets carry the names of their buffers, and a SPEF reader then
+  # takes their inner nodes for pins of those cells and drops them. Such
+  # nets are renamed, and the database is written before it is extracted
+  # again, since extraction drops the router's patches.
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
   }
+  puts "eco: $renamed nets renamed"
+  write_db $::env(FLOW_OUT)
+  write_def $out_base.def
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_base.spef
+  exit
 }
-puts "eco: $renamed nets renamed"
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The routed database is extracted in the session, one extraction for
-# both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef ${out_base}_start.spef
+# The extraction of the renamed database serves both corners
 foreach corner {ss ff} {
-  read_spef -corner $corner ${out_base}_start.spef
+  read_spef -corner $corner $::env(FLOW_SPEF)
 }
 remove_fillers
 
@@ -49,10 +55,19 @@ remove_fillers
 # ------------------------------------------------------------------------------
 
 # Cells that exist now keep their place, so that only new and resized cells
-# move and only their nets are routed again
+# move. Every net whose cells were added, resized, moved or turned, or
+# whose pins changed, is routed again.
+proc cell_state {inst} {
+  set box [$inst getBBox]
+  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [cell_state $inst] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
 global_route -start_incremental
@@ -73,53 +88,63 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus PLACED
       $inst setOrient [$row getOrient]
       $inst setPlacementStatus $status
-      lappend flipped $inst
+      lappend flipped [$inst getName]
     }
     break
   }
 }
-puts "eco: [llength $flipped] cells take their row's orientation: [lmap inst $flipped {$inst getName}]"
+puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
 
 repair_design
 repair_timing -hold -hold_margin 0.05
 
-set changed $flipped
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[lsearch -exact $flipped $inst] >= 0} {
-    continue
-  } elseif {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] state status
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus $status
+  }
+  if {$state ne [cell_state $inst]} {
+    lappend changed $inst
   }
 }
 
-# Every net of a new or resized cell loses its wires
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
     }
   }
 }
-foreach net $nets {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set nets $name $net
+  }
+}
+dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] new or resized cells, [llength $nets] nets routed again"
+set nets [dict values $nets]
+puts "eco: [llength $changed] new, resized or moved cells, [llength $nets] nets routed again"
 global_route -end_incremental
 global_connect
 
@@ -145,5 +170,6 @@ check_placement -verbose
 
 write_db $::env(FLOW_OUT)
 write_def $out_base.def
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_base.spef

@@ -85,7 +85,16 @@ if {$::env(FLOW_STEP) eq "global"} {
   # ----------------------------------------------------------------------------
 
   detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Long nets that the router bent can break the antenna rule again, so
+  # diodes go in and the touched nets are routed again, up to three times
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   check_antennas -report_file $out_dir/route_antenna.rpt
+  write_db ${out_base}_routed.odb
 
   # ----------------------------------------------------------------------------
   # Keep-out
@@ -104,8 +113,6 @@ if {$::env(FLOW_STEP) eq "global"} {
   set intruders {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set box [[$net getWire] getBBox]
-    if {$box eq "NULL" || [$box xMin] >= [$keepout xMax] || [$box yMax] <= [$keepout yMin]} continue
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set piece [odb::dbWirePathShape]

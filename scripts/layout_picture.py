@@ -2,7 +2,7 @@
 # layout_picture.py
 # PNG of a placed or routed DEF
 # ------------------------------------------------------------------------------
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def_path=DEF -rd png=PNG -rd lefs="A.lef B.lef"
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def_path=DEF -rd png=PNG -rd lefs="A.lef B.lef" [-rd layers="..."]
 
 import pya
 
@@ -21,6 +21,8 @@ view.max_hier()
 
 # Supply straps and rails hide the cells, so only outlines, blockages and the lower layers show
 shown = ("OUTLINE", "PLACEMENT_BLK", "met1", "met2", "li1")
+if "layers" in globals():
+    shown = tuple(layers.split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -24,8 +24,8 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/eco.odb"
-gds   = "build/flow/eco.gds"
+odb   = "build/flow/eco_names.odb"
+gds   = "build/flow/eco_names.gds"
 
 [[mode]]
 name = "func"

@@ -2,13 +2,13 @@
 
 Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrared laser gas-analyzer SoC. It captures a gas-cell and an etalon detector at 62.5 MS/s in trigger-framed records of 512 samples, sums 1 to 4,096 records coherently, turns the etalon sum into an optical-frequency axis (Hilbert filter pair, CORDIC, unwrap, scaling), resamples the gas-cell sum onto a uniform 256-point grid and projects it onto K = 3 basis rows. Configuration, basis loads, results and averaged records travel over 32-bit AXI4-Stream ports. The block is one flat level in sky130hd at an 80 MHz core clock, with eight SRAM macros, four functional clocks, a scan clock and two modes (`func`, `shift`).
 
-![Placed layout](doc/images/cpa_placed.png)
+![Routed layout](doc/images/cpa_routed.png)
 
-The picture shows the placed database of run 05_walk_queue_placement (die 3037 by 2026 um): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
+The picture shows met3 and met4 of the routed database after the ECO stage of run 07_first_signoff (die 3037 by 2026 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
 
 ## Status
 
-The design is not signed off. RTL, bench, constraints and the flow through placement are in place and meet their targets. The clock-tree and routing stages exist (`make cts`, `global-route`, `route`, `final`, `clock-report`) but have only run on an earlier placement (run 04), where the core tree missed its insertion limit and global routing overflowed. Detailed routing, the GDS and the whole sign-off run have not run, and the RTL is not frozen. The following table gives the targets against the measured results, each with its run.
+The design is not signed off. The whole flow runs from the RTL to a routed GDS (`make eco`), and `signoff run signoff/cpa.toml` has run on it in both modes at all corners (run 07_first_signoff). Every check that fails is listed in `signoff/pending` with its figure. The RTL is frozen (section Freeze). The following table gives the targets against the measured results, each with its run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,23 +16,30 @@ The design is not signed off. RTL, bench, constraints and the flow through place
 | Throughput (capacity run) | 560 core cycles | 533 | bench run test=capacity |
 | Coverage, lines and branches | 90% | 98.6%, 97.2% | `signoff run --only coverage,mutants` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same |
-| Cells | about 38,000 | 92,761 synthesized at K = 3, 94,181 placed | runs/05_walk_queue_placement.rst |
-| Placed setup slack at ss_100C_1v60, ideal clocks | no worse than 5% of each period | clk_core +1.489, clk_adc +7.190, clk_host +5.500, clk_aon +45.368, clk_test +15.174 ns | runs/05_walk_queue_placement.rst |
-| Utilization at the floorplan | 45% | 45.0% | `scripts/check_floorplan.py`, run 05 |
+| Cells | about 38,000 | 92,761 synthesized, 102,956 at global route | runs/06_own_clock_trees.rst |
+| Utilization at the floorplan | 45% | 45.0% | `scripts/check_floorplan.py`, run 06 |
+| Scan chains | 8 core, 1 each other domain, full scan | 11 chains, 7,989 of 7,989 flops, shift passes | `make scan-shift`, run 06 |
+| Reset tree delay to every reset pin | at least 1.5 ns ss, 0.5 ns ff, transition 0.5 ns | 2.08 to 2.33 ns ss, 0.84 to 0.97 ns ff, 0.264 ns | runs/06_own_clock_trees.rst |
+| Restart after a stop | 16 clk_aon cycles | 6 at most | runs/stop_restart.rst |
 | Long run, N = 4,096, full scale | result equal to the model's | equal | `make long` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Reset tree delay to every reset pin | at least 1.5 ns ss, 0.5 ns ff, transition 0.5 ns | 2.00 to 2.31 ns ss, 0.80 to 0.96 ns ff, 0.286 ns | runs/04_first_clock_tree.rst |
-| Clock insertion, clk_core | 4.0 ns (tree budget 3.0 ns from the mux) | 5.80 ns at ss, missed | runs/04_first_clock_tree.rst |
-| Global-route overflow | 0 | 144, at the SRAM pin rows | runs/04_first_clock_tree.rst |
-| Skew, IR drop, DRC, LVS, antennas, extracted timing | see the specification | not run yet | |
+| Global-route overflow | 0 | 0 | runs/06_own_clock_trees.rst |
+| Further sign-off figures | see the specification | runs/07_first_signoff.rst | `make signoff` |
 
 Figures come from the commit that lands with this file unless a run record says otherwise.
+
+## Freeze
+
+The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. The outline at 45% utilization from the frozen netlist's cell area (594,234 um2 of cells and 2,088,656 um2 of macros) is 3037.38 by 2026.40 um, 6.155 mm2. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
 - The design is 2.4 times the planned cell count (92,761 synthesized cells against about 38,000). K was set to 3, the smallest the architecture allows. The locked planned size of 76,000 cells lets the size check pass, so the gap is listed in `signoff/pending` under a project key.
+- The core clock tree misses its insertion limits at ss: 4.75 ns against 4.0 ns on clk_core and 6.51 ns against 3.5 ns on clk_test in shift mode, with 3.67 ns from the mux against the 3.0 ns budget and 1.15 ns of skew against 0.6 ns. The host tree reaches 3.54 ns against 3.5 ns. In shift mode the test clock reaches all four muxes through one net from one buffer, and the ADC and host trees also miss 3.5 ns there (`make clock-report` on the ECO database, runs/07_first_signoff.rst). The shift-mode port skew of clk_test misses for the same reason.
+- The root gate was placed at the die centre with the orientation R0 on a flipped row, and its rails cross the row's in the routed database. The ECO step that turns it (`make eco-repair`) stops in the detailed route (DRT-1231), so the short stands in the signed-off database and shows in the grid, routing, LVS and DRC checks. The floorplan and clock-tree stages still place the hand-placed cells as R0.
+- The tree nets are named after their buffers, which netlist and SPEF readers take for cells. The clock-tree stage still does so, and the first ECO step renames them.
 - Record output at 100 kHz costs triggers, because a readout holds its bank pair past the next trigger that needs it. The rule is stated in the interface, and skipped triggers are counted.
-- Six mutants survive while both bars pass (26 of 30, 19 of 20, in `signoff run --only coverage,mutants` after the resampler rewrite). Four are lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`) or a read flag whose data no consumer takes (`read0_pending`), one acts only with `test_mode` high (the ADC clock mux), and one is the configuration decoder's header test, whose differing state no port sequence found reaches.
+- Six mutants survive while both bars pass (26 of 30, 19 of 20). Four are lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`) or a read flag whose data no consumer takes (`read0_pending`), one acts only with `test_mode` high (the ADC clock mux), and one is the configuration decoder's header test, whose differing state no port sequence found reaches.
 - The SRAM models are typical-only, so every figure that depends on their timing is an estimate.
 
 ## Use
@@ -43,7 +50,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, and `scripts/check_floorplan.py` with its failing variant. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `early`, `long`, `xcheck`. Every stage saves a database under `build/flow/` and reruns only when its inputs' content changes.
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, and the failing variants of the project's report scripts.
+
+`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. It takes about three hours on 8 threads, so it stays out of CI. Other targets:
+
+| Target | Result |
+|---|---|
+| `synth`, `floorplan`, `pdn`, `place` | databases under `build/flow/` |
+| `cts`, `global-route`, `route`, `final` | clock and reset trees with repair in both modes, global route with repair and antennas, detailed route with fill, GDS |
+| `eco` | the routed database's last fixes and its GDS (`flow/eco.tcl`) |
+| `views` | LEF, Liberty for each mode and corner (one corner per session), netlists, SPEF, SDC and GDS in `build/flow/views/` |
+| `clock-report`, `reset-report` | insertion and skew per domain tree, recovery and removal per mode and corner |
+| `scan-shift`, `stop-report`, `xcheck`, `check-floorplan`, `long` | the project's own checks |
+| `layout-picture` | `doc/images/cpa_routed.png` |
+
+Every stage saves a database under `build/flow/` and reruns only when its inputs' content changes. Each project check has a `-bad` target that must fail on a bad input kept in `tests/cases/`.
 
 ## Layout of the repository
 
