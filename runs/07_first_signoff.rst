@@ -106,3 +106,46 @@ The next attempt is to destroy the wires of those nets too, or every
 signal wire while keeping the guides. Until then the sign-off reads the
 first step's database (``make eco``), and the root gate's rail short
 stands in it.
+
+4. Sign-off of the ECO database
+-------------------------------
+
+``signoff run signoff/cpa.toml --record`` on ``eco_names.odb`` and
+``eco_names.gds`` took about 32 minutes on 13 threads, DRC the longest check at 30 minutes. Every netlist check
+now runs and passes: gatesim (24 of 24), size, equiv, rtl, structure and
+crossings, and power. The checks that fail, each listed in
+``signoff/pending``, are given in the following table.
+
+============  ================================================================
+Check         Miss
+============  ================================================================
+grid          root gate's rails cut off at (1527.2, 1014.6) um
+ir            not run, since VDD and VSS are in two pieces
+routing       one VDD to VSS short on met1 at the root gate
+lvs           VDD and VSS opens and shorts at the root gate
+drc           15 markers (hvtp.1, npc.2, nwell.1, nwell.2a, psdm.2) at the root gate
+antenna       10 nets on axis-map ``addr0`` pins, ratio up to 23,333 (18,258)
+parasitics    1 of 97,016 loaded nets with partial parasitics
+slack         shift hold at ff, 12 endpoints, worst -0.069 ns
+electrical    245 slew pins (worst 2.014 ns) and 24 capacitance pins
+clocks        clock slew 372 ps at tt (150 ps), shift port skew 3.65 ns (1.2 ns)
+============  ================================================================
+
+Setup is met in both modes at every corner (worst +0.296 ns), and hold
+in functional mode. The run recorded its figures in ``runs/signoff.csv``,
+among them 138.03 mW of power on the workload.
+The project's scripts on the same database gave ``SCAN PASS`` (11 chains,
+7,989 flops), ``RESET PASS`` (runs/07_recovery_removal.txt, worst removal
++0.151 ns at ff) and ``CLOCKS FAIL (5 misses)``::
+
+    func   clk_core  ss       6764      4.749      3.671   1.154  FAIL insertion over 4.0, skew over 0.6, core tree over 3.0
+    func   clk_host  ss        713      3.541      2.091   0.281  FAIL insertion over 3.5
+    shift  clk_core  ss       6764      6.507      3.671   1.154  FAIL insertion over 3.5, skew over 0.6, core tree over 3.0
+    shift  clk_adc   ss        498      4.758      1.163   0.073  FAIL insertion over 3.5
+    shift  clk_host  ss        713      5.233      2.091   0.281  FAIL insertion over 3.5
+
+These figures exceed those of section 2 because every tree net now
+carries its parasitics.
+
+Not run: the hand-off views (``make views``) and the whole ``make signoff``
+from a clean checkout.

@@ -19,3 +19,6 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 06_own_clock_trees,global_route,trial on 2 um row halos,func,,,,,43,0,,,detailed route of the trial: 0 violations in 18 min on 8 threads; 85 antenna nets; database lost to a keep-out check error
 06_own_clock_trees,global_route,bisection trees; repair in both modes,func,0.532,0.000,0,-0.105,0,,711796,102956,54 hold endpoints in u_line_fit; 73 slew misses; 30 antenna violations before detailed route
 06_own_clock_trees,global_route,bisection trees; repair in both modes,shift,14.254,0.000,0,-0.105,0,,711796,102956,59 hold endpoints
+07_first_signoff,route,bisection trees; repair in both modes,func,0.412,0.000,0,-0.068,0,0,,,47 hold endpoints on partial tree parasitics; 10 antenna nets left
+07_first_signoff,eco,tree nets renamed,func,0.548,0.000,0,0.017,0,0,714640,,sign-off FAIL; setup and hold met in func
+07_first_signoff,eco,tree nets renamed,shift,14.258,0.000,0,-0.097,0,0,714640,,12 shift hold endpoints at ff in sign-off; root gate rail short
