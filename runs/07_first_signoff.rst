@@ -116,9 +116,9 @@ now runs and passes: gatesim (24 of 24), size, equiv, rtl, structure and
 crossings, and power. The checks that fail, each listed in
 ``signoff/pending``, are given in the following table.
 
-============  ================================================================
+============  ========================================================================
 Check         Miss
-============  ================================================================
+============  ========================================================================
 grid          root gate's rails cut off at (1527.2, 1014.6) um
 ir            not run, since VDD and VSS are in two pieces
 routing       one VDD to VSS short on met1 at the root gate
@@ -129,7 +129,7 @@ parasitics    1 of 97,016 loaded nets with partial parasitics
 slack         shift hold at ff, 12 endpoints, worst -0.069 ns
 electrical    245 slew pins (worst 2.014 ns) and 24 capacitance pins
 clocks        clock slew 372 ps at tt (150 ps), shift port skew 3.65 ns (1.2 ns)
-============  ================================================================
+============  ========================================================================
 
 Setup is met in both modes at every corner (worst +0.296 ns), and hold
 in functional mode. The run recorded its figures in ``runs/signoff.csv``,
