@@ -147,5 +147,8 @@ The project's scripts on the same database gave ``SCAN PASS`` (11 chains,
 These figures exceed those of section 2 because every tree net now
 carries its parasitics.
 
-Not run: the hand-off views (``make views``) and the whole ``make signoff``
-from a clean checkout.
+The hand-off views of the same database (``make view-files``, 4 threads)
+were written in about 4 minutes: the abstract LEF, both netlists, the SPEF,
+the SDC of each mode and a Liberty model for each mode and corner, each in
+a session with one corner loaded. They were not read back by another tool.
+Not run: the whole ``make signoff`` from a clean checkout.
