@@ -40,7 +40,7 @@ foreach unit {u_core_mux u_core_root_gate} {
   set distance [expr {max(abs([$box xMin] - $centre_x - $offset), abs([$box yMin] - $centre_y))}]
   if {$distance > 10 * $dbu} {
     set y [expr {round(double($centre_y) / (2.72 * $dbu)) * round(2.72 * $dbu)}]
-    $inst setLocation [expr {$centre_x + $offset}] $y
+    place_on_row $inst [expr {$centre_x + $offset}] $y
     puts "cts: $unit moved to the die centre"
   }
   $inst setPlacementStatus FIRM
@@ -88,6 +88,9 @@ proc pin_centre {iterm} {
 
 # Splits {x y item} entries in two equal halves across their longer extent
 proc bisect {entries} {
+  if {[llength $entries] < 2} {
+    return [list $entries {}]
+  }
   set xs [lmap entry $entries {lindex $entry 0}]
   set ys [lmap entry $entries {lindex $entry 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -95,6 +98,33 @@ proc bisect {entries} {
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
   set half [expr {[llength $sorted] / 2}]
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# A clock leaf that drives many pins or spans a wide area misses the clock
+# slew limit at typical, so each group below the last level of the tree is
+# split until its pins plus a tenth of its half perimeter in microns stay
+# within leaf_load. The level above then drives more leaves, and every sink
+# still sees the same number of stages. Reset trees have no such limit.
+proc leaf_fits {group} {
+  global leaf_load dbu
+  set xs [lmap entry $group {lindex $entry 0}]
+  set ys [lmap entry $group {lindex $entry 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  return [expr {[llength $group] + $span / 10.0 <= $leaf_load}]
+}
+
+proc split_to_fit {group cuts} {
+  if {[llength $group] <= 1 || $cuts >= 4 || [leaf_fits $group]} {
+    return [list $group]
+  }
+  set parts {}
+  foreach half [bisect $group] {
+    if {[llength $half] > 0} {
+      lappend parts {*}[split_to_fit $half [expr {$cuts + 1}]]
+    }
+  }
+  return $parts
 }
 
 proc tree_node {entries depth leaf_depth cell prefix} {
@@ -105,6 +135,9 @@ proc tree_node {entries depth leaf_depth cell prefix} {
     set groups [list $entries]
     foreach cut {1 2} {
       set groups [concat {*}[lmap group $groups {bisect $group}]]
+    }
+    if {$depth + 2 == $leaf_depth} {
+      set groups [concat {*}[lmap group $groups {split_to_fit $group 0}]]
     }
     set loads {}
     foreach group $groups {
@@ -120,7 +153,7 @@ proc tree_node {entries depth leaf_depth cell prefix} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $net
   foreach load $loads {
     [lindex $load 2] connect $net
@@ -133,8 +166,9 @@ proc tree_node {entries depth leaf_depth cell prefix} {
 # tree's root buffer. With a pull above zero, every buffer above the leaves
 # moves by that fraction towards its driver, which shares a long branch
 # between the two stages instead of loading the upper one alone.
-proc build_tree {net cell leaf_size prefix {pull 0.0}} {
-  global tree_insts
+proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0}} {
+  global tree_insts leaf_load
+  set leaf_load [expr {$load > 0.0 ? $load : 1e12}]
   set old_buffers {}
   set loads [collect_loads $net old_buffers]
   foreach iterm $loads {
@@ -146,12 +180,12 @@ proc build_tree {net cell leaf_size prefix {pull 0.0}} {
     odb::dbNet_destroy $old_net
   }
 
-  set leaf_depth 0
-  while {[llength $loads] > $leaf_size * (1 << $leaf_depth)} {
-    incr leaf_depth 2
-  }
   set tree_insts {}
   set entries [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+  set leaf_depth 0
+  while {[llength $loads] > $leaf_size * (1 << $leaf_depth) || ($leaf_depth == 0 && ![leaf_fits $entries])} {
+    incr leaf_depth 2
+  }
   set root [tree_node $entries 0 $leaf_depth $cell $prefix]
   [lindex $root 2] connect $net
 
@@ -246,7 +280,7 @@ for {set count 0} {1} {incr count} {
   }
   insert_buffer -net [$reset_net getName] -buffer_cell $reset_delay_cell \
     -location [list [micron $reset_x] [micron $reset_y]] \
-    -buffer_name core_reset_delay_$count -net_name core_reset_delay_$count
+    -buffer_name core_reset_delay_$count -net_name core_reset_delay_${count}_net
   set reset_net [[$reset_mux findITerm X] getNet]
   detailed_placement
   estimate_parasitics -placement
@@ -282,7 +316,7 @@ proc buffer_trunk {port} {
   set x [micron [expr {([$source xMin] + [$source xMax]) / 2}]]
   set y [micron [expr {([$source yMin] + [$source yMax]) / 2}]]
   insert_buffer -net [$net getName] -buffer_cell $trunk_cell -location [list $x $y] \
-    -buffer_name ${port}_trunk -net_name ${port}_trunk
+    -buffer_name ${port}_trunk -net_name ${port}_trunk_net
 }
 
 foreach port {clk_core clk_adc clk_host clk_aon clk_test} {
@@ -301,6 +335,7 @@ set clock_cell sky130_fd_sc_hd__clkbuf_16
 set clock_leaf 48
 set free_leaf  12
 set clock_pull 0.5
+set clock_load 24.0
 
 set root_gate [find_inst {^u_core_root_gate[./]}]
 set root_box  [$root_gate getBBox]
@@ -323,18 +358,18 @@ puts "cts: [llength $gates] core clock gates beside the root gate"
 # Tree roots, one entry per balanced group: the pins ahead of the group
 # and the sinks below it
 set groups {}
-set free_root [build_tree $core_net $clock_cell $free_leaf core_free_tree $clock_pull]
+set free_root [build_tree $core_net $clock_cell $free_leaf core_free_tree $clock_pull $clock_load]
 foreach gate $gates {
   [$gate findITerm CLK] connect $core_net
   set prefix [string map {/ _ . _} [regsub {[./]u_cell$} [$gate getName] {}]]
-  build_tree [[$gate findITerm GCLK] getNet] $clock_cell $clock_leaf ${prefix}_tree $clock_pull
+  build_tree [[$gate findITerm GCLK] getNet] $clock_cell $clock_leaf ${prefix}_tree $clock_pull $clock_load
 }
 
 set host_gate [find_inst {^u_host_root_gate[./]}]
-build_tree [[$host_gate findITerm GCLK] getNet] $clock_cell $clock_leaf host_tree $clock_pull
+build_tree [[$host_gate findITerm GCLK] getNet] $clock_cell $clock_leaf host_tree $clock_pull $clock_load
 foreach unit {u_adc_mux u_aon_mux} {
   build_tree [[[find_inst "^${unit}\[./\]"] findITerm X] getNet] $clock_cell $clock_leaf \
-    [string range $unit 2 end]_tree $clock_pull
+    [string range $unit 2 end]_tree $clock_pull $clock_load
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -447,7 +482,7 @@ proc balance_domain {name groups} {
         set buffer ${name}_balance_${round}_$inserted
         insert_buffer -load_pins [lindex $group 0] -buffer_cell $cell \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
-          -buffer_name $buffer -net_name $buffer
+          -buffer_name $buffer -net_name ${buffer}_net
         set driver [[$load getNet] getFirstOutput]
         lset group 0 [list [pin_of [[$driver getInst] findITerm A]]]
         set flag 1
@@ -468,6 +503,52 @@ set core_mux [find_inst {^u_core_mux[./]}]
 set host_mux [find_inst {^u_host_mux[./]}]
 balance_domain core [domain_groups [[$core_mux findITerm X] getNet] $core_net]
 balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate findITerm GCLK] getNet]]
+
+# ------------------------------------------------------------------------------
+# Test clock branches
+# ------------------------------------------------------------------------------
+
+# In shift mode clk_test reaches every register through its domain's mux,
+# and registers on port paths must arrive within 1.2 ns of their mean. The
+# test input of each mux whose tree is early is delayed, one cell at a
+# time, towards the latest domain, which leaves the functional clocks as
+# they are.
+create_clock -name test_branches -period 40.0 [get_ports clk_test]
+set_propagated_clock [get_clocks test_branches]
+estimate_parasitics -placement
+
+proc shift_mean {mux} {
+  set sinks [tree_sinks [[$mux findITerm X] getNet]]
+  set sum 0.0
+  foreach pin $sinks {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set tree [expr {$sum / [llength $sinks] - [get_property [pin_of [$mux findITerm A0]] arrival_max_rise]}]
+  return [expr {[get_property [pin_of [$mux findITerm A1]] arrival_max_rise] + $tree}]
+}
+
+set test_muxes [lmap unit {u_core_mux u_adc_mux u_host_mux u_aon_mux} {find_inst "^${unit}\[./\]"}]
+for {set round 0} {$round < 16} {incr round} {
+  set means [lmap mux $test_muxes {shift_mean $mux}]
+  set target [tcl::mathfunc::max {*}$means]
+  puts [format "cts: test branches round %d: %s" $round [join [lmap mux $test_muxes mean $means {
+    format "%s %.3f" [$mux getName] $mean}] ", "]]
+  set inserted 0
+  foreach mux $test_muxes mean $means {
+    set gap [expr {$target - $mean}]
+    if {$gap < $balance_tolerance} continue
+    set cell [expr {$gap > 0.9 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+    lassign [centre_of $mux] x y
+    set buffer "[regsub {[./]u_cell$} [$mux getName] {}]_test_delay_$round"
+    insert_buffer -load_pins [pin_of [$mux findITerm A1]] -buffer_cell $cell \
+      -location [list [micron $x] [expr {[micron $y] + 5.44}]] -buffer_name $buffer -net_name ${buffer}_net
+    incr inserted
+  }
+  if {$inserted == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+delete_clock [get_clocks test_branches]
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree

@@ -227,7 +227,7 @@ set centre_y [expr {round($die_height / 2.0 / 2.72) * 2.72}]
 foreach unit {u_core_mux u_core_root_gate} {
   foreach inst [$block getInsts] {
     if {[regexp "^${unit}\[./\]" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $inst setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+      place_on_row $inst [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
       $inst setPlacementStatus FIRM
       set centre_x [expr {$centre_x + 8.28}]
     }
@@ -273,7 +273,7 @@ foreach {port units} {clk_adc {u_adc_mux} clk_host {u_host_mux u_host_root_gate}
   foreach unit $units {
     foreach inst [$block getInsts] {
       if {[regexp "^${unit}\[./\]" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        place_on_row $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
         set x [expr {$x + $step}]
       }

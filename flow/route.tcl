@@ -36,16 +36,17 @@ if {$::env(FLOW_STEP) eq "global"} {
   # ----------------------------------------------------------------------------
 
   # Cells that repair adds or moves are legalized and their nets routed
-  # again incrementally.
+  # again incrementally. Slew and load are repaired with a fifth in hand,
+  # since detailed routing lengthens nets that global routing takes straight.
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
@@ -66,6 +67,15 @@ if {$::env(FLOW_STEP) eq "global"} {
   # unless congestion is allowed there too
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_placement
+  global_connect
+
+  # Diodes load the nets that they protect, so slew and load are repaired
+  # once more
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  global_route -end_incremental -allow_congestion
   check_placement -verbose
   global_connect
 

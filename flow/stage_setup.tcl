@@ -46,3 +46,22 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Cells placed by hand take the orientation of the row under them, since
+# an R0 cell on a flipped row shorts its rails to the row's.
+proc place_on_row {inst x y} {
+  global block
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + [[$inst getMaster] getWidth] > [$box xMax]} continue
+    if {$best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} {
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    error "no row under [$inst getName] at ($x, $y)"
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [[$best getBBox] yMin]
+}

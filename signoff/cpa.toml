@@ -11,12 +11,14 @@ patience = 3
 [power]
 workload = "test=workload"
 
-# SRAM macros, kit views
+# SRAM macros, kit views with the run-time LEF that carries input gate areas
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ------------------------------------------------------------------------------
 # Implementation
