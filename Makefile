@@ -211,18 +211,21 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_names.odb
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco.spef)
 	@cat $(LAYOUT_DIR)/eco_slack_func.txt $(LAYOUT_DIR)/eco_slack_shift.txt
 
+# The database that the hand-off views, reports and sign-off read
+SIGNED ?= eco_names
+
 cts: $(LAYOUT_DIR)/cts.odb
 global-route: $(LAYOUT_DIR)/global_route.odb
 route: $(LAYOUT_DIR)/final.odb
 final: $(LAYOUT_DIR)/final.gds
-eco: $(LAYOUT_DIR)/eco_names.gds
+eco: $(LAYOUT_DIR)/$(SIGNED).gds
 eco-repair: $(LAYOUT_DIR)/eco.gds
 
 # Insertion delay and skew per domain tree in each mode, at both corners
 CLOCK_TABLES := $(foreach m,func shift,$(foreach c,ss ff,$(LAYOUT_DIR)/clock_$(m)_$(c).tsv))
 
-$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/eco_names.odb scripts/clock_sinks.tcl
-	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
+$(LAYOUT_DIR)/clock_%.tsv: $(LAYOUT_DIR)/$(SIGNED).odb scripts/clock_sinks.tcl
+	FLOW_IN=$(abspath $<) FLOW_SPEF=$(abspath $(LAYOUT_DIR))/$(SIGNED).spef FLOW_MODE=$(word 1,$(subst _, ,$*)) \
 	  FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_REPORT=$(abspath $@) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/clock_$*.log scripts/clock_sinks.tcl \
 	  > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/clock_$*.log; exit 1; }
@@ -242,8 +245,8 @@ clock-report-bad:
 # VIEW_SPEF may name another database, an empty VIEW_SPEF estimates the
 # parasitics from placement, and VIEW_CLOCKS = ideal serves a database
 # without its clock tree.
-VIEW_DB      ?= $(LAYOUT_DIR)/eco_names.odb
-VIEW_SPEF    ?= $(LAYOUT_DIR)/eco_names.spef
+VIEW_DB      ?= $(LAYOUT_DIR)/$(SIGNED).odb
+VIEW_SPEF    ?= $(LAYOUT_DIR)/$(SIGNED).spef
 VIEW_CLOCKS  ?= propagated
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_MODES   := func shift
@@ -281,7 +284,7 @@ $(VIEW_DIR)/cpa_%.lib: $(VIEW_DB) flow/cpa_func.sdc flow/cpa_shift.sdc $(VIEW_TC
 	$(call view_session,model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),views_model_$*)
 	@test -s $@
 
-$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/eco_names.gds
+$(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/$(SIGNED).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -335,7 +338,7 @@ reset-report-bad:
 
 # The netlist comes from the routed database unless SCAN_DB names another,
 # and it is named after that database.
-SCAN_DB      ?= $(LAYOUT_DIR)/eco_names.odb
+SCAN_DB      ?= $(LAYOUT_DIR)/$(SIGNED).odb
 SCAN_DIR     := $(LAYOUT_DIR)/scan_shift
 SCAN_NETLIST := $(SCAN_DIR)/$(notdir $(basename $(SCAN_DB))).v
 SCAN_REMOVED := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_*
@@ -415,8 +418,8 @@ stop-report-bad:
 
 # Picture of the routed layout for the README, met3 and met4 over the cell
 # outlines
-doc/images/cpa_routed.png: $(LAYOUT_DIR)/eco_names.odb scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd def_path=$(LAYOUT_DIR)/eco_names.def -rd png=$@ \
+doc/images/cpa_routed.png: $(LAYOUT_DIR)/$(SIGNED).odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def_path=$(LAYOUT_DIR)/$(SIGNED).def -rd png=$@ \
 	  -rd lefs="$(abspath $(CELL_LEFS))" -rd layers="OUTLINE met3 met4"
 
 layout-picture: doc/images/cpa_routed.png

@@ -3,9 +3,16 @@
 # Net names, hold and slew repair on the routed database
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] stage_setup.tcl]
+# Repair holds both modes at both corners on the extraction, so that
+# shift-mode hold between the domain trees is seen too
 set ::clock_tree_built 1
-read_sdc $project_root/flow/cpa_func.sdc
+if {$::env(FLOW_STEP) eq "repair"} {
+  set ::env(FLOW_SCENES) modes
+}
+source [file join [file dirname [info script]] stage_setup.tcl]
+if {$::env(FLOW_STEP) ne "repair"} {
+  read_sdc $project_root/flow/cpa_func.sdc
+}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -44,9 +51,9 @@ if {$::env(FLOW_STEP) eq "names"} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The extraction of the renamed database serves both corners
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(FLOW_SPEF)
+# The extraction of the renamed database serves every scene
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  read_spef -reduce -corner $scene $::env(FLOW_SPEF)
 }
 remove_fillers
 
@@ -96,7 +103,8 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
 
 repair_design
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.03
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -138,13 +146,19 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Every other signal wire goes too and is routed again along its guide,
+# since a route that keeps the old wires stops on pins whose access points
+# they cover (DRT-1231), on nets that were not touched as well.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  if {![dict exists $nets [$net getName]]} {
+    incr kept
   }
 }
-set nets [dict values $nets]
-puts "eco: [llength $changed] new, resized or moved cells, [llength $nets] nets routed again"
+puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again, $kept more along their guides"
 global_route -end_incremental
 global_connect
 

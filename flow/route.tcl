@@ -110,15 +110,17 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Keep-out
   # ----------------------------------------------------------------------------
 
-  # No signal wire on met1 to met4 may enter the monitor's square
+  # No signal wire on met1 to met4 may enter the monitor's square, which is
+  # the placement blockage. The routing obstructions reach 2 um further,
+  # and a cell at the blockage's edge may be reached inside that margin.
   set keepout ""
-  foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] eq "met1"} {
-      set keepout [$obstruction getBBox]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      set keepout [$blockage getBBox]
     }
   }
   if {$keepout eq ""} {
-    error "route: no keep-out obstruction found"
+    error "route: no keep-out blockage found"
   }
   set intruders {}
   foreach net [$block getNets] {
