@@ -97,9 +97,24 @@ if {$::env(FLOW_STEP) eq "global"} {
   detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
   # Long nets that the router bent can break the antenna rule again, so
-  # diodes go in and the touched nets are routed again, up to three times
+  # diodes go in and the touched nets are routed again, up to three times.
+  # The diodes are legalized with the cells around them locked, since
+  # repair places them beside tie cells without the tie cells' padding.
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+      }
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    foreach inst $placed {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
     global_connect
     detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
   }
