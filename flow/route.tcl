@@ -44,9 +44,12 @@ if {$::env(FLOW_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -allow_congestion
 
+  # Hold is repaired with 0.12 ns in hand, since the detailed route of run
+  # 08's trial moved the shift-mode skew between the ADC and core trees by
+  # about that much at ff
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin 0.12
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
