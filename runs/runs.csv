@@ -22,3 +22,13 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 07_first_signoff,route,bisection trees; repair in both modes,func,0.412,0.000,0,-0.068,0,0,,,47 hold endpoints on partial tree parasitics; 10 antenna nets left
 07_first_signoff,eco,tree nets renamed,func,0.548,0.000,0,0.017,0,0,714640,,sign-off FAIL; setup and hold met in func
 07_first_signoff,eco,tree nets renamed,shift,14.258,0.000,0,-0.097,0,0,714640,,12 shift hold endpoints at ff in sign-off; root gate rail short
+08_release_rebuild,cts,leaves split by spread; test clock per mux; SRAM pin buffers,func,,,,,,,,,trial on run 07 placement; tt clock slew 118 ps worst at placement (310 ps in run 07)
+08_release_rebuild,route,trial on run 07 placement,func,0.159,0.000,0,0.046,0,0,,,no slew or capacitance miss
+08_release_rebuild,route,trial on run 07 placement,shift,14.467,0.000,0,-0.072,0,0,,,6 hold endpoints at ff between ADC and core trees
+08_release_rebuild,global_route,make signoff from a clean clone at d8c32e4,func,-0.220,,1,0.105,0,,,,47 slew pins on host_root_clk
+08_release_rebuild,route,make signoff from a clean clone at d8c32e4,func,-0.075,,1,0.070,0,0,,,m_axis_tready through four hold cells
+08_release_rebuild,route,make signoff from a clean clone at d8c32e4,shift,14.516,,0,-0.043,0,0,,,2 hold endpoints at ff
+08_release_rebuild,signoff,make signoff from a clean clone at d8c32e4,func,-0.213,,1,0.073,0,0,734199,105063,sign-off FAIL; DRC 0 LVS clean; 1 antenna net; 142.02 mW
+08_release_rebuild,signoff,make signoff from a clean clone at d8c32e4,shift,14.397,,0,-0.003,0,0,734199,105063,1 hold endpoint at ff
+08_release_rebuild,global_route,trial: mux-fed registers beside their mux,func,0.571,0.000,0,0.107,0,,,,no slew or capacitance miss
+08_release_rebuild,global_route,trial: mux-fed registers beside their mux,shift,14.624,0.000,0,0.001,0,,,,
