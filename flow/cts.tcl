@@ -48,6 +48,25 @@ foreach unit {u_core_mux u_core_root_gate} {
   set offset [expr {$offset + round(8.28 * $dbu)}]
 }
 
+# The registers clocked straight from a root mux (the root gates' enable
+# synchronizers) are moved beside their mux. The placer follows their data
+# from the always-on logic and put the host pair 1.4 mm from the host mux,
+# whose output then missed the slew limit and took 44 antenna diodes.
+foreach unit {u_core_mux u_host_mux} {
+  set mux [find_inst "^${unit}\[./\]"]
+  set mux_box [$mux getBBox]
+  set y [expr {[$mux_box yMin] + round(3 * 2.72 * $dbu)}]
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst getPlacementStatus] ne "PLACED"
+        || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    $inst setLocation [$mux_box xMin] $y
+    set y [expr {$y + round(2 * 2.72 * $dbu)}]
+    puts "cts: [$inst getName] moved beside $unit"
+  }
+}
+detailed_placement
+
 # ------------------------------------------------------------------------------
 # Buffer trees
 # ------------------------------------------------------------------------------
