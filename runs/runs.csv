@@ -32,3 +32,5 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 08_release_rebuild,signoff,make signoff from a clean clone at d8c32e4,shift,14.397,,0,-0.003,0,0,734199,105063,1 hold endpoint at ff
 08_release_rebuild,global_route,trial: mux-fed registers beside their mux,func,0.571,0.000,0,0.107,0,,,,no slew or capacitance miss
 08_release_rebuild,global_route,trial: mux-fed registers beside their mux,shift,14.624,0.000,0,0.001,0,,,,
+08_release_rebuild,route,trial: mux-fed registers beside their mux,func,0.728,0.000,0,0.070,0,0,,,48 scan-enable slew pins in u_bank_etalon_0
+08_release_rebuild,route,trial: mux-fed registers beside their mux,shift,14.489,0.000,0,0.001,0,0,,,
