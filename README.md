@@ -39,7 +39,7 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 
 - The design is 2.4 times the planned cell count (92,761 synthesized cells against about 38,000). K was set to 3, the smallest the architecture allows. The locked planned size of 76,000 cells lets the size check pass, so the gap is listed in `signoff/pending` under a project key.
 - The core clock tree misses its insertion limits at ss: 4.58 ns against 4.0 ns on clk_core, with 3.52 ns from the mux against the 3.0 ns budget and 0.99 ns of skew against 0.6 ns, and the host tree reaches 4.16 ns against 3.5 ns. In shift mode every tree is delayed to meet the core tree (6.29 ns), which the sign-off's port skew asks for, so all four miss 3.5 ns there (`make clock-report`, run 08).
-- The host mux drove its enable synchronizers 1.4 mm away in run 08, so host_root_clk missed the slew and load limits, and an input path through four hold delay cells missed setup by 0.213 ns. The clock-tree stage now moves the registers on each root mux's output beside the mux. That change was run to global route only (runs/08_release_rebuild.rst), not through sign-off.
+- The host mux drove its enable synchronizers 1.4 mm away in run 08, so host_root_clk missed the slew and load limits, and an input path through four hold delay cells missed setup by 0.213 ns. The clock-tree stage now moves the registers on each root mux's output beside the mux. A trial of that change through detailed route met setup and hold in both modes but left 48 scan-enable pins of `u_bank_etalon_0` over the slew limit (runs/08_release_rebuild.rst). It has not been through sign-off.
 - The keep-out's placement blockage is the monitor's square, while its routing obstruction reaches 2 um further. A buffer placed between the two gave one met1 short against the obstruction in run 08.
 - `make signoff` does not pass `--record`, so the record check compares each run with run 07's figures and fails where the flow changed them.
 - The ECO stage on the routed database (`make eco-repair`) repairs both modes at both corners, but its route did not converge in the trial of run 08 (2 to 3 violations after 48 iterations), so the signed database is the detailed route's.
