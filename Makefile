@@ -429,19 +429,21 @@ layout-picture: doc/images/cpa_routed.png
 # ------------------------------------------------------------------------------
 
 # Every result from a clean checkout to the GDS and the views, then the
-# project's own scripts and the command's whole run. A failing step is
-# recorded and the next one still runs; the target fails if any failed.
+# project's own scripts and the command's whole run. The first step that
+# fails stops the target, so that no later step builds a failed stage
+# again into the same folder. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_STEPS := eco views clock-report clock-report-bad reset-report reset-report-bad scan-shift \
                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@mkdir -p $(LOGS)
-	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then echo "PASS $$step"; \
-	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; status=1; fi; \
-	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff > $(LOGS)/signoff_run.log 2>&1 \
+	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; exit 1; fi; \
+	done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(LOGS)/signoff_run.log 2>&1 \
 	  || status=1; \
 	tail -1 $(LOGS)/signoff_run.log; \
 	exit $$status
@@ -479,11 +481,14 @@ long:
 	  +period_ns=12.5 | tee build/long/long.log | grep -v '^SIGNOFF'
 	grep -q '^BENCH PASS$$' build/long/long.log
 
+# The command's checks of the RTL run beside placement, with four threads
+# of their own, which keeps the whole run near 20 minutes
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) xcheck
-	$(MAKE) xcheck-bad
-	$(MAKE) place
+	@mkdir -p $(BUILD)
+	@signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci \
+	  > $(BUILD)/signoff-ci.log 2>&1 & pid=$$!; \
+	status=0; $(MAKE) xcheck xcheck-bad place || status=1; \
+	wait $$pid || status=1; cat $(BUILD)/signoff-ci.log; exit $$status
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
@@ -495,3 +500,8 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Supply feed points for the drop analysis, written from the power grid
+feed-points: $(BUILD)/pdn.odb
+	FLOW_IN=$(abspath $<) FLOW_REPORT=$(abspath signoff/cpa_feed.toml) \
+	  $(OPENROAD) -exit -no_init scripts/feed_points.tcl

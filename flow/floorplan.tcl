@@ -21,17 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core less the keep-out must hold cells and macros at the target
-# utilization. With width W, height W / aspect, margin m and keep-out side
-# W * fraction, that area is a*W^2 - b*W + c.
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set m      $core_margin
-set a      [expr {1.0 / $aspect_ratio - $keepout_fraction ** 2}]
-set b      [expr {2.0 * $m * (1.0 + 1.0 / $aspect_ratio) - 2.0 * $m * $keepout_fraction}]
-set c      [expr {3.0 * $m * $m - $needed}]
-set die_width  [expr {(($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a))}]
-set die_width  [expr {ceil($die_width / 0.46) * 0.46}]
-set die_height [expr {ceil($die_width / $aspect_ratio / 2.72) * 2.72}]
+# The outline is the frozen one of the settings. The utilization that this
+# netlist gives in it is reported here and by the floorplan check.
+set keepout_area [expr {($die_width * $keepout_fraction) ** 2}]
+set free_area    [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_area}]
+puts [format "floorplan: utilization %.1f%% of the core less the keep-out" \
+  [expr {100.0 * ($cell_area + $macro_area) / $free_area}]]
+set m $core_margin
 
 initialize_floorplan -site unithd \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -59,13 +55,16 @@ set keepout_dbu {}
 foreach value $keepout {
   lappend keepout_dbu [expr {round($value * $dbu)}]
 }
-odb::dbBlockage_create $block {*}$keepout_dbu
 
 # pdngen ends a strap on its own grid, up to a fraction of a micron inside
 # an obstruction, so the routing obstruction reaches 2 um past the square on
-# its two inner sides.
+# its two inner sides. The placement blockage covers the same area, since a
+# cell in that band could reach its pins only through the obstruction (run
+# 08 placed a buffer there and got a met1 short).
 lassign $keepout_dbu keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set wire_margin [expr {round(2.0 * $dbu)}]
+odb::dbBlockage_create $block $keepout_x0 [expr {$keepout_y0 - $wire_margin}] \
+  [expr {$keepout_x1 + $wire_margin}] $keepout_y1
 foreach layer_name $keepout_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
     $keepout_x0 [expr {$keepout_y0 - $wire_margin}] [expr {$keepout_x1 + $wire_margin}] $keepout_y1

@@ -128,9 +128,9 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Keep-out
   # ----------------------------------------------------------------------------
 
-  # No signal wire on met1 to met4 may enter the monitor's square, which is
-  # the placement blockage. The routing obstructions reach 2 um further,
-  # and a cell at the blockage's edge may be reached inside that margin.
+  # No signal wire on met1 to met4 may enter the monitor's square and its
+  # 2 um margin, which the placement blockage and the routing obstructions
+  # both cover.
   set keepout ""
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {

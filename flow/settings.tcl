@@ -3,7 +3,11 @@
 # Floorplan, routing and scan settings of the flow
 # ------------------------------------------------------------------------------
 
-# Outline
+# Outline, fixed at RTL freeze: the specification's Floorplan section
+# derives it once from the frozen netlist's cell and macro areas at 45%
+# utilization and a 3:2 aspect, so that no later netlist change moves it
+set die_width        3037.38
+set die_height       2026.40
 set utilization      0.45
 set aspect_ratio     1.5
 set core_margin      10.0

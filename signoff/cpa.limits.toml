@@ -107,3 +107,16 @@ max    = 560
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 700
+
+# Outline fixed at RTL freeze: 3037.38 by 2026.40 um, a 3:2 rectangle at
+# 45% utilization of the frozen netlist's cells and the eight macros
+[[goal]]
+figure = "die_area_um2"
+min    = 6150000
+max    = 6160000
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49
+max    = 1.51

@@ -3,7 +3,7 @@
 # Sign-off configuration of the cpa block
 # ------------------------------------------------------------------------------
 
-include = "signoff/cpa.limits.toml"
+include = ["signoff/cpa.limits.toml", "signoff/cpa_feed.toml"]
 design  = "design.json"
 patience = 3
 
