@@ -70,9 +70,10 @@ foreach layer_name $keepout_layers {
     $keepout_x0 [expr {$keepout_y0 - $wire_margin}] [expr {$keepout_x1 + $wire_margin}] $keepout_y1
 }
 
-# Rows that reach into the keep-out start again east of it, far enough
-# that the met1 rails' line ends stay outside too.
-lassign $keepout_dbu keepout_xmin keepout_ymin keepout_xmax keepout_ymax
+# Rows that reach into the keep-out or its margin start again east of
+# both, far enough that the met1 rails' line ends stay outside too.
+set keepout_ymin [expr {$keepout_y0 - $wire_margin}]
+set keepout_xmax [expr {$keepout_x1 + $wire_margin}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_ymin || [$box xMin] >= $keepout_xmax} continue
