@@ -241,48 +241,62 @@ clock-report-bad:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Views come from the routed database and its extraction. VIEW_DB and
-# VIEW_SPEF may name another database, an empty VIEW_SPEF estimates the
-# parasitics from placement, and VIEW_CLOCKS = ideal serves a database
-# without its clock tree.
-VIEW_DB      ?= $(LAYOUT_DIR)/$(SIGNED).odb
-VIEW_SPEF    ?= $(LAYOUT_DIR)/$(SIGNED).spef
-VIEW_CLOCKS  ?= propagated
-VIEW_DIR     := $(LAYOUT_DIR)/views
-VIEW_MODES   := func shift
-VIEW_CORNERS := ss ff
-VIEW_TCL     := flow/views.tcl flow/corner_setup.tcl
+# Views come from the routed database, and each corner's parasitics from the
+# kit's extraction rules for that corner. VIEW_DB may name another database.
+# An empty VIEW_SPEF marks a database without wires, whose parasitics are
+# then estimated from placement, and VIEW_CLOCKS = ideal serves a database
+# without its clock tree. Timing models and parasitics are written at every
+# corner, and the reset report runs at the two sign-off corners.
+VIEW_DB          ?= $(LAYOUT_DIR)/$(SIGNED).odb
+VIEW_SPEF        ?= $(LAYOUT_DIR)/$(SIGNED).spef
+VIEW_CLOCKS      ?= propagated
+VIEW_DIR         := $(LAYOUT_DIR)/views
+VIEW_MODES       := func shift
+VIEW_CORNERS     := ss ff
+VIEW_ALL_CORNERS := ss tt ff
+VIEW_TCL         := flow/views.tcl flow/corner_setup.tcl flow/settings.tcl
 
-VIEW_LAYOUT := $(VIEW_DIR)/cpa.lef $(VIEW_DIR)/cpa.v $(VIEW_DIR)/cpa_pg.v $(VIEW_DIR)/cpa.spef
+VIEW_LAYOUT := $(VIEW_DIR)/cpa.lef $(VIEW_DIR)/cpa.v $(VIEW_DIR)/cpa_pg.v
+VIEW_SPEFS  := $(foreach c,$(VIEW_ALL_CORNERS),$(VIEW_DIR)/cpa_$(c).spef)
 VIEW_SDCS   := $(foreach m,$(VIEW_MODES),$(VIEW_DIR)/cpa_$(m).sdc)
-VIEW_MODELS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_$(m)_$(c).lib))
-VIEW_FILES  := $(VIEW_LAYOUT) $(VIEW_SDCS) $(VIEW_MODELS)
+VIEW_MODELS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_ALL_CORNERS),$(VIEW_DIR)/cpa_$(m)_$(c).lib))
+VIEW_FILES  := $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS)
 
-.PHONY: views view-files views-test reset-report reset-report-bad
+.PHONY: views view-files views-bad views-test reset-report reset-report-bad
 
-# One openroad session with one corner loaded: step, mode, corner, log name
+# One openroad session with one corner loaded: step, mode, corner, log name,
+# parasitics
 define view_session
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
-	FLOW_IN=$(abspath $(VIEW_DB)) FLOW_SPEF=$(if $(VIEW_SPEF),$(abspath $(VIEW_SPEF))) FLOW_OUT=$(abspath $(VIEW_DIR)) \
+	FLOW_IN=$(abspath $(VIEW_DB)) FLOW_SPEF=$(if $(5),$(abspath $(5))) FLOW_OUT=$(abspath $(VIEW_DIR)) \
 	  FLOW_CLOCKS=$(VIEW_CLOCKS) FLOW_STEP=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/logs/$(4).log flow/views.tcl > /dev/null \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(4).log; rm -f $@; exit 1; }
 endef
 
-# Abstract, both netlists and the parasitics come from one session
+# Abstract and both netlists come from one session
 $(VIEW_LAYOUT) &: $(VIEW_DB) $(VIEW_TCL)
 	$(call view_session,layout,,ss,views_layout)
 	@for view in $(VIEW_LAYOUT); do test -s $$view || { echo "views: $$view missing"; rm -f $(VIEW_LAYOUT); exit 1; }; done
 
-# The written SDC names the reference pins chosen at the slow corner
-$(VIEW_DIR)/cpa_%.sdc: $(VIEW_DB) flow/cpa_%.sdc $(VIEW_TCL)
-	$(call view_session,sdc,$*,ss,views_sdc_$*)
+# Parasitics of one corner, extracted where the database has wires
+$(VIEW_DIR)/cpa_%.spef: $(VIEW_DB) $(VIEW_TCL)
+	$(call view_session,spef,,$*,views_spef_$*,$(VIEW_SPEF))
 	@test -s $@
 
-# Timing model of one mode at one corner
-$(VIEW_DIR)/cpa_%.lib: $(VIEW_DB) flow/cpa_func.sdc flow/cpa_shift.sdc $(VIEW_TCL)
-	$(call view_session,model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),views_model_$*)
+# The written SDC names the reference pins chosen at the slow corner
+$(VIEW_DIR)/cpa_%.sdc: $(VIEW_DB) flow/cpa_%.sdc $(VIEW_DIR)/cpa_ss.spef $(VIEW_TCL)
+	$(call view_session,sdc,$*,ss,views_sdc_$*,$(VIEW_DIR)/cpa_ss.spef)
 	@test -s $@
+
+# Timing model of one mode at one corner, from the hand-off SDC and that
+# corner's parasitics
+$(VIEW_DIR)/cpa_%.lib: $(VIEW_DB) $(VIEW_TCL)
+	$(call view_session,model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),views_model_$*,$(VIEW_DIR)/cpa_$(word 2,$(subst _, ,$*)).spef)
+	@test -s $@
+
+$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_ALL_CORNERS),\
+  $(eval $(VIEW_DIR)/cpa_$(m)_$(c).lib: $(VIEW_DIR)/cpa_$(m).sdc $(VIEW_DIR)/cpa_$(c).spef)))
 
 $(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/$(SIGNED).gds
 	@mkdir -p $(VIEW_DIR)
@@ -291,6 +305,19 @@ $(VIEW_DIR)/cpa.gds: $(LAYOUT_DIR)/$(SIGNED).gds
 view-files: $(VIEW_FILES)
 views: $(VIEW_FILES) $(VIEW_DIR)/cpa.gds
 	@ls -l $^
+	python3 scripts/check_views.py $(VIEW_DIR)
+
+# The check must fail on views with a missing GDS and model, a sourced file,
+# an exception without its reason and an abstract that covers the keep-out
+views-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	! python3 scripts/check_views.py tests/cases/views_bad > $(LAYOUT_DIR)/views_bad.txt
+	grep -q "^FAIL missing cpa.gds$$" $(LAYOUT_DIR)/views_bad.txt
+	grep -q "^FAIL missing cpa_shift_tt.lib$$" $(LAYOUT_DIR)/views_bad.txt
+	grep -q "^FAIL cpa_func.sdc line 12 sources a file: source /opt/signoff/sdc.tcl$$" $(LAYOUT_DIR)/views_bad.txt
+	grep -q "^FAIL cpa_func.sdc line 19 set_false_path has no reason$$" $(LAYOUT_DIR)/views_bad.txt
+	grep -q "^FAIL cpa.lef met2 obstruction covers the keep-out$$" $(LAYOUT_DIR)/views_bad.txt
+	grep -q "^VIEWS FAIL" $(LAYOUT_DIR)/views_bad.txt
 
 # The views and the reset report of a placed database, in a folder of their
 # own, with estimated parasitics, ideal clocks and no GDS. A copy of the
@@ -369,7 +396,7 @@ scan-shift-bad: $(SCAN_NETLIST)
 # Stop and restart regression
 # ------------------------------------------------------------------------------
 
-STOP         := build/stop
+STOP         ?= build/stop
 STOP_THREADS ?= 4
 
 # Runs of the sign-off bench, with its seed and the core period
@@ -377,6 +404,7 @@ STOP_RUNS    := stops/steep stops/average wake/steep resets/steep
 STOP_SEED    ?= 1
 STOP_PERIOD  := 12.5
 STOP_LOGS    := $(foreach r,$(STOP_RUNS),$(STOP)/logs/$(subst /,_,$(r)).log $(STOP)/logs/$(subst /,_,$(r))_probe.log)
+STOP_NOT_RUN := $(STOP)/not_run.txt
 
 # The probe is bound into the design, which the sign-off bench may not do, so
 # it gets its own build of the same sources. The kit cell and SRAM models are
@@ -384,37 +412,84 @@ STOP_LOGS    := $(foreach r,$(STOP_RUNS),$(STOP)/logs/$(subst /,_,$(r)).log $(ST
 STOP_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
                  print(" ".join(d["files"] + d["bench"]["files"]))')
 
+# The same runs on the final netlist, and the pulse widths of its clock tree
+# at both corners, come from the signed database unless STOP_DB and
+# STOP_SPEF name another.
+STOP_DB           ?= $(LAYOUT_DIR)/$(SIGNED).odb
+STOP_SPEF         ?= $(LAYOUT_DIR)/$(SIGNED).spef
+STOP_CORNERS      := ss ff
+STOP_NETLIST_LOGS := $(foreach r,$(STOP_RUNS),$(STOP)/netlist/logs/$(subst /,_,$(r)).log)
+STOP_PULSES       := $(foreach c,$(STOP_CORNERS),$(STOP)/pulse_width_$(c).tsv)
+STOP_BENCH        = $(shell grep -l '^package' $(RTL_FILES)) \
+                    $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
 .PHONY: stop-report stop-report-runs stop-report-bad
 
+# A part that cannot be run leaves its reason in STOP_NOT_RUN and the report
+# fails on it, so every step goes on after a failure.
 stop-report:
 	@mkdir -p $(STOP)/logs
+	rm -f $(STOP_NOT_RUN) $(STOP_LOGS) $(STOP_NETLIST_LOGS) $(STOP_PULSES)
 	signoff run $(SIGNOFF_CONFIG) -j $(STOP_THREADS) --only design,bench --out $(STOP)/signoff \
-	  > $(STOP)/signoff.txt 2>&1 || { tail -20 $(STOP)/signoff.txt; exit 1; }
-	test -f $(STOP)/signoff/bench/models.sv
-	verilator --binary -j $(STOP_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-	  --Mdir $(STOP)/probe --prefix Vbench --top-module cpa_tb -o bench -Itb -Irtl \
-	  $(STOP)/signoff/bench/models.sv $(STOP_SOURCES) tb/cpa_stop_probe.sv \
-	  > $(STOP)/probe_build.log 2>&1 || { tail -20 $(STOP)/probe_build.log; exit 1; }
+	  > $(STOP)/signoff.txt 2>&1 || tail -20 $(STOP)/signoff.txt
+	test -x $(STOP)/signoff/bench/obj/bench && test -f $(STOP)/signoff/bench/models.sv \
+	  || echo "RTL runs: signoff built no bench, see $(STOP)/signoff.txt" >> $(STOP_NOT_RUN)
+	test ! -f $(STOP)/signoff/bench/models.sv \
+	  || verilator --binary -j $(STOP_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	       --Mdir $(STOP)/probe --prefix Vbench --top-module cpa_tb -o bench -Itb -Irtl \
+	       $(STOP)/signoff/bench/models.sv $(STOP_SOURCES) tb/cpa_stop_probe.sv \
+	       > $(STOP)/probe_build.log 2>&1 \
+	  || echo "RTL probe runs: Verilator build failed, see $(STOP)/probe_build.log" >> $(STOP_NOT_RUN)
 	for run in $(subst /,_,$(STOP_RUNS)); do \
 	  plusargs="+verilator+seed+$(STOP_SEED) +test=$${run%_*} +case=$${run#*_} +period_ns=$(STOP_PERIOD)"; \
-	  timeout 600 $(STOP)/signoff/bench/obj/bench $$plusargs > $(STOP)/logs/$$run.log 2>&1 \
-	    || { tail -20 $(STOP)/logs/$$run.log; exit 1; }; \
-	  timeout 600 $(STOP)/probe/bench $$plusargs > $(STOP)/logs/$${run}_probe.log 2>&1 \
-	    || { tail -20 $(STOP)/logs/$${run}_probe.log; exit 1; }; \
+	  for build in signoff/bench/obj:$$run probe:$${run}_probe; do \
+	    bench=$(STOP)/$${build%%:*}/bench; \
+	    log=$(STOP)/logs/$${build#*:}.log; \
+	    test -x $$bench || continue; \
+	    timeout 600 $$bench $$plusargs > $$log 2>&1; \
+	    test $$? -ne 124 || echo "$${run/_/ } on the RTL: stopped after 600 s, see $$log" >> $(STOP_NOT_RUN); \
+	  done; \
 	done
-	python3 scripts/stop_report.py --command "make stop-report" --out $(STOP)/stop_restart.rst $(STOP_LOGS)
+	scripts/netlist_sim.sh --db $(STOP_DB) --out $(STOP)/netlist --not-run $(STOP_NOT_RUN) --threads $(STOP_THREADS) \
+	  --seed $(STOP_SEED) --period $(STOP_PERIOD) --sources "$(STOP_BENCH) tb/cpa_stop_probe.sv" $(STOP_RUNS) || true
+	for corner in $(STOP_CORNERS); do \
+	  FLOW_IN=$(abspath $(STOP_DB)) FLOW_SPEF=$(abspath $(STOP_SPEF)) FLOW_CORNER=$$corner \
+	    FLOW_THREADS=$(STOP_THREADS) FLOW_REPORT=$(abspath $(STOP))/pulse_width_$$corner.tsv \
+	    $(OPENROAD) -exit -no_init -threads $(STOP_THREADS) -log $(STOP)/logs/pulse_width_$$corner.log \
+	    scripts/pulse_width.tcl > /dev/null \
+	  || { rm -f $(STOP)/pulse_width_$$corner.tsv; \
+	       echo "pulse widths at $$corner: openroad failed, see $(STOP)/logs/pulse_width_$$corner.log" >> $(STOP_NOT_RUN); }; \
+	done
+	python3 scripts/stop_report.py --command "make stop-report" --runs "$(STOP_RUNS)" --corners "$(STOP_CORNERS)" \
+	  --not-run $(STOP_NOT_RUN) --netlist $(STOP_NETLIST_LOGS) --pulse $(STOP_PULSES) \
+	  --out $(STOP)/stop_restart.rst $(STOP_LOGS)
 
 # Committed reports are refreshed by hand
 stop-report-runs: stop-report
 	cp $(STOP)/stop_restart.rst runs/stop_restart.rst
 
-# The report must fail on a log with a repeated record
+# The report must fail on a log with a repeated record, a glitch at a gate
+# in the netlist, a pulse under its Liberty limit and runs that were not made
+STOP_BAD := tests/cases/stop_report_bad
+
 stop-report-bad:
 	@mkdir -p $(STOP)/bad
-	! python3 scripts/stop_report.py --out $(STOP)/bad/stop_restart.rst tests/cases/stop_report_bad/*.log \
-	    > $(STOP)/bad/report.txt
+	! python3 scripts/stop_report.py --runs "stops/steep wake/steep" --corners "ss ff" \
+	    --not-run $(STOP_BAD)/not_run.txt --netlist $(STOP_BAD)/stops_glitch_netlist.log \
+	    --pulse $(STOP_BAD)/pulse_width_ss.tsv \
+	    --out $(STOP)/bad/stop_restart.rst $(STOP_BAD)/stops_duplicated.log > $(STOP)/bad/report.txt
 	grep -q "^FAIL stops steep: duplicated records 1$$" $(STOP)/bad/report.txt
+	grep -q "^FAIL stops steep (netlist): u_phase_chain.u_shift_gate high phase 3.125 ns, under 6.250 ns$$" \
+	  $(STOP)/bad/report.txt
+	grep -q "^FAIL pulse_width_ss.tsv: u_core_root_gate.u_cell/GCLK high pulse 0.912 ns, under 1.380 ns$$" \
+	  $(STOP)/bad/report.txt
+	grep -q "^FAIL pulse_width_ss.tsv: u_host_root_gate.u_cell/CLK low pulse 2.500 ns, under its Liberty 2.821 ns$$" \
+	  $(STOP)/bad/report.txt
+	grep -q "^FAIL not run: wake steep on the netlist: stopped after 1200 s" $(STOP)/bad/report.txt
+	grep -q "^FAIL not run: wake steep on the RTL: no log$$" $(STOP)/bad/report.txt
+	grep -q "^FAIL not run: pulse widths at ff: no table$$" $(STOP)/bad/report.txt
+	grep -q "^STOP REPORT FAIL" $(STOP)/bad/report.txt
 
 # Picture of the routed layout for the README, met3 and met4 over the cell
 # outlines
@@ -429,20 +504,27 @@ layout-picture: doc/images/cpa_routed.png
 # ------------------------------------------------------------------------------
 
 # Every result from a clean checkout to the GDS and the views, then the
-# project's own scripts and the command's whole run. The first step that
-# fails stops the target, so that no later step builds a failed stage
-# again into the same folder. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS := eco views clock-report clock-report-bad reset-report reset-report-bad scan-shift \
-                 scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad
-SIGNOFF_FLAGS ?=
+# project's own scripts and the command's whole run. If the signed
+# database fails to build, the target stops, so that no later step builds
+# that stage again into the same folder. A failing view or check is
+# recorded, the others still run, and the target fails at the end. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_BUILDS := eco
+SIGNOFF_STEPS  := views views-bad clock-report clock-report-bad reset-report reset-report-bad scan-shift \
+                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad
+SIGNOFF_FLAGS  ?=
 
 signoff:
 	@mkdir -p $(LOGS)
-	@for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_BUILDS); do \
 	  if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then echo "PASS $$step"; \
 	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; exit 1; fi; \
 	done
 	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; status=1; fi; \
+	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(LOGS)/signoff_run.log 2>&1 \
 	  || status=1; \
 	tail -1 $(LOGS)/signoff_run.log; \
@@ -497,6 +579,7 @@ ci:
 	$(MAKE) clock-report-bad
 	$(MAKE) reset-report-bad
 	$(MAKE) stop-report-bad
+	$(MAKE) views-bad
 
 clean-flow:
 	rm -rf $(BUILD)

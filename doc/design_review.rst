@@ -5,77 +5,134 @@ Bergamot-CPA Design Review
 1. Review of the plan
 =====================
 
-The plan was reviewed before design work against concrete failing cases. Each finding, its fix and
-the run that covers it are given in the following table. Runs named ``test=`` are testbench runs,
-and the others are flow reports and checks.
+The plan was read against the requirements before design work, by working concrete cases through
+it, and it was fixed for every fault that a failing case showed. The findings, their fixes and the
+test or run that now covers each are given in the following table. Runs named ``test=`` are
+testbench runs, all twelve of which passed in the sign-off of run 08_release_rebuild. The others
+are the project's reports and checks, with the figures of that run. Where a part of a finding is
+not covered, the last column says so.
 
-====  ==========================================================  ========  ==========================================================  ==============================
-No.   Failing case                                                Severity  Fix                                                         Covered by
-====  ==========================================================  ========  ==========================================================  ==============================
-D1    A core reset alone during a stalled result, or a host       Serious   Packet words carry first and last flags, one-sided resets   test=resets
-      reset alone during a basis load, left a packet without                are signalled to the other side, input resumes at the
-      its end and wrote the next header into the basis                      next first word, and the host port finishes an offered
-                                                                            beat and closes a cut packet with an abort word
-D2    A core stop during ADC sleep never finished, and a          Serious   Capture's paused level crosses to the sequencer, is         test=stops
-      trigger between drained and gate closing started a                    raised at a record boundary or before the ADC clock may
-      record that nobody read                                               stop, and resets raised
-D3    An abort in record 41 of an average at N = 64 lost the      Serious   Each record reads one bank and writes the other, so an      test=stops
-      40 completed records before it                                        abort loses only its own record
-D4    Record output at N = 1 and 100 kHz delayed the next         Serious   Record packets of 16 words with offsets, results sent at    test=records
-      result to about 1,400 cycles and overran the stream                   packet boundaries, output at 100 kHz for every third
-                                                                            average at most
-D5    ``rst_aon_n`` alone either stopped both clocks without      Serious   Gate enables reset open, acknowledges reset low,            test=stops
-      a drain or dropped an acknowledge during a stop                       ``rst_aon_n`` cancels any stop, the power manager lowers
-                                                                            its requests first (bench assertion)
-D6    A down-chirp with a fast start took 573 stage-2 cycles,     Serious   The walk crosses two axis entries per cycle on both         test=steep
-      and a grid past the axis never ended the walk                         ports and ends at the last entry, clamping and flagging
-                                                                            outside points
-D7    The ADC rate of one record per 655 cycles hid the           Serious   Capacity run at ``clk_adc`` 13.0 ns with back-to-back       test=capacity
-      560-cycle throughput from the testbench                               triggers, failing on a skip and printing the mean
-                                                                            result spacing
-D8    A basis load right after a stop command mixed old and       Serious   Packets are applied only when the core is quiet, and the    test=basis_after_stop
-      new coefficients in the last fit                                      input FIFO waits until then
-D9    ``clk_test`` through a south-edge core root exceeded its    Serious   Core mux and root gate at the die centre, core tree         clock-tree insertion and skew
-      3.5 ns insertion limit at the slow corner                             budgeted at 3.0 ns, skew counted per tree and mode          script, both modes
-D10   Reset removal failed by 0.36 ns (ss) and 0.17 ns (ff)       Serious   Balanced reset tree of at least 1.5 ns (ss) and 0.5 ns      recovery and removal report,
-      with a three-level reset tree                                         (ff), transitions of 0.5 ns or less                         ss and ff, both modes
-D11   A host stop with ``m_axis_tready`` held low cannot          Minor     Stated: a host stop waits for the pending handshake         test=stops
-      drain, because a beat cannot be withdrawn
-D12   Stage 2 started while the phase chain still wrote the       Minor     Stage 2 starts after the last axis entry is written         test=workload, test=steep
-      last axis entries
-D13   An average at N = 4,096 (3.3 million cycles) does not       Minor     Separate long run with full-scale input outside the         long run
-      fit the testbench's time                                              testbench
-D14   The plan's macro pin faces were wrong, and etalon bank      Minor     Corrected pin faces, 60 um channel east of the keep-out,    floorplan check in CI
-      0's control pins faced the keep-out                                   port-1 address registers on the bottom side, unused
-                                                                            basis port-1 inputs tied
-D15   The outline of 2.90 mm by 1.93 mm gave 46% utilization      Minor     About 2.93 mm by 1.95 mm, recomputed from the measured      floorplan check in CI
-                                                                            cell area at RTL freeze
-D16   Reset ports timed to ``clk_aon`` in shift mode left a       Minor     Reset ports timed to ``clk_test`` in shift mode             recovery and removal report,
-      3.3 ns window                                                                                                                     shift mode
-====  ==========================================================  ========  ==========================================================  ==============================
+====  ========================================  ========  ========================================  ==============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==============================================
+D1    A core reset alone during a stalled       Serious   Packet words carry first and last flags,  test=resets, with host resets in each of the
+      result, or a host reset alone during a              one-sided resets are signalled to the     first four words of configuration packets and
+      basis load, left a packet without its               other side, input resumes at the next     after each word of a result, every second one
+      end and wrote the next header into the              first word, and the host port finishes    with the sink stalled, and a core reset with a
+      basis memory                                        an offered beat and closes a cut packet   result half sent and the sink stalled.
+                                                          with an abort word                        test=errors, with a core reset inside a basis
+                                                                                                    load. A host reset inside a basis load is not
+                                                                                                    driven, and the same resynchronization is
+                                                                                                    covered with configuration packets only
+D2    A core stop during ADC sleep never        Serious   Capture's paused level crosses to the     test=stops, with a core stop during ADC sleep.
+      finished, and a trigger between drained             sequencer, is raised at a record          test=wake, with triggers on the first clk_adc
+      and gate closing started a record that              boundary or before the ADC clock may      edges after a wake-up while the core is
+      nobody read                                         stop, and resets raised                   stopped. The stops run holds triggers back
+                                                                                                    during each core stop, so a trigger between
+                                                                                                    the drained report and the gate closing is
+                                                                                                    not driven
+D3    An abort in record 41 of an average at    Serious   Each record reads one bank and writes     test=stops +case=average, with an ADC sleep in
+      N = 64 lost the 40 completed records                the other, so an abort loses only its     each record position of an average at N = 4,
+      before it                                           own record                                whose result must follow exactly four whole
+                                                                                                    records. The stop report counts records, and
+                                                                                                    none was lost in run 08
+D4    Record output at N = 1 and 100 kHz        Serious   Record packets of 16 words with offsets,  test=records +case=record_pairs, with every
+      delayed the next result to about 1,400              results sent at packet boundaries,        third average output at N = 1, results
+      cycles and overran the stream                       output at 100 kHz for every third         interleaved, and latency held within 700
+                                                          average at most                           cycles plus one record packet and a full
+                                                                                                    output FIFO. Its triggers are 20.8 us apart,
+                                                                                                    so output at 100 kHz is not driven (R6)
+D5    ``rst_aon_n`` alone either stopped both   Serious   Gate enables reset open, acknowledges     test=resets, with ``rst_aon_n`` in mid-traffic
+      clocks without a drain or dropped an                reset low, ``rst_aon_n`` cancels any      and a stop request in the first cycle after.
+      acknowledge during a stop                           stop, the power manager lowers its        test=stops, with ``rst_aon_n`` during stops
+                                                          requests first (bench assertion)          of both domains. The bench assertion fails
+                                                                                                    when ``rst_aon_n`` is released with a request
+                                                                                                    high
+D6    A down-chirp with a fast start took 573   Serious   The walk crosses two axis entries per     test=steep and test=steep +case=rough, with
+      stage-2 cycles, and a grid past the axis            cycle on both ports and ends at the last  steep up- and down-chirps on a grid clamped at
+      never ended the walk                                entry, clamping and flagging outside      both ends and every result compared with the
+                                                          points                                    model. Their triggers are 800 core cycles
+                                                                                                    apart, so the bench does not hold these chirps
+                                                                                                    to 560 cycles. The model gives at most 366
+                                                                                                    walk cycles for them
+D7    The ADC rate of one record per 655        Serious   Capacity run at ``clk_adc`` 13.0 ns with  test=capacity, with ``record_cycles`` 533
+      cycles hid the 560-cycle throughput from            back-to-back triggers, failing on a skip  against 560 in run 08, a goal of the sign-off
+      the testbench                                       and printing the mean result spacing
+D8    A basis load right after a stop command   Serious   Packets are applied only when the core    test=basis_after_stop, with RUN = 0 and a new
+      mixed old and new coefficients in the               is quiet, and the input FIFO waits until  basis sent right after a record, during its
+      last fit                                            then                                      walk, and every result compared with the model
+D9    ``clk_test`` through a south-edge core    Serious   Core mux and root gate at the die         ``make clock-report``, insertion and skew per
+      root exceeded its 3.5 ns insertion                  centre, core tree budgeted at 3.0 ns,     tree in both modes. The roots stand at the die
+      limit at the slow corner                            skew counted per tree and mode            centre, but run 08 misses the limits: 4.58 ns
+                                                                                                    against 4.0 ns in func, 6.29 ns against 3.5 ns
+                                                                                                    in shift, 3.52 ns from the mux against 3.0 ns
+                                                                                                    and 0.99 ns of skew. Open
+D10   Reset removal failed by 0.36 ns (ss) and  Serious   Balanced reset tree of at least 1.5 ns    ``make reset-report``, recovery and removal at
+      0.17 ns (ff) with a three-level reset               (ss) and 0.5 ns (ff), transitions of      ss and ff in both modes, passed in run 08. The
+      tree                                                0.5 ns or less                            core reset tree measured 2.03 to 2.38 ns at ss
+                                                                                                    and 0.82 to 0.98 ns at ff with 0.26 ns
+                                                                                                    transition, and its removal slack was
+                                                                                                    +1.60 ns at ss and +0.66 ns at ff
+D11   A host stop with ``m_axis_tready`` held   Minor     Stated: a host stop waits for the         test=stops, whose output monitor fails when a
+      low cannot drain, because a beat cannot             pending handshake                         host stop is acknowledged with a word offered
+      be withdrawn                                                                                  or when ``m_axis_tvalid`` falls before its
+                                                                                                    handshake. The sink stalls at random, and it
+                                                                                                    is not held low through a stop on purpose
+D12   Stage 2 started while the phase chain     Minor     Stage 2 starts after the last axis entry  every bench run, which compares each result
+      still wrote the last axis entries                   is written                                with the model, so a walk that read an entry
+                                                                                                    before its write would read an older axis
+D13   An average at N = 4,096 (3.3 million      Minor     Separate long run with full-scale input   ``make long``. It stands outside ``make
+      cycles) does not fit the testbench's                outside the testbench                     signoff``, and its last recorded result
+      time                                                                                          predates the walk rewrite at RTL freeze, so
+                                                                                                    it is not covered on the frozen RTL
+D14   The plan's macro pin faces were wrong,    Minor     Corrected pin faces, 60 um channel east   the floorplan check, in CI and in run 08
+      and etalon bank 0's control pins faced              of the keep-out, port-1 address           (macro orientation as planned, channels of at
+      the keep-out                                        registers on the bottom side, unused      least 60 um, edge gaps of 50 to 60 um), and
+                                                          basis port-1 inputs tied                  the sign-off's structure check (no undriven
+                                                                                                    pin). The channel east of the keep-out
+                                                                                                    (61.6 um) and the side of the port-1 address
+                                                                                                    drivers (seven of nine from the bottom) were
+                                                                                                    measured in run 08, but no check holds them
+D15   The outline of 2.90 mm by 1.93 mm gave    Minor     About 2.93 mm by 1.95 mm, recomputed      the floorplan check's utilization item (45.0%
+      46% utilization                                     from the measured cell area at RTL        in run 08). The sign-off's goals on die area
+                                                          freeze                                    and aspect were added after run 08 and have
+                                                                                                    not run yet
+D16   Reset ports timed to ``clk_aon`` in       Minor     Reset ports timed to ``clk_test`` in      ``make reset-report`` in shift mode, with all
+      shift mode left a 3.3 ns window                     shift mode                                5,463 reset pins timed to ``clk_test`` and a
+                                                                                                    worst removal slack of +2.69 ns at ff in run 08
+====  ========================================  ========  ========================================  ==============================================
 
 2. Second reading of the plan
 =============================
 
 A second reading of the plan and the requirements found the cases in the following table. Each
-outcome names the run that shows it.
+change went into the plan and the specification, and the last column gives what covers it.
 
-====  ==========================================================  ==========================================================  ====================================
-No.   Failing case                                                Change                                                      Outcome
-====  ==========================================================  ==========================================================  ====================================
-R1    At 100 kHz the core was never quiet, so a waiting packet    While a packet waits, no new average starts and its         fixed, test=reconfig
-      was never applied                                           triggers are skipped and counted
-R2    Axis entries 0 to 14 and 497 to 511 had incomplete FIR      The axis uses entries 15 to 496 only                        fixed, model self-test, test=steep
-      windows
-R3    After an ADC wake-up, capture could start a record while    Capture leaves the pause only after 3 consecutive low       fixed, test=wake
-      the core clock was still stopped, from stale                reads of the pause request
-      synchronizer contents
-R4    A one-sided reset cleared FIFO registers that fed the       FIFO halves are cleared only when both sides are in         fixed, test=resets
-      running side                                                reset, and a one-sided reset is signalled through
-                                                                  synchronizers
-R5    A host reset lost the packet position on both streams       Input is discarded through the first ``s_axis_tlast``,      fixed, test=resets
-                                                                  and output starts with an abort word
-R6    Record output at 100 kHz costs triggers, because a readout  Not fixed in this design. The rule is stated in the         open
-      of 1,088 host cycles holds its bank pair past the next      Bergamot-CPA Interface, and skipped triggers are counted
-      triggers that need it
-====  ==========================================================  ==========================================================  ====================================
+====  ========================================  ========  ========================================  ==============================================
+No.   Failing case                              Severity  Change                                    Covered by
+====  ========================================  ========  ========================================  ==============================================
+R1    At 100 kHz the core was never quiet, so   Serious   While a packet waits, no new average      test=reconfig, with configuration steps at
+      a waiting packet was never applied                  starts and its triggers are skipped and   100 kHz in each record of an average and after
+                                                          counted                                   it, each taken within its derived bound,
+                                                                                                    including RUN = 0 and a restart
+R2    Axis entries 0 to 14 and 497 to 511 had   Serious   The axis uses entries 15 to 496 only      every bench run, which compares each result
+      incomplete FIR windows                                                                        with the model of entries 15 to 496, and
+                                                                                                    test=steep, whose grid is clamped at both ends
+                                                                                                    of that range
+R3    After an ADC wake-up, capture could       Serious   Capture leaves the pause only after 3     test=wake, with triggers on the first clk_adc
+      start a record while the core clock was             consecutive low reads of the pause        edges after a wake-up, the core stopped before
+      still stopped, from stale synchronizer              request                                   the sleep or while ``clk_adc`` was stopped
+      contents
+R4    A one-sided reset cleared FIFO registers  Serious   FIFO halves are cleared only when both    test=resets, with each reset alone in
+      that fed the running side                           sides are in reset, and a one-sided       mid-traffic and at each word of a transfer,
+                                                          reset is signalled through                and resets together from random states
+                                                          synchronizers
+R5    A host reset lost the packet position on  Serious   Input is discarded through the first      test=resets, with host resets in input packets
+      both streams                                        ``s_axis_tlast``, and output starts with  and in result packets. The output monitor
+                                                          an abort word                             expects 0xF000_0002 first after each host
+                                                                                                    reset
+R6    Record output at 100 kHz costs triggers,  Minor     None. Avoiding the skips would need a     open. The rule is stated in the Bergamot-CPA
+      because a readout of 1,088 host cycles              third bank pair or a much faster          Interface, section 6, and skipped triggers
+      holds its bank pair past the next                   readout, which the architecture does not  are counted in the status. No bench run drives
+      triggers that need it                               have                                      record output at 100 kHz
+====  ========================================  ========  ========================================  ==============================================

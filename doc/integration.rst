@@ -2,62 +2,298 @@
 Bergamot-CPA Integration Notes
 ==============================
 
-1. Clocks
+1. Block
+========
+
+Bergamot-CPA (module ``cpa``) is a hard block of 3037.38 um by 2026.40 um in sky130hd. It holds
+eight SRAM macros, a root for each of its five clocks, a reset synchronizer for each domain and its
+own power sequencer, which stops and restarts the core and host clocks on request. A square at its
+north-west corner stays free for the SoC's process and temperature monitor. The SoC supplies the
+clocks, resets, supply trunks and power-manager handshake given below, and it may rely on the
+boundary figures in the tables. Each figure names the run that produced it. Run
+08_release_rebuild is the latest rebuild from a clean checkout, and it did not sign off, so its
+misses are stated where they touch the boundary.
+
+2. Outline and keep-out
+=======================
+
+The outline is fixed and is derived in the Bergamot-CPA Specification, section 9. Its boundary
+figures are given in the following table.
+
+====================  =====================================================================
+Item                  Value
+====================  =====================================================================
+Die                   3037.38 um by 2026.40 um, origin at the south-west corner
+Core                  10 um inside the die on every side
+Keep-out square       x from 0 to 303.738 um, y from 1722.662 to 2026.400 um
+Block's exclusion     the square and a margin of 2 um on its east and south sides, so x up
+                      to 305.738 um and y down to 1720.662 um
+Signal layers         met1 to met4
+Supply layers         met4 vertical straps, met5 horizontal straps, supply pins on met5
+====================  =====================================================================
+
+The block keeps its cells and its met1 to met4 shapes out of the square and its margin, and only
+its met5 straps cross the square. What may stand inside the square is given in the following
+table.
+
+==========================  ================================================================
+Object                      Inside the keep-out square
+==========================  ================================================================
+Block cells and macros      none, the placement blockage covers the square and its margin
+Block met1 to met4          none, the routing obstruction covers the square and its margin
+Block met5 straps           22 straps (11 VDD, 11 VSS), 1.60 um wide at a 13.60 um spacing,
+                            crossing the square from its west edge. The west-end feed point of
+                            each lies inside the square at x = 11.12 um
+Block pins                  none. No pin is on the north edge, and every west-edge pin lies
+                            below y = 1702.66 um
+Monitor                     cells and met1 to met4. On met5 it may use only the space between
+                            the block's straps, at met5 spacing from them
+==========================  ================================================================
+
+In run 08_release_rebuild the placement blockage covered the square alone, and one buffer stood
+in the 2 um margin. Its met1 wire gave one short and one spacing marker against the routing
+obstruction at (305.3, 1908.3) um. The blockage now covers the margin too, and the fix has not yet
+been through a rebuild.
+
+The abstract of run 08_release_rebuild obstructs every layer over the whole outline, the square
+included, so a placer that reads it finds no room for the monitor. Until an abstract with the
+square open below met5 is delivered, the SoC must remove the obstructions below met5 over the
+square, and not over the margin, before it places the monitor.
+
+3. Pins
+=======
+
+Pins are placed by interface. The floorplan confines each group to a region of its edge, and the
+tool places the pins inside it. The regions and the positions of run 08_release_rebuild are given
+in the following table. West and east pins are met3 shapes of 0.80 um by 0.30 um, and south pins
+are met2 shapes of 0.14 um by 0.485 um.
+
+======  ======================================  ========================  ============================
+Edge    Ports                                   Region                    Placed, run 08
+======  ======================================  ========================  ============================
+West    ``clk_adc``, ``adc_data[23:0]``,        y from 0 to 1702.66 um    y from 987.70 to 1040.74 um,
+        ``adc_trigger``, ``adc_sleep``                                    ``clk_adc`` at 991.78 um
+East    ``clk_host``, ``s_axis_*``,             whole edge                y from 940.78 to 1083.58 um,
+        ``m_axis_*``                                                      ``clk_host`` at 940.78 um
+South   ``clk_core``, ``clk_test``,             x from 1478.69 to         x = 1545.37, 1543.07 and
+        ``clk_aon``                             1558.69 um                1492.47 um
+South   ``rst_*_n``, ``pm_*``, ``test_mode``,   whole edge                x from 1494.77 to 1540.77 um
+        ``scan_en``, ``scan_out[10:0]``
+South   ``scan_in[10:0]``                       whole edge                x from 20.47 to 43.47 um
+North   none
+======  ======================================  ========================  ============================
+
+The clock ports sit on the south edge within 40 um of the die centre, below the core root mux,
+so that the core trunk is as short as the outline allows. Input and output budgets are taken
+against the clock at the pin, as given in the following table.
+
+======  ==========================================  ==========  ===================================
+Edge    Ports                                       Clock       Budget
+======  ==========================================  ==========  ===================================
+West    ``adc_data``, ``adc_trigger``,              clk_adc     input 1.0 ns min, 7.0 ns max
+        ``adc_sleep``
+East    ``s_axis_*``, ``m_axis_*``                  clk_host    input 1.0 ns min, 9.0 ns max,
+                                                                output 9.0 ns
+South   ``pm_*``, ``rst_*_n``                       clk_aon     33 ns in and out, resets assert
+                                                                asynchronously
+South   ``test_mode``, ``scan_en``, ``scan_*``      clk_test    shift mode only
+======  ==========================================  ==========  ===================================
+
+Ports are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load. Every port has
+a buffer of its own inside the block.
+
+4. Power
+========
+
+4.1 Feed points
+---------------
+
+The block has no ring. Its met5 straps run across the core from x = 10.12 um to 3027.26 um, and
+the SoC's supply trunks must meet every strap at both ends. The straps and their feed points, one
+1 um inside each end, are given in the following table.
+
+=====  ======  ============  ====================  =========  ===================================
+Net    Straps  Width         y of first and last   Pitch      Feed points
+=====  ======  ============  ====================  =========  ===================================
+VDD    73      1.60 um       38.08 to 1996.48 um   27.20 um   146, at x = 11.12 and 3026.26 um
+VSS    74      1.60 um       24.48 to 2010.08 um   27.20 um   148, at x = 11.12 and 3026.26 um
+=====  ======  ============  ====================  =========  ===================================
+
+The feed points are written from the power grid by ``make feed-points``, which must run again
+after any change of the grid.
+
+4.2 Static drop
+---------------
+
+The specification allows 3% of 1.80 V, 54 mV, on each rail, measured from the feed points. The
+drop of the SoC's trunks up to the feed points adds to it and belongs to the SoC's own budget.
+The analysis takes the cells' power from the sustained workload and 8 mW for each SRAM macro.
+The results are given in the following table.
+
+=====================================  ===========================  ===========================  =======
+Analysis                               VDD                          VSS                          Run
+=====================================  ===========================  ===========================  =======
+Fed at both ends of every strap        to be filled from run 09     to be filled from run 09     09
+Every strap held at the supply over    1.04 mV (0.058%)             1.12 mV (0.062%)             08
+its whole length
+=====================================  ===========================  ===========================  =======
+
+The second row holds each strap ideal along its length, so it understates the drop between the
+ends of a strap and is not the figure for the feed points. No drop has yet been computed with the
+feed points above.
+
+5. Clocks
 =========
 
-The block takes five clocks, each with its own root inside the block. The following table gives
-what the SoC must supply.
+5.1 Clock inputs
+----------------
 
-==========  =========  ======  =================================================================
+The block takes five clocks, each with its own root inside the block, as given in the following
+table.
+
+==========  =========  ======  ======================================================================
 Clock       Period     Edge    Source and root
-==========  =========  ======  =================================================================
-clk_core    12.5 ns    south   SoC clock generator. Root mux and gate at the die centre, gated by
-                               the block's power sequencer
-clk_adc     16.0 ns    west    forwarded with the ADC data, asynchronous. May stop during ADC
-                               sleep. Root mux at the west edge
-clk_host    20.0 ns    east    SoC fabric, asynchronous. Root mux and gate, gated by the
-                               sequencer
+==========  =========  ======  ======================================================================
+clk_core    12.5 ns    south   SoC clock generator. Root mux and root gate at the die centre, gated
+                               by the block's power sequencer
+clk_adc     16.0 ns    west    forwarded with the ADC data, asynchronous. May stop during ADC sleep.
+                               Root mux at the west edge
+clk_host    20.0 ns    east    SoC fabric, asynchronous. Root mux and root gate at the east edge,
+                               gated by the power sequencer
 clk_aon     83.333 ns  south   always-on reference. Must run whenever any other domain runs
 clk_test    40.0 ns    south   scan shift only. Replaces all four clocks at their root muxes
-==========  =========  ======  =================================================================
+==========  =========  ======  ======================================================================
 
-The SoC must not gate ``clk_core`` or ``clk_host`` itself. It asks the block to stop them through
-the power-manager handshake, because only the block knows when its crossings are drained. The
-insertion delay is 3.0 ns or less on the core tree and 3.5 ns or less on the others, and the clock
-timing models give the figures of the routed block.
+In run 08_release_rebuild the core mux and root gate stood at (1518.92, 1014.56) and
+(1527.20, 1014.56) um, the ADC mux at (20.24, 992.80) um, the host mux and root gate at
+(3007.48, 941.12) and (2999.20, 941.12) um, and the aon mux at (1502.82, 848.64) um. The SoC must
+not gate ``clk_core`` or ``clk_host`` itself. It asks the block to stop them through
+the handshake of section 7, because only the block knows when its crossings are drained.
 
-2. Resets
+5.2 Insertion delay
+-------------------
+
+The insertion delay of each tree is the arrival at its sinks, from the clock port to every flop
+and macro clock pin, on the routed database with its extraction and 5% late derate, one corner at
+a time. The latest and earliest arrivals of run 08_release_rebuild are given in the following
+table, in ns. The limit applies at every corner, and the skew within each tree is limited to
+0.6 ns.
+
+=====  ==========  ======  ======  ======  ========  ======  ========  =====
+Mode   Port        Tree    Sinks   ss      ss        ff      ff        Limit
+                                   latest  earliest  latest  earliest
+=====  ==========  ======  ======  ======  ========  ======  ========  =====
+func   clk_core    core    6,764   4.584   3.597     1.779   1.370     4.0
+func   clk_adc     ADC       498   1.962   1.844     0.753   0.703     3.5
+func   clk_host    host      713   4.161   3.800     1.481   1.361     3.5
+func   clk_aon     aon        30   1.472   1.456     0.563   0.556     3.5
+shift  clk_test    core    6,764   6.291   5.304     2.369   1.960     3.5
+shift  clk_test    ADC       498   5.193   5.075     1.923   1.872     3.5
+shift  clk_test    host      713   6.040   5.679     2.216   2.096     3.5
+shift  clk_test    aon        30   5.085   5.069     1.908   1.901     3.5
+=====  ==========  ======  ======  ======  ========  ======  ========  =====
+
+At the slow corner the core and host trees miss their limits in func, the core tree misses the
+skew limit (0.987 ns), and all four trees miss 3.5 ns in shift. In shift the test input of each
+root mux is delayed until its tree meets the core tree, so the four trees arrive together. These
+misses stand open with their figures. The timing models carry their own minimum and maximum
+insertion for each clock of their mode.
+
+6. Resets
 =========
 
-Each domain has its own reset port, asserted asynchronously and released inside the block through
-a synchronizer. Each reset must be held for at least 4 clk_aon cycles (334 ns) with the clocks of
-its domain running. ``rst_adc_n`` may be asserted while ``clk_adc`` is stopped, and the ADC domain
-then leaves reset once its clock runs. The resets may be released in any order. The recommended
-power-up sequence is as follows.
+6.1 Lengths and release
+-----------------------
+
+Each reset is active low, asserts asynchronously and is released through a synchronizer in every
+domain that it clears. The minimum length is 4 clk_aon cycles (334 ns) for every reset, with the
+clocks of the following table running. It is derived in the Bergamot-CPA Specification, section
+6.2, and the testbench holds every reset for that length.
+
+===========  ===============================================  ===========================================
+Reset        Clears                                           Clocks that must run while it is held
+===========  ===============================================  ===========================================
+rst_core_n   core domain, and with the other side's reset     clk_core, clk_host and clk_aon
+             the FIFO halves on clk_core
+rst_adc_n    capture, and with the core's reset the ADC       clk_adc and clk_core. If clk_adc is
+             FIFO's write half                                stopped in sleep, the domain leaves
+                                                              reset once it runs
+rst_host_n   host ports, and with the core's reset the        clk_host and clk_aon
+             FIFO halves on clk_host
+rst_aon_n    power sequencer and the root gates' enable       clk_aon, and clk_core and clk_host
+             synchronizers                                    ahead of their root gates
+===========  ===============================================  ===========================================
+
+The core synchronizer runs on the gated core clock, so a core reset held during a stop is
+released only after the restart. A core reset is signalled into the host domain and an ADC reset
+into the core domain, which is why those clocks must run too.
+
+Each FIFO half is cleared only while the resets of both its sides are asserted, so a reset of one
+domain alone leaves the FIFO to the other side. The resets may be released in any order. Both
+stop requests must be low while ``rst_aon_n`` is asserted and when it is released, and a
+testbench assertion checks the release. The recommended power-up sequence is as follows.
 
 1. Assert all four resets with every clock running.
 2. Hold them for at least 334 ns, then release ``rst_aon_n`` with both stop requests low.
 3. Release the other three resets.
 4. Send a NULL packet, then the basis rows and the registers, and write RUN = 1 last.
 
-A reset of one domain alone is allowed in operation, and its effect on the other domains is given
-in the Bergamot-CPA Interface, section 8.
+A reset of one domain alone is allowed in operation. Its effect on the other domains is given in
+the Bergamot-CPA Interface, section 8. In shift mode ``test_mode`` bypasses every synchronizer, the
+reset ports act directly on their flops and they are timed to ``clk_test``.
 
-3. Power-manager handshake
-==========================
+6.2 Reset timing
+----------------
+
+Recovery and removal are checked at every asynchronous reset pin, 5,463 in all, in both modes at
+both corners. The worst slacks of run 08_release_rebuild are given in the following table. In func
+the two stages of nine reset synchronizers (18 pins) have no removal check, because the constraints
+set no hold check from the reset ports, which deassert through these stages.
+
+=====  ======  ==============  =============  ========
+Mode   Corner  Recovery (ns)   Removal (ns)   Failing
+=====  ======  ==============  =============  ========
+func   ss      1.739           0.469          0
+func   ff      8.204           0.164          0
+shift  ss      15.006          6.059          0
+shift  ff      22.615          2.690          0
+=====  ======  ==============  =============  ========
+
+7. Stop and restart
+===================
 
 Each gated domain uses a four-phase handshake on ``pm_core_stop_req`` and ``pm_core_stop_ack``
 (likewise ``pm_host_*``), timed to ``clk_aon``. The power manager raises the request and waits for
 the acknowledge, and the clock is stopped while the acknowledge is high. It lowers the request to
-restart the clock, and the acknowledge falls within 16 clk_aon cycles. A core stop waits for the
-record in progress to end, and a host stop waits until the sink has taken any offered output word,
-so the time to the acknowledge is unbounded if the sink holds ``m_axis_tready`` low. Both requests
-must be low while ``rst_aon_n`` is asserted and when it is released.
+restart the clock, and the acknowledge falls once the clock runs again. A core stop first waits
+for the record in progress to end and the ADC FIFO to empty. A host stop waits until the sink has
+taken any offered output word, so the time to the acknowledge has no bound while the sink holds
+``m_axis_tready`` low. The ADC gives no handshake. It raises ``adc_sleep`` and keeps ``clk_adc``
+running for at least 8 more cycles, and a record cut by the sleep is discarded and counted in the
+next result's status.
 
-The ADC gives no handshake. It raises ``adc_sleep`` and keeps ``clk_adc`` running for at least
-8 more cycles. A record cut by the sleep is discarded and counted in the next result's status.
+The stop and restart regression (12 random stops per domain in continuous traffic) gave the figures
+in the following table in run 08_release_rebuild. Restart times count clk_aon cycles from the
+request falling.
 
-4. Host protocol
+========================================  ======================  ==============================
+Figure                                    Limit                   Run 08
+========================================  ======================  ==============================
+Acknowledge falling after a core restart  16 clk_aon cycles       5
+Acknowledge falling after a host restart  16 clk_aon cycles       6
+First gated core edge after a restart                             2.43 clk_aon cycles
+First gated host edge after a restart                             2.68 clk_aon cycles
+Stops per run                             12 per domain           13 core, 12 host, 13 to 17 ADC
+                                                                  sleeps
+Records lost, duplicated or corrupted     0                       0
+Shortest phase at a clock-gate output     half the period         6.250 ns core, 10.000 ns host
+========================================  ======================  ==============================
+
+The phases come from RTL simulation with ideal clocks, so they show that every gate passes whole
+pulses and say nothing of pulse width in the tree. The sign-off's minimum pulse width check of
+run 08_release_rebuild passed with 4.51 ns in hand at the slow corner.
+
+8. Host protocol
 ================
 
 The input stream carries CONFIG, BASIS and NULL packets, and the output stream carries result,
@@ -81,45 +317,89 @@ matter to the host software.
 * Record output at 100 kHz should be requested for every third average or less often, and each
   output still costs triggers, as given in the Bergamot-CPA Interface, section 6.
 
-5. Scan
+9. Scan
 =======
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]`` and ``clk_test``. In
 shift mode ``test_mode`` and ``scan_en`` are 1, ``clk_test`` drives every domain and the reset
-synchronizers are bypassed, so the reset ports act directly and are timed to ``clk_test``. The
-chains are given in the following table.
+synchronizers are bypassed. In function mode both must be held at 0. The chains of run
+08_release_rebuild, each shifted through in a simulation of the routed netlist, are given in the
+following table.
 
-============  ===========  ================
-Scan port     Domain       Chains
-============  ===========  ================
-[7:0]         clk_core     eight
-[8]           clk_adc      one
-[9]           clk_host     one
-[10]          clk_aon      one
-============  ===========  ================
+============  ===========  ======  ===========================================
+Scan port     Domain       Chains  Flops per chain
+============  ===========  ======  ===========================================
+[7:0]         clk_core     8       844, 843, 844, 845, 842, 843, 844, 843
+[8]           clk_adc      1       498
+[9]           clk_host     1       713
+[10]          clk_aon      1       30
+============  ===========  ======  ===========================================
 
-In function mode ``test_mode`` and ``scan_en`` must be held at 0.
+10. Hand-off views
+==================
 
-6. Pins
-=======
+``make views`` writes the views from the signed database, which is the routed database after the
+renaming step of the ECO stage, and from its extraction. Each timing model and each constraint
+file is written in a session with one corner loaded. How each view of run 08_release_rebuild was
+made and what was checked on it are given in the following table.
 
-The pins are placed by interface, as given in the following table. Input and output budgets are
-taken against the clock at the pin.
+===========  ===============================  =====================================  =====================================
+View         Made by                          Checked in run 08                      Not checked
+===========  ===============================  =====================================  =====================================
+GDS          KLayout stream-out of the        the file that sign-off read. DRC       inside the SRAM macros, which DRC
+             routed DEF with the kit's cell   (236 KLayout rules) found no marker,   and LVS treat as black boxes, and
+             and SRAM layouts                 LVS matched 571,557 instances and      metal density
+                                              135 ports, and no shape of the
+                                              database is missing
+LEF          ``write_abstract_lef`` with      nothing. No tool read it back          the keep-out, which it obstructs on
+             occupied layers bloated over                                            every layer (section 2)
+             the outline
+Liberty      ``write_timing_model`` per mode  nothing. No tool read the models       the models against flat timing of
+             (func, shift) and corner (ss,    back                                   the block in a parent
+             ff), from the mode's SDC
+             without its driving cells
+Netlist      ``write_verilog``, without       the same database passed sign-off's    the files themselves, which no tool
+             physical-only cells, and a       equivalence (with ``scan_en`` and      read back
+             second file with supplies        ``test_mode`` at 0), gate-level
+                                              simulation of the 12 bench runs and
+                                              LVS on its own export, and the scan
+                                              shift simulation on another export
+SPEF         copy of the flow's extraction    read by the clock and reset reports    sign-off extracts its own
+             (OpenRCX, kit rules), one file   and the stage timing of run 08         parasitics per corner, so it did not
+             used at both corners                                                    read this file
+SDC          ``write_sdc`` of each mode on    sign-off checked the source SDC,       the written files, which drop the
+             the routed database, with        whose 26 exceptions each have a        comments and name the source for
+             propagated clocks                reason and none is blanket             the reasons
+===========  ===============================  =====================================  =====================================
 
-======  =========================================================  ==========  ==========================
-Edge    Ports                                                      Clock       Budget
-======  =========================================================  ==========  ==========================
-West    clk_adc, adc_data[23:0], adc_trigger, adc_sleep            clk_adc     input 1.0 ns min, 7.0 max
-East    clk_host, s_axis_*, m_axis_*                               clk_host    input 1.0 ns min, 9.0 max,
-                                                                               output 9.0 ns
-South   clk_core, clk_aon, clk_test, rst_*_n, pm_*                 clk_aon     33 ns in and out, resets
-                                                                               asynchronous
-South   test_mode, scan_en, scan_in[10:0], scan_out[10:0]          clk_test    shift mode only
-======  =========================================================  ==========  ==========================
+The models time every port arc from the SDC, so the functional models carry only setup arcs on
+the reset ports, from the bound that the SDC keeps on their wires, and the shift models carry
+setup and hold to ``clk_test``.
 
-Ports are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load. The current
-outline is 3037.38 um by 2026.40 um (run 05_walk_queue_placement). It follows the synthesized cell area until RTL freeze, which
-has not yet been reached, and is fixed from then on. The keep-out square at the north-west corner,
-about 303 um on a side, is reserved for the SoC's process and temperature monitor. The
-block places no cells and routes no met1 to met4 inside it, and only its met5 power straps cross
-it.
+11. Figures on the SRAM models
+==============================
+
+The kit's SRAM macros come with a typical view only. The flow reads that view at both corners with a
+10% derate on the macros' cell delays, and without the view's 0.04 ns limit on input transition,
+which no kit cell can drive. Every figure that depends on the macros' timing or power is therefore
+an estimate. The figures of run 08_release_rebuild that rest on the typical view, and how far the
+real macro may differ before each fails, are given in the following table.
+
+===================================  =================  ================================================
+Figure                               Run 08             Estimate
+===================================  =================  ================================================
+Half-cycle read, macro output to     +1.10 ns at ss     fails if the macro's clock-to-output at ss
+the wrapper's register                                  exceeds about 1.5 ns, against 0.44 ns from the
+                                                        typical view with its derate
+Setup at the macros' inputs          +6.06 ns at ss     fails if the setup times grow by 6 ns
+Hold at the macros' inputs           +0.27 ns at ff     fails if the hold times at ff exceed the
+                                                        typical ones by 0.27 ns
+Hold of the read data                +6.41 ns at ss     no practical limit
+Input transition at the macros       0.42 ns at ss      the view's tables end at 0.04 ns, so every
+                                                        figure above is extrapolated from them
+Macro power on the workload          96.8 mW of         the drop analysis uses 8 mW for each macro
+                                     142.0 mW, at tt    (64 mW) by specification, not this figure
+===================================  =================  ================================================
+
+No port arc of the timing models passes through a macro, so the models rest on the typical view
+only through the macros' clock pin loads, which are part of the tree's insertion.

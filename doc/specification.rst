@@ -11,9 +11,11 @@ by the laser trigger, and sums 1 to 4,096 records coherently. The etalon sum giv
 optical-frequency axis through a Hilbert filter pair, a CORDIC, an unwrap and a scale. The gas-cell
 sum is interpolated onto a uniform 256-point grid of that axis and projected onto K pseudo-inverse
 rows, which give line areas and baseline terms. The block is built flat in sky130hd with a core
-clock of 80 MHz, K = 3 fit terms and eight SRAM macros. Synthesis gives 92,761 standard cells,
-far above the plan's estimate of about 38,000 (section 3.1). What is visible at the ports,
-including the exact numerics, is specified in the Bergamot-CPA Interface.
+clock of 80 MHz, K = 3 fit terms and eight SRAM macros, on a die of 3037.38 um by 2026.40 um.
+Synthesis gives 92,761 cells with the macros, far above the plan's estimate of about 38,000
+(section 3.1). What is visible at the ports, including the exact numerics, is specified in the
+Bergamot-CPA Interface, and what the SoC provides and may assume at the boundary is given in the
+Bergamot-CPA Integration Notes.
 
 2. Data flow
 ============
@@ -77,43 +79,78 @@ The figures below follow from the budgets and clocks.
 3. Units
 ========
 
-The units and their clocks are given in the following table, with the plan's cell estimate at
-K = 4 and the cells of the first synthesis at K = 4 (run 01_first_synthesis). Capture, the host
-ports, the power sequencer and the clock roots fell below the synthesis keep size and were
-flattened into the top, so they have no figure of their own.
+The units and their clocks are given in the following table. Capture, the host ports, the power
+sequencer and the clock roots fall below the synthesis keep size and are flattened into the top.
 
-==============================  ==========  ===================================================  ===========  ===========
-Unit                            Clock       Function                                             Est. cells   Synthesized
-==============================  ==========  ===================================================  ===========  ===========
-cpa_adc_capture                 clk_adc     input registers, framing, sleep, pause, FIFO write   1,200        in top
-cpa_averager                    clk_core    alternating read-modify-write of the bank pairs      2,500        1,909
-cpa_phase_chain                 clk_core    31-tap FIR pair, 16-step CORDIC, unwrap, scale       13,500       41,127
-cpa_resampler                   clk_core    two-entry axis walk, divider, interpolation          7,000        18,949
-cpa_line_fit                    clk_core    K multiply-accumulates, 24 x 16 bits                 11,200       23,793
-cpa_config, cpa_result_packer   clk_core    packet decode, registers, basis load, output         2,000        2,578
-cpa_host_rx, cpa_host_tx        clk_host    AXI4-Stream ports, FIFO halves, resynchronization    1,800        in top
-cpa_power_sequencer, roots      clk_aon     stop and restart, clock roots, reset synchronizers   400          in top
-cpa_async_fifo (three)          two each    ADC, input and output FIFOs                                       6,745
-SRAM wrappers, top              clk_core    macro port muxes, wrappers, flattened units                       1,563
-total                                                                                            38,000       96,664
-==============================  ==========  ===================================================  ===========  ===========
+==============================  ==========  =========================================================
+Unit                            Clock       Function
+==============================  ==========  =========================================================
+cpa_adc_capture                 clk_adc     input registers, framing, sleep, pause, FIFO write
+cpa_averager                    clk_core    alternating read-modify-write of the bank pairs
+cpa_phase_chain                 clk_core    31-tap FIR pair, 16-step CORDIC, unwrap, scale
+cpa_resampler                   clk_core    two-entry axis walk, divider, interpolation
+cpa_line_fit                    clk_core    K multiply-accumulates, 24 x 16 bits
+cpa_config, cpa_result_packer   clk_core    packet decode, registers, basis load, output
+cpa_host_rx, cpa_host_tx        clk_host    AXI4-Stream ports, FIFO halves, resynchronization
+cpa_power_sequencer, roots      clk_aon     stop and restart, clock roots, reset synchronizers
+cpa_async_fifo (three)          two each    ADC, input and output FIFOs
+==============================  ==========  =========================================================
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through the wrappers
 ``cpa_sram_512x32``, ``cpa_sram_256x32``, ``cpa_clock_gate``, ``cpa_clock_mux``, ``cpa_sync`` and
 ``cpa_reset_sync``. The unwrap's running phase is a one-cycle loop and stays one register.
 
-3.1 Fit size
-------------
+3.1 Size
+--------
 
-The plan set K = 4 and allowed 3 to 6 once synthesis gave the area. ORFS synthesis of the full RTL
-gave 96,664 standard cells (617,386 um2) at K = 4 (run 01_first_synthesis). K was then set to 3, the
-smallest value that the architecture allows, and the next synthesis, which also carried a revised
-resampler and result packer, gave 90,555 cells (585,753 um2), recorded with run 03_k3_placement.
-After the resampler's walk was rewritten for timing, synthesis gave 92,761 cells (594,234 um2, run
-05_walk_queue_placement). The design therefore remains about 2.4 times the plan's estimate of 38,000 cells. Most of the excess is
-in the phase chain, the fit and the resampler, whose adders and multipliers are mapped into many
-small cells. K = 3 still needs two basis macros (ceil(3/2) = 2), so the block keeps eight macros in
-all.
+The plan estimated about 38,000 cells at K = 4 before any synthesis, and it set K at 4 with 3 to 6
+allowed once synthesis gave the area. The first synthesis of the full RTL at K = 4 (run
+01_first_synthesis) gave 96,664 standard cells (617,386 um2). Its count per unit against the
+plan's estimate is given in the following table, with the main cause of each difference.
+
+==============================  ========  ===========  ========================================================
+Unit                            Estimate  Synthesized  Cause
+==============================  ========  ===========  ========================================================
+cpa_phase_chain                 13,500    41,127       two 31-tap carry-save trees (8,482 cells in one) and a
+                                                       CORDIC of 16 stages at 21 bits (11,503 cells)
+cpa_line_fit                    11,200    23,793       four 24 x 16 bit multiply-accumulates into 48-bit sums
+cpa_resampler                   7,000     18,949       pipelined divider for the interpolation fraction and
+                                                       the interpolation multiply
+cpa_averager                    2,500     1,909
+cpa_config, cpa_result_packer   2,000     2,578
+cpa_async_fifo (three)                    6,745        2,064 storage bits with their read muxes, which the
+                                                       plan counted under capture and the host ports
+capture, host ports,            3,400     1,563        flattened into the top with the SRAM wrappers
+sequencer, roots, wrappers
+total                           38,000    96,664
+==============================  ========  ===========  ========================================================
+
+The adders and multipliers account for most of the difference. The stock adder map gave ripple
+adders that miss 12.5 ns at the slow corner, so synthesis maps them through ABC for the clock
+period, which yields many small cells. The estimate was made before synthesis, and no function is
+cut or padded for the count.
+
+K was then set to 3, the smallest value that the architecture allows. Synthesis at K = 3 with a
+revised resampler and result packer gave 90,555 cells (run 03_k3_placement), and the rewrite of the
+resampler's walk for timing brought it to 92,761 cells (594,234 um2 of standard cells, run
+05_walk_queue_placement). That netlist is the one frozen at RTL freeze, and run 08_release_rebuild
+synthesized it again with the same count. The count includes the eight macros, so it holds 92,753
+standard cells. The planned size is therefore corrected to the measured one, which the following
+table gives.
+
+=====================================  ===================  ==============================
+Figure                                 Value                Run
+=====================================  ===================  ==============================
+Synthesized cells at K = 3             about 93,000         05_walk_queue_placement
+                                       (92,761)
+Standard-cell area, synthesized        594,234 um2          05_walk_queue_placement
+Placed and routed cells                105,063              08_release_rebuild
+Standard-cell area, routed             734,199 um2          08_release_rebuild
+=====================================  ===================  ==============================
+
+The routed count adds the clock and reset trees, port and SRAM pin buffers, repair buffers, hold
+cells and antenna diodes. K = 3 still needs two basis macros (ceil(3/2) = 2), so the block keeps
+eight macros.
 
 4. Memories
 ===========
@@ -135,9 +172,11 @@ u_basis_0, u_basis_1        sky130_sram_1kbyte_1rw1r_32x256_8    basis load, fit
 A record reads one pair and writes the other, and stage 2 starts after the last axis write, so the
 two ports of one macro never meet on an address. Basis loads wait until the core is quiet and never
 overlap a fit. The wrappers register the read data on the rising edge after the macro's falling-edge
-read, which gives a read latency of two cycles. The macro data is valid about 3 ns after the falling
-edge, which leaves about 3.25 ns before the capturing edge. This margin rests on the SRAMs'
-typical-only model and is an estimate.
+read, which gives a read latency of two cycles. The plan allowed about 3 ns from the falling edge
+to valid data. In run 08_release_rebuild the typical view gave 0.44 ns from the falling edge to the
+macro's output at ss, with its 10% derate, and the worst read reached its register with 1.10 ns to
+spare. These figures rest on the SRAMs' typical-only view and are estimates (Bergamot-CPA
+Integration Notes, section 11).
 
 5. Clocks and modes
 ===================
@@ -151,7 +190,7 @@ Clock       Period     Edge    Root                                             
 clk_core    12.5 ns    south   u_core_mux, then u_core_root_gate, die centre    averager, stage 1, stage 2,
                                                                                 config, packer, macros
 clk_adc     16.0 ns    west    u_adc_mux at the west edge                       capture, ADC FIFO write half
-clk_host    20.0 ns    east    u_host_mux, then u_host_root_gate                host ports, host FIFO halves
+clk_host    20.0 ns    east    u_host_mux, then u_host_root_gate, east edge     host ports, host FIFO halves
 clk_aon     83.333 ns  south   u_aon_mux                                        power sequencer
 clk_test    40.0 ns    south   all four root muxes in shift mode                scan shift
 ==========  =========  ======  ===============================================  ==================================
@@ -162,10 +201,97 @@ by its test enable. Root gates take ``test_mode`` as their test enable and unit 
 ``scan_en``. There are eight scan chains in the core domain and one in each other domain, and no
 chain crosses a domain.
 
-Because ``clk_test`` reaches every core sink through the core tree, its 3.5 ns insertion limit binds
-that tree. The core tree is therefore budgeted at 3.0 ns from the root mux to every sink at the slow
-corner, macro clock pins included, with its root at the die centre. Skew (0.6 ns) is measured per
-domain tree in each mode.
+5.1 Clock structure
+-------------------
+
+Each clock port drives a trunk from one buffer at its pin to its root mux. The core mux and root
+gate stand at the die centre, 1.0 mm above the south-edge clock ports, so that the core tree is as
+short in every direction as the die allows. The ADC mux stands at the west edge beside its port,
+and the host mux and root gate at the east edge beside theirs. The placer put the aon mux
+0.85 mm above its port.
+
+Below the core root gate, five unit clock gates (phase chain pipeline, phase chain delay line,
+resampler, line fit and averager) stand beside it, each driving a buffer tree over its unit's
+registers. A free tree drives the ungated core sinks. Every tree is built by recursive bisection
+of its pins, with a buffer level at every second cut and each buffer at the centroid of its loads.
+Groups whose latest sink is early are then delayed ahead of their root towards the latest group,
+and in shift mode the test input of each root mux is delayed until its tree meets the core tree.
+The trees of run 08_release_rebuild are given in the following table.
+
+=================================  ==============  ======  ========  ======
+Tree                               Driven by       Pins    Buffers   Levels
+=================================  ==============  ======  ========  ======
+core free tree                     root gate       2,348   452       5
+resampler                          unit gate       1,788   191       4
+phase chain pipeline               unit gate       1,624   194       4
+phase chain delay line             unit gate         372    39       3
+line fit                           unit gate         505    62       3
+averager                           unit gate         123    22       2
+host                               host root gate    709    71       3
+ADC                                ADC mux           498    43       3
+aon                                aon mux            30     5       2
+=================================  ==============  ======  ========  ======
+
+Every tree uses ``sky130_fd_sc_hd__clkbuf_16``. The core balance added ten delay cells and the
+host balance two. In shift mode three delay cells were put ahead of the ADC mux, one ahead of the
+host mux and five ahead of the aon mux.
+
+5.2 Core clock budget
+---------------------
+
+The specification limits the insertion delay to 4.0 ns on clk_core and 3.5 ns on every other
+clock at the slow corner, and the skew within each tree to 0.6 ns. In shift mode ``clk_test``
+reaches every core sink through the core mux, the root gate and the core tree, so its 3.5 ns binds
+the core tree and the 4.0 ns of clk_core cannot be used. The plan budgeted 3.0 ns from the core
+mux to every sink, macro clock pins included.
+
+The stage delays at the slow corner, with 5% late derate, measured on the routed database of run
+08_release_rebuild are given in the following table. The cells are the kit's ``sky130_fd_sc_hd``
+cells.
+
+===============  ======================================  ======================================
+Cell             Use                                     Delay (ns)
+===============  ======================================  ======================================
+clkbuf_16        trunk buffer at the port                0.44 core, 0.40 aon, 0.36 test,
+                                                         0.20 ADC, 0.21 host
+mux2_4           root mux                                0.53 core, 0.46 ADC, 0.42 aon,
+                                                         1.47 host
+sdlclkp_4        root gate                               0.61 core, 0.88 host
+sdlclkp_4        unit gate                               0.37 to 0.62
+clkbuf_16        tree level, with its wire               0.26 to 0.84, medians 0.31 to 0.52
+                                                         by level
+===============  ======================================  ======================================
+
+The host mux drove the root gate's enable synchronizers 1.4 mm away in run 08_release_rebuild,
+hence its 1.47 ns. The clock-tree stage now moves the registers clocked straight from a root mux
+beside that mux, and this has not yet been through a rebuild.
+
+The allowance per stage follows from the binding 3.5 ns. The trunk from the south edge and the
+mux take about 1.0 ns together, so 2.5 ns remain from the mux output to every sink, within the
+plan's 3.0 ns. A root gate and a unit gate take about 1.1 ns of that, which leaves 1.4 ns for
+three buffer levels at no more than about 0.47 ns each. The free tree has no unit gate, so it gets
+one more level in its place. The allowance and the path to the latest core sink of run
+08_release_rebuild are given in the following table, in ns.
+
+=======================================  ==========  ============  ============
+Stage                                    Allowance   Run 08 func   Run 08 shift
+=======================================  ==========  ============  ============
+Port to the root mux's input             0.50        0.53          2.02
+Root mux                                 0.50        0.53          0.75
+Root gate                                0.55        0.61          0.61
+Unit gate, or the free tree's first      0.55        0.58          0.58
+level
+Three buffer levels below                1.40        2.33 (four)   2.33 (four)
+Total from the port                      3.50        4.58          6.29
+From the root mux's output               2.50        3.52          3.52
+=======================================  ==========  ============  ============
+
+As built in run 08_release_rebuild, the free tree has five levels, and ``clk_test`` reaches the
+core mux through one trunk with two repair buffers that also feeds the other three muxes. The core
+tree therefore misses its limits at the slow corner: 4.58 ns against 4.0 ns in func, 6.29 ns
+against 3.5 ns in shift, 3.52 ns from the mux against 3.0 ns, and 0.99 ns of skew against 0.6 ns.
+These misses stand open. The insertion of every tree per mode and corner is given in the
+Bergamot-CPA Integration Notes, section 5.2.
 
 6. Resets
 =========
@@ -178,13 +304,34 @@ clocked by the gated core clock.
 6.1 Core reset tree
 -------------------
 
-The core reset reaches over 10,000 flops. It is built as a balanced buffer tree with at least
-1.5 ns of delay at the slow corner and 0.5 ns at the fast corner to every reset pin, and transitions
-of 0.5 ns or less. A three-level tree of 1.0 ns (ss) and 0.26 ns (ff) left removal slack of about
--0.36 ns and -0.17 ns against the 0.6 ns skew and 5% OCV on 3.5 ns of divergent clock. The added
-delay raises these to about +0.14 ns and +0.07 ns, and it is paid from the recovery side, which has
-about 6.5 ns to spare in the 12.5 ns period. These figures are estimates until the recovery and
-removal report of the routed design.
+The core synchronizer's output drives every reset pin of the core domain through a balanced tree
+of ``sky130_fd_sc_hd__clkbuf_16``, built by the same bisection as the clock trees. The plan
+expected over 10,000 flops on it. As built in run 08_release_rebuild it reaches 5,124 reset pins
+through 341 buffers in five levels. Its delay must stay within the window of the following table,
+which also gives the routed figures of run 08_release_rebuild.
+
+=====================================  ===========  =============================
+Bound                                  Value        Run 08, routed
+=====================================  ===========  =============================
+Delay to every reset pin at ss         >= 1.5 ns    2.03 to 2.38 ns
+Delay to every reset pin at ff         >= 0.5 ns    0.82 to 0.98 ns
+Transition at every reset pin          <= 0.5 ns    0.26 ns at ss, 0.14 ns at ff
+Recovery slack at ss                   >= 0         +8.46 ns
+Removal slack at ss and ff             >= 0         +1.60 ns and +0.66 ns
+=====================================  ===========  =============================
+
+The lower bounds come from removal. The release is launched by the synchronizer's last stage on
+one branch of the core tree and must not reach a flop before that flop's own clock edge has
+passed by its removal time. In the worst pair that the budgets allow, the capturing flop's clock is
+0.6 ns later than the synchronizer's, and 5% OCV on about 3.5 ns of divergent clock path adds about
+0.35 ns more. With a three-level tree of 1.0 ns at ss and 0.26 ns at ff, the plan's case left
+removal slack of about -0.36 ns and -0.17 ns. The tree therefore needs at least 1.36 ns at ss and
+0.43 ns at ff, which are rounded up to 1.5 ns and 0.5 ns. The same delay is taken from recovery,
+which has about 6.5 ns to spare in the 12.5 ns period, so the upper bound lies far above the tree.
+The transition is held to 0.5 ns because the flops' recovery and removal times grow with the
+transition at their reset pins, and the bounds above assume the values at a sharp edge. The flow
+builds the tree towards 1.60 ns and 0.55 ns and adds delay cells ahead of it when either is not
+reached. Run 08_release_rebuild needed none.
 
 6.2 Minimum reset length
 ------------------------
@@ -194,7 +341,8 @@ slowest path that a reset must pass is a two-flop synchronizer in ``clk_aon``, w
 drained and gate echo levels of a domain in reset to the sequencer. Sampling the change takes up to
 one cycle and the synchronizer two more, 3 x 83.3 ns = 250 ns, and one cycle of margin gives four.
 In 334 ns the other clocks give at least 16 cycles (``clk_host``), which covers every reset
-synchronizer and the indication of a one-sided reset into each FIFO half.
+synchronizer and the indication of a one-sided reset into each FIFO half. The clocks that each
+reset needs are listed in the Bergamot-CPA Integration Notes, section 6.1.
 
 7. Stop and restart
 ===================
@@ -213,7 +361,8 @@ The power sequencer in ``clk_aon`` runs one handshake per gated domain.
 
 The restart takes about 6 clk_aon cycles (request register, sequencer state, enable synchronizer of
 well under one clk_aon cycle, two-flop echo synchronizer, acknowledge register) against the limit
-of 16. ``clk_adc`` may stop after ``adc_sleep`` rises with 8 cycles of warning. Capture needs 5 of
+of 16. The stop and restart regression of run 08_release_rebuild measured at most 5 cycles on the
+core and 6 on the host. ``clk_adc`` may stop after ``adc_sleep`` rises with 8 cycles of warning. Capture needs 5 of
 them for the input register, the abort word, the paused level and the FIFO pointer update, so a core
 stop during ADC sleep still completes. ``rst_aon_n`` cancels any stop, with gates open and
 acknowledges low.
@@ -236,9 +385,9 @@ one side's reset to the other    two-flop synchronizers (level)        one-sided
 ===============================  ====================================  ===========================================
 
 The output FIFO (32 words) holds a result packet (5 words at K = 3) and a record packet (17 words)
-together.
-The pointers of each FIFO half are cleared only when both sides are in reset, so a one-sided reset
-never clears state that the running side is using. The storage registers have no reset.
+together. The pointers of each FIFO half are cleared only when both sides are in reset, so a
+one-sided reset never clears state that the running side is using. The storage registers have no
+reset.
 
 9. Floorplan and power grid
 ===========================
@@ -247,63 +396,115 @@ never clears state that the running side is using. The storage registers have no
 -----------
 
 The outline is a 3:2 rectangle sized so that the standard cells and macros fill 45% of the core
-less the keep-out. The core is inset 10 um from the die edge, and the keep-out is a square of side
-W / 10 at the die's north-west corner. With die width W and height H = W / 1.5, the usable area is
-therefore (W - 20 um) (H - 20 um) - (W / 10 - 10 um)^2. The macro area is
+less the keep-out. It was derived once, from the frozen netlist, and is held in the flow's settings
+as numbers, so no later netlist moves it. The core is inset m = 10 um from the die edge, and the
+keep-out is a square of side W / 10 at the die's north-west corner, of which a strip m wide lies
+outside the core on two sides. With die width W and height W / 1.5, the free area is
 
-* 6 x 683.10 um x 416.54 um = 1.707 mm^2 for the 512x32 macros,
-* 2 x 479.78 um x 397.50 um = 0.381 mm^2 for the basis macros,
+    (W - 2m) (W / 1.5 - 2m) - (W / 10 - m)^2 = a W^2 - b W + 3 m^2,
 
-2.089 mm^2 in total. With the synthesized cell area of 0.594 mm^2 of run 05_walk_queue_placement,
-the usable area must be (0.594 + 2.089) / 0.45 = 5.962 mm^2. Rounded up to whole sites (0.46 um)
-and rows (2.72 um), the die is 3037.38 um by 2026.40 um, the keep-out is 303.7 um square and the
-utilization is 45.0%.
+with a = 1 / 1.5 - 1 / 100 = 0.6567 and b = 2m (1 + 1 / 1.5) - 2m / 10 = 31.33 um. Setting it
+equal to the cell and macro area over 0.45 and solving for W gives the outline in the following
+table.
 
-This is the current outline. It is recomputed by the same arithmetic from each synthesis and
-becomes fixed at RTL freeze, which has not yet been reached. The plan's estimate of 0.45 mm^2 of
-cells gave about 2.93 mm by 1.95 mm.
+=========================================  ================  ===================================
+Figure                                     Value             Source
+=========================================  ================  ===================================
+Standard-cell area of the frozen netlist   594,234 um2       run 05_walk_queue_placement, the
+                                                             same in run 08_release_rebuild
+Macro area                                 2,088,656 um2     6 x 683.10 x 416.54 um and
+                                                             2 x 479.78 x 397.50 um
+Free area needed at 45%                    5,961,978 um2
+W from the quadratic                       3037.04 um
+W, rounded up to the 0.46 um site          3037.38 um
+H = W / 1.5, rounded up to the 2.72 um     2026.40 um
+row
+Die area and aspect                        6.155 mm2, 1.499
+Keep-out side, W / 10                      303.738 um
+Free area of the outline                   5.968 mm2
+Utilization                                45.0%             floorplan check, run 08
+=========================================  ================  ===================================
 
-9.2 Placement
--------------
+The sign-off holds the die area between 6.150 and 6.160 mm2 and the aspect between 1.49 and 1.51.
+After the trees, buffers and repair of the flow, the sign-off of run 08_release_rebuild put the
+utilization at 47.7%. The plan's estimate of 0.45 mm2 of cells would have given about 2.95 mm
+by 1.97 mm.
 
-The keep-out sits at the north-west corner for the SoC's process and temperature monitor, and it
-blocks placement and met1 to met4 routing. The macros follow the data flow from west to east, as
-given in the following table.
+9.2 Keep-out
+------------
 
-=====================  =============================================  ==================================
-Macros                 Place                                          Orientation
-=====================  =============================================  ==================================
-Etalon banks 0, 1      north row, 60 um east of the keep-out          mirrored, port-1 data faces south
-Axis map 1             north row, after the etalon banks              mirrored
-Gas-cell banks 0, 1    south row, west end                            port-1 data faces north
-Axis map 0             south row, after the gas-cell banks            unmirrored
-Basis macros           stack at the south-east, sharing a channel     lower one mirrored
-=====================  =============================================  ==================================
+The keep-out is the SoC's square for its process and temperature monitor, x from 0 to 303.738 um
+and y from 1722.662 to 2026.400 um. The block places no cells and routes no met1 to met4 in it, and
+only its met5 supply straps cross it. The placement blockage and the met1 to met4 routing
+obstruction both reach 2 um past the square on its east and south sides. The power grid ends a
+strap on its own grid, up to a fraction of a micron inside an obstruction, so without the margin
+met4 straps ended inside the square (run 05_walk_queue_placement). A cell in the margin could reach
+its pins only through the obstruction, which gave one met1 short in run 08_release_rebuild, so the
+placement blockage was widened to match. Rows that reach the square start again east of it.
 
-Each 512x32 macro stands 50 to 60 um from the core edge so that cells reach its outer face, and
-channels between macros are at least 60 um wide. Port-1 address registers sit on each macro's bottom
-side, because addr1[8:7] are on the bottom edge and addr1[6:2] on the lower right edge. Capture and the
-averager are placed at the west end of the central band, the phase chain and resampler in the
+9.3 Macros
+----------
+
+The macros follow the data flow from west to east in a north row and a south row, with the basis
+macros stacked at the south-east. Each 512x32 macro stands 50 to 60 um from the core edge so that
+cells reach its outer face, channels between macros are at least 60 um wide, and the north row
+starts 60 um east of the keep-out. The placement of run 08_release_rebuild is given in the
+following table, with coordinates of the lower-left corner in um.
+
+=====================  ===========  ====================  ==============================  =====================
+Macro                  Orientation  Lower left            Gap to the core edge            Channel to the next
+=====================  ===========  ====================  ==============================  =====================
+u_bank_etalon_0        MX           (365.31, 1543.86)     56.00 north, 61.57 to the       61.18
+                                                          keep-out
+u_bank_etalon_1        MX           (1109.59, 1543.86)    56.00 north                     61.18
+u_axis_map_1           MX           (1853.87, 1543.86)    56.00 north
+u_bank_gas_0           R0           (61.71, 67.26)        51.71 west, 57.26 south         61.18
+u_bank_gas_1           R0           (805.99, 67.26)       57.26 south                     61.18
+u_axis_map_0           R0           (1550.27, 67.26)      57.26 south                     264.46
+u_basis_0              MX           (2497.83, 65.60)      49.77 east, 55.60 south         64.80
+u_basis_1              R0           (2497.83, 527.90)     49.77 east
+=====================  ===========  ====================  ==============================  =====================
+
+The etalon banks and axis map 1 are mirrored so that their port-1 data faces the central band, which
+is 1,060 um high between the rows. The lower basis macro is mirrored so that both port-0 edges face
+one channel. Port-1 addresses are driven from each macro's bottom side, in its own orientation,
+because addr1[8:7] are on the bottom edge and addr1[6:2] on the lower right edge. In run
+08_release_rebuild seven of the nine port-1 address pins of each 512x32 macro were driven from that
+side and two from the other. The top edge of every macro lies 0.8 um above a multiple of 6.9 um, an
+offset that routed cleanly past the SRAM pins. No row lies within 7.5 um of a macro's top or bottom
+edge, and soft blockages 12 um deep keep the pin edges clear for the SRAM pins' wires. Capture and
+the averager are placed at the west end of the central band, the phase chain and resampler in the
 middle, the fit beside the basis stack, and the host logic and sequencer in the east and south-east.
-The pins follow the interfaces: ADC on the west edge, host streams on the east edge, clocks, resets,
-power-manager and scan ports on the south edge.
+The pins follow the interfaces, with the ADC on the west edge, the host streams on the east edge,
+and clocks, resets, power-manager and scan ports on the south edge (Bergamot-CPA Integration Notes,
+section 3).
 
-9.3 Power grid
+9.4 Power grid
 --------------
 
-The grid uses met1 followpins, vertical met4 straps and horizontal met5 straps, and the macros are
-joined from met5 over their met4 pins. No met4 strap enters the keep-out, and met5 may cross it.
-Signals use met1 to met4. The block is fed at both ends of every met5 strap, where the SoC trunks
-meet it, and the static drop analysis uses 8 mW for each SRAM macro. Each rail must stay within 3%
-(54 mV) at 1.80 V nominal.
+The grid uses met1 followpins, vertical met4 straps 1.60 um wide with VDD and VSS alternating
+every 13.57 um, and horizontal met5 straps 1.60 um wide alternating every 13.60 um. The macros are
+joined from met5 over their met4 supply pins. No met4 strap enters the keep-out, and met5 crosses
+it. Signals use met1 to met4. The block is fed at both ends of every met5 strap, 73 of VDD and 74
+of VSS, where the SoC's trunks meet it.
+
+Each rail's static drop must stay within 3% of 1.80 V, 54 mV, measured from the feed points and
+with 8 mW for each SRAM macro. The SoC's trunks up to the feed points have their own budget, since
+the drops of the two levels add. A first estimate takes one met5 strap alone, with its load spread
+evenly and fed at both ends, which drops I R / 8 at its middle. The strap's resistance is
+0.0285 ohm/sq x 3017 um / 1.6 um = 53.7 ohm. Run 08_release_rebuild gave 45.2 mW for the cells on
+the workload, and with 64 mW for the macros a rail carries 60.7 mA, 0.83 mA for each of 73 straps.
+The drop is then about 5.6 mV, a tenth of the budget. The met4 straps share load between met5
+straps, and the macros concentrate it, so this is an estimate only. The figure of the analysis with
+these feed points is given in the Bergamot-CPA Integration Notes, section 4.2.
 
 10. Verification
 ================
 
 The bit-exact Python model and its generated cases come before the RTL, and the self-checking
-testbench is written from this specification and the Bergamot-CPA Interface by someone other than
-the RTL's author. The sign-off bench consists of the twelve runs in the following table, each named
-by its plusargs. A run without ``+case`` uses the case of its own name.
+testbench is written from this specification and the Bergamot-CPA Interface, not from the RTL. The
+sign-off bench consists of the twelve runs in the following table, each named by its plusargs. A run
+without ``+case`` uses the case of its own name.
 
 =======================================  ======================================================================
 Run                                      Checks
@@ -335,8 +536,8 @@ Run                                      Checks
                                          of the phase and of the interpolation fraction reach the fit
 =======================================  ======================================================================
 
-The sign-off run ``signoff run --only design,bench,coverage,mutants`` on the RTL as it stands gave
-the figures in the following table.
+The sign-off of run 08_release_rebuild gave the figures in the following table for the RTL as
+frozen.
 
 ==================================  ===============  =====================
 Figure                              Result           Limit
@@ -346,16 +547,21 @@ Figure                              Result           Limit
 line coverage                       98.6%            90%
 branch coverage                     97.2%            90%
 mutants caught, all modules         26 of 30         85%
-mutants caught, control logic       19 of 20         70%
+mutants caught, control logic       18 of 20         70%
 ==================================  ===============  =====================
 
-One surviving mutant sits in the configuration decoder's header test. No port sequence reaches the
-state in which it differs from the original, so it is equivalent as seen from the ports.
+Two more control mutants were proved equivalent. Of the six survivors, three are lost resets of
+registers that are written before they are read after any reset (``word_count``,
+``align_index``, ``readout_done``), one changes only a read flag whose data no consumer takes
+(``read0_pending``), one acts only with ``test_mode`` high (the ADC clock mux), and one is the
+configuration decoder's header test, whose differing state no port sequence was found to reach.
 
 Two checks stand outside the sign-off bench. An average at N = 4,096 takes about 3.3 million core
 cycles, beyond the bench's time limit, so ``make long`` runs it separately with full-scale input,
-written by ``model/gen_cases.py --long``. It passed with a result equal to the model's and a
-latency of 359 cycles, in 49 s of wall time in Verilator. ``make xcheck`` runs a four-state
-simulation of the RTL in Icarus, in which no control output may be unknown after reset. It passes
-on the RTL and was seen to fail on a copy with the reset of ``m_axis_tvalid`` removed
+written by the model's case generator. Its last recorded run passed with a result equal to the
+model's and a latency of 359 cycles, in 49 s of wall time in Verilator. That result was recorded
+before the resampler's walk was rewritten at RTL freeze, no later run of it is recorded, and
+``make signoff`` does not include it, so run 08_release_rebuild did not repeat it. ``make xcheck`` runs a four-state simulation of the RTL in
+Icarus, in which no control output may be unknown after reset. It passed in run
+08_release_rebuild and was seen to fail on a copy with the reset of ``m_axis_tvalid`` removed
 (``make xcheck-bad``).

@@ -29,23 +29,30 @@ proc find_inst {pattern} {
 # Core clock roots
 # ------------------------------------------------------------------------------
 
-# The root mux and gate must stand at the die centre, within one row
+# The root muxes take the mux2_8, 0.05 ns faster than the mux2_4 at the
+# slow corner. The root mux and gate must stand at the die centre, within
+# one row.
+foreach unit {u_core_mux u_adc_mux u_host_mux u_aon_mux} {
+  replace_cell [get_cells [[find_inst "^${unit}\[./\]"] getName]] sky130_fd_sc_hd__mux2_8
+}
 set die      [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set offset   0
-foreach unit {u_core_mux u_core_root_gate} {
-  set inst [find_inst "^${unit}\[./\]"]
-  set box  [$inst getBBox]
-  set distance [expr {max(abs([$box xMin] - $centre_x - $offset), abs([$box yMin] - $centre_y))}]
-  if {$distance > 10 * $dbu} {
-    set y [expr {round(double($centre_y) / (2.72 * $dbu)) * round(2.72 * $dbu)}]
-    place_on_row $inst [expr {$centre_x + $offset}] $y
-    puts "cts: $unit moved to the die centre"
-  }
+set core_mux [find_inst {^u_core_mux[./]}]
+set root_gate [find_inst {^u_core_root_gate[./]}]
+$core_mux setPlacementStatus PLACED
+$root_gate setPlacementStatus PLACED
+set box      [$core_mux getBBox]
+if {max(abs([$box xMin] - $centre_x), abs([$box yMin] - $centre_y)) > 10 * $dbu} {
+  set y [expr {round(double($centre_y) / (2.72 * $dbu)) * round(2.72 * $dbu)}]
+  place_on_row $core_mux $centre_x $y
+  puts "cts: u_core_mux moved to the die centre"
+}
+set box [$core_mux getBBox]
+place_on_row $root_gate [expr {[$box xMax] + round(0.92 * $dbu)}] [$box yMin]
+foreach inst [list $core_mux $root_gate] {
   $inst setPlacementStatus FIRM
-  puts [format "cts: %s at (%.2f, %.2f)" $unit [micron [[$inst getBBox] xMin]] [micron [[$inst getBBox] yMin]]]
-  set offset [expr {$offset + round(8.28 * $dbu)}]
+  puts [format "cts: %s at (%.2f, %.2f)" [$inst getName] [micron [[$inst getBBox] xMin]] [micron [[$inst getBBox] yMin]]]
 }
 
 # The registers clocked straight from a root mux (the root gates' enable
@@ -134,7 +141,7 @@ proc leaf_fits {group} {
 }
 
 proc split_to_fit {group cuts} {
-  if {[llength $group] <= 1 || $cuts >= 4 || [leaf_fits $group]} {
+  if {[llength $group] <= 1 || $cuts >= 8 || [leaf_fits $group]} {
     return [list $group]
   }
   set parts {}
@@ -146,29 +153,44 @@ proc split_to_fit {group cuts} {
   return $parts
 }
 
-proc tree_node {entries depth leaf_depth cell prefix} {
+# A level splits its pins by up to 2^cuts, taking cuts from the plan in
+# turn and the last entry for every level after it. A group of a leaf's
+# size or less is not cut again.
+proc level_cuts {plan level} {
+  return [lindex $plan [expr {min($level, [llength $plan] - 1)}]]
+}
+
+proc split_by {entries cuts} {
+  global tree_leaf
+  set groups [list $entries]
+  for {set cut 0} {$cut < $cuts} {incr cut} {
+    set groups [concat {*}[lmap group $groups {
+      expr {[llength $group] > $tree_leaf ? [bisect $group] : [list $group]}}]]
+  }
+  return [lsearch -all -inline -not -exact $groups {}]
+}
+
+# Returns {x y iterm} of the buffer that drives the entries, or of each
+# buffer below when the level has no buffer of its own (a root-less tree,
+# whose driver is the clock gate itself)
+proc tree_node {entries level leaf_level plan cell prefix {own 1}} {
   global block tree_insts
-  if {$depth == $leaf_depth} {
+  if {$level == $leaf_level} {
     set loads $entries
   } else {
-    set groups [list $entries]
-    foreach cut {1 2} {
-      set groups [concat {*}[lmap group $groups {bisect $group}]]
-    }
-    if {$depth + 2 == $leaf_depth} {
+    set groups [split_by $entries [level_cuts $plan $level]]
+    if {$level + 1 == $leaf_level} {
       set groups [concat {*}[lmap group $groups {split_to_fit $group 0}]]
     }
-    set loads {}
-    foreach group $groups {
-      if {[llength $group] > 0} {
-        lappend loads [tree_node $group [expr {$depth + 2}] $leaf_depth $cell $prefix]
-      }
-    }
+    set loads [lmap group $groups {tree_node $group [expr {$level + 1}] $leaf_level $plan $cell $prefix}]
+  }
+  if {!$own} {
+    return $loads
   }
 
   set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
-  set name "${prefix}_${depth}_[llength $tree_insts]"
+  set name "${prefix}_${level}_[llength $tree_insts]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -182,11 +204,15 @@ proc tree_node {entries depth leaf_depth cell prefix} {
 }
 
 # Replaces whatever drives the loads of a net with a tree, and returns the
-# tree's root buffer. With a pull above zero, every buffer above the leaves
+# tree's root buffers. The plan gives the cuts of each level, so that a
+# wide first level keeps the stage count low. A root-less tree hangs its
+# first level on the net itself, which lets a clock gate stand for the
+# root buffer. With a pull above zero, every buffer above the leaves
 # moves by that fraction towards its driver, which shares a long branch
 # between the two stages instead of loading the upper one alone.
-proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0}} {
-  global tree_insts leaf_load
+proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0} {plan 2} {own 1}} {
+  global tree_insts leaf_load tree_leaf
+  set tree_leaf $leaf_size
   set leaf_load [expr {$load > 0.0 ? $load : 1e12}]
   set old_buffers {}
   set loads [collect_loads $net old_buffers]
@@ -201,16 +227,24 @@ proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0}} {
 
   set tree_insts {}
   set entries [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
-  set leaf_depth 0
-  while {[llength $loads] > $leaf_size * (1 << $leaf_depth) || ($leaf_depth == 0 && ![leaf_fits $entries])} {
-    incr leaf_depth 2
+  set leaf_level 0
+  set groups 1
+  while {[llength $loads] > $leaf_size * $groups || ($leaf_level == 0 && ![leaf_fits $entries])
+         || (!$own && $leaf_level < 2)} {
+    set groups [expr {$groups << [level_cuts $plan $leaf_level]}]
+    incr leaf_level
   }
-  set root [tree_node $entries 0 $leaf_depth $cell $prefix]
-  [lindex $root 2] connect $net
+  set roots [tree_node $entries 0 $leaf_level $plan $cell $prefix $own]
+  if {$own} {
+    set roots [list $roots]
+  }
+  foreach root $roots {
+    [lindex $root 2] connect $net
+  }
 
   if {$pull > 0.0} {
     foreach buffer [lreverse $tree_insts] {
-      if {[regexp "_${leaf_depth}_\\d+\$" [$buffer getName]]} continue
+      if {[regexp "_${leaf_level}_\\d+\$" [$buffer getName]]} continue
       set driver [[[$buffer findITerm A] getNet] getFirstOutput]
       if {$driver eq "NULL"} {
         set driver_xy [pin_centre [lindex [[[$buffer findITerm A] getNet] getBTerms] 0]]
@@ -223,8 +257,8 @@ proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0}} {
     }
   }
   puts [format "cts: %s: %d pins, %d buffers in %d levels, %d old buffers removed" $prefix \
-    [llength $loads] [llength $tree_insts] [expr {$leaf_depth / 2 + 1}] [llength $old_buffers]]
-  return [[lindex $root 2] getInst]
+    [llength $loads] [llength $tree_insts] [expr {$leaf_level + ($own ? 1 : 0)}] [llength $old_buffers]]
+  return [lmap root $roots {[lindex $root 2] getInst}]
 }
 
 # ------------------------------------------------------------------------------
@@ -324,8 +358,10 @@ set_dont_touch [get_nets [$reset_net getName]]
 
 # The root muxes stand up to 1.5 mm from their ports. At the slow corner a
 # repeater costs more than the wire, so each port gets one strong buffer at
-# its pin that drives the whole trunk.
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
+# its pin that drives the whole trunk. buf_16 is 0.06 ns faster than
+# clkbuf_16 at the slow corner for every load that a trunk or tree level
+# sees.
+set trunk_cell sky130_fd_sc_hd__buf_16
 
 proc buffer_trunk {port} {
   global block trunk_cell
@@ -338,23 +374,65 @@ proc buffer_trunk {port} {
     -buffer_name ${port}_trunk -net_name ${port}_trunk_net
 }
 
-foreach port {clk_core clk_adc clk_host clk_aon clk_test} {
+foreach port {clk_core clk_adc clk_host clk_aon} {
   buffer_trunk $port
 }
+
+# clk_test feeds the test input of all four root muxes, from the west edge
+# to the east. As one net, with the repeater that placement gave it, it
+# added about 0.5 ns to every shift-mode tree. Each mux gets its own
+# trunk buffer at the port instead, so that the core tree's shift path
+# matches its functional one.
+set test_net [[$block findBTerm clk_test] getNet]
+set test_buffers {}
+set test_loads [collect_loads $test_net test_buffers]
+foreach iterm $test_loads {
+  $iterm disconnect
+}
+foreach inst $test_buffers {
+  set old_net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $old_net
+}
+set source [[$block findBTerm clk_test] getBBox]
+set test_x [micron [expr {([$source xMin] + [$source xMax]) / 2}]]
+set test_y [micron [expr {([$source yMin] + [$source yMax]) / 2}]]
+foreach iterm $test_loads {
+  $iterm connect $test_net
+  set unit [regsub {[./]u_cell$} [[$iterm getInst] getName] {}]
+  insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    -buffer_cell $trunk_cell -location [list $test_x $test_y] \
+    -buffer_name clk_test_trunk_$unit -net_name clk_test_trunk_${unit}_net
+}
+puts "cts: clk_test drives [llength $test_loads] trunks, [llength $test_buffers] old buffers removed"
 
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Every tree is built by the same bisection, with clkbuf_16 at every level
-# and up to 48 pins on a leaf. The functional core gates stand beside the
-# root gate and are hung on its net once the free tree is built, so that
-# each gated tree starts at the centre after one cell, like the free tree.
-set clock_cell sky130_fd_sc_hd__clkbuf_16
-set clock_leaf 48
+# Every tree is built by the same bisection, with buf_16 at every level.
+# At the slow corner such a buffer costs about 0.27 ns before its load and
+# about 1 ns more for each pF, and a clock gate's sdlclkp_4 costs 0.44 ns
+# at 20 fF but 1.0 ns at 0.2 pF. Each gate therefore drives one root buffer
+# placed beside it. Upper levels branch eightfold. Leaves are split until
+# their pins plus a tenth of their span stay within 24, which holds the
+# sinks' slew at typical. The free tree has one level more than the gated
+# trees, in place of the unit gate, so that every core sink sees four
+# buffers or a gate and three buffers below the root gate.
+set clock_cell sky130_fd_sc_hd__buf_16
 set free_leaf  12
+set gated_leaf 48
+set clock_plan {3 3 2}
 set clock_pull 0.5
 set clock_load 24.0
+
+# Moves a tree's root buffer next to the cell that drives it
+proc root_beside_driver {root} {
+  global dbu
+  set driver [[[$root findITerm A] getNet] getFirstOutput]
+  set box [[$driver getInst] getBBox]
+  $root setLocation [expr {[$box xMax] + round(1.38 * $dbu)}] [$box yMin]
+}
 
 set root_gate [find_inst {^u_core_root_gate[./]}]
 set root_box  [$root_gate getBBox]
@@ -377,18 +455,20 @@ puts "cts: [llength $gates] core clock gates beside the root gate"
 # Tree roots, one entry per balanced group: the pins ahead of the group
 # and the sinks below it
 set groups {}
-set free_root [build_tree $core_net $clock_cell $free_leaf core_free_tree $clock_pull $clock_load]
+build_tree $core_net $clock_cell $free_leaf core_free_tree $clock_pull $clock_load $clock_plan
 foreach gate $gates {
   [$gate findITerm CLK] connect $core_net
   set prefix [string map {/ _ . _} [regsub {[./]u_cell$} [$gate getName] {}]]
-  build_tree [[$gate findITerm GCLK] getNet] $clock_cell $clock_leaf ${prefix}_tree $clock_pull $clock_load
+  root_beside_driver [build_tree [[$gate findITerm GCLK] getNet] $clock_cell $gated_leaf ${prefix}_tree \
+    $clock_pull $clock_load $clock_plan]
 }
 
 set host_gate [find_inst {^u_host_root_gate[./]}]
-build_tree [[$host_gate findITerm GCLK] getNet] $clock_cell $clock_leaf host_tree $clock_pull $clock_load
+root_beside_driver [build_tree [[$host_gate findITerm GCLK] getNet] $clock_cell $gated_leaf host_tree \
+  $clock_pull $clock_load $clock_plan]
 foreach unit {u_adc_mux u_aon_mux} {
-  build_tree [[[find_inst "^${unit}\[./\]"] findITerm X] getNet] $clock_cell $clock_leaf \
-    [string range $unit 2 end]_tree $clock_pull $clock_load
+  root_beside_driver [build_tree [[[find_inst "^${unit}\[./\]"] findITerm X] getNet] $clock_cell $gated_leaf \
+    [string range $unit 2 end]_tree $clock_pull $clock_load $clock_plan]
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -529,9 +609,9 @@ balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate
 
 # In shift mode clk_test reaches every register through its domain's mux,
 # and registers on port paths must arrive within 1.2 ns of their mean. The
-# test input of each mux whose tree is early is delayed, one cell at a
-# time, towards the latest domain, which leaves the functional clocks as
-# they are.
+# test input of a mux whose tree is more than test_spread earlier than the
+# latest is delayed, one cell at a time, until it is within test_spread of
+# it. Delay past that would only lengthen the shift-mode insertion.
 create_clock -name test_branches -period 40.0 [get_ports clk_test]
 set_propagated_clock [get_clocks test_branches]
 estimate_parasitics -placement
@@ -546,10 +626,11 @@ proc shift_mean {mux} {
   return [expr {[get_property [pin_of [$mux findITerm A1]] arrival_max_rise] + $tree}]
 }
 
+set test_spread 0.8
 set test_muxes [lmap unit {u_core_mux u_adc_mux u_host_mux u_aon_mux} {find_inst "^${unit}\[./\]"}]
 for {set round 0} {$round < 16} {incr round} {
   set means [lmap mux $test_muxes {shift_mean $mux}]
-  set target [tcl::mathfunc::max {*}$means]
+  set target [expr {[tcl::mathfunc::max {*}$means] - $test_spread}]
   puts [format "cts: test branches round %d: %s" $round [join [lmap mux $test_muxes mean $means {
     format "%s %.3f" [$mux getName] $mean}] ", "]]
   set inserted 0
@@ -568,6 +649,21 @@ for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
 }
 delete_clock [get_clocks test_branches]
+
+# ------------------------------------------------------------------------------
+# Scan enable and test mode trees
+# ------------------------------------------------------------------------------
+
+# Both are constant in every mode, so no later repair sees their nets, and
+# in run 08's trial routing took 48 scan-enable pins to 1.70 ns of slew.
+# Each gets its own buffer tree below its port buffer, with leaves of up
+# to 48 pins split until their pins and a tenth of their span stay
+# within 80.
+foreach port {scan_en test_mode} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  build_tree [[$port_buffer findITerm X] getNet] sky130_fd_sc_hd__buf_8 48 ${port}_tree 0.5 80.0
+}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree

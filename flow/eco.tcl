@@ -147,18 +147,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Every other signal wire goes too and is routed again along its guide,
-# since a route that keeps the old wires stops on pins whose access points
-# they cover (DRT-1231), on nets that were not touched as well.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  if {![dict exists $nets [$net getName]]} {
-    incr kept
+foreach name [dict keys $nets] {
+  set net [dict get $nets $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again, $kept more along their guides"
+puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
 global_route -end_incremental
 global_connect
 
@@ -166,11 +161,49 @@ global_connect
 # Route
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Only the touched nets are routed. A pin whose access points old wires
+# cover stops the router (DRT-1231): that pin's net loses its wire and the
+# route runs once more. A route that leaves any violation fails the stage.
+proc route_eco {report} {
+  global block
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 24 -verbose 1} message]} break
+    if {$attempt > 0 || ![regexp {DRT-1231} $message]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set released 0
+    foreach {- inst_name} [regexp -all -inline {([^\s/]+)/[A-Z][A-Z0-9_]*} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr released
+        }
+      }
+    }
+    if {$released == 0} {
+      error "eco: detailed route stopped, and no net was found to release: $message"
+    }
+    puts "eco: $released nets around pins without access released, routing again"
+  }
+  set violations 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  if {$violations > 0} {
+    error "eco: detailed route left $violations violations ($report)"
+  }
+}
+
+route_eco $out_dir/eco_drc.rpt
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
   global_connect
-  detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_eco $out_dir/eco_drc.rpt
 }
 check_antennas -report_file $out_dir/eco_antenna.rpt
 

@@ -100,17 +100,19 @@ if {$::env(FLOW_STEP) eq "global"} {
   detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
   # Long nets that the router bent can break the antenna rule again, so
-  # diodes go in and the touched nets are routed again, up to three times.
+  # diodes go in and the touched nets are routed again, up to five times,
+  # with a wider margin each round, since in run 08 one net still broke
+  # the rule after three rounds at 10%.
   # The diodes are legalized with the cells around them locked, since
   # repair places them beside tie cells without the tie cells' padding.
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
     set placed {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         lappend placed $inst
       }
     }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {10 + 10 * $round}]
     foreach inst $placed {
       $inst setPlacementStatus LOCKED
     }

@@ -377,6 +377,19 @@ def rough(terms):
     return case
 
 
+def test_clock(terms):
+    # Two averages of two records, driven on clk_test with test_mode high,
+    # so every domain runs through its root mux at one clock. The spacing is
+    # in clk_test cycles and leaves stage 2 idle before each trigger.
+    case = Case("test_clock", terms, 1500)
+    registers = registers_for(UP_CHIRP, -256, 1, 0)
+    case.send(model.null_packet()
+              + case.configure(registers, basis_for(terms, UP_CHIRP, registers)))
+    for etalon, gas in records_of([UP_CHIRP], 4, 1201):
+        case.trigger(etalon, gas)
+    return case
+
+
 def long_run(terms):
     # full-scale input at N = 4096, one average
     etalon = dict(dc=2048, amplitude=2047, ramp=0.0, noise=2.0)
@@ -391,7 +404,7 @@ def long_run(terms):
 
 
 CASES = [workload, capacity, steep, records, record_pairs, basis_after_stop, errors, average, reconfig,
-         rough]
+         rough, test_clock]
 
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import textwrap
@@ -23,9 +24,13 @@ TOLERANCE_NS = 0.001
 # Every gate is in the core domain except the host root gate
 GATE_CLOCKS = {"u_host_root_gate": "clk_host"}
 GATE_CLOCK_DEFAULT = "clk_core"
+ROOT_GATES = ("u_core_root_gate", "u_host_root_gate")
+ROOT_MUXES = ("u_core_mux", "u_adc_mux", "u_host_mux", "u_aon_mux")
 
 # Runs whose resets may drop records in progress
 RESET_RUNS = ("resets",)
+
+VIEWS = ("RTL", "netlist")
 
 RECORD_FIGURES = ["records_counted", "records_completed", "records_aborted", "records_skipped", "records_lost",
                   "records_duplicated", "records_corrupted", "records_reset_lost", "records_open", "adc_sleeps"]
@@ -36,13 +41,14 @@ RECORD_FIGURES = ["records_counted", "records_completed", "records_aborted", "re
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 RUN_LINE = re.compile(r"run (\w+), case (\w+), seed (\d+), clk_core ([\d.]+) ns")
-GATE_LINE = re.compile(rf"gate (\S+) high_ns {NUMBER} low_ns {NUMBER} clock_high_ns {NUMBER} "
+GATE_LINE = re.compile(rf"gate (.+?) high_ns {NUMBER} low_ns {NUMBER} clock_high_ns {NUMBER} "
                        rf"clock_low_ns {NUMBER} pulses (\d+)")
 RESTART_LINE = re.compile(rf"restart (core|host) (\w+) {NUMBER}")
 
 
 class Run:
-    def __init__(self, test, case, seed, period):
+    def __init__(self, view, test, case, seed, period):
+        self.view = view
         self.test = test
         self.case = case
         self.seed = seed
@@ -53,14 +59,19 @@ class Run:
 
     @property
     def name(self):
-        return f"{self.test} {self.case}"
+        return f"{self.test} {self.case}" if self.view == "RTL" else f"{self.test} {self.case} ({self.view})"
 
 
+# The RTL probe sits in the gate wrapper, the netlist probe in the kit cell
+# below it, whose flat name keeps the hierarchy with slashes.
 def gate_name(path):
-    return re.sub(r"\.u_gate_probe$", "", re.sub(r"^cpa_tb\.dut\.", "", path))
+    name = path.replace("\\", "").replace(" ", "").replace("/", ".")
+    name = re.sub(r"^cpa_tb\.dut\.", "", name)
+    name = re.sub(r"\.u_gate_probe$", "", name)
+    return re.sub(r"\.u_cell$", "", name)
 
 
-def read_log(path, runs, faults):
+def read_log(path, view, runs, faults):
     try:
         with open(path, errors="replace") as handle:
             lines = [line.rstrip("\n") for line in handle]
@@ -74,7 +85,7 @@ def read_log(path, runs, faults):
         faults.append(f"{path}: {len(heads)} run lines, expected one")
         return
     test, case, seed, period = heads[0].groups()
-    run = runs.setdefault((test, case), Run(test, case, seed, period))
+    run = runs.setdefault((view, test, case), Run(view, test, case, seed, period))
     run.logs.append(path)
     if seed != run.seed:
         faults.append(f"{path}: seed {seed}, other logs of {run.name} have {run.seed}")
@@ -107,6 +118,186 @@ def read_log(path, runs, faults):
         if key in run.figures and run.figures[key] != value:
             faults.append(f"{run.name}: {key} is {run.figures[key]:g} in one log and {value:g} in {path}")
         run.figures[key] = value
+
+
+# ------------------------------------------------------------------------------
+# Pulse width tables
+# ------------------------------------------------------------------------------
+
+class PulseTable:
+    def __init__(self, path):
+        self.path = path
+        self.header = {}
+        self.outputs = {}
+        self.gates = []
+        self.sinks = []
+
+    @property
+    def corner(self):
+        return self.header.get("corner", "?")
+
+
+def read_pulse_table(path, faults):
+    table = PulseTable(path)
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except OSError as error:
+        faults.append(f"{path}: cannot read ({error.strerror})")
+        return None
+    heads = [line for line in lines if line.startswith("# pulse widths,")]
+    if len(heads) != 1:
+        faults.append(f"{path}: {len(heads)} pulse width headers, expected one")
+        return None
+    for item in heads[0].removeprefix("# pulse widths,").split(","):
+        key, _, value = item.strip().partition(" ")
+        table.header[key] = value.strip()
+
+    for line in lines:
+        if line.startswith("#") or line.startswith("row\t"):
+            continue
+        cells = line.split("\t")
+        if len(cells) != 9:
+            faults.append(f"{path}: unparsed row {line!r}")
+            continue
+        row, pin, master, source, clock, phase, slew, required, actual = cells
+        try:
+            actual = float(actual)
+            slew = None if slew == "-" else float(slew)
+            required = None if required == "-" else float(required)
+        except ValueError:
+            faults.append(f"{path}: unparsed row {line!r}")
+            continue
+        entry = {"pin": pin, "master": master, "source": source, "clock": clock, "phase": phase, "slew": slew,
+                 "required": required, "actual": actual}
+        if row == "output":
+            table.outputs.setdefault(pin, {"clock": clock, "master": master, "source": source})[phase] = actual
+        elif row == "gate":
+            table.gates.append(entry)
+        elif row == "sink":
+            table.sinks.append(entry)
+        else:
+            faults.append(f"{path}: unknown row {row!r}")
+    return table
+
+
+def liberty_block(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start:index + 1]
+    return ""
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', "").replace("\\", "").split(",") if value.strip()]
+
+
+# Linear in slew, and extended along the end segments outside the table
+def interpolate(index, values, slew):
+    if len(index) == 1:
+        return values[0]
+    segment = 0
+    while segment < len(index) - 2 and slew > index[segment + 1]:
+        segment += 1
+    x0, x1 = index[segment], index[segment + 1]
+    y0, y1 = values[segment], values[segment + 1]
+    return y0 + (y1 - y0) * (slew - x0) / (x1 - x0)
+
+
+# Low pulses are the fall constraint of a min_pulse_width arc, high pulses
+# the rise constraint
+def liberty_width(library, master, pin, phase, slew, cache):
+    if library not in cache:
+        with open(os.path.expandvars(library)) as handle:
+            cache[library] = handle.read()
+    text = cache[library]
+    cell_at = text.find(f'cell ("{master}")')
+    if cell_at < 0:
+        return None
+    cell = liberty_block(text, cell_at)
+    pin_at = cell.find(f'pin ("{pin}")')
+    if pin_at < 0:
+        return None
+    pin_text = liberty_block(cell, pin_at)
+    constraint = "fall_constraint" if phase == "low" else "rise_constraint"
+    for match in re.finditer(r"timing \(\s*\)", pin_text):
+        arc = liberty_block(pin_text, match.start())
+        if not re.search(r'timing_type\s*:\s*"?min_pulse_width"?', arc):
+            continue
+        found = re.search(constraint + r'\s*\([^)]*\)\s*\{\s*index_1\s*\(([^)]*)\)\s*;\s*values\s*\(([^)]*)\)', arc)
+        if found:
+            return interpolate(numbers(found[1]), numbers(found[2]), slew)
+    return None
+
+
+def check_pulse_table(table, faults, cache):
+    name = os.path.basename(table.path)
+    library = table.header.get("library")
+    results = {}
+    for pin, output in table.outputs.items():
+        results[pin] = dict(output, limit={"high": None, "low": None}, sinks=0, worst=None, worst_pin="")
+        for phase in ("high", "low"):
+            if phase not in output:
+                faults.append(f"{name}: no {phase} width at {pin}")
+
+    # Sinks reached by each output, with their Liberty checks from OpenSTA
+    unplaced = 0
+    for sink in table.sinks:
+        result = results.get(sink["source"])
+        if result is None:
+            unplaced += 1
+            continue
+        slack = sink["actual"] - sink["required"]
+        limit = result["limit"][sink["phase"]]
+        result["limit"][sink["phase"]] = sink["required"] if limit is None else max(limit, sink["required"])
+        result["sinks"] += sink["phase"] == "low"
+        if result["worst"] is None or slack < result["worst"]:
+            result["worst"] = slack
+            result["worst_pin"] = f"{sink['pin']} ({sink['phase']})"
+        if slack < -TOLERANCE_NS:
+            faults.append(f"{name}: {sink['pin']} {sink['phase']} pulse {sink['actual']:.3f} ns, "
+                          f"under {sink['required']:.3f} ns")
+    if unplaced:
+        faults.append(f"{name}: {unplaced} sink checks reach no clock-gate or root mux output")
+
+    # The gates' own clock pins, judged here against the Liberty table
+    for gate in table.gates:
+        required = None
+        if library:
+            try:
+                required = liberty_width(library, gate["master"], gate["pin"].rsplit("/", 1)[-1], gate["phase"],
+                                         gate["slew"], cache)
+            except OSError as error:
+                faults.append(f"{name}: cannot read {library} ({error.strerror})")
+        gate["required"] = required
+        if required is None:
+            faults.append(f"{name}: no Liberty {gate['phase']} pulse width for {gate['master']} at {gate['pin']}")
+            continue
+        result = results.get(gate["source"])
+        if result is None:
+            faults.append(f"{name}: {gate['pin']} reaches no clock-gate or root mux output")
+            continue
+        limit = result["limit"][gate["phase"]]
+        result["limit"][gate["phase"]] = required if limit is None else max(limit, required)
+        if gate["actual"] < required - TOLERANCE_NS:
+            faults.append(f"{name}: {gate['pin']} {gate['phase']} pulse {gate['actual']:.3f} ns, "
+                          f"under its Liberty {required:.3f} ns")
+
+    for pin, result in results.items():
+        for phase in ("high", "low"):
+            limit = result["limit"][phase]
+            if phase not in result:
+                continue
+            if limit is None:
+                faults.append(f"{name}: {pin} drives no pin with a Liberty {phase} pulse width")
+            elif result[phase] < limit - TOLERANCE_NS:
+                faults.append(f"{name}: {pin} {phase} pulse {result[phase]:.3f} ns, under {limit:.3f} ns")
+    return results
 
 
 # ------------------------------------------------------------------------------
@@ -187,6 +378,10 @@ def count(value):
     return f"{value:,.0f}"
 
 
+def width(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
 def restart_cell(run, domain, worst, best, digits):
     if run.figures.get(f"restarts_{domain}", 0) == 0:
         return "-"
@@ -201,13 +396,21 @@ def shortest(run, clock):
     return f"{min(phases):.3f}" if phases else "-"
 
 
+def output_name(pin):
+    return re.sub(r"\.u_cell/(GCLK|X)$", "", pin).replace("/", ".")
+
+
 def paragraph(text):
     return textwrap.wrap(text, width=100) + [""]
 
 
-def write_report(path, command, runs, half_periods, faults):
-    seeds = ", ".join(sorted({run.seed for run in runs}))
-    periods = ", ".join(sorted({run.period for run in runs}))
+def section(title):
+    return [title, "-" * len(title), ""]
+
+
+def write_report(path, command, runs, half_periods, pulses, not_run, faults):
+    seeds = ", ".join(sorted({run.seed for run in runs})) or "-"
+    periods = ", ".join(sorted({run.period for run in runs})) or "-"
     lines = [f".. Generated by {command} (scripts/stop_report.py) and copied to runs/ by {command}-runs.",
              ".. ----------------------------------------------------------------------------",
              ".. stop_restart.rst",
@@ -216,22 +419,24 @@ def write_report(path, command, runs, half_periods, faults):
              "",
              "Stop and restart regression",
              "===========================",
-             "",
-             "1. Runs",
-             "-------",
              ""]
+    lines += section("1. Runs")
     lines += paragraph(f"The stop, wake and reset runs of the sign-off bench were run with clk_core at {periods} ns "
-                       f"and seed {seeds}. The bench matches every result to the records that it drove. Aborted "
-                       "and skipped records are those that the result status counts. Records lost to a reset are "
-                       "those that a reset was allowed to drop, and open records follow the last result.")
+                       f"and seed {seeds}, on the RTL and on the final netlist written from the routed database. "
+                       "The netlist runs use the kit's functional cell models without delays, so they check the "
+                       "logic as built and its clock gates, and say nothing of delays. Both views start from "
+                       "zeros with the same seed, so they see the same stimulus. The bench matches every "
+                       "result to the records that it drove. Aborted and skipped records are those that the "
+                       "result status counts. Records lost to a reset are those that a reset was allowed to "
+                       "drop, and open records follow the last result.")
     lines += paragraph("The records of each run are given in the following table.")
     rows = []
     for run in runs:
-        rows.append([run.name] + [count(run.figures[name]) if name in run.figures else "?" for name in
-                                  ("records_counted", "records_completed", "records_aborted", "records_skipped",
-                                   "records_lost", "records_duplicated", "records_corrupted",
-                                   "records_reset_lost", "records_open")])
-    lines += table(["Run", "Driven", "Completed", "Aborted", "Skipped", "Lost", "Duplicated", "Corrupted",
+        rows.append([f"{run.test} {run.case}", run.view] +
+                    [count(run.figures[name]) if name in run.figures else "?" for name in
+                     ("records_counted", "records_completed", "records_aborted", "records_skipped", "records_lost",
+                      "records_duplicated", "records_corrupted", "records_reset_lost", "records_open")])
+    lines += table(["Run", "View", "Driven", "Completed", "Aborted", "Skipped", "Lost", "Duplicated", "Corrupted",
                     "Reset lost", "Open"], rows)
     lines += [""]
 
@@ -244,7 +449,7 @@ def write_report(path, command, runs, half_periods, faults):
     rows = []
     for run in runs:
         figures = run.figures
-        rows.append([run.name,
+        rows.append([f"{run.test} {run.case}", run.view,
                      count(figures.get("restarts_core", 0)), count(figures.get("restarts_host", 0)),
                      count(figures.get("adc_sleeps", 0)),
                      restart_cell(run, "core", "first_edge_worst_aon_cycles_core", "first_edge_best_aon_cycles_core", 2),
@@ -252,7 +457,7 @@ def write_report(path, command, runs, half_periods, faults):
                      restart_cell(run, "host", "first_edge_worst_aon_cycles_host", "first_edge_best_aon_cycles_host", 2),
                      restart_cell(run, "host", "restart_host_worst_aon_cycles", "restart_host_best_aon_cycles", 0),
                      shortest(run, "clk_core"), shortest(run, "clk_host")])
-    lines += table(["Run", "Core stops", "Host stops", "ADC sleeps", "Core edge", "Core ack", "Host edge",
+    lines += table(["Run", "View", "Core stops", "Host stops", "ADC sleeps", "Core edge", "Core ack", "Host edge",
                     "Host ack", "Core phase", "Host phase"], rows)
     lines += [""]
 
@@ -260,37 +465,83 @@ def write_report(path, command, runs, half_periods, faults):
                        f"outside the resets run. Each stops run makes at least {STOPS_PER_DOMAIN} stops of each "
                        f"gated clock and {STOPS_PER_DOMAIN} ADC sleeps. Every restart reaches its first edge and "
                        f"its acknowledge within the specification's {RESTART_LIMIT} clk_aon cycles (the design "
-                       f"aims at {RESTART_AIM}). The specification names no pulse width of its own, so every gated "
-                       f"phase must last at least half its clock's period ({half_periods['clk_core']:.3f} ns on "
-                       f"clk_core, {half_periods['clk_host']:.3f} ns on clk_host), the phase of a whole pulse, and "
-                       "no less than the shortest phase of the ungated clock.")
+                       f"aims at {RESTART_AIM}). In simulation every gated phase must last at least half its "
+                       f"clock's period ({half_periods['clk_core']:.3f} ns on clk_core, "
+                       f"{half_periods['clk_host']:.3f} ns on clk_host), the phase of a whole pulse, and no less "
+                       "than the shortest phase of the ungated clock.")
 
-    lines += ["2. Clock gates", "--------------", ""]
-    lines += paragraph("The phases were measured by a copy of the bench built with a probe bound to every clock "
-                       "gate, because the sign-off bench does not reach inside the design. The copy repeats the "
-                       "record and restart figures of the bench exactly. The shortest phases at each gate over "
-                       "all runs are given in the following table.")
-    gates = sorted({gate for run in runs for gate in run.gates})
+    lines += section("2. Clock gates in simulation")
+    lines += paragraph("The phases were measured by copies of the bench built with a probe bound to every clock "
+                       "gate, the RTL wrapper in one and the kit's clock-gate cell in the netlist, because the "
+                       "sign-off bench does not reach inside the design. The RTL copy repeats the record and "
+                       "restart figures of the bench exactly. The shortest phases at each gate over all runs of "
+                       "each view are given in the following table.")
     rows = []
-    for gate in gates:
-        entries = [run.gates[gate] for run in runs if gate in run.gates]
+    for gate in sorted({gate for run in runs for gate in run.gates}):
         clock = GATE_CLOCKS.get(gate.split(".")[-1], GATE_CLOCK_DEFAULT)
-        rows.append([f"``{gate}``", clock,
-                     f"{min(entry['high'] for entry in entries):.3f}",
-                     f"{min(entry['low'] for entry in entries):.3f}",
-                     f"{half_periods[clock]:.3f}",
-                     count(sum(entry["pulses"] for entry in entries))])
-    lines += table(["Gate", "Clock", "High (ns)", "Low (ns)", "Limit (ns)", "Pulses"], rows)
+        for view in VIEWS:
+            entries = [run.gates[gate] for run in runs if gate in run.gates and run.view == view]
+            if not entries:
+                continue
+            rows.append([f"``{gate}``", view, clock,
+                         f"{min(entry['high'] for entry in entries):.3f}",
+                         f"{min(entry['low'] for entry in entries):.3f}",
+                         f"{half_periods[clock]:.3f}",
+                         count(sum(entry["pulses"] for entry in entries))])
+    lines += table(["Gate", "View", "Clock", "High (ns)", "Low (ns)", "Limit (ns)", "Pulses"], rows)
     lines += [""]
 
-    lines += ["3. Result", "---------", ""]
+    lines += section("3. Pulse widths in the clock tree")
+    if pulses:
+        headers = sorted({(table_.corner, table_.header.get("mode", "?"), table_.header.get("parasitics", "?"))
+                          for table_, _ in pulses})
+        lines += paragraph("Pulse widths at every clock-gate and root mux output were taken from static timing of "
+                           "the routed database in mode " + ", ".join(sorted({mode for _, mode, _ in headers})) +
+                           ", one corner per session, with parasitics from " +
+                           ", ".join(sorted({spef for _, _, spef in headers})) + ". A width at an output is its "
+                           "closing edge's early arrival less its opening edge's late arrival, with the mode's "
+                           "derates and without the common path credit. Its limit is the largest Liberty minimum "
+                           "pulse width among the pins that the output reaches before the next gate: register and "
+                           "macro clock pins, as OpenSTA checks them with the common path credit, and the low "
+                           "pulse at each clock-gate cell's CLK pin, read from its Liberty table at the pin's "
+                           "slew. The worst sink is the smallest margin of those register and macro checks. The SRAM "
+                           "clock pins take their limits from the macros' typical view at every corner, so those "
+                           "limits are estimates.")
+        lines += paragraph("The widths at each output are given in the following table.")
+        rows = []
+        for pulse_table, results in pulses:
+            for pin in sorted(results, key=lambda pin: (results[pin]["clock"], output_name(pin))):
+                result = results[pin]
+                rows.append([f"``{output_name(pin)}``", pulse_table.corner, result["clock"],
+                             width(result.get("high")), width(result.get("low")),
+                             width(result["limit"]["high"]), width(result["limit"]["low"]),
+                             count(result["sinks"]), width(result["worst"])])
+        lines += table(["Output", "Corner", "Clock", "High (ns)", "Low (ns)", "High limit", "Low limit", "Sinks",
+                        "Worst sink (ns)"], rows)
+        lines += [""]
+        lines += paragraph("The low pulse at the clock pin of each clock-gate cell is given in the following table.")
+        rows = []
+        for pulse_table, _ in pulses:
+            for gate in sorted(pulse_table.gates, key=lambda gate: gate["pin"]):
+                rows.append([f"``{output_name(gate['pin'].rsplit('/', 1)[0] + '/X')}``", pulse_table.corner,
+                             width(gate["slew"]), width(gate["actual"]), width(gate.get("required"))])
+        lines += table(["Gate", "Corner", "Slew (ns)", "Low (ns)", "Liberty (ns)"], rows)
+        lines += [""]
+    else:
+        lines += paragraph("No pulse width table was read.")
+
+    if not_run:
+        lines += section("4. Not run")
+        lines += paragraph("The following parts of the regression were not run.")
+        lines += [f"* {item}" for item in not_run]
+        lines += [""]
+
+    lines += section(f"{5 if not_run else 4}. Result")
     if faults:
         lines += paragraph("The regression failed on the following items.")
         lines += [f"* {fault}" for fault in faults]
     else:
-        lines += paragraph("Every run met every limit. The figures come from RTL simulation with ideal clocks, so "
-                           "the phases show that every gate passes whole pulses, and they say nothing of pulse "
-                           "widths in the clock tree.")
+        lines += paragraph("Every run met every limit.")
     with open(path, "w") as handle:
         handle.write("\n".join(lines).rstrip("\n") + "\n")
 
@@ -304,7 +555,12 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--command", default="make stop-report")
     parser.add_argument("--out", required=True)
-    parser.add_argument("logs", nargs="+")
+    parser.add_argument("--runs", default="", help="expected runs as TEST/CASE, each on the RTL and the netlist")
+    parser.add_argument("--corners", default="", help="expected pulse width corners")
+    parser.add_argument("--netlist", nargs="*", default=[], help="bench logs of the final netlist")
+    parser.add_argument("--pulse", nargs="*", default=[], help="pulse width tables")
+    parser.add_argument("--not-run", default=None, help="parts that could not be run, one a line")
+    parser.add_argument("logs", nargs="*", help="bench logs of the RTL")
     args = parser.parse_args()
 
     faults = []
@@ -312,23 +568,65 @@ def main():
         clocks = {clock["port"]: clock["period_ns"] for clock in json.load(handle)["clocks"]}
     half_periods = {clock: clocks[clock] / 2.0 for clock in ("clk_core", "clk_host")}
 
+    not_run = []
+    if args.not_run and os.path.exists(args.not_run):
+        with open(args.not_run) as handle:
+            not_run = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+
     runs = {}
-    for path in args.logs:
-        read_log(path, runs, faults)
+    for view, logs in (("RTL", args.logs), ("netlist", args.netlist)):
+        for path in logs:
+            if os.path.exists(path):
+                read_log(path, view, runs, faults)
     for run in runs.values():
         check_run(run, half_periods, faults)
-    gate_sets = {tuple(sorted(run.gates)) for run in runs.values()}
-    if len(gate_sets) > 1:
-        faults.append("the runs saw different sets of clock gates")
-    for gate in ("u_core_root_gate", "u_host_root_gate"):
+
+    # Every expected run and corner must have been made
+    for item in args.runs.split():
+        test, _, case = item.partition("/")
+        for view in VIEWS:
+            if (view, test, case) not in runs:
+                not_run.append(f"{test} {case} on the {view}: no log")
+    cache = {}
+    pulses = []
+    for path in args.pulse:
+        if os.path.exists(path) and (pulse_table := read_pulse_table(path, faults)):
+            pulses.append((pulse_table, check_pulse_table(pulse_table, faults, cache)))
+    for corner in args.corners.split():
+        if corner not in {pulse_table.corner for pulse_table, _ in pulses}:
+            not_run.append(f"pulse widths at {corner}: no table")
+    faults += [f"not run: {item}" for item in not_run]
+
+    # The same gates in every run, and in the clock tree
+    for view in VIEWS:
+        gate_sets = {tuple(sorted(run.gates)) for run in runs.values() if run.view == view}
+        if len(gate_sets) > 1:
+            faults.append(f"the {view} runs saw different sets of clock gates")
+    view_gates = [{gate for run in runs.values() if run.view == view for gate in run.gates} for view in VIEWS]
+    if all(view_gates) and view_gates[0] != view_gates[1]:
+        faults.append("the RTL and netlist runs saw different sets of clock gates")
+    simulated = {gate for run in runs.values() for gate in run.gates}
+    for gate in ROOT_GATES:
         for run in runs.values():
             if gate not in run.gates:
                 faults.append(f"{run.name}: no phases of {gate}")
+    for pulse_table, results in pulses:
+        timed = {output_name(pin) for pin in results}
+        for name in sorted((simulated | set(ROOT_MUXES)) - timed):
+            faults.append(f"{os.path.basename(pulse_table.path)}: no pulse width at {name}")
+        for name in sorted(timed - simulated - set(ROOT_MUXES)):
+            if simulated:
+                faults.append(f"{os.path.basename(pulse_table.path)}: clock gate {name} was never simulated")
 
-    write_report(args.out, args.command, list(runs.values()), half_periods, faults)
+    first = {}
+    for view, test, case in runs:
+        first.setdefault((test, case), len(first))
+    ordered = sorted(runs.values(), key=lambda run: (first[(run.test, run.case)], VIEWS.index(run.view)))
+    write_report(args.out, args.command, ordered, half_periods, pulses, not_run, faults)
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"STOP REPORT {'FAIL' if faults else 'PASS'} ({len(runs)} runs, {len(faults)} faults)")
+    print(f"STOP REPORT {'FAIL' if faults else 'PASS'} ({len(runs)} runs, {len(pulses)} pulse width tables, "
+          f"{len(faults)} faults)")
     return 1 if faults else 0
 
 

@@ -7,7 +7,9 @@ include = ["signoff/cpa.limits.toml", "signoff/cpa_feed.toml"]
 design  = "design.json"
 patience = 3
 
-# Activity for power comes from the sustained workload
+# Activity for power comes from the sustained workload. The SRAMs' power
+# comes from their Liberty on that workload, and the feed points for the
+# drop analysis are in the included file.
 [power]
 workload = "test=workload"
 
@@ -88,3 +90,38 @@ reason = "FIFO words are read only at entries that the synchronized write pointe
 scheme = "reset"
 from   = ["rst_core_n", "rst_adc_n", "rst_host_n", "rst_aon_n"]
 reason = "Each reset asserts asynchronously and deasserts through a reset synchronizer in every domain that it clears"
+
+# ------------------------------------------------------------------------------
+# Bench and mutants
+# ------------------------------------------------------------------------------
+
+# The main bench holds its twelve runs, so the test-clock run stands here. It
+# counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top       = "cpa_tb"
+files     = ["tb/cpa_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=test_clock"]
+
+# Survivors that no port sequence can tell apart. [[mutants.keep]] takes out
+# whole modules, so none of these modules is kept.
+#
+# u_bank_etalon_0.read0_pending with '!we0' stuck at 1: a write also reloads
+#   rdata0 from dout0, but the macro changes dout0 only on a read and every
+#   read reloads rdata0 on the next edge, so rdata0 takes the word it holds.
+# u_result_packer.word_count never reset: it is read only in SEND_RESULT and
+#   SEND_RECORD_DATA, which are entered from SEND_IDLE and SEND_RECORD_HEADER
+#   with the count loaded with 0, and a reset returns out_state to SEND_IDLE.
+# u_result_packer.readout_done never reset: it is loaded on every edge, so a
+#   stale high lasts to the first edge after the reset, where it clears a
+#   readout hold that the reset has cleared and that no average can set yet.
+# u_averager.align_index never reset: a stale value reaches add_index and
+#   store_index only ahead of the first write flags, and both are used only
+#   with add_write or store_write high (bank_wr_en masks the bank address and
+#   et_valid qualifies et_index).
+# u_config header test with word_first stuck at 1: it differs only with a word
+#   that is not first at the head in WAIT_FIRST while packet_waiting is high,
+#   which is the cycle after a packet ended or was cut. cpa_host_rx flags as
+#   first every word after a tlast or after its reset's discard, a cut leaves
+#   its first word at the head, and after a core reset packet_waiting stays
+#   low until a first word arrives.

@@ -4,7 +4,8 @@
 // ----------------------------------------------------------------------------
 
 // This file is bound into the design, which the sign-off bench may not do, so
-// it is built only with the bench copy of the stop report.
+// it is built only with the bench copies of the stop report. CPA_NETLIST
+// binds the gate probe to the kit's clock-gate cell in a netlist.
 
 `timescale 1ns/1ps
 
@@ -121,10 +122,17 @@ endmodule
 // Binding
 // ============================================================================
 
+`ifdef CPA_NETLIST
+bind sky130_fd_sc_hd__sdlclkp_4 cpa_gate_probe u_gate_probe (
+  .clk_in  (CLK),
+  .clk_out (GCLK)
+);
+`else
 bind cpa_clock_gate cpa_gate_probe u_gate_probe (
   .clk_in  (clk_in),
   .clk_out (clk_out)
 );
+`endif
 
 bind cpa cpa_restart_probe #(.DOMAIN("core")) u_core_restart_probe (
   .clk_aon     (clk_aon),

@@ -2433,6 +2433,163 @@ module cpa_tb;
              int'($ceil(latency_worst)));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Test clock
+  // --------------------------------------------------------------------------
+
+  // test_mode is high from time zero and the functional clocks never start,
+  // so every domain runs only if its root mux passes clk_test. Records and
+  // results run with scan_en low, as in a scan capture cycle, and the stop
+  // handshakes follow in shift mode, where the sequencer runs on clk_test.
+  bit test_clock_on = 1'b0;
+
+  initial begin
+    wait (test_clock_on);
+    forever begin
+      #(test_period / 2.0);
+      clk_test = ~clk_test;
+    end
+  end
+
+  task automatic test_tick();
+    @(posedge clk_test);
+    #1;
+  endtask
+
+  // One input beat, held until its handshake
+  task automatic test_beat(logic [32:0] word);
+    bit ready;
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = word[31:0];
+    s_axis_tlast  = word[32];
+    do begin
+      @(negedge clk_test);
+      ready = s_axis_tready;
+      test_tick();
+    end while (!ready);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  task automatic test_output_monitor();
+    bit          valid;
+    bit          ready;
+    logic [31:0] data;
+    bit          last;
+    forever begin
+      @(negedge clk_test);
+      valid = m_axis_tvalid;
+      ready = m_axis_tready;
+      data  = m_axis_tdata;
+      last  = m_axis_tlast;
+      @(posedge clk_test);
+      if (valid && $isunknown({data, last})) begin
+        fail("m_axis beat has unknown bits");
+      end
+      if (valid && ready) begin
+        packet.push_back(data);
+        if (last) begin
+          take_packet($realtime);
+          packet = {};
+        end
+      end
+      #1;
+      m_axis_tready = ($urandom_range(99) >= sink_stall);
+    end
+  endtask
+
+  task automatic test_records();
+    for (int r = 0; r < record_count; r++) begin
+      for (int i = 0; i < trigger_spacing; i++) begin
+        test_tick();
+        adc_trigger = (i == 0);
+        adc_data    = (i < RECORD_LENGTH) ? sample(r, i) : 24'($urandom);
+      end
+    end
+    test_tick();
+    adc_trigger = 1'b0;
+  endtask
+
+  // Stop and restart of one domain, counted in clk_test cycles
+  task automatic test_stop(int domain);
+    string name;
+    int    rise;
+    int    fall;
+    name = (domain == 0) ? "core" : "host";
+    test_tick();
+    if (domain == 0) pm_core_stop_req = 1'b1;
+    else             pm_host_stop_req = 1'b1;
+    rise = 0;
+    while (!(domain == 0 ? pm_core_stop_ack : pm_host_stop_ack) && rise < 200) begin
+      test_tick();
+      rise++;
+    end
+    if (rise >= 200) begin
+      fail($sformatf("%s stop not acknowledged within 200 clk_test cycles in shift mode", name));
+      pm_core_stop_req = 1'b0;
+      pm_host_stop_req = 1'b0;
+      return;
+    end
+    repeat (20) test_tick();
+    if (domain == 0) pm_core_stop_req = 1'b0;
+    else             pm_host_stop_req = 1'b0;
+    fall = 0;
+    while ((domain == 0 ? pm_core_stop_ack : pm_host_stop_ack) && fall < 200) begin
+      test_tick();
+      fall++;
+    end
+    if (fall > 16) begin
+      fail($sformatf("%s acknowledge fell %0d clk_test cycles after the request in shift mode (limit 16)",
+                     name, fall));
+    end
+    $display("%0.1f ns: %s stop in shift mode, acknowledge rose after %0d and fell after %0d clk_test cycles",
+             $realtime, name, rise, fall);
+  endtask
+
+  task automatic run_test_clock();
+    test_mode  = 1'b1;
+    scan_en    = 1'b0;
+    sink_stall = 10;
+    deadline   = (record_count + 4) * trigger_spacing * test_period +
+                 packet_words.size() * 2.0 * test_period + 100000.0;
+    fork
+      begin
+        #(deadline);
+        fail($sformatf("watchdog: run %s passed its deadline of %0.0f ns", test_name, deadline));
+        finish_run();
+      end
+    join_none
+
+    // Resets act directly in test mode
+    test_clock_on = 1'b1;
+    monitor_on    = 1'b1;
+    fork
+      test_output_monitor();
+    join_none
+    repeat (8) test_tick();
+    #(test_period / 4.0);
+    rst_core_n = 1'b1;
+    rst_adc_n  = 1'b1;
+    rst_host_n = 1'b1;
+    rst_aon_n  = 1'b1;
+    repeat (4) test_tick();
+
+    // host_rx drops input through the first tlast after its reset
+    test_beat({1'b1, PKT_NULL, 28'd0});
+    for (int i = 0; i < early_words; i++) begin
+      test_beat(packet_words[i]);
+    end
+    repeat (100) test_tick();
+
+    test_records();
+    wait_outputs(100000.0);
+
+    scan_en = 1'b1;
+    repeat (4) test_tick();
+    test_stop(0);
+    test_stop(1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2478,6 +2635,7 @@ module cpa_tb;
       "stops":            run_stops();
       "wake":             run_wake();
       "reconfig":         run_reconfig();
+      "test_clock":       run_test_clock();
       default:            fail({"unknown run ", test_name});
     endcase
     finish_run();
