@@ -210,7 +210,7 @@ proc tree_node {entries level leaf_level plan cell prefix {own 1}} {
 # root buffer. With a pull above zero, every buffer above the leaves
 # moves by that fraction towards its driver, which shares a long branch
 # between the two stages instead of loading the upper one alone.
-proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0} {plan 2} {own 1}} {
+proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0} {plan 2} {own 1} {min_leaf 0}} {
   global tree_insts leaf_load tree_leaf
   set tree_leaf $leaf_size
   set leaf_load [expr {$load > 0.0 ? $load : 1e12}]
@@ -230,7 +230,7 @@ proc build_tree {net cell leaf_size prefix {pull 0.0} {load 0.0} {plan 2} {own 1
   set leaf_level 0
   set groups 1
   while {[llength $loads] > $leaf_size * $groups || ($leaf_level == 0 && ![leaf_fits $entries])
-         || (!$own && $leaf_level < 2)} {
+         || $leaf_level < $min_leaf || (!$own && $leaf_level < 2)} {
     set groups [expr {$groups << [level_cuts $plan $leaf_level]}]
     incr leaf_level
   }
@@ -414,7 +414,9 @@ puts "cts: clk_test drives [llength $test_loads] trunks, [llength $test_buffers]
 # At the slow corner such a buffer costs about 0.27 ns before its load and
 # about 1 ns more for each pF, and a clock gate's sdlclkp_4 costs 0.44 ns
 # at 20 fF but 1.0 ns at 0.2 pF. Each gate therefore drives one root buffer
-# placed beside it. Upper levels branch eightfold. Leaves are split until
+# placed beside it, and has a level below it even where its unit is small,
+# since from the die centre it cannot drive a distant unit's leaves
+# within the slew limit. Upper levels branch eightfold. Leaves are split until
 # their pins plus a tenth of their span stay within 24, which holds the
 # sinks' slew at typical. The free tree has one level more than the gated
 # trees, in place of the unit gate, so that every core sink sees four
@@ -460,7 +462,7 @@ foreach gate $gates {
   [$gate findITerm CLK] connect $core_net
   set prefix [string map {/ _ . _} [regsub {[./]u_cell$} [$gate getName] {}]]
   root_beside_driver [build_tree [[$gate findITerm GCLK] getNet] $clock_cell $gated_leaf ${prefix}_tree \
-    $clock_pull $clock_load $clock_plan]
+    $clock_pull $clock_load $clock_plan 1 2]
 }
 
 set host_gate [find_inst {^u_host_root_gate[./]}]
