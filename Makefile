@@ -335,8 +335,8 @@ views-test:
 # Reset timing
 # ------------------------------------------------------------------------------
 
-# Recovery and removal at every asynchronous reset pin, one session for each
-# mode and corner
+# Recovery, removal and reset tree figures at every asynchronous reset pin,
+# by domain, one session for each mode and corner
 RESET_REPORTS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(LAYOUT_DIR)/reset_$(m)_$(c).txt))
 
 $(LAYOUT_DIR)/reset_%.txt: $(VIEW_DB) flow/report_reset.tcl flow/corner_setup.tcl flow/cpa_func.sdc flow/cpa_shift.sdc
@@ -351,13 +351,17 @@ $(LAYOUT_DIR)/reset_%.txt: $(VIEW_DB) flow/report_reset.tcl flow/corner_setup.tc
 reset-report: $(RESET_REPORTS) scripts/reset_report.py
 	python3 scripts/reset_report.py --out $(LAYOUT_DIR)/reset_report.txt $(RESET_REPORTS)
 
-# The table must fail on a session report that lost a row and on a late pin
+# The table must fail on a session report that stopped before its removal
+# rows, on one without the host domain, and on a late pin
 reset-report-bad:
 	@mkdir -p $(LAYOUT_DIR)
 	! python3 scripts/reset_report.py tests/cases/reset_report_bad/reset_*.txt > $(LAYOUT_DIR)/reset_report_bad.txt
-	grep -q "^FAIL reset_shift_ff.txt has no removal row" $(LAYOUT_DIR)/reset_report_bad.txt
-	grep -q "^func   ff     removal .* -0.042       3$$" $(LAYOUT_DIR)/reset_report_bad.txt
-	grep -q "^RESET FAIL (2 read faults, 3 failing pins)" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^FAIL reset_shift_ff.txt has no core removal row" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^FAIL reset_shift_ff.txt has no '# reset trees by domain' section" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^FAIL reset_shift_ss.txt has no host recovery row" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^FAIL no host tree result for shift at ss" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^func   ff     core   removal .* -0.042       3$$" $(LAYOUT_DIR)/reset_report_bad.txt
+	grep -q "^RESET FAIL (20 read faults, 3 failing pins)" $(LAYOUT_DIR)/reset_report_bad.txt
 
 # ------------------------------------------------------------------------------
 # Scan shift

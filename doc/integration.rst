@@ -52,13 +52,16 @@ Monitor                     cells and met1 to met4. On met5 it may use only the 
 
 In run 08_release_rebuild the placement blockage covered the square alone, and one buffer stood
 in the 2 um margin. Its met1 wire gave one short and one spacing marker against the routing
-obstruction at (305.3, 1908.3) um. The blockage now covers the margin too, and the fix has not yet
-been through a rebuild.
+obstruction at (305.3, 1908.3) um. The placement blockage now covers the margin too, and the rows
+beside the keep-out start at least 1 um east of the margin, so that no cell or tap stands in it.
+The routing check of run 09_closure_rebuild at the keep-out is (run 09, to be filled).
 
-The abstract of run 08_release_rebuild obstructs every layer over the whole outline, the square
-included, so a placer that reads it finds no room for the monitor. Until an abstract with the
-square open below met5 is delivered, the SoC must remove the obstructions below met5 over the
-square, and not over the margin, before it places the monitor.
+The abstract leaves the square open on every layer below met5 and obstructs the rest of the
+outline on those layers, the 2 um margin included (section 10). It has no met5 obstruction, and
+the block's met5 straps are its VDD and VSS pins, so the monitor's met5 can be placed between them
+at met5 spacing. The SoC therefore needs no edit of the abstract before it places the monitor.
+The abstract of run 08_release_rebuild obstructed every layer over the whole outline, the square
+included.
 
 3. Pins
 =======
@@ -338,43 +341,116 @@ Scan port     Domain       Chains  Flops per chain
 10. Hand-off views
 ==================
 
-``make views`` writes the views from the signed database, which is the routed database after the
-renaming step of the ECO stage, and from its extraction. Each timing model and each constraint
-file is written in a session with one corner loaded. How each view of run 08_release_rebuild was
-made and what was checked on it are given in the following table.
+``make views`` writes the views of the following table into ``build/flow/views/`` from the signed
+database, which is the routed database after the renaming step of the ECO stage, and then checks
+them with ``scripts/check_views.py``. The views other than the GDS are written in openroad
+sessions that each load one corner, because with several corners in one session a gated clock can
+take the slow corner's latency at the fast corner too, which hides hold and removal misses there.
 
-===========  ===============================  =====================================  =====================================
-View         Made by                          Checked in run 08                      Not checked
-===========  ===============================  =====================================  =====================================
-GDS          KLayout stream-out of the        the file that sign-off read. DRC       inside the SRAM macros, which DRC
-             routed DEF with the kit's cell   (236 KLayout rules) found no marker,   and LVS treat as black boxes, and
-             and SRAM layouts                 LVS matched 571,557 instances and      metal density
-                                              135 ports, and no shape of the
-                                              database is missing
-LEF          ``write_abstract_lef`` with      nothing. No tool read it back          the keep-out, which it obstructs on
-             occupied layers bloated over                                            every layer (section 2)
-             the outline
-Liberty      ``write_timing_model`` per mode  nothing. No tool read the models       the models against flat timing of
-             (func, shift) and corner (ss,    back                                   the block in a parent
-             ff), from the mode's SDC
-             without its driving cells
-Netlist      ``write_verilog``, without       the same database passed sign-off's    the files themselves, which no tool
-             physical-only cells, and a       equivalence (with ``scan_en`` and      read back
-             second file with supplies        ``test_mode`` at 0), gate-level
-                                              simulation of the 12 bench runs and
-                                              LVS on its own export, and the scan
-                                              shift simulation on another export
-SPEF         copy of the flow's extraction    read by the clock and reset reports    sign-off extracts its own
-             (OpenRCX, kit rules), one file   and the stage timing of run 08         parasitics per corner, so it did not
-             used at both corners                                                    read this file
-SDC          ``write_sdc`` of each mode on    sign-off checked the source SDC,       the written files, which drop the
-             the routed database, with        whose 26 exceptions each have a        comments and name the source for
-             propagated clocks                reason and none is blanket             the reasons
-===========  ===============================  =====================================  =====================================
+=====================================  ==========================================================
+File                                   Content
+=====================================  ==========================================================
+``cpa.gds``                            layout, with the kit's cell and SRAM layouts
+``cpa.lef``                            abstract
+``cpa.v``, ``cpa_pg.v``                netlist, and netlist with supplies
+``cpa_CORNER.spef``                    parasitics of each corner (ss, tt, ff)
+``cpa_func.sdc``, ``cpa_shift.sdc``    constraints of each mode
+``cpa_MODE_CORNER.lib``                timing model of each mode (func, shift) at each corner,
+                                       six in all
+=====================================  ==========================================================
 
-The models time every port arc from the SDC, so the functional models carry only setup arcs on
-the reset ports, from the bound that the SDC keeps on their wires, and the shift models carry
-setup and hold to ``clk_test``.
+The corners are given in the following table. Every corner reads the SRAMs' typical view, whose
+cell delays the mode SDCs derate by 10% (section 11).
+
+======  ====================================  ======================================
+Corner  Cell library                          Extraction rules
+======  ====================================  ======================================
+ss      sky130_fd_sc_hd__ss_100C_1v60         rules.openrcx.sky130A.max.calibre
+tt      sky130_fd_sc_hd__tt_025C_1v80         rules.openrcx.sky130A.nom.calibre
+ff      sky130_fd_sc_hd__ff_n40C_1v95         rules.openrcx.sky130A.min.calibre
+======  ====================================  ======================================
+
+How each view is made, what the check tests on it and what stays unchecked are given in the
+following table.
+
+=========  ==================================  ==================================  ==================================
+View       Made by                             Checked                             Not checked
+=========  ==================================  ==================================  ==================================
+GDS        copy of the signed database's GDS,  the GDSII header. Sign-off runs     inside the SRAM macros, which DRC
+           a KLayout stream-out of the routed  DRC and LVS on the same file. In    and LVS treat as black boxes, and
+           DEF with the kit's cell and SRAM    run 08 DRC (236 KLayout rules)      metal density
+           layouts                             found no marker, and LVS matched
+                                               571,557 instances and 135 ports
+LEF        ``write_abstract_lef``, with its    VDD of use POWER and VSS of use     signal wires in the keep-out,
+           pins kept and its obstructions      GROUND on met5, every signal pin    which are left to the routing
+           replaced. Every layer that the      on met1 to met4 only, met1 to met4  obstruction and the router's
+           block occupies below met5 (wells,   obstructed outside the square at    check, and the pin shapes against
+           li1, met1 to met4) is covered over  every point of a 200 by 200 grid    the layout
+           the outline except the keep-out     and not at all inside it, and no
+           square. met5 has no obstruction,    met5 obstruction over a supply
+           and the supply straps are the VDD   pin. The session stops if a cell,
+           and VSS pins                        a via or a supply wire below met5
+                                               overlaps the square
+Liberty    ``write_timing_model`` for each     library name ``cpa_MODE_CORNER``,   the arcs against flat timing of
+           mode and corner, timed with that    cell ``cpa`` and the corner's       the block in a parent. The SRAM
+           corner's SPEF from the hand-off     ``nom_voltage`` (1.60, 1.80 or      arcs rest on the typical view at
+           SDC of the mode, without its        1.95 V)                             every corner
+           ``set_driving_cell`` lines
+Netlist    ``write_verilog`` without the       a module ``cpa`` in each file       the files themselves, which no
+           cells that have no signal pin                                           tool reads back. In run 08 the
+           (taps, fill, decaps), and with                                          same database passed sign-off's
+           supplies and every cell for                                             equivalence (with ``scan_en`` and
+           ``cpa_pg.v``                                                            ``test_mode`` at 0), gate-level
+                                                                                   simulation of the 12 bench runs
+                                                                                   and LVS on its own export
+SPEF       ``extract_parasitics`` (OpenRCX)    each file is of design ``cpa``,     via resistances, which come from
+           of the signed database with the     and the total capacitance falls     the platform's ``setRC.tcl`` with
+           kit's rules of the corner. A        from ss to tt to ff                 the same values at every corner.
+           database without wires gets                                             Sign-off extracts its own
+           placement estimates instead                                             parasitics and reads none of these
+SDC        ``write_sdc`` of each mode at ss,   no line sources a file or names a   the port budgets at tt and ff,
+           with the ss SPEF and propagated     path of this machine, every         whose reference pins were chosen
+           clocks. Each exception of the       exception has a reason of three     at ss
+           mode SDC is written as the source   words or more, and at least one
+           gives it, below its reason, in      clock is created. The timing
+           place of the merged ones            models are made from these files
+                                               alone
+=========  ==================================  ==================================  ==================================
+
+The reason of an exception in the mode SDC is the comment paragraph above it, which covers the
+commands below it up to the next blank line, or a comment at the end of its line. Ruled section
+titles are no reason. The session stops on an exception without a reason, and when the written
+file holds merged exceptions but the source none, or the reverse. The mode SDC sets its port
+budgets through the sign-off's port-budget procedures, and ``write_sdc`` gives each as a plain
+delay, so the hand-off SDC sources no file.
+
+Each port budget counts from the mean clock arrival at the port's registers. The hand-off SDC
+gives it as a ``-reference_pin`` on the clock pin of one register, chosen at the slow corner. At
+tt and ff the budget then counts from that register's arrival at the corner, which can differ
+from the mean at that corner. This is not checked.
+
+The timing models are made from the hand-off SDC and not from the flow's, so a hand-off SDC that
+needed any other file would fail there. ``write_timing_model`` counts a port's driving cell into
+every arc, so the ``set_driving_cell`` lines are left out of the model's constraints and the
+parent sees its real drivers. In the models of run 08_release_rebuild every port arc came from the
+SDC, so the functional models carried only setup arcs on the reset ports, from the bound that the
+SDC keeps on their wires, and the shift models carried setup and hold to ``clk_test``.
+
+``make views-bad`` runs the check on ``tests/cases/views_bad``, a hand-written set without the
+GDS, the netlists, the parasitics and the shift model at tt, whose functional SDC sources a file
+and has two exceptions without a reason, and whose abstract obstructs met2 over the keep-out. The
+target passes only when the check fails and reports the missing GDS and model, the sourced file,
+the exception without a reason and the obstructed keep-out. The results of both targets are given
+in the following table.
+
+============================================  ==============================
+Check                                         Run 09
+============================================  ==============================
+``make views``, every view present and        (run 09, to be filled)
+checked
+``make views-bad``, the check fails on the    (run 09, to be filled)
+bad set
+============================================  ==============================
 
 11. Figures on the SRAM models
 ==============================

@@ -201,40 +201,93 @@ by its test enable. Root gates take ``test_mode`` as their test enable and unit 
 ``scan_en``. There are eight scan chains in the core domain and one in each other domain, and no
 chain crosses a domain.
 
+``scan_en`` and ``test_mode`` each reach their pins through a tree of ``sky130_fd_sc_hd__buf_8``
+below the port buffer, built by the bisection of section 5.1. Its leaves hold up to 48 pins and are
+split until their pins plus a tenth of their span in microns are at most 80. Both signals are
+constant under the case analysis of every mode, so the repair stages after the clock tree do not
+see their nets, and the tree must hold their slew by itself. The clock-tree stage lifts the case
+analysis for one pass of design repair after the trees are built. In a trial of the flow before
+these trees, 48 scan-enable pins failed the electrical check (run 09_closure_rebuild, section 1).
+
 5.1 Clock structure
 -------------------
 
-Each clock port drives a trunk from one buffer at its pin to its root mux. The core mux and root
-gate stand at the die centre, 1.0 mm above the south-edge clock ports, so that the core tree is as
-short in every direction as the die allows. The ADC mux stands at the west edge beside its port,
-and the host mux and root gate at the east edge beside theirs. The placer put the aon mux
-0.85 mm above its port.
+Each clock port drives a trunk from one ``sky130_fd_sc_hd__buf_16`` at its pin to its root mux.
+``clk_test`` has one such buffer at its port for each of the four root muxes, so that the core
+tree's shift path matches its functional one. The root muxes are ``sky130_fd_sc_hd__mux2_8``
+cells. The core mux is placed at the die centre, 1.0 mm above the south-edge clock ports, and the
+root gate beside it in the same row, so that the core tree is as short in every direction as the
+die allows. The ADC mux stands at the west edge beside its port, and the host mux and root gate at
+the east edge beside theirs. The aon mux is left to the placer, which put it 0.85 mm above its
+port in run 08_release_rebuild. The registers clocked straight from the core or host mux, which are
+the root gates' enable synchronizers, are moved beside that mux.
 
-Below the core root gate, five unit clock gates (phase chain pipeline, phase chain delay line,
-resampler, line fit and averager) stand beside it, each driving a buffer tree over its unit's
-registers. A free tree drives the ungated core sinks. Every tree is built by recursive bisection
-of its pins, with a buffer level at every second cut and each buffer at the centroid of its loads.
-Groups whose latest sink is early are then delayed ahead of their root towards the latest group,
-and in shift mode the test input of each root mux is delayed until its tree meets the core tree.
-The trees of run 08_release_rebuild are given in the following table.
+Five unit clock gates (phase chain pipeline, phase chain delay line, resampler, line fit and
+averager) stand in a column beside the core root gate. Each unit gate drives one root buffer placed
+beside it, and that buffer drives the unit's tree. The host root gate, the ADC mux and the aon mux
+each drive one root buffer beside them in the same way. A gate is loaded with a single buffer
+because an ``sdlclkp_4`` slows by 0.57 ns between 20 fF and 0.2 pF (section 5.2). Every gated tree
+keeps at least one level below its root buffer, even for a small unit, since a buffer at the die
+centre cannot drive a distant unit's leaves within the slew limit. In the first clock-tree stage of
+run 09_closure_rebuild, the phase chain delay line's root buffer drove its leaves at 1.97 ns of
+slew. The free tree drives the ungated core sinks through a root buffer of its own on the root
+gate's output.
 
-=================================  ==============  ======  ========  ======
-Tree                               Driven by       Pins    Buffers   Levels
-=================================  ==============  ======  ========  ======
-core free tree                     root gate       2,348   452       5
-resampler                          unit gate       1,788   191       4
-phase chain pipeline               unit gate       1,624   194       4
-phase chain delay line             unit gate         372    39       3
-line fit                           unit gate         505    62       3
-averager                           unit gate         123    22       2
-host                               host root gate    709    71       3
-ADC                                ADC mux           498    43       3
-aon                                aon mux            30     5       2
-=================================  ==============  ======  ========  ======
+Every tree is built by recursive bisection of its pins, with ``buf_16`` at every level. Each
+buffer is placed at the centroid of its loads, and every buffer above the leaves is then moved
+halfway towards its driver, so that a long branch is shared between two stages. The first two
+levels branch eightfold and every later level fourfold. The number of levels follows from a
+nominal leaf of 12 pins in the free tree and 48 pins in every other tree. The groups of the last
+level are then split until each leaf's pins plus a tenth of its half perimeter in microns are at
+most 24, which holds the sinks' slew at the typical corner, and the level above drives the extra
+leaves. The free tree has one level more than a gated tree, in place of the unit gate, so every
+core sink sees four stages below the root gate: four buffers, or a unit gate and three buffers.
+The roots and nominal leaves are given in the following table.
 
-Every tree uses ``sky130_fd_sc_hd__clkbuf_16``. The core balance added ten delay cells and the
-host balance two. In shift mode three delay cells were put ahead of the ADC mux, one ahead of the
-host mux and five ahead of the aon mux.
+====================  ===============  ============================================  =========
+Tree                  Driven by        Root buffer                                   Leaf
+====================  ===============  ============================================  =========
+core free tree        root gate        at its loads' centroid, moved halfway         12 pins
+                                       towards the root gate
+unit trees (five)     unit gate        beside the gate                               48 pins
+host                  host root gate   beside the gate                               48 pins
+ADC                   ADC mux          beside the mux                                48 pins
+aon                   aon mux          beside the mux                                48 pins
+====================  ===============  ============================================  =========
+
+Within the core and host domains the trees are then balanced. The groups are the tree below each
+load of the root gate and, as one group, the registers on the mux output. A group whose latest
+sink is more than 0.25 ns earlier than the latest group as first built gets delay cells ahead of
+its root, one at a time, each shorter than the remaining gap (``clkdlybuf4s50_2``,
+``clkdlybuf4s25_2`` or ``clkbuf_2``).
+
+In shift mode every port is timed to ``clk_test`` from the mean arrival at its registers, and the
+registers on port paths must lie within 1.2 ns of that mean, so the four trees must arrive close
+together. The test input of a root mux is delayed, one cell at a time, until its tree's mean shift
+arrival is within 0.8 ns of the latest tree's, and no further, since more delay would only
+lengthen the shift-mode insertion.
+
+The trees of run 08_release_rebuild were built with ``clkbuf_16``, four branches at every level
+and a free leaf of 12 pins. They are given in the following table, with a column for the trees of
+run 09_closure_rebuild.
+
+=================================  ==============  ======  ========  ======  ========================
+Tree                               Driven by       Pins    Buffers   Levels  Run 09 buffers, levels
+=================================  ==============  ======  ========  ======  ========================
+core free tree                     root gate       2,348   452       5       (run 09, to be filled)
+resampler                          unit gate       1,788   191       4       (run 09, to be filled)
+phase chain pipeline               unit gate       1,624   194       4       (run 09, to be filled)
+phase chain delay line             unit gate         372    39       3       (run 09, to be filled)
+line fit                           unit gate         505    62       3       (run 09, to be filled)
+averager                           unit gate         123    22       2       (run 09, to be filled)
+host                               host root gate    709    71       3       (run 09, to be filled)
+ADC                                ADC mux           498    43       3       (run 09, to be filled)
+aon                                aon mux            30     5       2       (run 09, to be filled)
+=================================  ==============  ======  ========  ======  ========================
+
+In run 08_release_rebuild the core balance added ten delay cells and the host balance two. In
+shift mode the test input of every other mux was delayed to the core tree, with three delay cells
+ahead of the ADC mux, one ahead of the host mux and five ahead of the aon mux.
 
 5.2 Core clock budget
 ---------------------
@@ -245,26 +298,40 @@ reaches every core sink through the core mux, the root gate and the core tree, s
 the core tree and the 4.0 ns of clk_core cannot be used. The plan budgeted 3.0 ns from the core
 mux to every sink, macro clock pins included.
 
-The stage delays at the slow corner, with 5% late derate, measured on the routed database of run
-08_release_rebuild are given in the following table. The cells are the kit's ``sky130_fd_sc_hd``
-cells.
+The delays of the tree's cells at the slow corner, from the kit's ss Liberty at 0.3 ns of input
+slew and a rising output, are given in the following table in ns. ``buf_16`` is about 0.06 ns
+faster than ``clkbuf_16`` at every load that a trunk or level sees, and ``mux2_8`` 0.05 ns faster
+than ``mux2_4`` at 20 fF, so the flow uses the first of each pair. A clock gate slows far more with
+load than a buffer, which is why each gate drives one buffer beside it.
 
-===============  ======================================  ======================================
-Cell             Use                                     Delay (ns)
-===============  ======================================  ======================================
-clkbuf_16        trunk buffer at the port                0.44 core, 0.40 aon, 0.36 test,
-                                                         0.20 ADC, 0.21 host
-mux2_4           root mux                                0.53 core, 0.46 ADC, 0.42 aon,
-                                                         1.47 host
-sdlclkp_4        root gate                               0.61 core, 0.88 host
-sdlclkp_4        unit gate                               0.37 to 0.62
-clkbuf_16        tree level, with its wire               0.26 to 0.84, medians 0.31 to 0.52
-                                                         by level
-===============  ======================================  ======================================
+===============  ==========================================  ==========  ==========
+Cell             Use                                         20 fF       0.2 pF
+===============  ==========================================  ==========  ==========
+buf_16           trunk buffer, every tree level              0.27        0.46
+clkbuf_16        trunk buffer and tree level of run 08       0.32        0.53
+mux2_8           root mux                                    0.39        0.74
+mux2_4           root mux of run 08                          0.44        1.02
+sdlclkp_4        root gate, unit gate                        0.44        1.01
+===============  ==========================================  ==========  ==========
 
-The host mux drove the root gate's enable synchronizers 1.4 mm away in run 08_release_rebuild,
-hence its 1.47 ns. The clock-tree stage now moves the registers clocked straight from a root mux
-beside that mux, and this has not yet been through a rebuild.
+The stage delays measured on the routed database at the slow corner, with 5% late derate, are
+given in the following table in ns. Run 08_release_rebuild used ``clkbuf_16`` for its trunks and
+levels and ``mux2_4`` for its root muxes, and run 09_closure_rebuild uses ``buf_16`` and
+``mux2_8``. The host mux drove the root gate's enable synchronizers 1.4 mm away in run 08, hence
+its 1.47 ns.
+
+==========================  ======================================  ========================
+Stage                       Run 08, routed                          Run 09, routed
+==========================  ======================================  ========================
+Trunk buffer at the port    0.44 core, 0.40 aon, 0.36 test,         (run 09, to be filled)
+                            0.20 ADC, 0.21 host
+Root mux                    0.53 core, 0.46 ADC, 0.42 aon,          (run 09, to be filled)
+                            1.47 host
+Root gate (sdlclkp_4)       0.61 core, 0.88 host                    (run 09, to be filled)
+Unit gate (sdlclkp_4)       0.37 to 0.62                            (run 09, to be filled)
+Tree level, with its wire   0.26 to 0.84, medians 0.31 to 0.52      (run 09, to be filled)
+                            by level
+==========================  ======================================  ========================
 
 The allowance per stage follows from the binding 3.5 ns. The trunk from the south edge and the
 mux take about 1.0 ns together, so 2.5 ns remain from the mux output to every sink, within the
@@ -286,12 +353,70 @@ Total from the port                      3.50        4.58          6.29
 From the root mux's output               2.50        3.52          3.52
 =======================================  ==========  ============  ============
 
-As built in run 08_release_rebuild, the free tree has five levels, and ``clk_test`` reaches the
-core mux through one trunk with two repair buffers that also feeds the other three muxes. The core
-tree therefore misses its limits at the slow corner: 4.58 ns against 4.0 ns in func, 6.29 ns
-against 3.5 ns in shift, 3.52 ns from the mux against 3.0 ns, and 0.99 ns of skew against 0.6 ns.
-These misses stand open. The insertion of every tree per mode and corner is given in the
-Bergamot-CPA Integration Notes, section 5.2.
+In run 08_release_rebuild the free tree had five levels, and ``clk_test`` reached the core mux
+through one trunk with two repair buffers that also fed the other three muxes, which added about
+0.5 ns to every shift-mode tree.
+
+The structure of section 5.1 was chosen by trials of the clock-tree stage on the placed database
+of run 08_release_rebuild. The latest arrivals of the trials at the slow corner, with late derate,
+are given in the following table in ns (run 09_closure_rebuild, clock-tree stage, placement
+estimates). The last column is the mean arrival of the core tree's sinks from ``clk_test``.
+
+=====  ===================================================  =========  ==========  ======  ============
+Trial  Change                                               Free tree  Worst       Host    Core, shift
+                                                                       gated tree          mean
+=====  ===================================================  =========  ==========  ======  ============
+08     run 08's structure with clkbuf_16, four branches a   4.628      4.235       3.711   5.130
+       level and free leaves of 12
+A      eight branches a level, leaves of 48, unit gates     5.505      5.017       2.628   not reached
+       drive their first level
+B      as A, free leaves of 12, one test trunk per root     4.489      4.303       2.630   4.031
+       mux
+C, D   buf_16 at every level and trunk, mux2_8 root         4.389      4.210       2.384   3.982
+       muxes, a root buffer beside each gate
+E      as D, free tree without its root buffer              4.351      4.468               not reached
+=====  ===================================================  =========  ==========  ======  ============
+
+In trial A each first-level buffer of the free tree drove about 40 leaves and reached 2.0 ns of
+slew, so the free tree keeps its leaves of 12 pins. In trial E the free tree's first level loaded
+the root gate and made every gated tree later, so the free tree keeps its own root buffer. Trial
+D was kept, with the added level below each gated root buffer of section 5.1.
+
+The core tree stays the deepest. Its free sinks lie all over the die, so each of its four levels
+carries 0.5 to 0.8 ns with its wire, against the 0.47 ns allowed. The latest arrival at each level
+of the free tree in the clock-tree stage of run 09_closure_rebuild is given in the following
+table, at the slow corner on placement estimates.
+
+=====  ==============  ===========  =====================
+Level  Latest (ns)     Slew (ns)    Added by the level
+=====  ==============  ===========  =====================
+0      2.199           0.548
+1      2.948           0.535        0.749
+2      3.728           0.663        0.780
+3      4.451           0.063        0.723
+=====  ==============  ===========  =====================
+
+The latest core arrival at that stage is therefore estimated at 4.451 ns against the 4.0 ns limit.
+Its three lower levels take 2.25 ns against the 1.40 ns allowed, while the path from the port to
+the output of level 0 takes 2.20 ns against the 2.10 ns allowed for the trunk, the mux, the root
+gate and the first level. In shift mode the core tree's mean arrival from ``clk_test`` was
+3.849 ns in the first round of the test-clock delays, already above the 3.5 ns limit. The figures
+against the limits are given in the following table, in ns. The routed figures come from the
+clock report.
+
+===================================  ======  ==============  ==============  ========================
+Figure                               Limit   Run 08, routed  Run 09, clock   Run 09, routed
+                                                             stage estimate
+===================================  ======  ==============  ==============  ========================
+Latest core arrival, func            4.0     4.584           4.451           (run 09, to be filled)
+Latest core arrival, shift           3.5     6.291           not reported    (run 09, to be filled)
+Core mux output to the latest sink   3.0     3.522           not reported    (run 09, to be filled)
+Skew within the core tree            0.6     0.987           not reported    (run 09, to be filled)
+===================================  ======  ==============  ==============  ========================
+
+The misses of run 08_release_rebuild stand open until the routed figures of run 09 replace them.
+The insertion of every tree per mode and corner is given in the Bergamot-CPA Integration Notes,
+section 5.2.
 
 6. Resets
 =========
@@ -435,12 +560,17 @@ by 1.97 mm.
 
 The keep-out is the SoC's square for its process and temperature monitor, x from 0 to 303.738 um
 and y from 1722.662 to 2026.400 um. The block places no cells and routes no met1 to met4 in it, and
-only its met5 supply straps cross it. The placement blockage and the met1 to met4 routing
-obstruction both reach 2 um past the square on its east and south sides. The power grid ends a
-strap on its own grid, up to a fraction of a micron inside an obstruction, so without the margin
-met4 straps ended inside the square (run 05_walk_queue_placement). A cell in the margin could reach
-its pins only through the obstruction, which gave one met1 short in run 08_release_rebuild, so the
-placement blockage was widened to match. Rows that reach the square start again east of it.
+only its met5 supply straps cross it. The met1 to met4 routing obstruction reaches 2 um past the
+square on its east and south sides, because the power grid ends a strap on its own grid, up to a
+fraction of a micron inside an obstruction, and without the margin met4 straps ended inside the
+square (run 05_walk_queue_placement). The placement blockage covers the same margin, since a cell
+there could reach its pins only through the obstruction. In run 08_release_rebuild the blockage
+covered the square alone, and a buffer in the margin gave one met1 short.
+
+Rows that reach the square or its margin start again at the first site at least 1 um east of the
+margin. Tap cells are inserted along every row whatever the blockage, so a row through the margin
+would put taps there, and the gap keeps the met1 rails' line ends outside the obstruction too. The
+routing check of run 09_closure_rebuild at the keep-out is (run 09, to be filled).
 
 9.3 Macros
 ----------

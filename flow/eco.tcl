@@ -147,6 +147,28 @@ foreach net [$block getNets] {
   }
 }
 
+# The router finds a pin's access points with its neighbours in the row,
+# so the nets of cells that abut a changed one are routed again too, since
+# their old wires can cover the access points that are left (DRT-1231)
+set margin [expr {round(2.0 * $dbu)}]
+set boxes [lmap inst $changed {$inst getBBox}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach changed_box $boxes {
+    if {[$box yMin] == [$changed_box yMin] && [$box xMin] < [$changed_box xMax] + $margin
+        && [$box xMax] > [$changed_box xMin] - $margin} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+
 foreach name [dict keys $nets] {
   set net [dict get $nets $name]
   if {[$net getWire] ne "NULL"} {
@@ -161,19 +183,25 @@ global_connect
 # Route
 # ------------------------------------------------------------------------------
 
-# Only the touched nets are routed. A pin whose access points old wires
-# cover stops the router (DRT-1231): that pin's net loses its wire and the
-# route runs once more. A route that leaves any violation fails the stage.
+# Only the touched nets are routed. A pin that still has no access point
+# stops the router (DRT-1231): the nets of that pin's cell lose their wires
+# and the route runs once more. The router names such pins only in the
+# log. A route that leaves any violation fails the stage.
+set route_log "$out_dir/logs/[file tail $out_base].log"
+
 proc route_eco {report} {
-  global block
+  global block route_log
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $report -droute_end_iter 24 -verbose 1} message]} break
-    if {$attempt > 0 || ![regexp {DRT-1231} $message]} {
+    if {$attempt > 0 || ![regexp {DRT-1231} $message] || ![file exists $route_log]} {
       error "eco: detailed route stopped: $message"
     }
+    set file [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
     set released 0
-    foreach {- inst_name} [regexp -all -inline {([^\s/]+)/[A-Z][A-Z0-9_]*} $message] {
-      set inst [$block findInst $inst_name]
+    foreach {- pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
