@@ -197,16 +197,24 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/final.lyt
 	@! grep -i "warning.*lef\|no such" $(LAYOUT_DIR)/logs/$*_gds.log
 
 # The routed database's last fixes: net names that a SPEF reader takes for
-# pins, then, in a second step that does not complete yet, rail orientation
-# of hand-placed cells, hold, slew and antennas
+# pins, then, in a second step, rail orientation of hand-placed cells, hold,
+# slew and antennas. The second step stops with DRT-1231 on the reset pins
+# of untouched cells once their nets are routed again, so it is not in the
+# signed chain.
 $(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl
 	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco.tcl,FLOW_STEP=names)
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	@cat $(LAYOUT_DIR)/eco_names_slack_func.txt $(LAYOUT_DIR)/eco_names_slack_shift.txt
 
+# The detailed route closes func and leaves shift-mode hold at the output
+# ports, which the repair at global route cannot see (flow/eco.tcl), so
+# the ECO repairs shift mode
+ECO_MODE ?= shift
+
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_names.odb
-	$(call stage,$(LAYOUT_DIR)/eco_names.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef)
+	$(call stage,$(LAYOUT_DIR)/eco_names.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_MODE=$(ECO_MODE) \
+	  FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco.spef)
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco.spef)
 	@cat $(LAYOUT_DIR)/eco_slack_func.txt $(LAYOUT_DIR)/eco_slack_shift.txt

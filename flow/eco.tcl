@@ -3,12 +3,7 @@
 # Net names, hold and slew repair on the routed database
 # ------------------------------------------------------------------------------
 
-# Repair holds both modes at both corners on the extraction, so that
-# shift-mode hold between the domain trees is seen too
 set ::clock_tree_built 1
-if {$::env(FLOW_STEP) eq "repair"} {
-  set ::env(FLOW_SCENES) modes
-}
 source [file join [file dirname [info script]] stage_setup.tcl]
 if {$::env(FLOW_STEP) ne "repair"} {
   read_sdc $project_root/flow/cpa_func.sdc
@@ -51,10 +46,16 @@ if {$::env(FLOW_STEP) eq "names"} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The extraction of the renamed database serves every scene
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  read_spef -reduce -corner $scene $::env(FLOW_SPEF)
+# Repair works on one mode (FLOW_MODE) at both corners, with the SDC read
+# after the extraction. Port budgets count from the clock arrival at a
+# reference register that the SDC picks when it is read, and a two-mode
+# session must read its SDCs before any parasitics: so read, the repair
+# at global route of run 09 saw the shift-mode output ports met at hold,
+# which missed by up to 0.18 ns on the extraction.
+foreach corner {ss ff} {
+  read_spef -reduce -corner $corner $::env(FLOW_SPEF)
 }
+read_sdc $project_root/flow/cpa_$::env(FLOW_MODE).sdc
 remove_fillers
 
 # ------------------------------------------------------------------------------
@@ -113,7 +114,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New and resized cells keep a site from every other cell, so that no
+# existing pin loses the access points that its routed wires use
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -144,28 +150,6 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
     dict set nets $name $net
-  }
-}
-
-# The router finds a pin's access points with its neighbours in the row,
-# so the nets of cells that abut a changed one are routed again too, since
-# their old wires can cover the access points that are left (DRT-1231)
-set margin [expr {round(2.0 * $dbu)}]
-set boxes [lmap inst $changed {$inst getBBox}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach changed_box $boxes {
-    if {[$box yMin] == [$changed_box yMin] && [$box xMin] < [$changed_box xMax] + $margin
-        && [$box xMax] > [$changed_box xMin] - $margin} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-      break
-    }
   }
 }
 
@@ -200,9 +184,11 @@ proc route_eco {report} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
     close $file
     set released 0
+    set found 0
     foreach {- pin} $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} continue
+      incr found
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -212,7 +198,8 @@ proc route_eco {report} {
       }
     }
     if {$released == 0} {
-      error "eco: detailed route stopped, and no net was found to release: $message"
+      error "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access\
+        ($found cells found), and no routed net was left to release: $message"
     }
     puts "eco: $released nets around pins without access released, routing again"
   }
