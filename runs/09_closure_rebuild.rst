@@ -104,3 +104,136 @@ SRAM draws about 12.4 mW in the workload's power analysis, from its Liberty,
 which is more than the architecture's 8 mW, so the figure above is the more
 severe one. A ``macro_mw`` entry of 8 mW left each macro's figure unchanged,
 so none is set.
+
+4. Rebuild
+----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone at
+commit 8e12664, with synthesis taken over unchanged from run 08 (equal
+signature). Placement took 19 minutes, the clock-tree stages 10, global route
+7 with no overflow, and detailed route 44 with no violation. The antenna loop
+needed two rounds::
+
+    [INFO ANT-0002] Found 41 net violations.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO ANT-0002] Found 0 net violations.
+    route: keep-out free of met1 to met4 wires
+
+The stage reports gave the worst slack in ns, placement estimates after the
+tree and extraction at the end, as given in the following table.
+
+==============  ==========  =========  ===========  ==========
+Stage           func setup  func hold  shift setup  shift hold
+                (ss)        (ff)       (ss)         (ff)
+==============  ==========  =========  ===========  ==========
+clock tree      0.631       0.051      14.436       0.051
+global route    0.284       0.102      14.349       0.038
+detailed route  0.800       0.078      14.225       -0.093
+==============  ==========  =========  ===========  ==========
+
+Detailed routing moved the shift-mode hold at the host stream outputs by
+0.13 ns at ff, past the 0.12 ns that the repair at global route had kept in
+hand. Those outputs count from a reference register of the core tree, which
+arrives 0.34 ns after the host registers at ff in shift mode.
+
+5. ECO attempts
+---------------
+
+The ECO stage (``make eco-repair``) was tried three times, each in a scratch
+folder on 4 threads, and was left out of the signed chain.
+
+=========================================  ===========  ==============================================
+ECO                                        Database     Outcome
+=========================================  ===========  ==============================================
+both modes, touched nets only              run 08       22 hold buffers; router stopped with DRT-1231
+                                                        on two reset pins of the divider
+as above, nets of abutting cells too,      run 08       same two pins, 182 violations when it stopped
+new cells a site apart
+shift mode with the SDC read after the     run 09       46 hold buffers for 40 endpoints; DRT-1231
+extraction, new cells a site apart                      on two reset pins elsewhere
+=========================================  ===========  ==============================================
+
+In each case the router stopped after its first pass on reset pins of cells
+that the ECO had not touched, once their reset nets were routed again with
+the other wires in place. The stage now fails there instead of looping. The
+router names those pins only in its log, which the script cannot read until
+the session ends, so the release of their nets that the stage tries does not
+find them.
+
+6. Balance by branch
+--------------------
+
+The skew of the core tree comes from within the free tree: its output FIFO
+branch (1,062 sinks, compact) arrives at 3.37 ns at ss and its spread
+branches at up to 4.45 ns. A trial on this run's placement balanced each
+first-level branch of every tree instead of each whole tree. On placement
+estimates the core skew fell from 1.13 ns to 0.93 ns (``scripts/clock_sinks.tcl``
+on both clock-tree databases, func, ss), which still misses 0.6 ns, and the
+change was not kept, since it would have needed a new route.
+
+7. Sign-off
+-----------
+
+``signoff run`` on the routed GDS gave::
+
+    SIGNOFF FAIL cpa (not signed off): 25 passed; failed: routing, antenna, slack,
+    electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Routing, antenna, electrical and record failed only because their pending
+rows of run 08 had nothing left under them, and those rows are now removed.
+The record figures were written with ``--record``. Slack is the one real
+miss, in shift mode. The worst slack of each mode and corner is given in the
+following table, in ns.
+
+=====  ==============  ======  =====================================
+Mode   Corner          Setup   Hold
+=====  ==============  ======  =====================================
+func   ss_100C_1v60    0.542   0.356
+func   tt_025C_1v80    3.076   0.161
+func   ff_n40C_1v95    3.892   0.063
+shift  ss_100C_1v60    14.153  -0.185 (outputs), 0.129 (registers)
+shift  tt_025C_1v80    16.092  -0.135 (outputs), -0.001 (registers)
+shift  ff_n40C_1v95    16.874  -0.096 (outputs), -0.023 (registers)
+=====  ==============  ======  =====================================
+
+The other figures of the run are given in the following table, against run
+08's.
+
+==========================  =====================  =====================
+Figure                      Run 08                 Run 09
+==========================  =====================  =====================
+DRC markers                 0                      0
+LVS                         matched                matched
+Antenna nets                1                      0
+Routing violations          2                      0
+Electrical misses           48 pins                0
+Clock slew at tt            123.8 ps               91.5 ps
+Shift port skew (ss)        0.765 ns               1.148 ns (limit 1.2)
+IR drop VDD, VSS            0.06% (whole straps)   0.440%, 0.452% (7.93,
+                                                   8.13 mV, strap ends)
+Power on the workload       142.02 mW              145.32 mW
+Placed cells                105,063                105,157
+Cell area                   734,199 um2            740,282 um2
+==========================  =====================  =====================
+
+The clock report (``make clock-report``) gave::
+
+    func   clk_core  ss       6764      4.446      3.544   1.073  FAIL insertion over 4.0, skew over 0.6, core tree over 3.0
+    shift  clk_core  ss       6764      4.637      3.544   1.074  FAIL insertion over 3.5, skew over 0.6, core tree over 3.0
+    CLOCKS FAIL (2 misses)
+
+Every other tree passes in both modes: host 2.370 ns, ADC 1.739 ns and aon
+1.338 ns in func at ss, and 2.870 to 3.059 ns in shift, against 6.29 ns in
+run 08. The reset report, scan shift, stop report, four-state check,
+floorplan check and views check passed, and each ``-bad`` target failed as it
+must.
+
+8. Not checked
+--------------
+
+The SRAM views are typical only, so every timing figure through a macro is an
+estimate, and the SRAMs are black boxes to DRC and LVS. The drop analysis
+takes each SRAM's power from its Liberty on the workload (about 12.4 mW), not
+the 8 mW of the requirements. Glitch power is left out. The ECO stage did not
+complete, so its repair of the shift-mode outputs is untested on the routed
+database.

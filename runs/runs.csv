@@ -34,3 +34,10 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 08_release_rebuild,global_route,trial: mux-fed registers beside their mux,shift,14.624,0.000,0,0.001,0,,,,
 08_release_rebuild,route,trial: mux-fed registers beside their mux,func,0.728,0.000,0,0.070,0,0,,,48 scan-enable slew pins in u_bank_etalon_0
 08_release_rebuild,route,trial: mux-fed registers beside their mux,shift,14.489,0.000,0,0.001,0,0,,,
+09_closure_rebuild,cts,trial D on run 08 placement: buf_16 trees and mux2_8 roots,func,,,,,,,,,free tree latest 4.389 ns estimated
+09_closure_rebuild,global_route,make signoff from a clean clone at 8e12664,func,0.284,0.000,0,0.102,0,,,,
+09_closure_rebuild,global_route,make signoff from a clean clone at 8e12664,shift,14.349,0.000,0,0.038,0,,,,
+09_closure_rebuild,route,make signoff from a clean clone at 8e12664,func,0.800,0.000,0,0.078,0,0,,,
+09_closure_rebuild,route,make signoff from a clean clone at 8e12664,shift,14.225,0.000,0,-0.093,0,0,,,36 hold endpoints at host stream outputs
+09_closure_rebuild,signoff,make signoff from a clean clone at 8e12664,func,0.542,,0,0.063,0,0,740282,105157,
+09_closure_rebuild,signoff,make signoff from a clean clone at 8e12664,shift,14.153,,0,-0.185,0,0,740282,105157,34 output hold endpoints and 3 register hold endpoints at worst corner
