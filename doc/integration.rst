@@ -11,8 +11,9 @@ own power sequencer, which stops and restarts the core and host clocks on reques
 north-west corner stays free for the SoC's process and temperature monitor. The SoC supplies the
 clocks, resets, supply trunks and power-manager handshake given below, and it may rely on the
 boundary figures in the tables. Each figure names the run that produced it. Run
-08_release_rebuild is the latest rebuild from a clean checkout, and it did not sign off, so its
-misses are stated where they touch the boundary.
+09_closure_rebuild is the latest rebuild from a clean checkout, and it did not sign off: shift-mode
+hold misses at the host stream outputs, and the core clock tree misses its insertion and skew
+limits. Figures of run 08_release_rebuild are kept where no later one exists, and say so.
 
 2. Outline and keep-out
 =======================
@@ -54,7 +55,7 @@ In run 08_release_rebuild the placement blockage covered the square alone, and o
 in the 2 um margin. Its met1 wire gave one short and one spacing marker against the routing
 obstruction at (305.3, 1908.3) um. The placement blockage now covers the margin too, and the rows
 beside the keep-out start at least 1 um east of the margin, so that no cell or tap stands in it.
-The routing check of run 09_closure_rebuild at the keep-out is (run 09, to be filled).
+The routing check of run 09_closure_rebuild found no violation, and no met1 to met4 wire inside the keep-out.
 
 The abstract leaves the square open on every layer below met5 and obstructs the rest of the
 outline on those layers, the 2 um margin included (section 10). It has no met5 obstruction, and
@@ -136,7 +137,7 @@ The results are given in the following table.
 =====================================  ===========================  ===========================  =======
 Analysis                               VDD                          VSS                          Run
 =====================================  ===========================  ===========================  =======
-Fed at both ends of every strap        to be filled from run 09     to be filled from run 09     09
+Fed at both ends of every strap        0.440% (7.93 mV)             0.452% (8.13 mV)             09
 Every strap held at the supply over    1.04 mV (0.058%)             1.12 mV (0.062%)             08
 its whole length
 =====================================  ===========================  ===========================  =======
@@ -446,9 +447,9 @@ in the following table.
 ============================================  ==============================
 Check                                         Run 09
 ============================================  ==============================
-``make views``, every view present and        (run 09, to be filled)
+``make views``, every view present and        pass, run 09          
 checked
-``make views-bad``, the check fails on the    (run 09, to be filled)
+``make views-bad``, the check fails on the    pass, run 09          
 bad set
 ============================================  ==============================
 

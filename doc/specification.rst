@@ -274,15 +274,15 @@ run 09_closure_rebuild.
 =================================  ==============  ======  ========  ======  ========================
 Tree                               Driven by       Pins    Buffers   Levels  Run 09 buffers, levels
 =================================  ==============  ======  ========  ======  ========================
-core free tree                     root gate       2,348   452       5       (run 09, to be filled)
-resampler                          unit gate       1,788   191       4       (run 09, to be filled)
-phase chain pipeline               unit gate       1,624   194       4       (run 09, to be filled)
-phase chain delay line             unit gate         372    39       3       (run 09, to be filled)
-line fit                           unit gate         505    62       3       (run 09, to be filled)
-averager                           unit gate         123    22       2       (run 09, to be filled)
-host                               host root gate    709    71       3       (run 09, to be filled)
-ADC                                ADC mux           498    43       3       (run 09, to be filled)
-aon                                aon mux            30     5       2       (run 09, to be filled)
+core free tree                     root gate       2,348   452       5       438, 4                
+resampler                          unit gate       1,788   191       4       192, 3                
+phase chain pipeline               unit gate       1,624   194       4       187, 3                
+phase chain delay line             unit gate         372    39       3       42, 3                 
+line fit                           unit gate         505    62       3       74, 3                 
+averager                           unit gate         123    22       2       29, 3                 
+host                               host root gate    709    71       3       77, 3                 
+ADC                                ADC mux           498    43       3       49, 3                 
+aon                                aon mux            30     5       2       4, 2                  
 =================================  ==============  ======  ========  ======  ========================
 
 In run 08_release_rebuild the core balance added ten delay cells and the host balance two. In
@@ -323,13 +323,13 @@ its 1.47 ns.
 ==========================  ======================================  ========================
 Stage                       Run 08, routed                          Run 09, routed
 ==========================  ======================================  ========================
-Trunk buffer at the port    0.44 core, 0.40 aon, 0.36 test,         (run 09, to be filled)
+Trunk buffer at the port    0.44 core, 0.40 aon, 0.36 test,         not measured
                             0.20 ADC, 0.21 host
-Root mux                    0.53 core, 0.46 ADC, 0.42 aon,          (run 09, to be filled)
+Root mux                    0.53 core, 0.46 ADC, 0.42 aon,          not measured
                             1.47 host
-Root gate (sdlclkp_4)       0.61 core, 0.88 host                    (run 09, to be filled)
-Unit gate (sdlclkp_4)       0.37 to 0.62                            (run 09, to be filled)
-Tree level, with its wire   0.26 to 0.84, medians 0.31 to 0.52      (run 09, to be filled)
+Root gate (sdlclkp_4)       0.61 core, 0.88 host                    not measured
+Unit gate (sdlclkp_4)       0.37 to 0.62                            not measured
+Tree level, with its wire   0.26 to 0.84, medians 0.31 to 0.52      not measured
                             by level
 ==========================  ======================================  ========================
 
@@ -408,10 +408,10 @@ clock report.
 Figure                               Limit   Run 08, routed  Run 09, clock   Run 09, routed
                                                              stage estimate
 ===================================  ======  ==============  ==============  ========================
-Latest core arrival, func            4.0     4.584           4.451           (run 09, to be filled)
-Latest core arrival, shift           3.5     6.291           not reported    (run 09, to be filled)
-Core mux output to the latest sink   3.0     3.522           not reported    (run 09, to be filled)
-Skew within the core tree            0.6     0.987           not reported    (run 09, to be filled)
+Latest core arrival, func            4.0     4.584           4.451           4.446
+Latest core arrival, shift           3.5     6.291           not reported    4.637
+Core mux output to the latest sink   3.0     3.522           not reported    3.544
+Skew within the core tree            0.6     0.987           not reported    1.073
 ===================================  ======  ==============  ==============  ========================
 
 The misses of run 08_release_rebuild stand open until the routed figures of run 09 replace them.
@@ -570,7 +570,7 @@ covered the square alone, and a buffer in the margin gave one met1 short.
 Rows that reach the square or its margin start again at the first site at least 1 um east of the
 margin. Tap cells are inserted along every row whatever the blockage, so a row through the margin
 would put taps there, and the gap keeps the met1 rails' line ends outside the obstruction too. The
-routing check of run 09_closure_rebuild at the keep-out is (run 09, to be filled).
+routing check of run 09_closure_rebuild found no violation, and no met1 to met4 wire inside the keep-out.
 
 9.3 Macros
 ----------
