@@ -41,3 +41,5 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 09_closure_rebuild,route,make signoff from a clean clone at 8e12664,shift,14.225,0.000,0,-0.093,0,0,,,36 hold endpoints at host stream outputs
 09_closure_rebuild,signoff,make signoff from a clean clone at 8e12664,func,0.542,,0,0.063,0,0,740282,105157,
 09_closure_rebuild,signoff,make signoff from a clean clone at 8e12664,shift,14.153,,0,-0.185,0,0,740282,105157,34 output hold endpoints and 3 register hold endpoints at worst corner
+10_release,signoff,make signoff on the release commit 5bf0979,func,0.542,,0,0.063,0,0,740282,105157,SIGNOFF OPEN; equal to run 09
+10_release,signoff,make signoff on the release commit 5bf0979,shift,14.153,,0,-0.185,0,0,740282,105157,SIGNOFF OPEN; equal to run 09

@@ -8,7 +8,7 @@ The picture shows met3 and met4 of the routed database of run 09_closure_rebuild
 
 ## Status
 
-The design is not signed off. `make signoff` rebuilt every result from a clean checkout at commit 8e12664 and ran `signoff run signoff/cpa.toml` on the routed GDS in both modes at all corners (run 09_closure_rebuild). Of its checks 25 passed. DRC found no marker, LVS matched, no net breaks an antenna rule, the router's checker found no violation and no pin misses an electrical limit. The one real miss of the command is hold in shift mode: the host stream outputs miss by up to 0.185 ns at 34 of 48 output endpoints, and one crossing from the ADC FIFO to the averager by 0.023 ns at ff. The project's clock report misses on the core tree alone. Each miss stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Freeze).
+The design is not signed off. `make signoff` rebuilt every result from a clean checkout at commit 8e12664 and ran `signoff run signoff/cpa.toml` on the routed GDS in both modes at all corners (run 09_closure_rebuild). Of its checks 25 passed. DRC found no marker, LVS matched, no net breaks an antenna rule, the router's checker found no violation and no pin misses an electrical limit. The one real miss of the command is hold in shift mode: the host stream outputs miss by up to 0.185 ns at 34 of 48 output endpoints, and one crossing from the ADC FIFO to the averager by 0.023 ns at ff. The project's clock report misses on the core tree alone. Each miss stands in `signoff/pending` with its figure and cause, and the same run on the release commit gave `SIGNOFF OPEN` with every figure unchanged (run 10_release). The RTL is frozen (section Freeze).
 
 The following table gives every target of the requirements against its measured figure, with the run that gave it. Figures of run 09 come from commit 8e12664, whose flow the later commits leave unchanged.
 
@@ -23,7 +23,7 @@ The following table gives every target of the requirements against its measured 
 | Layers | signals met1 to met4 | no net above met4 | yes | run 09 |
 | Setup at ss, both modes | 0 | 0.542 ns (func), 14.153 ns (shift) | yes | run 09 |
 | Hold at ss, tt and ff | 0 | func 0.063 ns (ff); shift -0.185 ns (outputs, ss), -0.023 ns (registers, ff) | no | run 09 |
-| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met | yes | run 09, `make reset-report` |
+| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met, worst removal 0.134 ns (ff) | yes | run 10, runs/10_recovery_removal.txt |
 | Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.09 to 2.38 ns ss, 0.84 to 1.00 ns ff, 0.271 ns | yes | run 09, clock-tree stage |
 | Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 4.446 ns (func), 4.637 ns (shift); others 1.34 to 3.06 ns | no (clk_core) | run 09, `make clock-report` |
 | Core tree from the root mux (architecture) | 3.0 ns | 3.544 ns | no | same |
