@@ -22,7 +22,7 @@ MACRO_VIEWS := $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef $(BUILD)/macros/$(
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all synth floorplan pdn place cts global-route route final eco eco-repair layout-picture clock-report clock-report-bad early signoff \
+.PHONY: all synth floorplan pdn place cts global-route route final eco layout-picture clock-report clock-report-bad early signoff \
         check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
 
@@ -63,6 +63,10 @@ $(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig FORCE
 	$(call signature)
+$(LAYOUT_DIR)/eco_names.sig: $(LAYOUT_DIR)/final.sig flow/eco_names.tcl FORCE
+	$(call signature)
+$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl FORCE
+	$(call signature,$(ECO_MODE))
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -197,12 +201,14 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/final.lyt
 	@! grep -i "warning.*lef\|no such" $(LAYOUT_DIR)/logs/$*_gds.log
 
 # The routed database's last fixes: net names that a SPEF reader takes for
-# pins, then, in a second step, rail orientation of hand-placed cells, hold,
-# slew and antennas. The second step stops with DRT-1231 on the reset pins
-# of untouched cells once their nets are routed again, so it is not in the
-# signed chain.
-$(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl
-	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco.tcl,FLOW_STEP=names)
+# pins; then hold, slew and the rail orientation of hand-placed cells,
+# repaired on the extraction in one session, and the changed nets routed
+# in another. The router names pins without access points (DRT-1231) only
+# in its log, which is complete once its session ends, so a route that
+# stops on them runs once more with the wires of those cells' nets
+# released (flow/eco.tcl).
+$(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/eco_names.sig $(LAYOUT_DIR)/final.odb
+	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco_names.tcl)
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	@cat $(LAYOUT_DIR)/eco_names_slack_func.txt $(LAYOUT_DIR)/eco_names_slack_shift.txt
@@ -212,22 +218,35 @@ $(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl
 # the ECO repairs shift mode
 ECO_MODE ?= shift
 
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_names.odb
+$(LAYOUT_DIR)/eco_placed.odb: $(LAYOUT_DIR)/eco.sig $(LAYOUT_DIR)/eco_names.odb
 	$(call stage,$(LAYOUT_DIR)/eco_names.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_MODE=$(ECO_MODE) \
 	  FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef)
+
+ECO_ROUTE = FLOW_IN=$(abspath $<) FLOW_OUT=$(abspath $@) FLOW_STEP=route $(OPENROAD) -exit -no_init \
+	  -threads $(THREADS) -log $(LAYOUT_DIR)/logs/eco$(1).log flow/eco.tcl > /dev/null
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_placed.odb
+	rm -f $(LAYOUT_DIR)/eco_release.txt
+	$(ECO_ROUTE) || { \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LAYOUT_DIR)/logs/eco.log \
+	    | sort -u > $(LAYOUT_DIR)/eco_release.txt; \
+	  test -s $(LAYOUT_DIR)/eco_release.txt || { tail -30 $(LAYOUT_DIR)/logs/eco.log; rm -f $@; exit 1; }; \
+	  echo "eco: the router named $$(wc -l < $(LAYOUT_DIR)/eco_release.txt) pins without access; routing again"; \
+	  FLOW_RELEASE=$(abspath $(LAYOUT_DIR))/eco_release.txt $(call ECO_ROUTE,_release) \
+	    || { tail -30 $(LAYOUT_DIR)/logs/eco_release.log; rm -f $@; exit 1; }; }
+	@test -f $@
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco.spef)
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco.spef)
 	@cat $(LAYOUT_DIR)/eco_slack_func.txt $(LAYOUT_DIR)/eco_slack_shift.txt
 
 # The database that the hand-off views, reports and sign-off read
-SIGNED ?= eco_names
+SIGNED ?= eco
 
 cts: $(LAYOUT_DIR)/cts.odb
 global-route: $(LAYOUT_DIR)/global_route.odb
 route: $(LAYOUT_DIR)/final.odb
 final: $(LAYOUT_DIR)/final.gds
 eco: $(LAYOUT_DIR)/$(SIGNED).gds
-eco-repair: $(LAYOUT_DIR)/eco.gds
 
 # Insertion delay and skew per domain tree in each mode, at both corners
 CLOCK_TABLES := $(foreach m,func shift,$(foreach c,ss ff,$(LAYOUT_DIR)/clock_$(m)_$(c).tsv))

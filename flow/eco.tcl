@@ -1,13 +1,10 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Net names, hold and slew repair on the routed database
+# Hold and slew repair on the routed database, and the route of its changes
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] stage_setup.tcl]
-if {$::env(FLOW_STEP) ne "repair"} {
-  read_sdc $project_root/flow/cpa_func.sdc
-}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -16,193 +13,180 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set out_base [file rootname $::env(FLOW_OUT)]
 set out_dir  [file dirname $::env(FLOW_OUT)]
 
-if {$::env(FLOW_STEP) eq "names"} {
+if {$::env(FLOW_STEP) eq "repair"} {
 
   # ----------------------------------------------------------------------------
-  # Net names
+  # Parasitics
   # ----------------------------------------------------------------------------
 
-  # The tree nets carry the names of their buffers, and a SPEF reader then
-  # takes their inner nodes for pins of those cells and drops them. Such
-  # nets are renamed, and the database is written before it is extracted
-  # again, since extraction drops the router's patches.
-  set renamed 0
+  # Repair works on one mode (FLOW_MODE) at both corners, with the SDC read
+  # after the extraction. Port budgets count from the clock arrival at a
+  # reference register that the SDC picks when it is read, and a two-mode
+  # session must read its SDCs before any parasitics: so read, the repair
+  # at global route of run 09 saw the shift-mode output ports met at hold,
+  # which missed by up to 0.18 ns on the extraction.
+  foreach corner {ss ff} {
+    read_spef -reduce -corner $corner $::env(FLOW_SPEF)
+  }
+  read_sdc $project_root/flow/cpa_$::env(FLOW_MODE).sdc
+  remove_fillers
+
+  # ----------------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------------
+
+  # Cells that exist now keep their place, so that only new and resized cells
+  # move. Every net whose cells were added, resized, moved or turned, or
+  # whose pins changed, is routed again.
+  proc cell_state {inst} {
+    set box [$inst getBBox]
+    return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [cell_state $inst] [$inst getPlacementStatus]]
+  }
+  set pins_before {}
   foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename "[$net getName]_net"
-      incr renamed
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
+
+  global_route -start_incremental
+
+  # Cells placed by hand at the die centre and the edges kept the orientation
+  # R0 on rows that are flipped, which shorts their rails to the row's. Each
+  # one takes its row's orientation.
+  set flipped {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set y [[$inst getBBox] yMin]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] != $y || [$box xMin] > [[$inst getBBox] xMin] || [$box xMax] < [[$inst getBBox] xMax]} continue
+      set allowed [expr {[$row getOrient] eq "R0" ? {R0 MY} : {MX R180}}]
+      if {[lsearch $allowed [$inst getOrient]] < 0} {
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$row getOrient]
+        $inst setPlacementStatus $status
+        lappend flipped [$inst getName]
+      }
+      break
     }
   }
-  puts "eco: $renamed nets renamed"
+  puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
+
+  # Hold is repaired with 0.05 ns in hand: the typical corner, which the
+  # session does not load, lies between the two, and the route of the new
+  # wires moves the slack a little
+  repair_design
+  repair_timing -setup -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.05
+  report_worst_slack -max
+  report_worst_slack -min
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  # New and resized cells keep a site from every other cell, so that no
+  # existing pin loses the access points that its routed wires use
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $before $name] state status
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus $status
+    }
+    if {$state ne [cell_state $inst]} {
+      lappend changed $inst
+    }
+  }
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+      dict set nets $name $net
+    }
+  }
+
+  foreach name [dict keys $nets] {
+    set net [dict get $nets $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  global_connect
+
+  # The placed database, with the guides of the touched nets, is what the
+  # route step reads
   write_db $::env(FLOW_OUT)
-  write_def $out_base.def
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_base.spef
   exit
 }
-
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-
-# Repair works on one mode (FLOW_MODE) at both corners, with the SDC read
-# after the extraction. Port budgets count from the clock arrival at a
-# reference register that the SDC picks when it is read, and a two-mode
-# session must read its SDCs before any parasitics: so read, the repair
-# at global route of run 09 saw the shift-mode output ports met at hold,
-# which missed by up to 0.18 ns on the extraction.
-foreach corner {ss ff} {
-  read_spef -reduce -corner $corner $::env(FLOW_SPEF)
-}
-read_sdc $project_root/flow/cpa_$::env(FLOW_MODE).sdc
-remove_fillers
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# Cells that exist now keep their place, so that only new and resized cells
-# move. Every net whose cells were added, resized, moved or turned, or
-# whose pins changed, is routed again.
-proc cell_state {inst} {
-  set box [$inst getBBox]
-  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [cell_state $inst] [$inst getPlacementStatus]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-global_route -start_incremental
-
-# Cells placed by hand at the die centre and the edges kept the orientation
-# R0 on rows that are flipped, which shorts their rails to the row's. Each
-# one takes its row's orientation.
-set flipped {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-  set y [[$inst getBBox] yMin]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] != $y || [$box xMin] > [[$inst getBBox] xMin] || [$box xMax] < [[$inst getBBox] xMax]} continue
-    set allowed [expr {[$row getOrient] eq "R0" ? {R0 MY} : {MX R180}}]
-    if {[lsearch $allowed [$inst getOrient]] < 0} {
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setOrient [$row getOrient]
-      $inst setPlacementStatus $status
-      lappend flipped [$inst getName]
-    }
-    break
-  }
-}
-puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
-
-repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-# New and resized cells keep a site from every other cell, so that no
-# existing pin loses the access points that its routed wires use
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  lassign [dict get $before $name] state status
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus $status
-  }
-  if {$state ne [cell_state $inst]} {
-    lappend changed $inst
-  }
-}
-
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set nets $name $net
-  }
-}
-
-foreach name [dict keys $nets] {
-  set net [dict get $nets $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
-global_route -end_incremental
-global_connect
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 
-# Only the touched nets are routed. A pin that still has no access point
-# stops the router (DRT-1231): the nets of that pin's cell lose their wires
-# and the route runs once more. The router names such pins only in the
-# log. A route that leaves any violation fails the stage.
-set route_log "$out_dir/logs/[file tail $out_base].log"
-
-proc route_eco {report} {
-  global block route_log
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 24 -verbose 1} message]} break
-    if {$attempt > 0 || ![regexp {DRT-1231} $message] || ![file exists $route_log]} {
-      error "eco: detailed route stopped: $message"
+# Only the nets without wires are routed. A pin that has no access point
+# stops the router (DRT-1231), and the router names such pins only in its
+# log, which is complete once the session ends. The Makefile then runs
+# this step once more with those pins in FLOW_RELEASE: every net of each
+# pin's cell loses its wires and is routed from its guides. A route that
+# stops again, or leaves any violation, fails the stage.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
+  set file [open $::env(FLOW_RELEASE)]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  set released 0
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
     }
-    set file [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set released 0
-    set found 0
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} continue
-      incr found
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr released
-        }
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin that the router named"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
       }
     }
-    if {$released == 0} {
-      error "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access\
-        ($found cells found), and no routed net was left to release: $message"
-    }
-    puts "eco: $released nets around pins without access released, routing again"
   }
+  if {$released == 0} {
+    error "eco: the router named [llength $pins] pins without access, and none of their cells has a routed net left to release"
+  }
+  puts "eco: $released nets of [llength $pins] cells with pins without access released"
+}
+
+proc route_eco {report} {
+  detailed_route -output_drc $report -droute_end_iter 24 -verbose 1
   set violations 0
   if {[file exists $report]} {
     set file [open $report]
@@ -216,11 +200,26 @@ proc route_eco {report} {
 
 route_eco $out_dir/eco_drc.rpt
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {10 + 10 * $round}]
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
   route_eco $out_dir/eco_drc.rpt
 }
-check_antennas -report_file $out_dir/eco_antenna.rpt
+if {[check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {
+  error "eco: antenna violations remain ($out_dir/eco_antenna.rpt)"
+}
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -28,8 +28,8 @@ lef  = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/eco_names.odb"
-gds   = "build/flow/eco_names.gds"
+odb   = "build/flow/eco.odb"
+gds   = "build/flow/eco.gds"
 
 [[mode]]
 name = "func"
