@@ -23,6 +23,7 @@ export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: all synth floorplan pdn place cts global-route route final eco layout-picture clock-report clock-report-bad early signoff \
+        check-keepout check-keepout-bad \
         check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
 
@@ -542,7 +543,8 @@ layout-picture: doc/images/cpa_routed.png
 # renews runs/signoff.csv.
 SIGNOFF_BUILDS := eco
 SIGNOFF_STEPS  := views views-bad clock-report clock-report-bad reset-report reset-report-bad scan-shift \
-                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad
+                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad \
+                  check-keepout check-keepout-bad
 SIGNOFF_FLAGS  ?=
 
 signoff:
@@ -580,6 +582,22 @@ check-floorplan-bad: $(BUILD)/place.odb
 	    --placed $(BUILD)/place_pin_moved.def > $(BUILD)/place_pin_moved.txt
 	grep -q "^FAIL pin_sides .*adc_trigger on east" $(BUILD)/place_pin_moved.txt
 
+# No cell and no met1 to met4 wire in the keep-out square of the signed
+# database, which the ECO routes after the detailed route's own check
+KEEPOUT_DB ?= $(LAYOUT_DIR)/$(SIGNED).odb
+
+check-keepout: $(KEEPOUT_DB) scripts/check_keepout.tcl flow/settings.tcl
+	FLOW_IN=$(abspath $(KEEPOUT_DB)) $(OPENROAD) -exit -no_init -threads 1 scripts/check_keepout.tcl \
+	  > $(LAYOUT_DIR)/keepout.txt 2>&1 || true
+	@grep "^keep-out\|^KEEPOUT" $(LAYOUT_DIR)/keepout.txt
+	grep -q "^KEEPOUT PASS" $(LAYOUT_DIR)/keepout.txt
+
+# The check must fail on the same database with a wire added in the square
+check-keepout-bad: $(KEEPOUT_DB) scripts/check_keepout.tcl flow/settings.tcl
+	FLOW_IN=$(abspath $(KEEPOUT_DB)) FLOW_BAD=1 $(OPENROAD) -exit -no_init -threads 1 scripts/check_keepout.tcl \
+	  > $(LAYOUT_DIR)/keepout_bad.txt 2>&1 || true
+	grep -q "^KEEPOUT FAIL 0 cells and 1 nets inside: keepout_probe$$" $(LAYOUT_DIR)/keepout_bad.txt
+
 # Four-state reset check, and the same on a copy with a lost reset, which must fail
 xcheck:
 	scripts/xcheck.sh
@@ -605,6 +623,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-keepout-bad KEEPOUT_DB=$(BUILD)/place.odb
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/place.odb
 	$(MAKE) scan-shift-bad SCAN_DB=$(BUILD)/place.odb
 	$(MAKE) clock-report-bad

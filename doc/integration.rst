@@ -10,10 +10,11 @@ eight SRAM macros, a root for each of its five clocks, a reset synchronizer for 
 own power sequencer, which stops and restarts the core and host clocks on request. A square at its
 north-west corner stays free for the SoC's process and temperature monitor. The SoC supplies the
 clocks, resets, supply trunks and power-manager handshake given below, and it may rely on the
-boundary figures in the tables. Each figure names the run that produced it. Run
-09_closure_rebuild is the latest rebuild from a clean checkout, and it did not sign off: shift-mode
-hold misses at the host stream outputs, and the core clock tree misses its insertion and skew
-limits. Figures of run 08_release_rebuild are kept where no later one exists, and say so.
+boundary figures in the tables. Each figure names the run that produced it. Run 11_eco_closure
+signed the block off (``SIGNOFF PASS``) on the placement, clock trees and routes of run
+09_closure_rebuild, the latest rebuild from a clean checkout, after an ECO that repaired shift-mode
+hold at the host stream outputs. The core clock tree still misses its insertion and skew limits.
+Figures of runs 09 and 08_release_rebuild are kept where no later one exists, and say so.
 
 2. Outline and keep-out
 =======================
@@ -55,7 +56,9 @@ In run 08_release_rebuild the placement blockage covered the square alone, and o
 in the 2 um margin. Its met1 wire gave one short and one spacing marker against the routing
 obstruction at (305.3, 1908.3) um. The placement blockage now covers the margin too, and the rows
 beside the keep-out start at least 1 um east of the margin, so that no cell or tap stands in it.
-The routing check of run 09_closure_rebuild found no violation, and no met1 to met4 wire inside the keep-out.
+The routing check of run 09_closure_rebuild found no violation, and no met1 to met4 wire inside the
+keep-out. On the signed database of run 11_eco_closure, after the ECO's route, ``make
+check-keepout`` found no cell and no met1 to met4 wire inside the square.
 
 The abstract leaves the square open on every layer below met5 and obstructs the rest of the
 outline on those layers, the 2 um margin included (section 10). It has no met5 obstruction, and
@@ -250,17 +253,18 @@ reset ports act directly on their flops and they are timed to ``clk_test``.
 ----------------
 
 Recovery and removal are checked at every asynchronous reset pin, 5,463 in all, in both modes at
-both corners. The worst slacks of run 08_release_rebuild are given in the following table. In func
-the two stages of nine reset synchronizers (18 pins) have no removal check, because the constraints
-set no hold check from the reset ports, which deassert through these stages.
+both corners. The worst slacks of run 11_eco_closure, over every domain, are given in the following
+table (``make reset-report``, runs/11_recovery_removal.txt by domain). In func the two stages of
+nine reset synchronizers (18 pins) have no removal check, because the constraints set no hold check
+from the reset ports, which deassert through these stages.
 
 =====  ======  ==============  =============  ========
 Mode   Corner  Recovery (ns)   Removal (ns)   Failing
 =====  ======  ==============  =============  ========
-func   ss      1.739           0.469          0
-func   ff      8.204           0.164          0
-shift  ss      15.006          6.059          0
-shift  ff      22.615          2.690          0
+func   ss      4.436           0.344          0
+func   ff      9.067           0.134          0
+shift  ss      17.286          3.811          0
+shift  ff      23.294          2.013          0
 =====  ======  ==============  =============  ========
 
 7. Stop and restart
@@ -343,7 +347,8 @@ Scan port     Domain       Chains  Flops per chain
 ==================
 
 ``make views`` writes the views of the following table into ``build/flow/views/`` from the signed
-database, which is the routed database after the renaming step of the ECO stage, and then checks
+database, which is the routed database after the ECO stage (net renaming, then the shift-mode
+hold repair and the route of its changes), and then checks
 them with ``scripts/check_views.py``. The views other than the GDS are written in openroad
 sessions that each load one corner, because with several corners in one session a gated clock can
 take the slow corner's latency at the fast corner too, which hides hold and removal misses there.
@@ -445,11 +450,11 @@ the exception without a reason and the obstructed keep-out. The results of both 
 in the following table.
 
 ============================================  ==============================
-Check                                         Run 09
+Check                                         Result
 ============================================  ==============================
-``make views``, every view present and        pass, run 09          
+``make views``, every view present and        pass, run 11
 checked
-``make views-bad``, the check fails on the    pass, run 09          
+``make views-bad``, the check fails on the    pass, run 11
 bad set
 ============================================  ==============================
 
