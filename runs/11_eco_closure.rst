@@ -94,7 +94,7 @@ check and the whole ``signoff run`` ran on ``eco.odb`` and ``eco.gds``, in
     SIGNOFF PASS cpa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ``make signoff`` exits 1, because the project's clock report still fails on
-the core tree (section 5). The worst slack of each mode and corner is given
+the core tree (section 6). The worst slack of each mode and corner is given
 in the following table, in ns.
 
 =====  ==============  ======  =====================================
@@ -133,7 +133,19 @@ holds them. The hold figure moved from -0.185 ns to 0.059 ns, cell area by
 0.07%, and power and wire length by less than 0.1%. The exceptions and
 their covered endpoints (26 and 874) did not move.
 
-5. Reports
+5. Release run
+--------------
+
+``signoff run signoff/cpa.toml -j 8 --release`` then ran in the same clone,
+on the same files, with the figures that ``--record`` had written, and
+its own ``--out``. It ended::
+
+    SIGNOFF PASS cpa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check, which the run with ``--record`` cannot judge, passed
+with 18 items, and the mutant bars passed without the extra bench.
+
+6. Reports
 ----------
 
 The recovery and removal report (``runs/11_recovery_removal.txt``, ``RESET
@@ -143,6 +155,14 @@ still 0.134 ns at ff in func (core). The stop and restart report
 as in run 10, now on ``eco.spef``. Scan shift, the four-state check, the
 floorplan check and the views check passed, and each ``-bad`` target failed
 as it must.
+
+The keep-out check of the signed database (``make check-keepout``, added
+with commit 988a1a9 and run on that commit in the same clone) gave::
+
+    KEEPOUT PASS no cell and no wire on met1 met2 met3 met4 inside, 99016 routed nets read
+
+Its failing variant, with a met2 wire added in the square, reported that
+wire, as it must.
 
 The clock report is unchanged, since the ECO touched no clock net::
 
@@ -154,7 +174,7 @@ Every other tree passes in both modes (host 2.371 ns, ADC 1.739 ns, aon
 1.338 ns in func at ss; 2.870 to 3.059 ns in shift). The core tree's three
 rows stay in ``signoff/pending`` after the attempts of runs 06, 08 and 09.
 
-6. Not checked
+7. Not checked
 --------------
 
 The SRAM views are typical only, so every timing figure through a macro is an

@@ -46,3 +46,4 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 11_eco_closure,eco,ECO with the flow of 6d4f03c on run 10's routed database,shift,14.225,,0,0.045,0,0,,,54 hold buffers; route stopped on 2 pins without access and passed with their 12 nets released; stage report on eco.spef
 11_eco_closure,signoff,make signoff on a clean clone of 6d4f03c,func,0.542,,0,0.063,0,0,740823,105211,SIGNOFF PASS (29 passed)
 11_eco_closure,signoff,make signoff on a clean clone of 6d4f03c,shift,14.153,,0,0.059,0,0,740823,105211,SIGNOFF PASS; clock report fails on clk_core only
+11_eco_closure,release,signoff run --release on the files of 6d4f03c,-,0.542,,0,0.059,0,0,740823,105211,SIGNOFF PASS (30 passed); record check passed
