@@ -536,16 +536,20 @@ layout-picture: doc/images/cpa_routed.png
 # ------------------------------------------------------------------------------
 
 # Every result from a clean checkout to the GDS and the views, then the
-# project's own scripts and the command's whole run. If the signed
+# project's own scripts beside the command's whole run. If the signed
 # database fails to build, the target stops, so that no later step builds
 # that stage again into the same folder. A failing view or check is
 # recorded, the others still run, and the target fails at the end. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# renews runs/signoff.csv. The command and the scripts read only the
+# signed database, so they run side by side, with SIGNOFF_JOBS and
+# STEP_THREADS threads.
 SIGNOFF_BUILDS := eco
 SIGNOFF_STEPS  := views views-bad clock-report clock-report-bad reset-report reset-report-bad scan-shift \
                   scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad \
                   check-keepout check-keepout-bad
 SIGNOFF_FLAGS  ?=
+SIGNOFF_JOBS   ?= $(THREADS)
+STEP_THREADS   ?= $(THREADS)
 
 signoff:
 	@mkdir -p $(LOGS)
@@ -554,12 +558,14 @@ signoff:
 	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; exit 1; fi; \
 	done
 	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(LOGS)/signoff_run.log 2>&1 & \
+	run=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then echo "PASS $$step"; \
+	  if $(MAKE) --no-print-directory THREADS=$(STEP_THREADS) $$step > $(LOGS)/signoff_$$step.log 2>&1; then \
+	    echo "PASS $$step"; \
 	  else echo "FAIL $$step (see $(LOGS)/signoff_$$step.log)"; status=1; fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(LOGS)/signoff_run.log 2>&1 \
-	  || status=1; \
+	wait $$run || status=1; \
 	tail -1 $(LOGS)/signoff_run.log; \
 	exit $$status
 

@@ -394,6 +394,12 @@ foreach inst $test_buffers {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $old_net
 }
+# The port's driver sees every trunk buffer's input, so the ADC and aon
+# trunks, which have time to spare in shift mode, take clkbuf_16 and
+# clkbuf_8 (7 and 4 fF against 13 fF). That saves about 0.05 ns ahead of
+# the core mux.
+set test_trunk_cells [dict create u_core_mux $trunk_cell u_host_mux $trunk_cell \
+  u_adc_mux sky130_fd_sc_hd__clkbuf_16 u_aon_mux sky130_fd_sc_hd__clkbuf_8]
 set source [[$block findBTerm clk_test] getBBox]
 set test_x [micron [expr {([$source xMin] + [$source xMax]) / 2}]]
 set test_y [micron [expr {([$source yMin] + [$source yMax]) / 2}]]
@@ -401,7 +407,7 @@ foreach iterm $test_loads {
   $iterm connect $test_net
   set unit [regsub {[./]u_cell$} [[$iterm getInst] getName] {}]
   insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-    -buffer_cell $trunk_cell -location [list $test_x $test_y] \
+    -buffer_cell [dict get $test_trunk_cells $unit] -location [list $test_x $test_y] \
     -buffer_name clk_test_trunk_$unit -net_name clk_test_trunk_${unit}_net
 }
 puts "cts: clk_test drives [llength $test_loads] trunks, [llength $test_buffers] old buffers removed"
@@ -410,19 +416,14 @@ puts "cts: clk_test drives [llength $test_loads] trunks, [llength $test_buffers]
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Every tree is built by the same bisection, with buf_16 at every level.
-# At the slow corner such a buffer costs about 0.27 ns before its load and
-# about 1 ns more for each pF, and a clock gate's sdlclkp_4 costs 0.44 ns
-# at 20 fF but 1.0 ns at 0.2 pF. Each gate therefore drives one root buffer
-# placed beside it, and has a level below it even where its unit is small,
-# since from the die centre it cannot drive a distant unit's leaves
-# within the slew limit. Upper levels branch eightfold. Leaves are split until
-# their pins plus a tenth of their span stay within 24, which holds the
-# sinks' slew at typical. The free tree has one level more than the gated
-# trees, in place of the unit gate, so that every core sink sees four
-# buffers or a gate and three buffers below the root gate.
+# The host, ADC and aon trees are built by bisection, with buf_16 at
+# every level. At the slow corner such a buffer costs about 0.27 ns before
+# its load and about 1 ns more for each pF, and a clock gate's sdlclkp_4
+# costs 0.44 ns at 20 fF but 1.0 ns at 0.2 pF. Each gate or mux therefore
+# drives one root buffer placed beside it. Upper levels branch eightfold.
+# Leaves are split until their pins plus a tenth of their span stay within
+# 24, which holds the sinks' slew at typical.
 set clock_cell sky130_fd_sc_hd__buf_16
-set free_leaf  12
 set gated_leaf 48
 set clock_plan {3 3 2}
 set clock_pull 0.5
@@ -436,34 +437,196 @@ proc root_beside_driver {root} {
   $root setLocation [expr {[$box xMax] + round(1.38 * $dbu)}] [$box yMin]
 }
 
+# ------------------------------------------------------------------------------
+# Core clock tree
+# ------------------------------------------------------------------------------
+
+# Every core sink sees a root gate copy, two distribution levels and one
+# leaf driver below the root mux. A leaf driver is a buffer on ungated
+# sinks or a copy of a unit clock gate on that unit's sinks, so that the
+# unit gates stand at the leaves instead of adding a stage. Copies of a
+# gate share its enable and test enable nets. The root gate is copied in
+# the same way at the die centre, since one sdlclkp_4 cannot drive every
+# first-level buffer within the budget. The sizes are derived in the
+# specification's core clock budget.
+set core_root_copies  8
+set core_first_count  32
+set core_first_cell   sky130_fd_sc_hd__clkbuf_16
+set core_second_cell  sky130_fd_sc_hd__buf_16
+set core_second_fan   11
+set core_second_span  500.0
+set core_far          800.0
+set core_far_pull     0.4
+set core_leaf_cell    sky130_fd_sc_hd__clkbuf_8
+set core_free_leaf    24
+set core_free_span    300.0
+set core_gated_leaf   10
+set core_gated_span   150.0
+
 set root_gate [find_inst {^u_core_root_gate[./]}]
 set root_box  [$root_gate getBBox]
 set core_net  [[$root_gate findITerm GCLK] getNet]
-set gates     {}
+set mux_net   [[$root_gate findITerm CLK] getNet]
+
+proc group_span {group} {
+  global dbu
+  set xs [lmap entry $group {lindex $entry 0}]
+  set ys [lmap entry $group {lindex $entry 1}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# Halves a group until each part holds at most limit entries within span
+proc split_within {group limit span} {
+  if {[llength $group] <= 1 || ([llength $group] <= $limit && [group_span $group] <= $span)} {
+    return [list $group]
+  }
+  set parts {}
+  foreach half [bisect $group] {
+    if {[llength $half] > 0} {
+      lappend parts {*}[split_within $half $limit $span]
+    }
+  }
+  return $parts
+}
+
+# Halves groups until there are count of them
+proc split_count {entries count} {
+  set groups [list $entries]
+  while {[llength $groups] < $count} {
+    set next {}
+    foreach group $groups {
+      lappend next {*}[lsearch -all -inline -not -exact [bisect $group] {}]
+    }
+    if {[llength $next] == [llength $groups]} break
+    set groups $next
+  }
+  return $groups
+}
+
+proc centroid {entries} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / double([llength $entries]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double([llength $entries]))}]
+  return [list $x $y]
+}
+
+# Connects a driver at the entries' centroid to them, and returns the
+# driver's input as an entry
+proc drive_group {inst input output entries net_name} {
+  global block
+  lassign [centroid $entries] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  [$inst findITerm $output] connect $net
+  foreach entry $entries {
+    [lindex $entry 2] connect $net
+  }
+  return [list $x $y [$inst findITerm $input]]
+}
+
+proc copy_gate {gate name} {
+  global block
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  return $copy
+}
+
+# Sinks by gate: the ungated ones on the root gate's output, and those of
+# every unit gate
+set sink_groups [dict create free {}]
 foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates [$iterm getInst]
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    dict set sink_groups $inst [collect_loads [[$inst findITerm GCLK] getNet] unused]
+  } else {
+    dict lappend sink_groups free $iterm
   }
 }
-set y [expr {[$root_box yMin] - round(5 * 2.72 * $dbu)}]
-foreach gate $gates {
-  $gate setLocation [$root_box xMin] $y
-  $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] disconnect
-  set y [expr {$y + round(2 * 2.72 * $dbu)}]
-}
-puts "cts: [llength $gates] core clock gates beside the root gate"
 
-# Tree roots, one entry per balanced group: the pins ahead of the group
-# and the sinks below it
-set groups {}
-build_tree $core_net $clock_cell $free_leaf core_free_tree $clock_pull $clock_load $clock_plan
-foreach gate $gates {
-  [$gate findITerm CLK] connect $core_net
-  set prefix [string map {/ _ . _} [regsub {[./]u_cell$} [$gate getName] {}]]
-  root_beside_driver [build_tree [[$gate findITerm GCLK] getNet] $clock_cell $gated_leaf ${prefix}_tree \
-    $clock_pull $clock_load $clock_plan 1 2]
+# Leaf drivers
+set leaf_inputs {}
+foreach {key loads} $sink_groups {
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set entries [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+  if {$key eq "free"} {
+    set groups [split_within $entries $core_free_leaf $core_free_span]
+  } else {
+    set groups [split_within $entries $core_gated_leaf $core_gated_span]
+    [$key findITerm CLK] disconnect
+    set old_net [[$key findITerm GCLK] getNet]
+    [$key findITerm GCLK] disconnect
+    odb::dbNet_destroy $old_net
+  }
+  set copies 0
+  foreach group $groups {
+    set index [llength $leaf_inputs]
+    if {$key eq "free"} {
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $core_leaf_cell] core_leaf_$index]
+      lappend leaf_inputs [drive_group $driver A X $group core_leaf_${index}_net]
+    } else {
+      set driver [expr {$copies == 0 ? $key : [copy_gate $key "[$key getName]_copy$copies"]}]
+      lappend leaf_inputs [drive_group $driver CLK GCLK $group core_leaf_${index}_net]
+      incr copies
+    }
+  }
+  puts "cts: core leaves for [expr {$key eq "free" ? "ungated sinks" : [$key getName]}]: [llength $groups], [llength $loads] sinks"
 }
+
+# Distribution levels. Second-level drivers stand at their leaves'
+# centroid, or 40% of the way back to the root gate where that lies more
+# than 800 um from it, which shares a long branch between the two levels.
+# First-level drivers stand beside the root gate.
+lassign [centre_of $root_gate] root_x root_y
+set first_inputs {}
+set second_count 0
+foreach group [split_count $leaf_inputs $core_first_count] {
+  set second_inputs {}
+  foreach part [split_within $group $core_second_fan $core_second_span] {
+    set name core_tree_2_$second_count
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $core_second_cell] $name]
+    lassign [drive_group $driver A X $part ${name}_net] x y input
+    if {abs($x - $root_x) + abs($y - $root_y) > $core_far * $dbu} {
+      set x [expr {round($x + $core_far_pull * ($root_x - $x))}]
+      set y [expr {round($y + $core_far_pull * ($root_y - $y))}]
+      $driver setLocation $x $y
+    }
+    lappend second_inputs [list $x $y $input]
+    incr second_count
+  }
+  set name core_tree_1_[llength $first_inputs]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $core_first_cell] $name]
+  lassign [drive_group $driver A X $second_inputs ${name}_net] x y input
+  $driver setLocation $root_x $root_y
+  lappend first_inputs $input
+}
+
+# Root gate copies in the rows above and below the root gate, each
+# driving an equal share of the first level
+set per_copy [expr {$core_first_count / $core_root_copies}]
+for {set copy 0} {$copy < $core_root_copies} {incr copy} {
+  if {$copy == 0} {
+    set net $core_net
+  } else {
+    set gate [copy_gate $root_gate "[$root_gate getName]_copy$copy"]
+    [$gate findITerm CLK] connect $mux_net
+    set row [expr {(($copy + 1) / 2) * ($copy % 2 ? 2 : -2)}]
+    $gate setLocation [$root_box xMin] [expr {[$root_box yMin] + round($row * 2.72 * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set net [odb::dbNet_create $block core_root_copy_${copy}_net]
+    [$gate findITerm GCLK] connect $net
+  }
+  foreach input [lrange $first_inputs [expr {$copy * $per_copy}] [expr {($copy + 1) * $per_copy - 1}]] {
+    $input connect $net
+  }
+}
+puts "cts: core tree: $core_root_copies root gates, [llength $first_inputs] first-level, $second_count second-level and [llength $leaf_inputs] leaf drivers"
+global_connect
 
 set host_gate [find_inst {^u_host_root_gate[./]}]
 root_beside_driver [build_tree [[$host_gate findITerm GCLK] getNet] $clock_cell $gated_leaf host_tree \
@@ -488,6 +651,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![dict exists $levels {core_tree 3}] || [lindex [dict get $levels {core_tree 3}] 0] < $arrival} {
+    dict set levels {core_tree 3} [list $arrival [get_property $pin slew_max]]
+  }
+}
 foreach key [lsort [dict keys $levels]] {
   puts [format "cts: %s level %d: latest %.3f ns, slew %.3f ns" {*}$key {*}[dict get $levels $key]]
 }
@@ -498,9 +670,11 @@ foreach key [lsort [dict keys $levels]] {
 
 # Within the core and host domains, a group whose latest sink is early is
 # delayed ahead of its root, one cell at a time, towards the latest group
-# as first built. Each cell is chosen below the gap, so that no group
-# overtakes the target. The ungated registers on a mux output, the enable
-# synchronizers of the root gates, are one group.
+# as first built. Each cell is chosen so that no group passes the target by
+# more than 0.1 ns. A core group is the sinks of one leaf driver, and a
+# host group the tree below one load of the host root gate. The ungated
+# registers on a mux output, the enable synchronizers of the root gates,
+# are one group.
 set balance_tolerance 0.25
 
 proc tree_sinks {net} {
@@ -545,6 +719,29 @@ proc domain_groups {mux_net gate_net} {
   return $groups
 }
 
+# Core groups: every leaf driver, and the registers on the mux output
+# together
+proc core_leaf_groups {mux_net} {
+  global block
+  set groups {}
+  set ungated {}
+  foreach iterm [$mux_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend ungated [pin_of $iterm]
+  }
+  if {[llength $ungated] > 0} {
+    lappend groups [list $ungated $ungated]
+  }
+  foreach net [$block getNets] {
+    if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
+    set driver [[$net getFirstOutput] getInst]
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    lappend groups [list [list [pin_of [$driver findITerm $input]]] [tree_sinks $net]]
+  }
+  return $groups
+}
+
 proc group_latency {group} {
   return [tcl::mathfunc::max {*}[lmap pin [lindex $group 1] {get_property $pin arrival_max_rise}]]
 }
@@ -570,9 +767,9 @@ proc balance_domain {name groups} {
     foreach group $groups latency $latencies flag $touched {
       set gap [expr {$target - $latency}]
       set cell ""
-      if {$gap > 0.9} {
+      if {$gap > 1.0} {
         set cell sky130_fd_sc_hd__clkdlybuf4s50_2
-      } elseif {$gap > 0.5} {
+      } elseif {$gap > 0.65} {
         set cell sky130_fd_sc_hd__clkdlybuf4s25_2
       } elseif {$gap > $balance_tolerance} {
         set cell sky130_fd_sc_hd__clkbuf_2
@@ -602,7 +799,9 @@ proc balance_domain {name groups} {
 
 set core_mux [find_inst {^u_core_mux[./]}]
 set host_mux [find_inst {^u_host_mux[./]}]
-balance_domain core [domain_groups [[$core_mux findITerm X] getNet] $core_net]
+set balance_tolerance 0.2
+balance_domain core [core_leaf_groups [[$core_mux findITerm X] getNet]]
+set balance_tolerance 0.25
 balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate findITerm GCLK] getNet]]
 
 # ------------------------------------------------------------------------------
