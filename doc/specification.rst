@@ -222,201 +222,162 @@ the east edge beside theirs. The aon mux is left to the placer, which put it 0.8
 port in run 08_release_rebuild. The registers clocked straight from the core or host mux, which are
 the root gates' enable synchronizers, are moved beside that mux.
 
-Five unit clock gates (phase chain pipeline, phase chain delay line, resampler, line fit and
-averager) stand in a column beside the core root gate. Each unit gate drives one root buffer placed
-beside it, and that buffer drives the unit's tree. The host root gate, the ADC mux and the aon mux
-each drive one root buffer beside them in the same way. A gate is loaded with a single buffer
-because an ``sdlclkp_4`` slows by 0.57 ns between 20 fF and 0.2 pF (section 5.2). Every gated tree
-keeps at least one level below its root buffer, even for a small unit, since a buffer at the die
-centre cannot drive a distant unit's leaves within the slew limit. In the first clock-tree stage of
-run 09_closure_rebuild, the phase chain delay line's root buffer drove its leaves at 1.97 ns of
-slew. The free tree drives the ungated core sinks through a root buffer of its own on the root
-gate's output.
+The core root gate and seven copies of it stand in the rows above and below ``u_core_root_gate``
+at the die centre, all on the core mux output and all sharing the root gate's enable and test
+enable. Each of the eight drives four first-level buffers (``clkbuf_16``) placed beside it. A first-level buffer drives
+one branch to its second-level buffers (``buf_16``), and each second-level buffer drives up to 11
+leaf drivers within a span of 500 um. A leaf driver is a ``clkbuf_8`` on at most 24 ungated sinks
+within 300 um, or a copy of a unit clock gate on at most 10 of that unit's sinks within 150 um.
+The five unit gates (phase chain pipeline, phase chain delay line, resampler, line fit and
+averager) are thereby copied to their leaf groups, so that a gate takes the place of a leaf buffer
+instead of adding a stage. Every copy keeps the gate's enable and test enable nets. Every core sink,
+macro clock pins included, therefore sees the root mux, a root gate copy, two buffers and a leaf
+driver. The groups come from recursive bisection of the pins. Leaf drivers and second-level buffers
+stand at the centroid of their loads, except that a second-level buffer more than 800 um from the
+root gate is moved 40% of the way back towards it, which shares the long branch to the die's
+corners between the two levels. The sizes follow from the budget of section 5.2.
 
-Every tree is built by recursive bisection of its pins, with ``buf_16`` at every level. Each
-buffer is placed at the centroid of its loads, and every buffer above the leaves is then moved
-halfway towards its driver, so that a long branch is shared between two stages. The first two
-levels branch eightfold and every later level fourfold. The number of levels follows from a
-nominal leaf of 12 pins in the free tree and 48 pins in every other tree. The groups of the last
-level are then split until each leaf's pins plus a tenth of its half perimeter in microns are at
-most 24, which holds the sinks' slew at the typical corner, and the level above drives the extra
-leaves. The free tree has one level more than a gated tree, in place of the unit gate, so every
-core sink sees four stages below the root gate: four buffers, or a unit gate and three buffers.
-The roots and nominal leaves are given in the following table.
+The host tree and the ADC and aon trees are built by recursive bisection, with ``buf_16`` at every
+level. The host root gate, the ADC mux and the aon mux each drive one root buffer placed beside
+them, because an ``sdlclkp_4`` slows by 0.57 ns between 20 fF and 0.2 pF (section 5.2). Each
+buffer is placed at the centroid of its loads and every buffer above the leaves is then moved
+halfway towards its driver. The first two levels branch eightfold and every later level fourfold,
+with a nominal leaf of 48 pins, split until each leaf's pins plus a tenth of its half perimeter in
+microns are at most 24, which holds the sinks' slew at the typical corner.
 
-====================  ===============  ============================================  =========
-Tree                  Driven by        Root buffer                                   Leaf
-====================  ===============  ============================================  =========
-core free tree        root gate        at its loads' centroid, moved halfway         12 pins
-                                       towards the root gate
-unit trees (five)     unit gate        beside the gate                               48 pins
-host                  host root gate   beside the gate                               48 pins
-ADC                   ADC mux          beside the mux                                48 pins
-aon                   aon mux          beside the mux                                48 pins
-====================  ===============  ============================================  =========
-
-Within the core and host domains the trees are then balanced. The groups are the tree below each
-load of the root gate and, as one group, the registers on the mux output. A group whose latest
-sink is more than 0.25 ns earlier than the latest group as first built gets delay cells ahead of
-its root, one at a time, each shorter than the remaining gap (``clkdlybuf4s50_2``,
-``clkdlybuf4s25_2`` or ``clkbuf_2``).
+The core tree is then balanced per leaf group, and the host tree per load of its root gate. A group
+whose latest sink is early by more than 0.2 ns (core) or 0.25 ns (host) gets delay cells ahead of
+its leaf driver or root, one at a time (``clkdlybuf4s50_2`` for a gap above 1.0 ns,
+``clkdlybuf4s25_2`` above 0.65 ns, else ``clkbuf_2``). The registers on a mux output, which are
+the root gates' enable synchronizers, are one more group.
 
 In shift mode every port is timed to ``clk_test`` from the mean arrival at its registers, and the
 registers on port paths must lie within 1.2 ns of that mean, so the four trees must arrive close
 together. The test input of a root mux is delayed, one cell at a time, until its tree's mean shift
 arrival is within 0.8 ns of the latest tree's, and no further, since more delay would only
-lengthen the shift-mode insertion.
+lengthen the shift-mode insertion. The port's driver sees the input of every test trunk buffer, so
+the ADC and aon trunks take ``clkbuf_16`` and ``clkbuf_8``, whose inputs are 7 and 4 fF against
+the 13 fF of ``buf_16``.
 
-The trees of run 08_release_rebuild were built with ``clkbuf_16``, four branches at every level
-and a free leaf of 12 pins. They are given in the following table, with a column for the trees of
-run 09_closure_rebuild.
+The trees of run 12_core_tree are given in the following table.
 
-=================================  ==============  ======  ========  ======  ========================
-Tree                               Driven by       Pins    Buffers   Levels  Run 09 buffers, levels
-=================================  ==============  ======  ========  ======  ========================
-core free tree                     root gate       2,348   452       5       438, 4                
-resampler                          unit gate       1,788   191       4       192, 3                
-phase chain pipeline               unit gate       1,624   194       4       187, 3                
-phase chain delay line             unit gate         372    39       3       42, 3                 
-line fit                           unit gate         505    62       3       74, 3                 
-averager                           unit gate         123    22       2       29, 3                 
-host                               host root gate    709    71       3       77, 3                 
-ADC                                ADC mux           498    43       3       49, 3                 
-aon                                aon mux            30     5       2       4, 2                  
-=================================  ==============  ======  ========  ======  ========================
-
-In run 08_release_rebuild the core balance added ten delay cells and the host balance two. In
-shift mode the test input of every other mux was delayed to the core tree, with three delay cells
-ahead of the ADC mux, one ahead of the host mux and five ahead of the aon mux.
+=================  ================  ======  ==================================================
+Tree               Driven by         Pins    Drivers by level
+=================  ================  ======  ==================================================
+core               core mux          6,760   8 root gates, 32 first-level, 155 second-level,
+                                             911 leaf (227 buffers and 684 unit gates)
+host               host root gate    709     77 buffers in 3 levels
+ADC                ADC mux           498     49 buffers in 3 levels
+aon                aon mux           30      4 buffers in 2 levels
+=================  ================  ======  ==================================================
 
 5.2 Core clock budget
 ---------------------
 
 The specification limits the insertion delay to 4.0 ns on clk_core and 3.5 ns on every other
 clock at the slow corner, and the skew within each tree to 0.6 ns. In shift mode ``clk_test``
-reaches every core sink through the core mux, the root gate and the core tree, so its 3.5 ns binds
-the core tree and the 4.0 ns of clk_core cannot be used. The plan budgeted 3.0 ns from the core
-mux to every sink, macro clock pins included.
+reaches every core sink through the core mux, a root gate copy and the core tree, so its 3.5 ns
+binds the core tree and the 4.0 ns of clk_core cannot be used. The plan budgeted 3.0 ns from the
+core mux to every sink, macro clock pins included.
 
-The delays of the tree's cells at the slow corner, from the kit's ss Liberty at 0.3 ns of input
-slew and a rising output, are given in the following table in ns. ``buf_16`` is about 0.06 ns
-faster than ``clkbuf_16`` at every load that a trunk or level sees, and ``mux2_8`` 0.05 ns faster
-than ``mux2_4`` at 20 fF, so the flow uses the first of each pair. A clock gate slows far more with
-load than a buffer, which is why each gate drives one buffer beside it.
+The core sinks of the placed database are given in the following table, with the span that holds
+the middle 80% of each group's pins. Of all core sinks, 95% lie between x = 500 and 2,500 um and
+y = 500 and 1,500 um. The rest, among them the 16 SRAM clock pins, lie along the die's edges, up to
+2,360 um from the root gate at (1,530, 1,015) um.
 
-===============  ==========================================  ==========  ==========
-Cell             Use                                         20 fF       0.2 pF
-===============  ==========================================  ==========  ==========
-buf_16           trunk buffer, every tree level              0.27        0.46
-clkbuf_16        trunk buffer and tree level of run 08       0.32        0.53
-mux2_8           root mux                                    0.39        0.74
-mux2_4           root mux of run 08                          0.44        1.02
-sdlclkp_4        root gate, unit gate                        0.44        1.01
-===============  ==========================================  ==========  ==========
+==============================  ======  ===================  ===================  ============
+Group                           Sinks   x, middle 80% (um)   y, middle 80% (um)   Leaf groups
+==============================  ======  ===================  ===================  ============
+Ungated, SRAM clock pins        2,348   1,031 to 2,472       627 to 1,223         227
+included
+Resampler gate                  1,788   1,144 to 2,062       670 to 1,174         261
+Phase chain pipeline gate       1,624   767 to 1,838         1,098 to 1,418       264
+Phase chain delay line gate     372     549 to 1,155         1,187 to 1,476       64
+Line fit gate                   505     1,669 to 2,244       643 to 831           68
+Averager gate                   123     827 to 1,014         505 to 1,511         27
+==============================  ======  ===================  ===================  ============
 
-The stage delays measured on the routed database at the slow corner, with 5% late derate, are
-given in the following table in ns. Run 08_release_rebuild used ``clkbuf_16`` for its trunks and
-levels and ``mux2_4`` for its root muxes, and run 09_closure_rebuild uses ``buf_16`` and
-``mux2_8``. The host mux drove the root gate's enable synchronizers 1.4 mm away in run 08, hence
-its 1.47 ns.
+The cells' delays at the slow corner, from the kit's ss Liberty at 0.3 ns of input slew and a
+rising output, are given in the following table in ns. A clock gate slows far more with load than
+a buffer, so a gate copy drives at most 10 sinks, and the first level, whose input is the root
+gate copy's load, takes ``clkbuf_16`` for its 7 fF input.
 
-==========================  ======================================  ========================
-Stage                       Run 08, routed                          Run 09, routed
-==========================  ======================================  ========================
-Trunk buffer at the port    0.44 core, 0.40 aon, 0.36 test,         not measured
-                            0.20 ADC, 0.21 host
-Root mux                    0.53 core, 0.46 ADC, 0.42 aon,          not measured
-                            1.47 host
-Root gate (sdlclkp_4)       0.61 core, 0.88 host                    not measured
-Unit gate (sdlclkp_4)       0.37 to 0.62                            not measured
-Tree level, with its wire   0.26 to 0.84, medians 0.31 to 0.52      not measured
-                            by level
-==========================  ======================================  ========================
+===============  ==============================================  ==========  ==========
+Cell             Use                                             20 fF       0.2 pF
+===============  ==============================================  ==========  ==========
+buf_16           trunk buffer, second level, host and ADC trees  0.27        0.46
+clkbuf_16        first level                                     0.32        0.53
+mux2_8           root mux                                        0.39        0.74
+sdlclkp_4        root gate copy, unit gate copy                  0.44        1.01
+===============  ==============================================  ==========  ==========
 
-The allowance per stage follows from the binding 3.5 ns. The trunk from the south edge and the
-mux take about 1.0 ns together, so 2.5 ns remain from the mux output to every sink, within the
-plan's 3.0 ns. A root gate and a unit gate take about 1.1 ns of that, which leaves 1.4 ns for
-three buffer levels at no more than about 0.47 ns each. The free tree has no unit gate, so it gets
-one more level in its place. The allowance and the path to the latest core sink of run
-08_release_rebuild are given in the following table, in ns.
+Each stage's delay and output slew follow from the same tables at the stage's load and input
+slew, with the 5% late derate, in the following table. Wire is taken at 0.215 fF per um (met3) and
+lumped with the pins, so the resistive delay of the long branches, a few tens of ps, is left out.
+The far branch reaches a corner SRAM through a first-level branch of 1,200 um with five
+second-level buffers and a second-level branch of 1,100 um. The near branch serves ungated sinks
+next to the root gate.
 
-=======================================  ==========  ============  ============
-Stage                                    Allowance   Run 08 func   Run 08 shift
-=======================================  ==========  ============  ============
-Port to the root mux's input             0.50        0.53          2.02
-Root mux                                 0.50        0.53          0.75
-Root gate                                0.55        0.61          0.61
-Unit gate, or the free tree's first      0.55        0.58          0.58
-level
-Three buffer levels below                1.40        2.33 (four)   2.33 (four)
-Total from the port                      3.50        4.58          6.29
-From the root mux's output               2.50        3.52          3.52
-=======================================  ==========  ============  ============
+=======================  ===========  ================  =========  ==========  ============  ============
+Stage                    Cell         Load, pins and    Slew in    Slew out    Delay (ns)    Sum (ns)
+                                      wire (fF)         (ns)       (ns)
+=======================  ===========  ================  =========  ==========  ============  ============
+clk_test port driver     buf_4        42 (4 trunks)     0          0.20        0.15          0.15
+Test trunk to the mux    buf_16       229 (1,040 um)    0.20       0.37        0.48          0.63
+Root mux, test input     mux2_8       45 (8 copies)     0.37       0.16        0.50          1.13
+Root gate copy           sdlclkp_4    34 (4 buffers)    0.16       0.19        0.46          1.59
+First level, far         clkbuf_16    325               0.19       0.50        0.64          2.23
+Second level, far        buf_16       253               0.50       0.40        0.61          2.84
+Leaf, unit gate copy     sdlclkp_4    66 (10 sinks)     0.40       0.33        0.66          3.49
+=======================  ===========  ================  =========  ==========  ============  ============
 
-In run 08_release_rebuild the free tree had five levels, and ``clk_test`` reached the core mux
-through one trunk with two repair buffers that also fed the other three muxes, which added about
-0.5 ns to every shift-mode tree.
+From the ``clk_core`` pin the port driver sees one trunk buffer (0.06 ns) and the mux takes its
+functional input, so the far branch sums to 3.35 ns against 4.0 ns. From the mux output it takes
+2.36 ns against the plan's 3.0 ns. The near branch (first level 131 fF, second level 151 fF, a
+``clkbuf_8`` leaf on 8 sinks) reaches its sinks 0.67 ns sooner than the far one. That is more
+than the 0.6 ns limit, so every leaf group is balanced against the latest one (section 5.1),
+which lifts the early groups and leaves the latest arrival as built.
 
-The structure of section 5.1 was chosen by trials of the clock-tree stage on the placed database
-of run 08_release_rebuild. The latest arrivals of the trials at the slow corner, with late derate,
-are given in the following table in ns (run 09_closure_rebuild, clock-tree stage, placement
-estimates). The last column is the mean arrival of the core tree's sinks from ``clk_test``.
+The far branch sets the floor. The stages down to the root gate copies take 1.59 ns in shift mode
+and cannot be shortened without moving the core mux from the die centre, which would only lengthen
+the branches on the other side. What remains of the 3.5 ns is 1.91 ns, for three stages that must
+also cover the 2,360 um to the far corner. With the loads above that is 1.90 ns, so the structure
+meets the shift-mode limit with almost no margin at the far corner. A third distribution level
+would add about 0.4 ns, and without gate copies at the leaves a unit gate would add a stage of its
+own, so neither fits.
 
-=====  ===================================================  =========  ==========  ======  ============
-Trial  Change                                               Free tree  Worst       Host    Core, shift
-                                                                       gated tree          mean
-=====  ===================================================  =========  ==========  ======  ============
-08     run 08's structure with clkbuf_16, four branches a   4.628      4.235       3.711   5.130
-       level and free leaves of 12
-A      eight branches a level, leaves of 48, unit gates     5.505      5.017       2.628   not reached
-       drive their first level
-B      as A, free leaves of 12, one test trunk per root     4.489      4.303       2.630   4.031
-       mux
-C, D   buf_16 at every level and trunk, mux2_8 root         4.389      4.210       2.384   3.982
-       muxes, a root buffer beside each gate
-E      as D, free tree without its root buffer              4.351      4.468               not reached
-=====  ===================================================  =========  ==========  ======  ============
+The structure was chosen by trials of the clock-tree stage on the placed database of release 1.1,
+each from the same placement and judged on placement estimates at ss with late derate (run
+12_core_tree). The latest core arrival in both modes, the delay from the core mux's output and the
+skew are given in the following table in ns.
 
-In trial A each first-level buffer of the free tree drove about 40 leaves and reached 2.0 ns of
-slew, so the free tree keeps its leaves of 12 pins. In trial E the free tree's first level loaded
-the root gate and made every gated tree later, so the free tree keeps its own root buffer. Trial
-D was kept, with the added level below each gated root buffer of section 5.1.
+=====  ==========================================================  =======  =======  =========  =====
+Trial  Change                                                      Func     Shift    From mux   Skew
+=====  ==========================================================  =======  =======  =========  =====
+v1.1   release 1.1's tree, unit gates beside the root gate         4.388    4.587    3.466      1.130
+B1     OpenROAD's clock_tree_synthesis on the six core nets,       6.674    6.873    5.733      3.004
+       gates at their sinks' centroid
+A1     unit gates copied to leaves of 16 sinks within 160 um,      4.142    4.341    3.219      0.236
+       eight first-level buffers at the root gate
+A2     as A1, leaves within 300 um, 12 leaves a second-level       4.113    4.313    3.191      0.240
+       buffer
+A6     gated leaves within 150 um, second-level groups within      3.846    4.046    2.927      0.526
+       500 um, far ones moved back 40%, partial balance
+A8     as A6, eight root gate copies with one first-level          3.734    3.934    2.728      0.201
+       buffer each, gated leaves of 10
+A9     as A8, sixteen copies and sixteen first-level buffers       3.485    3.684    2.395      0.204
+A11    sixteen copies with two first-level buffers each,           3.391    3.467    2.310      0.215
+       clkbuf_8 test trunks to the ADC, host and aon muxes
+F2     eight copies with four ``clkbuf_16`` each, host test        3.382    3.506    2.368      0.204
+       trunk back to ``buf_16``
+=====  ==========================================================  =======  =======  =========  =====
 
-The core tree stays the deepest. Its free sinks lie all over the die, so each of its four levels
-carries 0.5 to 0.8 ns with its wire, against the 0.47 ns allowed. The latest arrival at each level
-of the free tree in the clock-tree stage of run 09_closure_rebuild is given in the following
-table, at the slow corner on placement estimates.
-
-=====  ==============  ===========  =====================
-Level  Latest (ns)     Slew (ns)    Added by the level
-=====  ==============  ===========  =====================
-0      2.199           0.548
-1      2.948           0.535        0.749
-2      3.728           0.663        0.780
-3      4.451           0.063        0.723
-=====  ==============  ===========  =====================
-
-The latest core arrival at that stage is therefore estimated at 4.451 ns against the 4.0 ns limit.
-Its three lower levels take 2.25 ns against the 1.40 ns allowed, while the path from the port to
-the output of level 0 takes 2.20 ns against the 2.10 ns allowed for the trunk, the mux, the root
-gate and the first level. In shift mode the core tree's mean arrival from ``clk_test`` was
-3.849 ns in the first round of the test-clock delays, already above the 3.5 ns limit. The figures
-against the limits are given in the following table, in ns. The routed figures come from the
-clock report.
-
-===================================  ======  ==============  ==============  ========================
-Figure                               Limit   Run 08, routed  Run 09, clock   Run 09, routed
-                                                             stage estimate
-===================================  ======  ==============  ==============  ========================
-Latest core arrival, func            4.0     4.584           4.451           4.446
-Latest core arrival, shift           3.5     6.291           not reported    4.637
-Core mux output to the latest sink   3.0     3.522           not reported    3.544
-Skew within the core tree            0.6     0.987           not reported    1.073
-===================================  ======  ==============  ==============  ========================
-
-The misses of run 08_release_rebuild stand open until the routed figures of run 09 replace them.
-The insertion of every tree per mode and corner is given in the Bergamot-CPA Integration Notes,
-section 5.2.
+In trial B1 the tool put the five unit gates on a tree of its own with the SRAM clock pins, three
+stages deep with nets of up to 1.8 mm, so every gated sink saw seven to nine cells. Two more runs
+of it, with the gates at the root gate and with 400 um between buffers, were later still. Trial
+A11 was the fastest, but its ``clkbuf_8`` trunk to the east edge took the host tree to 3.93 ns in
+shift mode. Trial F2 is the structure of section 5.1, with the ADC test trunk on ``clkbuf_16``
+since its ``clkbuf_8`` left the ADC tree at 3.53 ns in shift mode on estimates.
 
 6. Resets
 =========

@@ -394,12 +394,12 @@ foreach inst $test_buffers {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $old_net
 }
-# The port's driver sees every trunk buffer's input, so the ADC and aon
-# trunks, which have time to spare in shift mode, take clkbuf_16 and
-# clkbuf_8 (7 and 4 fF against 13 fF). That saves about 0.05 ns ahead of
+# The port's driver sees every trunk buffer's input, so the host, ADC and
+# aon trunks, which have time to spare in shift mode, take clkbuf_16 and
+# clkbuf_8 (7 and 4 fF against 13 fF). That saves about 0.1 ns ahead of
 # the core mux.
-set test_trunk_cells [dict create u_core_mux $trunk_cell u_host_mux $trunk_cell \
-  u_adc_mux sky130_fd_sc_hd__clkbuf_16 u_aon_mux sky130_fd_sc_hd__clkbuf_8]
+set test_trunk_cells [dict create u_core_mux $trunk_cell u_host_mux sky130_fd_sc_hd__clkbuf_16 \
+  u_adc_mux sky130_fd_sc_hd__clkbuf_8 u_aon_mux sky130_fd_sc_hd__clkbuf_8]
 set source [[$block findBTerm clk_test] getBBox]
 set test_x [micron [expr {([$source xMin] + [$source xMax]) / 2}]]
 set test_y [micron [expr {([$source yMin] + [$source yMax]) / 2}]]
@@ -670,12 +670,13 @@ foreach key [lsort [dict keys $levels]] {
 
 # Within the core and host domains, a group whose latest sink is early is
 # delayed ahead of its root, one cell at a time, towards the latest group
-# as first built. Each cell is chosen so that no group passes the target by
-# more than 0.1 ns. A core group is the sinks of one leaf driver, and a
-# host group the tree below one load of the host root gate. The ungated
-# registers on a mux output, the enable synchronizers of the root gates,
-# are one group.
-set balance_tolerance 0.25
+# as first built. A cell goes in only where the gap is at least its delay
+# at the slow corner, so that no group passes the target and the latest
+# arrival stays as built. A core group is the sinks of one leaf driver,
+# and a host group the tree below one load of the host root gate. The
+# ungated registers on a mux output, the enable synchronizers of the root
+# gates, are one group.
+set balance_tolerance 0.35
 
 proc tree_sinks {net} {
   set sinks {}
@@ -767,9 +768,9 @@ proc balance_domain {name groups} {
     foreach group $groups latency $latencies flag $touched {
       set gap [expr {$target - $latency}]
       set cell ""
-      if {$gap > 1.0} {
+      if {$gap > 1.1} {
         set cell sky130_fd_sc_hd__clkdlybuf4s50_2
-      } elseif {$gap > 0.65} {
+      } elseif {$gap > 0.7} {
         set cell sky130_fd_sc_hd__clkdlybuf4s25_2
       } elseif {$gap > $balance_tolerance} {
         set cell sky130_fd_sc_hd__clkbuf_2
@@ -799,9 +800,7 @@ proc balance_domain {name groups} {
 
 set core_mux [find_inst {^u_core_mux[./]}]
 set host_mux [find_inst {^u_host_mux[./]}]
-set balance_tolerance 0.2
 balance_domain core [core_leaf_groups [[$core_mux findITerm X] getNet]]
-set balance_tolerance 0.25
 balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate findITerm GCLK] getNet]]
 
 # ------------------------------------------------------------------------------
