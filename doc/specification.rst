@@ -246,18 +246,19 @@ with a nominal leaf of 48 pins, split until each leaf's pins plus a tenth of its
 microns are at most 24, which holds the sinks' slew at the typical corner.
 
 The core tree is then balanced per leaf group, and the host tree per load of its root gate. A group
-whose latest sink is early by more than 0.2 ns (core) or 0.25 ns (host) gets delay cells ahead of
-its leaf driver or root, one at a time (``clkdlybuf4s50_2`` for a gap above 1.0 ns,
-``clkdlybuf4s25_2`` above 0.65 ns, else ``clkbuf_2``). The registers on a mux output, which are
-the root gates' enable synchronizers, are one more group.
+whose latest sink is early gets delay cells ahead of its leaf driver or root, one at a time, each
+only where the gap is at least the cell's delay at the slow corner (``clkdlybuf4s50_2`` from
+1.1 ns, ``clkdlybuf4s25_2`` from 0.7 ns, ``clkbuf_2`` from 0.35 ns), so that no group passes the
+latest one. The registers on a mux output, which are the root gates' enable synchronizers, are
+one more group.
 
 In shift mode every port is timed to ``clk_test`` from the mean arrival at its registers, and the
 registers on port paths must lie within 1.2 ns of that mean, so the four trees must arrive close
 together. The test input of a root mux is delayed, one cell at a time, until its tree's mean shift
 arrival is within 0.8 ns of the latest tree's, and no further, since more delay would only
 lengthen the shift-mode insertion. The port's driver sees the input of every test trunk buffer, so
-the ADC and aon trunks take ``clkbuf_16`` and ``clkbuf_8``, whose inputs are 7 and 4 fF against
-the 13 fF of ``buf_16``.
+the host trunk takes ``clkbuf_16`` and the ADC and aon trunks ``clkbuf_8``, whose inputs are 7 and
+4 fF against the 13 fF of ``buf_16``.
 
 The trees of run 12_core_tree are given in the following table.
 
@@ -313,38 +314,44 @@ sdlclkp_4        root gate copy, unit gate copy                  0.44        1.0
 
 Each stage's delay and output slew follow from the same tables at the stage's load and input
 slew, with the 5% late derate, in the following table. Wire is taken at 0.215 fF per um (met3) and
-lumped with the pins, so the resistive delay of the long branches, a few tens of ps, is left out.
-The far branch reaches a corner SRAM through a first-level branch of 1,200 um with five
-second-level buffers and a second-level branch of 1,100 um. The near branch serves ungated sinks
-next to the root gate.
+lumped with the pins, so the resistive delay of the long branches is left out. On met3 at
+0.157 ohm per um it adds about 15 ps to each of the trunk, the first level and the second level,
+which the extracted figures of section 5.3 include. The far branch reaches the die's south-west
+corner through a first-level branch of 1,200 um with five second-level buffers and a second-level
+branch of 1,100 um. Its leaf is a unit gate copy on ten sinks, or for the corner SRAM a
+``clkbuf_8`` on the SRAM's clock pin (6.9 fF) and three flip-flops. The port driver is the
+``buf_4`` that the constraints give every input, and its delay is counted from its unloaded value,
+as the timer does.
 
-=======================  ===========  ================  =========  ==========  ============  ============
-Stage                    Cell         Load, pins and    Slew in    Slew out    Delay (ns)    Sum (ns)
-                                      wire (fF)         (ns)       (ns)
-=======================  ===========  ================  =========  ==========  ============  ============
-clk_test port driver     buf_4        42 (4 trunks)     0          0.20        0.15          0.15
-Test trunk to the mux    buf_16       229 (1,040 um)    0.20       0.37        0.48          0.63
-Root mux, test input     mux2_8       45 (8 copies)     0.37       0.16        0.50          1.13
-Root gate copy           sdlclkp_4    34 (4 buffers)    0.16       0.19        0.46          1.59
-First level, far         clkbuf_16    325               0.19       0.50        0.64          2.23
-Second level, far        buf_16       253               0.50       0.40        0.61          2.84
-Leaf, unit gate copy     sdlclkp_4    66 (10 sinks)     0.40       0.33        0.66          3.49
-=======================  ===========  ================  =========  ==========  ============  ============
+=========================  ===========  ================  =========  ==========  ============  ============
+Stage                      Cell         Load, pins and    Slew in    Slew out    Delay (ns)    Sum (ns)
+                                        wire (fF)         (ns)       (ns)
+=========================  ===========  ================  =========  ==========  ============  ============
+clk_test port driver       buf_4        33 (4 trunks)     0          0.16        0.12          0.12
+Test trunk to the mux      buf_16       229 (1,040 um)    0.16       0.37        0.46          0.58
+Root mux, test input       mux2_8       45 (8 gates)      0.37       0.16        0.50          1.08
+Root gate copy             sdlclkp_4    34 (4 buffers)    0.16       0.19        0.46          1.54
+First level, far           clkbuf_16    325 (1,200 um)    0.19       0.50        0.64          2.18
+Second level, far          buf_16       253 (1,100 um)    0.50       0.40        0.61          2.79
+Leaf, unit gate copy       sdlclkp_4    66 (10 sinks)     0.40       0.33        0.66          3.45
+Leaf, corner SRAM          clkbuf_8     78 (4 pins)       0.40       0.23        0.52          3.31
+=========================  ===========  ================  =========  ==========  ============  ============
 
-From the ``clk_core`` pin the port driver sees one trunk buffer (0.06 ns) and the mux takes its
-functional input, so the far branch sums to 3.35 ns against 4.0 ns. From the mux output it takes
-2.36 ns against the plan's 3.0 ns. The near branch (first level 131 fF, second level 151 fF, a
-``clkbuf_8`` leaf on 8 sinks) reaches its sinks 0.67 ns sooner than the far one. That is more
-than the 0.6 ns limit, so every leaf group is balanced against the latest one (section 5.1),
-which lifts the early groups and leaves the latest arrival as built.
+From the ``clk_core`` pin the port driver sees one trunk buffer and takes 0.06 ns, so the far branch
+sums to 3.35 ns against 4.0 ns. In shift mode 1.08 ns pass before the mux output, which leaves
+2.42 ns of the 3.5 ns below it, so the plan's split of 3.0 ns from the mux binds only in func mode
+and the tree is held to the shift figure. The far branch takes 2.37 ns below the mux. The near
+branch (first level 131 fF, second level 151 fF, a ``clkbuf_8`` leaf on 8 sinks) reaches its sinks
+0.67 ns sooner than the far one. That is more than the 0.6 ns limit, so every leaf group is
+balanced against the latest one (section 5.1), which lifts the early groups and leaves the latest
+arrival as built.
 
-The far branch sets the floor. The stages down to the root gate copies take 1.59 ns in shift mode
+The far branch sets the floor. The stages down to the root gate copies take 1.54 ns in shift mode
 and cannot be shortened without moving the core mux from the die centre, which would only lengthen
-the branches on the other side. What remains of the 3.5 ns is 1.91 ns, for three stages that must
-also cover the 2,360 um to the far corner. With the loads above that is 1.90 ns, so the structure
-meets the shift-mode limit with almost no margin at the far corner. A third distribution level
-would add about 0.4 ns, and without gate copies at the leaves a unit gate would add a stage of its
-own, so neither fits.
+the branches on the other side. What remains of the 3.5 ns is 1.96 ns, for three stages that must
+also cover the 2,360 um to the far corner, and those take 1.91 ns. With the wire's resistance the
+margin at the far corner is a few tens of ps. A third distribution level would add about 0.4 ns,
+and without gate copies at the leaves a unit gate would add a stage of its own, so neither fits.
 
 The structure was chosen by trials of the clock-tree stage on the placed database of release 1.1,
 each from the same placement and judged on placement estimates at ss with late derate (run
@@ -376,8 +383,10 @@ In trial B1 the tool put the five unit gates on a tree of its own with the SRAM 
 stages deep with nets of up to 1.8 mm, so every gated sink saw seven to nine cells. Two more runs
 of it, with the gates at the root gate and with 400 um between buffers, were later still. Trial
 A11 was the fastest, but its ``clkbuf_8`` trunk to the east edge took the host tree to 3.93 ns in
-shift mode. Trial F2 is the structure of section 5.1, with the ADC test trunk on ``clkbuf_16``
-since its ``clkbuf_8`` left the ADC tree at 3.53 ns in shift mode on estimates.
+shift mode. Trial F2 was built through global route, where the shift-mode insertion came to
+3.616 ns. Its latest sink sat behind three ``clkbuf_2`` balance cells that had overshot the target,
+so the balance now inserts a cell only where it fits the gap, and the host test trunk takes
+``clkbuf_16`` with the ADC and aon trunks on ``clkbuf_8``. That is the structure of section 5.1.
 
 6. Resets
 =========

@@ -671,12 +671,14 @@ foreach key [lsort [dict keys $levels]] {
 # Within the core and host domains, a group whose latest sink is early is
 # delayed ahead of its root, one cell at a time, towards the latest group
 # as first built. A cell goes in only where the gap is at least its delay
-# at the slow corner, so that no group passes the target and the latest
-# arrival stays as built. A core group is the sinks of one leaf driver,
+# at the slow corner plus 0.1 ns, so that no group passes the target and
+# the latest arrival stays as built. The gaps come from placement
+# estimates, and global routing moved groups by about 0.1 ns against each
+# other. A core group is the sinks of one leaf driver,
 # and a host group the tree below one load of the host root gate. The
 # ungated registers on a mux output, the enable synchronizers of the root
 # gates, are one group.
-set balance_tolerance 0.35
+set balance_tolerance 0.45
 
 proc tree_sinks {net} {
   set sinks {}
@@ -768,9 +770,9 @@ proc balance_domain {name groups} {
     foreach group $groups latency $latencies flag $touched {
       set gap [expr {$target - $latency}]
       set cell ""
-      if {$gap > 1.1} {
+      if {$gap > 1.2} {
         set cell sky130_fd_sc_hd__clkdlybuf4s50_2
-      } elseif {$gap > 0.7} {
+      } elseif {$gap > 0.8} {
         set cell sky130_fd_sc_hd__clkdlybuf4s25_2
       } elseif {$gap > $balance_tolerance} {
         set cell sky130_fd_sc_hd__clkbuf_2
