@@ -154,9 +154,9 @@ if {$::env(FLOW_STEP) eq "repair"} {
 # Only the nets without wires are routed. A pin that has no access point
 # stops the router (DRT-1231), and the router names such pins only in its
 # log, which is complete once the session ends. The Makefile then runs
-# this step once more with those pins in FLOW_RELEASE: every net of each
-# pin's cell loses its wires and is routed from its guides. A route that
-# stops again, or leaves any violation, fails the stage.
+# this step again with the pins named so far in FLOW_RELEASE: every net of
+# each pin's cell loses its wires and is routed from its guides. A route
+# that leaves any violation fails the stage.
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
   set file [open $::env(FLOW_RELEASE)]
   set pins [split [string trim [read $file]] "\n"]
@@ -215,6 +215,78 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     $inst setPlacementStatus PLACED
   }
   global_connect
+  route_eco $out_dir/eco_drc.rpt
+}
+# repair_antennas skips a net that carries a diode already (GRT-0243), and
+# in run 12 the detailed route's last round left ten such nets a few
+# percent over the side-area ratio on met2. Every pin that still breaks
+# the rule then gets a diode of its own beside its cell, and its net is
+# routed again.
+proc antenna_pins {report} {
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+      continue
+    }
+    regexp {^\s+Pin:\s+(\S+)} $line -> pin
+    if {$pin ne "" && [string match *VIOLATED* $line]} {
+      dict set pins $pin $net
+    }
+  }
+  return $pins
+}
+
+proc find_object {kind name} {
+  global block
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {\\ {}} $name]]
+  }
+  if {$object eq "NULL"} {
+    error "eco: no [string tolower $kind] $name in the antenna report"
+  }
+  return $object
+}
+
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+for {set round 0} {$round < 2 && [check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {incr round} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  global_route -start_incremental
+  set count 0
+  dict for {pin net_name} [antenna_pins $out_dir/eco_antenna.rpt] {
+    set inst [find_object Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net [find_object Net $net_name]
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_${round}_$count]
+    set box [$inst getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  puts "eco: $count diodes added on pins that repair_antennas left"
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
   route_eco $out_dir/eco_drc.rpt
 }
 if {[check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {
