@@ -63,12 +63,18 @@ class Run:
 
 
 # The RTL probe sits in the gate wrapper, the netlist probe in the kit cell
-# below it, whose flat name keeps the hierarchy with slashes.
+# below it, whose flat name keeps the hierarchy with slashes. The clock
+# tree copies a gate's cell as u_cell_copyN, which is named GATE_copyN here.
 def gate_name(path):
     name = path.replace("\\", "").replace(" ", "").replace("/", ".")
     name = re.sub(r"^cpa_tb\.dut\.", "", name)
     name = re.sub(r"\.u_gate_probe$", "", name)
-    return re.sub(r"\.u_cell$", "", name)
+    return re.sub(r"\.u_cell(_copy\d+)?$", r"\1", name)
+
+
+# The RTL gate that a cell or its copy stands for
+def rtl_gate(name):
+    return re.sub(r"_copy\d+$", "", name)
 
 
 def read_log(path, view, runs, faults):
@@ -382,6 +388,16 @@ def width(value):
     return "-" if value is None else f"{value:.3f}"
 
 
+def least(values):
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+def most(values):
+    values = [value for value in values if value is not None]
+    return max(values) if values else None
+
+
 def restart_cell(run, domain, worst, best, digits):
     if run.figures.get(f"restarts_{domain}", 0) == 0:
         return "-"
@@ -397,7 +413,7 @@ def shortest(run, clock):
 
 
 def output_name(pin):
-    return re.sub(r"\.u_cell/(GCLK|X)$", "", pin).replace("/", ".")
+    return re.sub(r"\.u_cell(_copy\d+)?/(GCLK|X)$", r"\1", pin).replace("/", ".")
 
 
 def paragraph(text):
@@ -476,19 +492,23 @@ def write_report(path, command, runs, half_periods, pulses, not_run, faults):
                        "sign-off bench does not reach inside the design. The RTL copy repeats the record and "
                        "restart figures of the bench exactly. The shortest phases at each gate over all runs of "
                        "each view are given in the following table.")
+    lines += paragraph("In the netlist each gate stands for its cell and every copy of it that the clock tree "
+                       "made, and the Cells column counts them.")
     rows = []
-    for gate in sorted({gate for run in runs for gate in run.gates}):
+    for gate in sorted({rtl_gate(gate) for run in runs for gate in run.gates}):
         clock = GATE_CLOCKS.get(gate.split(".")[-1], GATE_CLOCK_DEFAULT)
         for view in VIEWS:
-            entries = [run.gates[gate] for run in runs if gate in run.gates and run.view == view]
+            cells = {name for run in runs if run.view == view for name in run.gates if rtl_gate(name) == gate}
+            entries = [run.gates[name] for run in runs if run.view == view for name in run.gates
+                       if rtl_gate(name) == gate]
             if not entries:
                 continue
-            rows.append([f"``{gate}``", view, clock,
+            rows.append([f"``{gate}``", view, count(len(cells)), clock,
                          f"{min(entry['high'] for entry in entries):.3f}",
                          f"{min(entry['low'] for entry in entries):.3f}",
                          f"{half_periods[clock]:.3f}",
                          count(sum(entry["pulses"] for entry in entries))])
-    lines += table(["Gate", "View", "Clock", "High (ns)", "Low (ns)", "Limit (ns)", "Pulses"], rows)
+    lines += table(["Gate", "View", "Cells", "Clock", "High (ns)", "Low (ns)", "Limit (ns)", "Pulses"], rows)
     lines += [""]
 
     lines += section("3. Pulse widths in the clock tree")
@@ -507,25 +527,39 @@ def write_report(path, command, runs, half_periods, pulses, not_run, faults):
                            "slew. The worst sink is the smallest margin of those register and macro checks. The SRAM "
                            "clock pins take their limits from the macros' typical view at every corner, so those "
                            "limits are estimates.")
-        lines += paragraph("The widths at each output are given in the following table.")
+        lines += paragraph("The widths at each output are given in the following table, where a gate's row "
+                           "holds its cell and every copy of it (Cells), with the shortest widths, the largest "
+                           "limits and the smallest sink margin among them.")
         rows = []
         for pulse_table, results in pulses:
-            for pin in sorted(results, key=lambda pin: (results[pin]["clock"], output_name(pin))):
-                result = results[pin]
-                rows.append([f"``{output_name(pin)}``", pulse_table.corner, result["clock"],
-                             width(result.get("high")), width(result.get("low")),
-                             width(result["limit"]["high"]), width(result["limit"]["low"]),
-                             count(result["sinks"]), width(result["worst"])])
-        lines += table(["Output", "Corner", "Clock", "High (ns)", "Low (ns)", "High limit", "Low limit", "Sinks",
-                        "Worst sink (ns)"], rows)
+            groups = {}
+            for pin, result in results.items():
+                groups.setdefault((result["clock"], rtl_gate(output_name(pin))), []).append(result)
+            for (clock, name), members in sorted(groups.items()):
+                rows.append([f"``{name}``", pulse_table.corner, clock, count(len(members)),
+                             width(least(member.get("high") for member in members)),
+                             width(least(member.get("low") for member in members)),
+                             width(most(member["limit"]["high"] for member in members)),
+                             width(most(member["limit"]["low"] for member in members)),
+                             count(sum(member["sinks"] for member in members)),
+                             width(least(member["worst"] for member in members))])
+        lines += table(["Output", "Corner", "Clock", "Cells", "High (ns)", "Low (ns)", "High limit", "Low limit",
+                        "Sinks", "Worst sink (ns)"], rows)
         lines += [""]
-        lines += paragraph("The low pulse at the clock pin of each clock-gate cell is given in the following table.")
+        lines += paragraph("The low pulse at the clock pin of each clock-gate cell is given in the following table, "
+                           "with the largest slew, the shortest pulse and the largest Liberty width among a gate's "
+                           "cell and its copies.")
         rows = []
         for pulse_table, _ in pulses:
-            for gate in sorted(pulse_table.gates, key=lambda gate: gate["pin"]):
-                rows.append([f"``{output_name(gate['pin'].rsplit('/', 1)[0] + '/X')}``", pulse_table.corner,
-                             width(gate["slew"]), width(gate["actual"]), width(gate.get("required"))])
-        lines += table(["Gate", "Corner", "Slew (ns)", "Low (ns)", "Liberty (ns)"], rows)
+            groups = {}
+            for gate in pulse_table.gates:
+                groups.setdefault(rtl_gate(output_name(gate["pin"].rsplit("/", 1)[0] + "/X")), []).append(gate)
+            for name, members in sorted(groups.items()):
+                rows.append([f"``{name}``", pulse_table.corner, count(len(members)),
+                             width(most(member["slew"] for member in members)),
+                             width(least(member["actual"] for member in members)),
+                             width(most(member.get("required") for member in members))])
+        lines += table(["Gate", "Corner", "Cells", "Slew (ns)", "Low (ns)", "Liberty (ns)"], rows)
         lines += [""]
     else:
         lines += paragraph("No pulse width table was read.")
@@ -602,7 +636,8 @@ def main():
         gate_sets = {tuple(sorted(run.gates)) for run in runs.values() if run.view == view}
         if len(gate_sets) > 1:
             faults.append(f"the {view} runs saw different sets of clock gates")
-    view_gates = [{gate for run in runs.values() if run.view == view for gate in run.gates} for view in VIEWS]
+    view_gates = [{rtl_gate(gate) for run in runs.values() if run.view == view for gate in run.gates}
+                  for view in VIEWS]
     if all(view_gates) and view_gates[0] != view_gates[1]:
         faults.append("the RTL and netlist runs saw different sets of clock gates")
     simulated = {gate for run in runs.values() for gate in run.gates}
