@@ -76,10 +76,73 @@ if {$::env(FLOW_STEP) eq "repair"} {
   }
   puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
 
+  # ----------------------------------------------------------------------------
+  # Clock leaves
+  # ----------------------------------------------------------------------------
+
+  # The clock slew limit holds at tt, which the session does not load. In
+  # run 12 every core leaf over 0.15 ns at tt had more than 0.22 ns at ss,
+  # and none under 0.13 ns at tt had more than 0.20 ns, so a leaf over
+  # 0.20 ns at ss is mended. A buffer leaf takes clkbuf_16. A gate copy,
+  # already the largest clock gate, gets a new copy of its gate beside it,
+  # which takes the half of its sinks on one side.
+  set leaf_slew 0.20
+  set resized 0
+  set split 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[regexp {_copy(\d+)$} [$inst getName] -> number]} {
+      set copies [expr {max($copies, $number)}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
+    set worst 0.0
+    set entries {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set box [$iterm getBBox]
+      lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {$worst <= $leaf_slew} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
+      replace_cell [get_cells [$driver getName]] sky130_fd_sc_hd__clkbuf_16
+      incr resized
+      continue
+    }
+    incr copies
+    set gate [odb::dbInst_create $block [$driver getMaster] "[regsub {_copy\d+$} [$driver getName] {}]_copy$copies"]
+    foreach pin {CLK GATE SCE} {
+      [$gate findITerm $pin] connect [[$driver findITerm $pin] getNet]
+    }
+    set half_net [odb::dbNet_create $block "[$net getName]_split"]
+    [$gate findITerm GCLK] connect $half_net
+    set box [$driver getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $entries]
+    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    incr split
+  }
+  puts "eco: $resized clock leaves take clkbuf_16, $split gate copies split"
+
   # Hold is repaired with 0.05 ns in hand: the typical corner, which the
   # session does not load, lies between the two, and the route of the new
-  # wires moves the slack a little
-  repair_design
+  # wires moves the slack a little. Slew takes a margin of 5%, since the
+  # detailed route of run 12 left 22 pins 0.018 ns over 1.5 ns in
+  # sign-off's extraction that this session's did not show.
+  repair_design -slew_margin 5
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05
   report_worst_slack -max
