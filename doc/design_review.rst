@@ -62,11 +62,10 @@ D8    A basis load right after a stop command   Serious   Packets are applied on
       mixed old and new coefficients in the               is quiet, and the input FIFO waits until  basis sent right after a record, during its
       last fit                                            then                                      walk, and every result compared with the model
 D9    ``clk_test`` through a south-edge core    Serious   Core mux and root gate at the die         ``make clock-report``, insertion and skew per
-      root exceeded its 3.5 ns insertion                  centre, core tree budgeted at 3.0 ns,     tree in both modes. The roots stand at the die
-      limit at the slow corner                            skew counted per tree and mode            centre, but run 08 misses the limits: 4.58 ns
-                                                                                                    against 4.0 ns in func, 6.29 ns against 3.5 ns
-                                                                                                    in shift, 3.52 ns from the mux against 3.0 ns
-                                                                                                    and 0.99 ns of skew. Open
+      root exceeded its 3.5 ns insertion                  centre, core tree budgeted at 3.0 ns,     tree in both modes. Run 12_core_tree meets
+      limit at the slow corner                            skew counted per tree and mode. Since     every limit: 3.270 ns in func, 3.370 ns in
+                                                          run 12, root gate copies and unit gates   shift, 2.267 ns from the mux and 0.493 ns of
+                                                          copied to the leaves (section 3)          skew. Runs 08 to 11 missed them
 D10   Reset removal failed by 0.36 ns (ss) and  Serious   Balanced reset tree of at least 1.5 ns    ``make reset-report``, recovery and removal at
       0.17 ns (ff) with a three-level reset               (ss) and 0.5 ns (ff), transitions of      ss and ff in both modes, passed in run 08. The
       tree                                                0.5 ns or less                            core reset tree measured 2.03 to 2.38 ns at ss
@@ -135,4 +134,46 @@ R6    Record output at 100 kHz costs triggers,  Minor     None. Avoiding the ski
       because a readout of 1,088 host cycles              third bank pair or a much faster          Interface, section 6, and skipped triggers
       holds its bank pair past the next                   readout, which the architecture does not  are counted in the status. No bench run drives
       triggers that need it                               have                                      record output at 100 kHz
+====  ========================================  ========  ========================================  ==============================================
+
+3. Review of the core clock tree
+================================
+
+The core clock tree of run 12_core_tree changed the clocking architecture, so its derivation
+(specification, sections 5.1 and 5.2, as first written) was read against the requirements alone by
+a reader with no part in the design, who worked the cases in the following table. The derivation
+was corrected for each fault that holds, and the last column gives what covers it.
+
+====  ========================================  ========  ========================================  ==============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==============================================
+T1    The far branch summed to 3.49 to          Serious   None to the structure, which the trials   ``make clock-report`` on the routed database
+      3.50 ns against 3.5 ns in shift mode,               found fastest. The margin is stated as a  of run 12 (section 5.3 of the
+      and trial F2 read 3.506 ns on                       few tens of ps, and the tree is judged    specification)
+      placement estimates                                 on extracted figures
+T2    The derivation left out wire resistance,  Serious   Stated, about 15 ps a long stage on met3  the clock report on the extraction of the
+      about 50 ps over the trunk and two long                                                       signed database
+      branches
+T3    The far branch was budgeted below the     Serious   None. The budget is the estimate of one   the trials' latest arrivals, which hold every
+      rules' limits (4 leaf inputs against 11,            far path, and the latest arrivals of the  leaf at its real load, and the clock report
+      leaf wire of 200 um for a 150 um span)              trials hold the real loads
+T4    The corner SRAM's leaf is a ``clkbuf_8``  Minor     Corner SRAM row added to the stage table  the clock report, whose sinks include the
+      on ungated sinks, not a gate copy                   (0.52 ns, 3.31 ns in shift)               macro clock pins
+T5    The plan's 3.0 ns from the mux cannot     Minor     The split moves: 2.42 ns below the mux    the clock report's ``from_root`` column, held
+      hold in shift mode, where 1.08 ns pass              in shift mode, 3.0 ns in func mode        to 3.0 ns, and its shift insertion, held to
+      before the mux                                                                                3.5 ns
+T6    A ``clkbuf_2`` went in for any gap above  Serious   A balance cell goes in only where the     run 12's first build, whose global route gave
+      0.2 ns, so a group could pass the                   gap is at least its delay plus 0.1 ns     3.616 ns in shift with the latest sink behind
+      latest one and raise the insertion                  (1.2, 0.8 and 0.45 ns)                    three ``clkbuf_2``, and its third, which gave
+                                                                                                    3.352 ns
+T7    OCV on the paths that part at the mux     Minor     None beyond the reset tree's minimum      ``make reset-report``, recovery and removal at
+      output cuts reset removal margin                    delay, which holds removal against the     ss and ff in both modes with OCV
+                                                          skew
+T8    ``clk_test`` spans more than 0.6 ns       None      Not a fault. The limit is per domain      the clock report per tree and mode, and the
+      across the four trees                               tree in each mode, and the ports' skew    shift port skew of ``signoff run``
+                                                          in shift mode is held to 1.2 ns
+T9    The enables of 261 and 264 gate copies    Minor     None. Every copy's clock-gating check is  ``signoff run``, setup and hold in both modes
+      were not budgeted                                   timed, at 12.5 ns                         at ss, tt and ff
+T10   The func figure could not be              Minor     The ``clk_core`` port driver row is       this table
+      reproduced from the shift rows                      given in the text (0.06 ns)
 ====  ========================================  ========  ========================================  ==============================================

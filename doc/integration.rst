@@ -13,7 +13,9 @@ clocks, resets, supply trunks and power-manager handshake given below, and it ma
 boundary figures in the tables. Each figure names the run that produced it. Run 11_eco_closure
 signed the block off (``SIGNOFF PASS``) on the placement, clock trees and routes of run
 09_closure_rebuild, the latest rebuild from a clean checkout, after an ECO that repaired shift-mode
-hold at the host stream outputs. The core clock tree still misses its insertion and skew limits.
+hold at the host stream outputs. Run 12_core_tree rebuilt the core clock tree, which meets its
+insertion and skew limits (section 5.2), on a database that is not signed off for one slew miss on a
+data net.
 Figures of runs 09 and 08_release_rebuild are kept where no later one exists, and say so.
 
 2. Outline and keep-out
@@ -182,29 +184,27 @@ the handshake of section 7, because only the block knows when its crossings are 
 
 The insertion delay of each tree is the arrival at its sinks, from the clock port to every flop
 and macro clock pin, on the routed database with its extraction and 5% late derate, one corner at
-a time. The latest and earliest arrivals of run 08_release_rebuild are given in the following
-table, in ns. The limit applies at every corner, and the skew within each tree is limited to
-0.6 ns.
+a time. The latest and earliest arrivals of run 12_core_tree are given in the following table, in
+ns. The limit applies at every corner, and the skew within each tree is limited to 0.6 ns.
 
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
 Mode   Port        Tree    Sinks   ss      ss        ff      ff        Limit
                                    latest  earliest  latest  earliest
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
-func   clk_core    core    6,764   4.584   3.597     1.779   1.370     4.0
-func   clk_adc     ADC       498   1.962   1.844     0.753   0.703     3.5
-func   clk_host    host      713   4.161   3.800     1.481   1.361     3.5
-func   clk_aon     aon        30   1.472   1.456     0.563   0.556     3.5
-shift  clk_test    core    6,764   6.291   5.304     2.369   1.960     3.5
-shift  clk_test    ADC       498   5.193   5.075     1.923   1.872     3.5
-shift  clk_test    host      713   6.040   5.679     2.216   2.096     3.5
-shift  clk_test    aon        30   5.085   5.069     1.908   1.901     3.5
+func   clk_core    core    6,764   3.270   2.777     1.342   1.117     4.0
+func   clk_adc     ADC       498   1.738   1.596     0.690   0.629     3.5
+func   clk_host    host      713   2.350   1.864     0.894   0.699     3.5
+func   clk_aon     aon        30   1.331   1.298     0.560   0.543     3.5
+shift  clk_test    core    6,764   3.370   2.877     1.338   1.113     3.5
+shift  clk_test    ADC       498   2.856   2.714     1.144   1.083     3.5
+shift  clk_test    host      713   3.027   2.541     1.191   0.997     3.5
+shift  clk_test    aon        30   2.037   2.004     0.782   0.765     3.5
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
 
-At the slow corner the core and host trees miss their limits in func, the core tree misses the
-skew limit (0.987 ns), and all four trees miss 3.5 ns in shift. In shift the test input of each
-root mux is delayed until its tree meets the core tree, so the four trees arrive together. These
-misses stand open with their figures. The timing models carry their own minimum and maximum
-insertion for each clock of their mode.
+Every tree meets its limits in both modes. The core tree's skew is 0.493 ns at ss, and the host
+tree's 0.486 ns. In shift mode the test input of each root mux is delayed until its tree's mean
+arrival is within 0.8 ns of the core tree's, so the four trees arrive close together. The timing
+models carry their own minimum and maximum insertion for each clock of their mode.
 
 6. Resets
 =========

@@ -247,10 +247,11 @@ microns are at most 24, which holds the sinks' slew at the typical corner.
 
 The core tree is then balanced per leaf group, and the host tree per load of its root gate. A group
 whose latest sink is early gets delay cells ahead of its leaf driver or root, one at a time, each
-only where the gap is at least the cell's delay at the slow corner (``clkdlybuf4s50_2`` from
-1.1 ns, ``clkdlybuf4s25_2`` from 0.7 ns, ``clkbuf_2`` from 0.35 ns), so that no group passes the
-latest one. The registers on a mux output, which are the root gates' enable synchronizers, are
-one more group.
+only where the gap is at least the cell's delay at the slow corner plus 0.1 ns
+(``clkdlybuf4s50_2`` from 1.2 ns, ``clkdlybuf4s25_2`` from 0.8 ns, ``clkbuf_2`` from 0.45 ns),
+so that no group passes the latest one. The gaps are measured on placement estimates, and global
+routing moved the groups by about 0.1 ns against each other in run 12_core_tree. The registers on
+a mux output, which are the root gates' enable synchronizers, are one more group.
 
 In shift mode every port is timed to ``clk_test`` from the mean arrival at its registers, and the
 registers on port paths must lie within 1.2 ns of that mean, so the four trees must arrive close
@@ -385,8 +386,53 @@ of it, with the gates at the root gate and with 400 um between buffers, were lat
 A11 was the fastest, but its ``clkbuf_8`` trunk to the east edge took the host tree to 3.93 ns in
 shift mode. Trial F2 was built through global route, where the shift-mode insertion came to
 3.616 ns. Its latest sink sat behind three ``clkbuf_2`` balance cells that had overshot the target,
-so the balance now inserts a cell only where it fits the gap, and the host test trunk takes
-``clkbuf_16`` with the ADC and aon trunks on ``clkbuf_8``. That is the structure of section 5.1.
+so the balance then inserted a cell only where it fits the gap, and the host test trunk took
+``clkbuf_16`` with the ADC and aon trunks on ``clkbuf_8``. That second build met every limit at
+global route, with 3.494 ns in shift mode, but its latest sinks again sat behind a ``clkbuf_2``
+that the estimates had placed within its gap. The balance keeps 0.1 ns in hand since, and that is
+the structure of section 5.1.
+
+5.3 Measured tree
+-----------------
+
+The path to the latest core sink in shift mode, on the signed database of run 12_core_tree with its
+extraction at ss and the late derate, is given in the following table against the budget of
+section 5.2. It runs through a far first-level branch to a line fit leaf, whose gate copy drives
+eight sinks.
+
+=========================  ==========  ====================  =====================
+Point                      Budget      Routed arrival (ns)   Output slew (ns)
+                           sum (ns)
+=========================  ==========  ====================  =====================
+Test trunk output          0.58        0.557                 0.351
+Root mux output            1.08        1.103                 0.176
+Root gate copy output      1.54        1.598                 0.227
+First level output         2.18        2.264                 0.555
+Second level output        2.79        2.845                 0.290
+Leaf output (gate copy)    3.45        3.369                 0.196
+Sink                       3.45        3.370
+=========================  ==========  ====================  =====================
+
+The branches' resistance, which the budget leaves out, shows between the first and second levels,
+where a far branch of run 12 lost 0.127 ns, against the 15 ps estimated for met3 alone. The ECO
+stage gave 44 ungated leaves a ``clkbuf_16`` and split 57 gate copies in two, after the first
+sign-off of run 12 found 413 clock pins over the 150 ps slew limit at tt. The insertion and skew
+of every tree are given in the following table, in ns (``make clock-report``, run 12_core_tree).
+In shift mode 99% of the core sinks arrive by 3.294 ns.
+
+=====  ======  ======================  =========  =========  =========  =======================
+Mode   Tree    Insertion at ss         From mux   Skew       Limit      Release 1.1 (run 11)
+               (latest sink)           at ss      at ss
+=====  ======  ======================  =========  =========  =========  =======================
+func   core    3.270                   2.267      0.493      4.0, 0.6   4.446, skew 1.074
+shift  core    3.370                   2.267      0.493      3.5, 0.6   4.637, skew 1.074
+func   host    2.350                   1.817      0.486      3.5, 0.6   2.371, skew 0.315
+shift  host    3.027                   1.817      0.486      3.5, 0.6   3.059
+func   ADC     1.738                   1.207      0.142      3.5, 0.6   1.739, skew 0.141
+shift  ADC     2.856                   1.207      0.142      3.5, 0.6   2.870
+func   aon     1.331                   0.518      0.033      3.5, 0.6   1.338, skew 0.037
+shift  aon     2.037                   0.518      0.033      3.5, 0.6   2.877
+=====  ======  ======================  =========  =========  =========  =======================
 
 6. Resets
 =========

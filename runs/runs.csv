@@ -47,3 +47,11 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 11_eco_closure,signoff,make signoff on a clean clone of 6d4f03c,func,0.542,,0,0.063,0,0,740823,105211,SIGNOFF PASS (29 passed)
 11_eco_closure,signoff,make signoff on a clean clone of 6d4f03c,shift,14.153,,0,0.059,0,0,740823,105211,SIGNOFF PASS; clock report fails on clk_core only
 11_eco_closure,release,signoff run --release on the files of 6d4f03c,-,0.542,,0,0.059,0,0,740823,105211,SIGNOFF PASS (30 passed); record check passed
+12_core_tree,cts,trial F2 of the core tree on the v1.1 placement,func,,,,,,,,,placement estimates: clk_core 3.382 ns func and 3.506 ns shift; skew 0.204 ns; 14 trials in runs/12_core_tree.rst
+12_core_tree,global_route,first build at d2183e4,func,0.548,,0,0.107,0,,,,clk_core 3.616 ns in shift at global route; stopped in detailed route
+12_core_tree,global_route,second build at c7032f5,func,0.605,,0,0.117,0,,,,every clock limit met (3.494 ns shift); stopped in detailed route for margin
+12_core_tree,global_route,third build at ead8ad7,func,0.721,,0,0.113,0,,,,clk_core 3.258 ns func and 3.352 ns shift; skew 0.432 ns; 189 hold buffers at the clock-tree stage
+12_core_tree,global_route,third build at ead8ad7,shift,14.326,,0,0.113,0,,,,
+12_core_tree,signoff,make signoff at a883a3b (placement kept by signature),func,0.365,,0,0.111,0,0,749227,109974,SIGNOFF FAIL: clock slew 201 ps at tt (413 pins) and 22 diode pins at 1.518 ns; clock report passed; stop report failed on gate-copy names
+12_core_tree,signoff,make signoff at c2f0837 (placement kept by signature),func,0.408,,0,0.109,0,0,750861,109973,SIGNOFF FAIL (28 passed): electrical slew 1.556 ns on 22 diode pins of axis_wdata[29]; clock report and every project check passed
+12_core_tree,signoff,make signoff at c2f0837 (placement kept by signature),shift,14.055,,0,0.013,0,0,750861,109973,clk_core 3.370 ns in shift against 3.5 ns

@@ -4,40 +4,41 @@ Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrar
 
 ![Routed layout](doc/images/cpa_routed.png)
 
-The picture shows met3 and met4 of the signed database of run 11_eco_closure (die 3037.38 by 2026.40 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
+The picture shows met3 and met4 of the ECO's database of run 12_core_tree (die 3037.38 by 2026.40 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
 
 ## Status
 
-`make signoff` on a clean checkout of commit 6d4f03c gave `SIGNOFF PASS cpa: 29 passed` (run 11_eco_closure, runs/11_eco_closure.rst). The run checked the routed GDS in both modes at all corners. Placement, clock trees and routes were those of run 09 (commit 8e12664), kept by signature, since no input of theirs changed. The ECO stage repaired shift-mode hold on the extraction: 54 hold buffers, with their nets routed clean. DRC found no marker, LVS matched, no net breaks an antenna rule, the router's checker found no violation and no pin misses an electrical limit. Every slack is met at ss, tt and ff in both modes.
+The block is not signed off at the head of the repository. Release 1.1 (tag `v1.1`) is the signed-off release, with the old core clock tree.
 
-The project's clock report still fails on the core tree. Its insertion, its delay from the root mux and its skew miss the requirements, so `make signoff` exits 1. Those three rows stay in `signoff/pending` with their figures and cause, after the tree designs of runs 06, 08 and 09. Every other project check passes on the signed database. The RTL is frozen (section Freeze).
+Run 12_core_tree (runs/12_core_tree.rst) rebuilt the core clock tree from the clock-tree stage: eight root gate copies, two distribution levels, and the unit clock gates copied to their leaf groups, derived in the specification's core clock budget and reviewed (doc/design_review.rst, section 3). `make signoff` at commit c2f0837, with placement kept by signature, met every clock limit in the clock report for the first time: clk_core 3.270 ns in func and 3.370 ns in shift, 2.267 ns from the mux, 0.493 ns of skew. Every project check passed on its database, and `signoff run` passed 28 checks and failed one, `electrical`: 22 antenna-diode pins of one net, `axis_wdata[29]`, reach 1.556 ns of slew at ss against 1.5 ns. Those two rows stand in `signoff/pending`, so the command reads `SIGNOFF OPEN`. DRC found no marker, LVS matched, no net breaks an antenna rule and every slack is met at ss, tt and ff in both modes.
 
-The following table gives every target of the requirements against its measured figure, with the run that gave it. Run 11 kept the placement, trees and routes of run 09 (commit 8e12664), so figures that the ECO cannot move still name run 09.
+The following table gives every target of the requirements against its measured figure, with the run that gave it. Run 12 kept the placement of run 09 (commit 8e12664), so figures of the placement still name run 09.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Record-to-result latency | 700 core cycles | 359 | yes | run 11, bench run test=workload |
-| Throughput (capacity run) | 560 core cycles | 533 | yes | run 11, bench run test=capacity |
-| Coverage, lines and branches | 90% | 98.6%, 97.4% | yes | run 11 |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 90.0% (27 of 30, 18 of 20) | yes | run 11 |
+| Record-to-result latency | 700 core cycles | 359 | yes | run 12, bench run test=workload |
+| Throughput (capacity run) | 560 core cycles | 533 | yes | run 12, bench run test=capacity |
+| Coverage, lines and branches | 90% | 98.6%, 97.2% | yes | run 12 |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 90.0% (27 of 30, 18 of 20) | yes | run 12 |
 | Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.0% | yes | run 09, `scripts/check_floorplan.py` |
-| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 11, `make check-keepout` on the signed database; run 09, detailed route and floorplan check |
-| Layers | signals met1 to met4 | no net above met4 | yes | run 09 |
-| Setup at ss, both modes | 0 | 0.542 ns (func), 14.153 ns (shift) | yes | run 11 |
-| Hold at ss, tt and ff | 0 | func 0.063 ns (ff); shift 0.346 ns (ss), 0.110 ns (tt), 0.059 ns (ff) | yes | run 11 |
-| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met, worst removal 0.134 ns (ff) | yes | run 11, runs/11_recovery_removal.txt |
-| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.09 to 2.38 ns ss, 0.84 to 1.00 ns ff, 0.271 ns | yes | run 09, clock-tree stage |
-| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 4.446 ns (func), 4.637 ns (shift); others 1.34 to 3.06 ns | no (clk_core) | run 11, `make clock-report` |
-| Core tree from the root mux (architecture) | 3.0 ns | 3.544 ns | no | same |
-| Clock skew within each domain | 0.6 ns | clk_core 1.074 ns; others 0.04 to 0.32 ns | no (clk_core) | same |
-| Clock slew at tt, port skew | 150 ps; per clock | 91.5 ps; shift 1.148 ns of 1.2 | yes | run 11 |
-| Static IR drop per rail | 3% (54 mV) | VDD 0.440% (7.93 mV), VSS 0.452% (8.13 mV) | yes | run 11, fed at both ends of every met5 strap |
-| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff | yes | run 11, `make stop-report`, RTL and final netlist |
-| Scan | 8 core chains, 1 in each other domain | 11 chains, 7,989 of 7,989 flops, shift passes | yes | run 11, `make scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown | yes | run 11, `make xcheck` |
-| DRC, LVS, antennas | clean | 0 markers, matched, 0 nets | yes | run 11 |
-| Power on the workload | none set | 145.33 mW (96.8 mW in the SRAMs) | - | run 11 |
-| Cells | about 38,000 (estimate) | 92,753 synthesized, 105,211 placed | - | run 11, see below |
+| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 12, `make check-keepout` on the ECO's database |
+| Layers | signals met1 to met4 | no net above met4 | yes | run 12 |
+| Setup at ss, both modes | 0 | 0.408 ns (func), 14.055 ns (shift) | yes | run 12 |
+| Hold at ss, tt and ff | 0 | func 0.109 ns (ff); shift 0.268 ns (ss), 0.075 ns (tt), 0.013 ns (ff) | yes | run 12 |
+| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met, worst removal 0.145 ns (ff) | yes | run 12, runs/12_recovery_removal.txt |
+| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.09 to 2.39 ns ss, 0.84 to 1.00 ns ff, 0.271 ns | yes | run 12, clock-tree stage |
+| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.270 ns (func), 3.370 ns (shift); others 1.33 to 3.03 ns | yes | run 12, `make clock-report` |
+| Core tree from the root mux (architecture) | 3.0 ns | 2.267 ns | yes | same |
+| Clock skew within each domain | 0.6 ns | clk_core 0.493 ns; others 0.03 to 0.49 ns | yes | same |
+| Clock slew at tt, port skew | 150 ps; per clock | 130.2 ps; shift 1.045 ns of 1.2 | yes | run 12 |
+| Static IR drop per rail | 3% (54 mV) | VDD 0.445% (8.01 mV), VSS 0.456% (8.21 mV) | yes | run 12, fed at both ends of every met5 strap |
+| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 12, `make stop-report`, RTL and final netlist |
+| Scan | 8 core chains, 1 in each other domain | 11 chains, 7,989 of 7,989 flops, shift passes | yes | run 12, `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown | yes | run 12, `make xcheck` |
+| DRC, LVS, antennas | clean | 0 markers, matched, 0 nets | yes | run 12 |
+| Slew and capacitance limits | met | 22 pins of `axis_wdata[29]` at 1.556 ns against 1.5 ns (ss) | no | run 12, pending |
+| Power on the workload | none set | 147.85 mW (23.6 mW in the clock network) | - | run 12 |
+| Cells | about 38,000 (estimate) | 92,753 synthesized, 109,973 placed | - | run 12, see below |
 
 The planned size is about 93,000 synthesized cells at K = 3. The estimate of 38,000 in the requirements came before any synthesis, and the adders and multipliers of the phase chain, line fit and resampler account for most of the difference (the specification, section Size, gives the count of each unit). The design is neither padded nor cut for its count. The power, the IR drop and every timing figure through an SRAM rest on the kit's typical-only SRAM views and are estimates.
 
@@ -55,7 +56,8 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 
 ## Known weaknesses
 
-- The core clock tree misses its limits at ss: 4.446 ns against 4.0 ns in func and 4.637 ns against 3.5 ns in shift, 3.544 ns from the mux against the 3.0 ns budget, and 1.074 ns of skew against 0.6 ns (run 11). Its free sinks lie all over the die, so each of the four levels below the root gate carries 0.5 to 0.8 ns of cell and wire, and its compact output FIFO branch arrives 1 ns before its spread ones. Three tree designs were tried (runs 06, 08 and 09), and a balance by branch reached 0.93 ns of skew on estimates (runs/09_closure_rebuild.rst).
+- Head is not signed off: the detailed route's antenna rounds left 24 diodes on `axis_wdata[29]`, whose 22 diode pins reach 1.556 ns of slew at ss against 1.5 ns in sign-off's extraction, and the ECO's slew repair at 5% margin does not see it (run 12). The core tree meets its limits with 0.13 ns to spare in shift mode (3.370 ns against 3.5 ns); its far branches lose about 0.13 ns to wire resistance that the budget leaves out.
+- The ECO's routes stop on DRT-1231 at reset pins of cells that it did not touch, and pass only on a third session with every pin named so far released (run 12).
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
 - The ECO's first route stops with DRT-1231 on two reset pins of cells that it did not touch. It passes only on a second session, with the nets of those cells routed whole again (runs/11_eco_closure.rst). Why the incremental route finds no access point there was not found. The ECO's hold repair loads ss and ff, not tt.
 - The drop analysis takes each SRAM's power from its Liberty on the workload (about 12.4 mW), which is above the 8 mW that the requirements give; a `macro_mw` entry of 8 mW did not change the per-macro figure.
@@ -73,7 +75,7 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail.
 
-`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. It takes about two and a half hours on 8 threads, so it stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
+`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. Run 12 took about 3 hours 15 minutes from the clock-tree stage on 12 threads (`THREADS=12 SIGNOFF_JOBS=7 STEP_THREADS=7`), with placement kept; synthesis and placement add about an hour on 8 threads, so it stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
 
 | Target | Result |
 |---|---|
