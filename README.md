@@ -59,7 +59,7 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 - Head is not signed off: the detailed route's antenna rounds left 24 diodes on `axis_wdata[29]`, whose 22 diode pins reach 1.556 ns of slew at ss against 1.5 ns in sign-off's extraction, and the ECO's slew repair at 5% margin does not see it (run 12). The core tree meets its limits with 0.13 ns to spare in shift mode (3.370 ns against 3.5 ns); its far branches lose about 0.13 ns to wire resistance that the budget leaves out.
 - The ECO's routes stop on DRT-1231 at reset pins of cells that it did not touch, and pass only on a third session with every pin named so far released (run 12).
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
-- The ECO's first route stops with DRT-1231 on two reset pins of cells that it did not touch. It passes only on a second session, with the nets of those cells routed whole again (runs/11_eco_closure.rst). Why the incremental route finds no access point there was not found. The ECO's hold repair loads ss and ff, not tt.
+- The ECO's hold repair loads ss and ff, not tt.
 - The drop analysis takes each SRAM's power from its Liberty on the workload (about 12.4 mW), which is above the 8 mW that the requirements give; a `macro_mw` entry of 8 mW did not change the per-macro figure.
 - Record output at 100 kHz costs triggers, because a readout holds its bank pair past the next trigger that needs it. The rule is stated in the interface, and skipped triggers are counted.
 - Five mutants survive while both bars pass (27 of 30 and 18 of 20). The test-clock run that catches the clock-mux mutant is an extra bench, which does not count at a release, where the first bar reads 26 of 30. No port sequence can tell the five apart, and `signoff/cpa.toml` gives the reason for each: three lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`), one that makes a write reload an etalon bank's read register with the word it already holds (`read0_pending`), and the configuration decoder's header test, which differs only for a word without the first flag right after a packet ends or is cut.
