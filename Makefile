@@ -64,9 +64,9 @@ $(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig FORCE
 	$(call signature)
-$(LAYOUT_DIR)/eco_names.sig: $(LAYOUT_DIR)/final.sig flow/eco_names.tcl FORCE
+$(LAYOUT_DIR)/eco_names.sig: $(LAYOUT_DIR)/final.sig flow/eco_names.tcl flow/parasitics.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl FORCE
+$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl flow/parasitics.tcl FORCE
 	$(call signature,$(ECO_MODE))
 
 # ------------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] stage_setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -26,7 +27,7 @@ if {$::env(FLOW_STEP) eq "repair"} {
   # at global route of run 09 saw the shift-mode output ports met at hold,
   # which missed by up to 0.18 ns on the extraction.
   foreach corner {ss ff} {
-    read_spef -reduce -corner $corner $::env(FLOW_SPEF)
+    read_spef -reduce -corner $corner [corner_parasitics $::env(FLOW_SPEF) $corner]
   }
   read_sdc $project_root/flow/cpa_$::env(FLOW_MODE).sdc
   remove_fillers
@@ -77,8 +78,80 @@ if {$::env(FLOW_STEP) eq "repair"} {
   puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
 
   # ----------------------------------------------------------------------------
-  # Clock leaves
+  # Clock tree
   # ----------------------------------------------------------------------------
+
+  # A driver is split by giving a new cell of its kind, placed on it and
+  # connected to the same inputs, the half of its loads on one side of the
+  # median along the loads' longer spread. Each entry is {x y iterm}.
+  proc split_driver {driver net entries name inputs} {
+    global block
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    foreach pin $inputs {
+      [$twin findITerm $pin] connect [[$driver findITerm $pin] getNet]
+    }
+    set half_net [odb::dbNet_create $block "[$net getName]_split"]
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $half_net
+      }
+    }
+    set box [$driver getBBox]
+    $twin setLocation [$box xMin] [$box yMin]
+    $twin setPlacementStatus PLACED
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $entries]
+    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+  }
+
+  # The loads of a net as {x y iterm}, and their worst slew
+  proc net_loads {net} {
+    set worst 0.0
+    set entries {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set box [$iterm getBBox]
+      lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    return [list $worst $entries]
+  }
+
+  # The distribution levels are held to the output slew of their stage in
+  # the budget at ss (specification, section 5.2): 0.50 ns at the first
+  # level and 0.40 ns at the second. On the kit's extraction of run 12 four
+  # first-level buffers left with 0.51 to 0.60 ns, and the latest core
+  # sink in shift mode, behind the worst of them, reached 3.513 ns against
+  # 3.5 ns. A buffer over its stage's slew is split in two.
+  set stage_slew {1 0.50 2 0.40}
+  set next_index {1 0 2 0}
+  set tree {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^core_tree_([12])_(\d+)$} [$inst getName] -> level index]} {
+      dict set next_index $level [expr {max([dict get $next_index $level], $index + 1)}]
+      lappend tree [list $inst $level]
+    }
+  }
+  set twins {}
+  foreach entry $tree {
+    lassign $entry inst level
+    set output [get_pins "[$inst getName]/X"]
+    if {[get_property $output slew_max] <= [dict get $stage_slew $level]} continue
+    set net [[$inst findITerm X] getNet]
+    set name core_tree_${level}_[dict get $next_index $level]
+    dict incr next_index $level
+    split_driver $inst $net [lindex [net_loads $net] 1] $name {A}
+    lappend twins "[$inst getName] ([format %.3f [get_property $output slew_max]] ns)"
+  }
+  puts "eco: [llength $twins] tree buffers split: $twins"
 
   # The clock slew limit holds at tt, which the session does not load. In
   # run 12 every core leaf over 0.15 ns at tt had more than 0.22 ns at ss,
@@ -97,15 +170,7 @@ if {$::env(FLOW_STEP) eq "repair"} {
   }
   foreach net [$block getNets] {
     if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
-    set worst 0.0
-    set entries {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      set box [$iterm getBBox]
-      lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-    }
+    lassign [net_loads $net] worst entries
     if {$worst <= $leaf_slew} continue
     set driver [[$net getFirstOutput] getInst]
     if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
@@ -114,34 +179,15 @@ if {$::env(FLOW_STEP) eq "repair"} {
       continue
     }
     incr copies
-    set gate [odb::dbInst_create $block [$driver getMaster] "[regsub {_copy\d+$} [$driver getName] {}]_copy$copies"]
-    foreach pin {CLK GATE SCE} {
-      [$gate findITerm $pin] connect [[$driver findITerm $pin] getNet]
-    }
-    set half_net [odb::dbNet_create $block "[$net getName]_split"]
-    [$gate findITerm GCLK] connect $half_net
-    set box [$driver getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
-    $gate setPlacementStatus PLACED
-    set xs [lmap entry $entries {lindex $entry 0}]
-    set ys [lmap entry $entries {lindex $entry 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $entries]
-    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-      set iterm [lindex $entry 2]
-      $iterm disconnect
-      $iterm connect $half_net
-    }
+    split_driver $driver $net $entries "[regsub {_copy\d+$} [$driver getName] {}]_copy$copies" {CLK GATE SCE}
     incr split
   }
   puts "eco: $resized clock leaves take clkbuf_16, $split gate copies split"
 
   # Hold is repaired with 0.05 ns in hand: the typical corner, which the
   # session does not load, lies between the two, and the route of the new
-  # wires moves the slack a little. Slew takes a margin of 5%, since the
-  # detailed route of run 12 left 22 pins 0.018 ns over 1.5 ns in
-  # sign-off's extraction that this session's did not show.
+  # wires moves the slack a little. Slew takes a margin of 5% for the
+  # route of the new wires.
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05
@@ -366,6 +412,4 @@ check_placement -verbose
 
 write_db $::env(FLOW_OUT)
 write_def $out_base.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_base.spef
+write_parasitics $out_base

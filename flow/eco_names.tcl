@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] stage_setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 read_sdc $project_root/flow/cpa_func.sdc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -32,7 +33,5 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed"
 write_db $::env(FLOW_OUT)
 write_def $out_base.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_base.spef
+write_parasitics $out_base
 
