@@ -207,7 +207,7 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/final.lyt
 # in another. The router names pins without access points (DRT-1231) only
 # in its log, which is complete once its session ends, so a route that
 # stops on them runs again with the wires of those cells' nets released
-# (flow/eco.tcl), up to three times, each with every pin named so far. A
+# (flow/eco.tcl), up to five times, each with every pin named so far. A
 # route that names no new pin fails.
 $(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/eco_names.sig $(LAYOUT_DIR)/final.odb
 	$(call stage,$(LAYOUT_DIR)/final.odb,flow/eco_names.tcl)
@@ -231,7 +231,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_placed.odb
 	rm -f $(LAYOUT_DIR)/eco_release.txt
 	$(ECO_ROUTE) || { \
 	  log=$(LAYOUT_DIR)/logs/eco.log; \
-	  for attempt in 1 2 3; do \
+	  for attempt in 1 2 3 4 5; do \
 	    count=$$(cat $(LAYOUT_DIR)/eco_release.txt 2> /dev/null | wc -l); \
 	    { cat $(LAYOUT_DIR)/eco_release.txt 2> /dev/null; \
 	      sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log; } \
@@ -241,7 +241,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_placed.odb
 	    echo "eco: the router named $$(wc -l < $(LAYOUT_DIR)/eco_release.txt) pins without access; routing again"; \
 	    log=$(LAYOUT_DIR)/logs/eco_release$$attempt.log; \
 	    FLOW_RELEASE=$(abspath $(LAYOUT_DIR))/eco_release.txt $(call ECO_ROUTE,_release$$attempt) && break; \
-	    test $$attempt -lt 3 || { tail -30 $$log; rm -f $@; exit 1; }; \
+	    test $$attempt -lt 5 || { tail -30 $$log; rm -f $@; exit 1; }; \
 	  done; }
 	@test -f $@
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco.spef)

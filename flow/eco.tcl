@@ -144,12 +144,13 @@ if {$::env(FLOW_STEP) eq "repair"} {
   foreach entry $tree {
     lassign $entry inst level
     set output [get_pins "[$inst getName]/X"]
-    if {[get_property $output slew_max] <= [dict get $stage_slew $level]} continue
+    set slew [get_property $output slew_max]
+    if {$slew <= [dict get $stage_slew $level]} continue
     set net [[$inst findITerm X] getNet]
     set name core_tree_${level}_[dict get $next_index $level]
     dict incr next_index $level
     split_driver $inst $net [lindex [net_loads $net] 1] $name {A}
-    lappend twins "[$inst getName] ([format %.3f [get_property $output slew_max]] ns)"
+    lappend twins "[$inst getName] ([format %.3f $slew] ns)"
   }
   puts "eco: [llength $twins] tree buffers split: $twins"
 
@@ -189,6 +190,36 @@ if {$::env(FLOW_STEP) eq "repair"} {
   # wires moves the slack a little. Slew takes a margin of 5% for the
   # route of the new wires.
   repair_design -slew_margin 5
+
+  # repair_design resizes the driver of a routed net but does not buffer
+  # it: on run 13's database it resized two drivers and left the net of
+  # run 12's 24 antenna diodes at 1.55 ns. A net that still has a pin
+  # within the margin of the design's 1.5 ns slew limit (its SDC) gets a
+  # buf_16 at its driver for all of its loads.
+  set slew_limit [expr {1.5 * 0.95}]
+  set slew_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst [lindex [net_loads $net] 0]
+    if {$worst > $slew_limit} {
+      lappend slew_nets [list $net $driver $worst]
+    }
+  }
+  set index 0
+  foreach entry $slew_nets {
+    lassign $entry net driver worst
+    set box [[$driver getInst] getBBox]
+    set sta_net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_16 \
+      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+    puts "eco: [$net getName] ([format %.3f $worst] ns) takes eco_slew_buffer_$index"
+    incr index
+  }
+  puts "eco: $index nets over [format %.3f $slew_limit] ns of slew buffered"
+
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05
   report_worst_slack -max
