@@ -62,10 +62,12 @@ D8    A basis load right after a stop command   Serious   Packets are applied on
       mixed old and new coefficients in the               is quiet, and the input FIFO waits until  basis sent right after a record, during its
       last fit                                            then                                      walk, and every result compared with the model
 D9    ``clk_test`` through a south-edge core    Serious   Core mux and root gate at the die         ``make clock-report``, insertion and skew per
-      root exceeded its 3.5 ns insertion                  centre, core tree budgeted at 3.0 ns,     tree in both modes. Run 12_core_tree meets
-      limit at the slow corner                            skew counted per tree and mode. Since     every limit: 3.270 ns in func, 3.370 ns in
-                                                          run 12, root gate copies and unit gates   shift, 2.267 ns from the mux and 0.493 ns of
-                                                          copied to the leaves (section 3)          skew. Runs 08 to 11 missed them
+      root exceeded its 3.5 ns insertion                  centre, core tree budgeted at 3.0 ns,     tree in both modes, on the kit's extraction.
+      limit at the slow corner                            skew counted per tree and mode. Since     Run 13_kit_extraction meets every limit:
+                                                          run 12, root gate copies and unit gates   3.379 ns in func, 3.428 ns in shift, 2.275 ns
+                                                          copied to the leaves (section 3)          from the mux and 0.455 ns of skew. Runs 08 to
+                                                                                                    11 missed them, and run 12 missed shift by
+                                                                                                    13 ps on the kit's extraction
 D10   Reset removal failed by 0.36 ns (ss) and  Serious   Balanced reset tree of at least 1.5 ns    ``make reset-report``, recovery and removal at
       0.17 ns (ff) with a three-level reset               (ss) and 0.5 ns (ff), transitions of      ss and ff in both modes, passed in run 08. The
       tree                                                0.5 ns or less                            core reset tree measured 2.03 to 2.38 ns at ss
@@ -147,10 +149,11 @@ was corrected for each fault that holds, and the last column gives what covers i
 ====  ========================================  ========  ========================================  ==============================================
 No.   Failing case                              Severity  Fix                                       Covered by
 ====  ========================================  ========  ========================================  ==============================================
-T1    The far branch summed to 3.49 to          Serious   None to the structure, which the trials   ``make clock-report`` on the routed database
-      3.50 ns against 3.5 ns in shift mode,               found fastest. The margin is stated as a  of run 12 (section 5.3 of the
-      and trial F2 read 3.506 ns on                       few tens of ps, and the tree is judged    specification)
-      placement estimates                                 on extracted figures
+T1    The far branch summed to 3.49 to          Serious   None to the structure, which the trials   ``make clock-report`` on the kit's extraction:
+      3.50 ns against 3.5 ns in shift mode,               found fastest. The margin is stated as a  run 12 missed shift by 13 ps, and run 13 met
+      and trial F2 read 3.506 ns on                       few tens of ps, and the tree is judged    it with 72 ps after the ECO split five
+      placement estimates                                 on extracted figures                      distribution buffers (section 5.3 of the
+                                                                                                    specification)
 T2    The derivation left out wire resistance,  Serious   Stated, about 15 ps a long stage on met3  the clock report on the extraction of the
       about 50 ps over the trunk and two long                                                       signed database
       branches

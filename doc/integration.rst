@@ -13,9 +13,9 @@ clocks, resets, supply trunks and power-manager handshake given below, and it ma
 boundary figures in the tables. Each figure names the run that produced it. Run 11_eco_closure
 signed the block off (``SIGNOFF PASS``) on the placement, clock trees and routes of run
 09_closure_rebuild, the latest rebuild from a clean checkout, after an ECO that repaired shift-mode
-hold at the host stream outputs. Run 12_core_tree rebuilt the core clock tree, which meets its
-insertion and skew limits (section 5.2), on a database that is not signed off for one slew miss on a
-data net.
+hold at the host stream outputs. Run 12_core_tree rebuilt the core clock tree, and run
+13_kit_extraction carried it through an ECO on the kit's extraction rules to the signed database of
+release 1.2, which meets every insertion and skew limit (section 5.2).
 Figures of runs 09 and 08_release_rebuild are kept where no later one exists, and say so.
 
 2. Outline and keep-out
@@ -183,26 +183,27 @@ the handshake of section 7, because only the block knows when its crossings are 
 -------------------
 
 The insertion delay of each tree is the arrival at its sinks, from the clock port to every flop
-and macro clock pin, on the routed database with its extraction and 5% late derate, one corner at
-a time. The latest and earliest arrivals of run 12_core_tree are given in the following table, in
-ns. The limit applies at every corner, and the skew within each tree is limited to 0.6 ns.
+and macro clock pin, on the routed database with the kit's extraction rules for the corner (max at ss, min at ff) and
+5% late derate, one corner at a time. The latest and earliest arrivals of run 13_kit_extraction
+are given in the following table, in ns. The limit applies at every corner, and the skew within
+each tree is limited to 0.6 ns.
 
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
 Mode   Port        Tree    Sinks   ss      ss        ff      ff        Limit
                                    latest  earliest  latest  earliest
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
-func   clk_core    core    6,764   3.270   2.777     1.342   1.117     4.0
-func   clk_adc     ADC       498   1.738   1.596     0.690   0.629     3.5
-func   clk_host    host      713   2.350   1.864     0.894   0.699     3.5
-func   clk_aon     aon        30   1.331   1.298     0.560   0.543     3.5
-shift  clk_test    core    6,764   3.370   2.877     1.338   1.113     3.5
-shift  clk_test    ADC       498   2.856   2.714     1.144   1.083     3.5
-shift  clk_test    host      713   3.027   2.541     1.191   0.997     3.5
-shift  clk_test    aon        30   2.037   2.004     0.782   0.765     3.5
+func   clk_core    core     6,764   3.379     2.924   1.229     1.054    4.0
+func   clk_adc     ADC        498   1.754     1.610   0.672     0.620    3.5
+func   clk_host    host       713   2.372     1.872   0.866     0.695    3.5
+func   clk_aon     aon         30   1.383     1.351   0.541     0.524    3.5
+shift  clk_test    core     6,764   3.428     2.973   1.249     1.074    3.5
+shift  clk_test    ADC        498   2.988     2.845   1.113     1.061    3.5
+shift  clk_test    host       713   3.130     2.630   1.146     0.975    3.5
+shift  clk_test    aon         30   2.103     2.071   0.771     0.755    3.5
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
 
-Every tree meets its limits in both modes. The core tree's skew is 0.493 ns at ss, and the host
-tree's 0.486 ns. In shift mode the test input of each root mux is delayed until its tree's mean
+Every tree meets its limits in both modes. The core tree's skew is 0.455 ns at ss, and the host
+tree's 0.500 ns. In shift mode the test input of each root mux is delayed until its tree's mean
 arrival is within 0.8 ns of the core tree's, so the four trees arrive close together. The timing
 models carry their own minimum and maximum insertion for each clock of their mode.
 

@@ -273,6 +273,9 @@ ADC                ADC mux           498     49 buffers in 3 levels
 aon                aon mux           30      4 buffers in 2 levels
 =================  ================  ======  ==================================================
 
+The ECO stage of run 13_kit_extraction added four first-level and one second-level buffer and 79
+gate copies to the core tree, and gave 53 buffer leaves a ``clkbuf_16`` (section 5.3).
+
 5.2 Core clock budget
 ---------------------
 
@@ -395,43 +398,55 @@ the structure of section 5.1.
 5.3 Measured tree
 -----------------
 
-The path to the latest core sink in shift mode, on the signed database of run 12_core_tree with its
-extraction at ss and the late derate, is given in the following table against the budget of
-section 5.2. It runs through a far first-level branch to a line fit leaf, whose gate copy drives
-eight sinks.
+The routed stages extract each corner with the kit's rules for its RC corner, max at ss and min at
+ff, as sign-off does. Until run 13 they took the platform's rules at both corners, which read less:
+on the database of run 12_core_tree the kit's max rules gave clk_core 3.513 ns in shift mode, 13 ps
+over the limit, where the platform's rules had given 3.370 ns. Four first-level buffers of that
+database left with 0.51 to 0.60 ns of slew and one second-level buffer with 0.404 ns, over the
+stage slews of section 5.2, so the ECO stage splits every distribution buffer over its stage's slew
+at ss: a second buffer beside it, on the same input, takes half of its loads. In run
+13_kit_extraction it split ``core_tree_1_0``, ``1_10``, ``1_15``, ``1_22`` and ``2_55``, gave 53
+buffer leaves a ``clkbuf_16`` and split 79 gate copies, each leaf being held to 0.20 ns of slew at
+ss.
+
+The path to the latest core sink in shift mode, on the signed database of run 13_kit_extraction with
+the kit's max rules at ss and the late derate, is given in the following table against the budget
+of section 5.2. It runs through the split first-level buffer ``core_tree_1_32`` to the SRAM read
+registers of ``u_bank_gas_1`` at the south-west, behind a ``clkbuf_16`` leaf.
 
 =========================  ==========  ====================  =====================
 Point                      Budget      Routed arrival (ns)   Output slew (ns)
                            sum (ns)
 =========================  ==========  ====================  =====================
-Test trunk output          0.58        0.557                 0.351
-Root mux output            1.08        1.103                 0.176
-Root gate copy output      1.54        1.598                 0.227
-First level output         2.18        2.264                 0.555
-Second level output        2.79        2.845                 0.290
-Leaf output (gate copy)    3.45        3.369                 0.196
-Sink                       3.45        3.370
+Test trunk output          0.58        0.574                 0.381
+Root mux output            1.08        1.154                 0.181
+Root gate copy output      1.54        1.683                 0.266
+First level output         2.18        2.147                 0.380
+Second level input         -           2.376                 0.571
+Second level output        2.79        2.956                 0.357
+Leaf output (clkbuf_16)    3.31        3.421                 0.136
+Sink                       3.31        3.428
 =========================  ==========  ====================  =====================
 
-The branches' resistance, which the budget leaves out, shows between the first and second levels,
-where a far branch of run 12 lost 0.127 ns, against the 15 ps estimated for met3 alone. The ECO
-stage gave 44 ungated leaves a ``clkbuf_16`` and split 57 gate copies in two, after the first
-sign-off of run 12 found 413 clock pins over the 150 ps slew limit at tt. The insertion and skew
-of every tree are given in the following table, in ns (``make clock-report``, run 12_core_tree).
-In shift mode 99% of the core sinks arrive by 3.294 ns.
+The root gate drives six first-level buffers after the split and is 0.14 ns over its budget. The
+branches' resistance, which the budget leaves out, shows between the first and second levels, where
+the 970 um branch to ``core_tree_2_5`` takes 0.23 ns against the 15 ps estimated for met3 alone.
+The insertion and skew of every tree are given in the following table, in ns (``make
+clock-report``, run 13_kit_extraction, kit's max rules at ss). In shift mode 99% of the core sinks
+arrive by 3.414 ns. Release 1.1's figures were read on the platform's rules.
 
 =====  ======  ======================  =========  =========  =========  =======================
 Mode   Tree    Insertion at ss         From mux   Skew       Limit      Release 1.1 (run 11)
                (latest sink)           at ss      at ss
 =====  ======  ======================  =========  =========  =========  =======================
-func   core    3.270                   2.267      0.493      4.0, 0.6   4.446, skew 1.074
-shift  core    3.370                   2.267      0.493      3.5, 0.6   4.637, skew 1.074
-func   host    2.350                   1.817      0.486      3.5, 0.6   2.371, skew 0.315
-shift  host    3.027                   1.817      0.486      3.5, 0.6   3.059
-func   ADC     1.738                   1.207      0.142      3.5, 0.6   1.739, skew 0.141
-shift  ADC     2.856                   1.207      0.142      3.5, 0.6   2.870
-func   aon     1.331                   0.518      0.033      3.5, 0.6   1.338, skew 0.037
-shift  aon     2.037                   0.518      0.033      3.5, 0.6   2.877
+func   core    3.379                   2.275      0.455      4.0, 0.6   4.446, skew 1.074
+shift  core    3.428                   2.275      0.455      3.5, 0.6   4.637, skew 1.074
+func   host    2.372                   1.836      0.500      3.5, 0.6   2.371, skew 0.315
+shift  host    3.130                   1.836      0.500      3.5, 0.6   3.059
+func   ADC     1.754                   1.221      0.144      3.5, 0.6   1.739, skew 0.141
+shift  ADC     2.988                   1.221      0.143      3.5, 0.6   2.870
+func   aon     1.383                   0.524      0.032      3.5, 0.6   1.338, skew 0.037
+shift  aon     2.103                   0.524      0.032      3.5, 0.6   2.877
 =====  ======  ======================  =========  =========  =========  =======================
 
 6. Resets

@@ -55,3 +55,7 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 12_core_tree,signoff,make signoff at a883a3b (placement kept by signature),func,0.365,,0,0.111,0,0,749227,109974,SIGNOFF FAIL: clock slew 201 ps at tt (413 pins) and 22 diode pins at 1.518 ns; clock report passed; stop report failed on gate-copy names
 12_core_tree,signoff,make signoff at c2f0837 (placement kept by signature),func,0.408,,0,0.109,0,0,750861,109973,SIGNOFF FAIL (28 passed): electrical slew 1.556 ns on 22 diode pins of axis_wdata[29]; clock report and every project check passed
 12_core_tree,signoff,make signoff at c2f0837 (placement kept by signature),shift,14.055,,0,0.013,0,0,750861,109973,clk_core 3.370 ns in shift against 3.5 ns
+13_kit_extraction,eco,ECO at f7f131e on run 12's route (kit's extraction per corner),func,0.406,,0,0.078,,,,,five tree buffers split; clk_core 3.380 ns func and 3.430 ns shift on the kit's rules; axis_wdata[29] still 1.55 ns
+13_kit_extraction,signoff,make signoff at f7f131e (route of run 12 kept by signature),func,0.406,,0,0.090,0,0,751730,110016,SIGNOFF OPEN (28 passed): the same 22 diode pins at 1.55 ns; every project check passed
+13_kit_extraction,eco,ECO at 120eb24 (four nets near the slew limit buffered),func,0.414,,0,0.077,,,,,stage report on max rules at both corners; no slew miss; clk_core 3.379 ns func and 3.428 ns shift; 14 hold buffers
+13_kit_extraction,signoff,make signoff at 120eb24,func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF FAIL (28 passed): only the two pending slew rows with nothing under them; every project check passed

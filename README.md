@@ -4,41 +4,41 @@ Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrar
 
 ![Routed layout](doc/images/cpa_routed.png)
 
-The picture shows met3 and met4 of the ECO's database of run 12_core_tree (die 3037.38 by 2026.40 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
+The picture shows met3 and met4 of the ECO's database of run 13_kit_extraction (die 3037.38 by 2026.40 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
 
 ## Status
 
-The block is not signed off at the head of the repository. Release 1.1 (tag `v1.1`) is the signed-off release, with the old core clock tree.
+The head of the repository is signed off, and meets every target of the requirements, the core clock tree's included. Release 1.1 (tag `v1.1`) is the last release, with the old core clock tree.
 
-Run 12_core_tree (runs/12_core_tree.rst) rebuilt the core clock tree from the clock-tree stage: eight root gate copies, two distribution levels, and the unit clock gates copied to their leaf groups, derived in the specification's core clock budget and reviewed (doc/design_review.rst, section 3). `make signoff` at commit c2f0837, with placement kept by signature, met every clock limit in the clock report for the first time: clk_core 3.270 ns in func and 3.370 ns in shift, 2.267 ns from the mux, 0.493 ns of skew. Every project check passed on its database, and `signoff run` passed 28 checks and failed one, `electrical`: 22 antenna-diode pins of one net, `axis_wdata[29]`, reach 1.556 ns of slew at ss against 1.5 ns. Those two rows stand in `signoff/pending`, so the command reads `SIGNOFF OPEN`. DRC found no marker, LVS matched, no net breaks an antenna rule and every slack is met at ss, tt and ff in both modes.
+Run 12_core_tree (runs/12_core_tree.rst) rebuilt the core clock tree from the clock-tree stage: eight root gate copies, two distribution levels, and the unit clock gates copied to their leaf groups, derived in the specification's core clock budget and reviewed (doc/design_review.rst, section 3). Its sign-off failed on the slew of one data net. Run 13_kit_extraction (runs/13_kit_extraction.rst) found the cause: the routed stages extracted with the platform's rules, which read about 8% less than the kit's rules that sign-off uses, so the ECO's repair did not see the net, and the clock report read the core tree 13 ps under the 3.5 ns shift limit where the kit's rules read it 13 ps over. The routed stages now extract each corner with the kit's rules, and the ECO splits the core tree buffers over their stage's slew and buffers nets near the slew limit. `make signoff` at commit 42c9984, with placement, trees and routes kept by signature from run 12, gave `SIGNOFF PASS` and every project check passed on its database.
 
-The following table gives every target of the requirements against its measured figure, with the run that gave it. Run 12 kept the placement of run 09 (commit 8e12664), so figures of the placement still name run 09.
+The following table gives every target of the requirements against its measured figure, with the run that gave it. Runs 12 and 13 kept the placement of run 09 (commit 8e12664), so figures of the placement still name run 09.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Record-to-result latency | 700 core cycles | 359 | yes | run 12, bench run test=workload |
-| Throughput (capacity run) | 560 core cycles | 533 | yes | run 12, bench run test=capacity |
-| Coverage, lines and branches | 90% | 98.6%, 97.2% | yes | run 12 |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 90.0% (27 of 30, 18 of 20) | yes | run 12 |
+| Record-to-result latency | 700 core cycles | 359 | yes | run 13, bench run test=workload |
+| Throughput (capacity run) | 560 core cycles | 533 | yes | run 13, bench run test=capacity |
+| Coverage, lines and branches | 90% | 98.6%, 97.4% | yes | run 13 |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 90.0% (27 of 30, 18 of 20) | yes | run 13 |
 | Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.0% | yes | run 09, `scripts/check_floorplan.py` |
-| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 12, `make check-keepout` on the ECO's database |
-| Layers | signals met1 to met4 | no net above met4 | yes | run 12 |
-| Setup at ss, both modes | 0 | 0.408 ns (func), 14.055 ns (shift) | yes | run 12 |
-| Hold at ss, tt and ff | 0 | func 0.109 ns (ff); shift 0.268 ns (ss), 0.075 ns (tt), 0.013 ns (ff) | yes | run 12 |
-| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met, worst removal 0.145 ns (ff) | yes | run 12, runs/12_recovery_removal.txt |
+| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 13, `make check-keepout` on the ECO's database |
+| Layers | signals met1 to met4 | no net above met4 | yes | run 13 |
+| Setup at ss, both modes | 0 | 0.413 ns (func), 14.055 ns (shift) | yes | run 13 |
+| Hold at ss, tt and ff | 0 | func 0.089 ns (ff); shift 0.238 ns (ss), 0.075 ns (tt), 0.013 ns (ff) | yes | run 13 |
+| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met, worst removal 0.144 ns (ff) | yes | run 13, runs/13_recovery_removal.txt |
 | Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.09 to 2.39 ns ss, 0.84 to 1.00 ns ff, 0.271 ns | yes | run 12, clock-tree stage |
-| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.270 ns (func), 3.370 ns (shift); others 1.33 to 3.03 ns | yes | run 12, `make clock-report` |
-| Core tree from the root mux (architecture) | 3.0 ns | 2.267 ns | yes | same |
-| Clock skew within each domain | 0.6 ns | clk_core 0.493 ns; others 0.03 to 0.49 ns | yes | same |
-| Clock slew at tt, port skew | 150 ps; per clock | 130.2 ps; shift 1.045 ns of 1.2 | yes | run 12 |
-| Static IR drop per rail | 3% (54 mV) | VDD 0.445% (8.01 mV), VSS 0.456% (8.21 mV) | yes | run 12, fed at both ends of every met5 strap |
-| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 12, `make stop-report`, RTL and final netlist |
-| Scan | 8 core chains, 1 in each other domain | 11 chains, 7,989 of 7,989 flops, shift passes | yes | run 12, `make scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown | yes | run 12, `make xcheck` |
-| DRC, LVS, antennas | clean | 0 markers, matched, 0 nets | yes | run 12 |
-| Slew and capacitance limits | met | 22 pins of `axis_wdata[29]` at 1.556 ns against 1.5 ns (ss) | no | run 12, pending |
-| Power on the workload | none set | 147.85 mW (23.6 mW in the clock network) | - | run 12 |
-| Cells | about 38,000 (estimate) | 92,753 synthesized, 109,973 placed | - | run 12, see below |
+| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.379 ns (func), 3.428 ns (shift); others 1.38 to 3.13 ns | yes | run 13, `make clock-report` on the kit's extraction |
+| Core tree from the root mux (architecture) | 3.0 ns | 2.275 ns | yes | same |
+| Clock skew within each domain | 0.6 ns | clk_core 0.455 ns; others 0.03 to 0.50 ns | yes | same |
+| Clock slew at tt, port skew | 150 ps; per clock | 134.2 ps; shift 1.064 ns of 1.2 | yes | run 13 |
+| Static IR drop per rail | 3% (54 mV) | VDD 0.446% (8.02 mV), VSS 0.457% (8.22 mV) | yes | run 13, fed at both ends of every met5 strap |
+| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 13, `make stop-report`, RTL and final netlist |
+| Scan | 8 core chains, 1 in each other domain | 11 chains, 7,989 of 7,989 flops, shift passes | yes | run 13, `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown | yes | run 13, `make xcheck` |
+| DRC, LVS, antennas | clean | 0 markers, matched, 0 nets | yes | run 13 |
+| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 13 |
+| Power on the workload | none set | 148.29 mW (24.1 mW in the clock network) | - | run 13 |
+| Cells | about 38,000 (estimate) | 92,753 synthesized, 110,016 placed | - | run 13, see below |
 
 The planned size is about 93,000 synthesized cells at K = 3. The estimate of 38,000 in the requirements came before any synthesis, and the adders and multipliers of the phase chain, line fit and resampler account for most of the difference (the specification, section Size, gives the count of each unit). The design is neither padded nor cut for its count. The power, the IR drop and every timing figure through an SRAM rest on the kit's typical-only SRAM views and are estimates.
 
@@ -56,10 +56,11 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 
 ## Known weaknesses
 
-- Head is not signed off: the detailed route's antenna rounds left 24 diodes on `axis_wdata[29]`, whose 22 diode pins reach 1.556 ns of slew at ss against 1.5 ns in sign-off's extraction, and the ECO's slew repair at 5% margin does not see it (run 12). The core tree meets its limits with 0.13 ns to spare in shift mode (3.370 ns against 3.5 ns); its far branches lose about 0.13 ns to wire resistance that the budget leaves out.
-- The ECO's routes stop on DRT-1231 at reset pins of cells that it did not touch, and pass only on a third session with every pin named so far released (run 12).
+- The core tree meets the shift-mode insertion limit with 72 ps to spare on the kit's extraction (3.428 ns against 3.5 ns, run 13), after the ECO split five distribution buffers. Its far branches lose up to 0.23 ns to wire resistance that the budget leaves out, and the root gate, which drives six first-level buffers after the split, is 0.14 ns over its budget (specification, section 5.3).
+- The ECO's routes stop on DRT-1231 at reset pins of cells that it did not touch, and pass only once every pin named so far is released: on the third session in runs 12 and 13, on the fourth in run 13's first ECO, which named a third pin. The Makefile allows five sessions. The cause was not found.
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
-- The ECO's hold repair loads ss and ff, not tt.
+- The ECO's hold repair loads ss and ff, not tt, and repairs shift mode only; func-mode hold at ff is 0.089 ns (run 13).
+- The stage reports of the routed stages (`flow/report_timing.tcl`) read the max-rule extraction at ff too; changing that script rebuilds from the clock tree, so it waits for the next change there.
 - The drop analysis takes each SRAM's power from its Liberty on the workload (about 12.4 mW), which is above the 8 mW that the requirements give; a `macro_mw` entry of 8 mW did not change the per-macro figure.
 - Record output at 100 kHz costs triggers, because a readout holds its bank pair past the next trigger that needs it. The rule is stated in the interface, and skipped triggers are counted.
 - Five mutants survive while both bars pass (27 of 30 and 18 of 20). The test-clock run that catches the clock-mux mutant is an extra bench, which does not count at a release, where the first bar reads 26 of 30. No port sequence can tell the five apart, and `signoff/cpa.toml` gives the reason for each: three lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`), one that makes a write reload an etalon bank's read register with the word it already holds (`read0_pending`), and the configuration decoder's header test, which differs only for a word without the first flag right after a packet ends or is cut.
@@ -75,13 +76,13 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail.
 
-`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. Run 12 took about 3 hours 15 minutes from the clock-tree stage on 12 threads (`THREADS=12 SIGNOFF_JOBS=7 STEP_THREADS=7`), with placement kept; synthesis and placement add about an hour on 8 threads, so it stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
+`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. Run 12 took about 3 hours 15 minutes from the clock-tree stage on 12 threads (`THREADS=12 SIGNOFF_JOBS=7 STEP_THREADS=7`), with placement kept; synthesis and placement add about an hour on 8 threads, so it stays out of CI. In run 13 the ECO took 42 minutes on 8 threads, and `make signoff` on its database about 36 minutes on 12. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
 
 | Target | Result |
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | databases under `build/flow/` |
 | `cts`, `global-route`, `route`, `final` | clock and reset trees with repair in both modes, global route with repair and antennas, detailed route with fill, GDS |
-| `eco` | the signed database and its GDS: net names after the detailed route (`flow/eco_names.tcl`), then hold and slew repaired in shift mode on the extraction and the changed nets routed (`flow/eco.tcl`) |
+| `eco` | the signed database and its GDS: net names after the detailed route (`flow/eco_names.tcl`), then, on the kit's extraction of each corner (`flow/parasitics.tcl`), core tree buffers over their stage's slew split, hold and slew repaired in shift mode, nets near the slew limit buffered, and the changed nets routed (`flow/eco.tcl`) |
 | `feed-points` | `signoff/cpa_feed.toml`, the drop analysis's feed points, from the power grid |
 | `views` | LEF, Liberty for each mode and corner (one corner per session), netlists, SPEF, SDC and GDS in `build/flow/views/` |
 | `clock-report`, `reset-report` | insertion and skew per domain tree, recovery and removal per mode and corner |
