@@ -59,8 +59,8 @@ in the 2 um margin. Its met1 wire gave one short and one spacing marker against 
 obstruction at (305.3, 1908.3) um. The placement blockage now covers the margin too, and the rows
 beside the keep-out start at least 1 um east of the margin, so that no cell or tap stands in it.
 The routing check of run 09_closure_rebuild found no violation, and no met1 to met4 wire inside the
-keep-out. On the signed database of run 11_eco_closure, after the ECO's route, ``make
-check-keepout`` found no cell and no met1 to met4 wire inside the square.
+keep-out. On the signed databases of runs 11_eco_closure and 13_kit_extraction, after the ECO's
+route, ``make check-keepout`` found no cell and no met1 to met4 wire inside the square.
 
 The abstract leaves the square open on every layer below met5 and obstructs the rest of the
 outline on those layers, the 2 um margin included (section 10). It has no met5 obstruction, and
@@ -254,18 +254,18 @@ reset ports act directly on their flops and they are timed to ``clk_test``.
 ----------------
 
 Recovery and removal are checked at every asynchronous reset pin, 5,463 in all, in both modes at
-both corners. The worst slacks of run 11_eco_closure, over every domain, are given in the following
-table (``make reset-report``, runs/11_recovery_removal.txt by domain). In func the two stages of
-nine reset synchronizers (18 pins) have no removal check, because the constraints set no hold check
-from the reset ports, which deassert through these stages.
+both corners. The worst slacks of run 13_kit_extraction, over every domain, are given in the
+following table (``make reset-report``, runs/13_recovery_removal.txt by domain). In func the two
+stages of nine reset synchronizers (18 pins) have no removal check, because the constraints set no
+hold check from the reset ports, which deassert through these stages.
 
 =====  ======  ==============  =============  ========
 Mode   Corner  Recovery (ns)   Removal (ns)   Failing
 =====  ======  ==============  =============  ========
-func   ss      4.436           0.344          0
-func   ff      9.067           0.134          0
-shift  ss      17.286          3.811          0
-shift  ff      23.294          2.013          0
+func   ss      3.878           0.414          0
+func   ff      9.124           0.144          0
+shift  ss      16.137          3.127          0
+shift  ff      23.117          1.748          0
 =====  ======  ==============  =============  ========
 
 7. Stop and restart
@@ -453,9 +453,9 @@ in the following table.
 ============================================  ==============================
 Check                                         Result
 ============================================  ==============================
-``make views``, every view present and        pass, run 11
+``make views``, every view present and        pass, run 13
 checked
-``make views-bad``, the check fails on the    pass, run 11
+``make views-bad``, the check fails on the    pass, run 13
 bad set
 ============================================  ==============================
 

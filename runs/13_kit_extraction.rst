@@ -239,3 +239,29 @@ Removal, worst (ff)         0.145 ns                    0.144 ns
 Hold buffers                221                         234 (CTS 190, GR 30,
                                                         ECO 14)
 ==========================  ==========================  ==========================
+
+6. Release run
+--------------
+
+``signoff run signoff/cpa.toml -j 14 --release --out
+build/flow/signoff-release`` then ran in the same clone at commit 23a29cd,
+on the same files, with the figures that ``--record`` had written. It took
+37 minutes and ended::
+
+    SIGNOFF PASS cpa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed with 18 items. Without the extra bench the mutant
+bars read 26 of 30 (86.7%, at least 85%) and 18 of 20 (90%, at least 70%).
+The commit that declares release 1.2 in the README is tagged ``v1.2``.
+
+7. Not done
+-----------
+
+- The stage budget of section 5.2 was not redone on the kit's extraction.
+  The shift-mode insertion has 72 ps to spare, and the root gate is 0.14 ns
+  over its budget with six first-level loads. A rebuild from the clock tree
+  with fewer loads per first-level buffer would restore the budget's
+  margin; it was not started.
+- The routed stages' reports still read the max-rule extraction at ff
+  (section 2).
+- The ECO's DRT-1231 stops were not explained.

@@ -59,3 +59,5 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 13_kit_extraction,signoff,make signoff at f7f131e (route of run 12 kept by signature),func,0.406,,0,0.090,0,0,751730,110016,SIGNOFF OPEN (28 passed): the same 22 diode pins at 1.55 ns; every project check passed
 13_kit_extraction,eco,ECO at 120eb24 (four nets near the slew limit buffered),func,0.414,,0,0.077,,,,,stage report on max rules at both corners; no slew miss; clk_core 3.379 ns func and 3.428 ns shift; 14 hold buffers
 13_kit_extraction,signoff,make signoff at 120eb24,func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF FAIL (28 passed): only the two pending slew rows with nothing under them; every project check passed
+13_kit_extraction,signoff,make signoff at 42c9984 (pending rows removed),func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.379/3.428 ns; skew 0.455 ns
+13_kit_extraction,release,signoff run --release at 23a29cd on the files of make signoff at 42c9984,func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF PASS (30 passed); record 18 items; mutants 26 of 30 and 18 of 20

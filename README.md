@@ -8,7 +8,7 @@ The picture shows met3 and met4 of the ECO's database of run 13_kit_extraction (
 
 ## Status
 
-The head of the repository is signed off, and meets every target of the requirements, the core clock tree's included. Release 1.1 (tag `v1.1`) is the last release, with the old core clock tree.
+Release 1.2 (tag `v1.2`, section Release 1.2) is signed off, and is the first release that meets every target of the requirements, the core clock tree's included.
 
 Run 12_core_tree (runs/12_core_tree.rst) rebuilt the core clock tree from the clock-tree stage: eight root gate copies, two distribution levels, and the unit clock gates copied to their leaf groups, derived in the specification's core clock budget and reviewed (doc/design_review.rst, section 3). Its sign-off failed on the slew of one data net. Run 13_kit_extraction (runs/13_kit_extraction.rst) found the cause: the routed stages extracted with the platform's rules, which read about 8% less than the kit's rules that sign-off uses, so the ECO's repair did not see the net, and the clock report read the core tree 13 ps under the 3.5 ns shift limit where the kit's rules read it 13 ps over. The routed stages now extract each corner with the kit's rules, and the ECO splits the core tree buffers over their stage's slew and buffers nets near the slew limit. `make signoff` at commit 42c9984, with placement, trees and routes kept by signature from run 12, gave `SIGNOFF PASS` and every project check passed on its database.
 
@@ -41,6 +41,10 @@ The following table gives every target of the requirements against its measured 
 | Cells | about 38,000 (estimate) | 92,753 synthesized, 110,016 placed | - | run 13, see below |
 
 The planned size is about 93,000 synthesized cells at K = 3. The estimate of 38,000 in the requirements came before any synthesis, and the adders and multipliers of the phase chain, line fit and resampler account for most of the difference (the specification, section Size, gives the count of each unit). The design is neither padded nor cut for its count. The power, the IR drop and every timing figure through an SRAM rest on the kit's typical-only SRAM views and are estimates.
+
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`. It is signed off. `make signoff` at commit 42c9984 gave `SIGNOFF PASS cpa: 29 passed` with every project check passing, and `signoff run --release` on the same files and recorded figures gave `SIGNOFF PASS cpa: 30 passed` (run 13_kit_extraction). At the release the mutant bars read 26 of 30 (86.7%) and 18 of 20 without the extra bench. The core clock tree meets its insertion, budget and skew limits in both modes, and `signoff/pending` is empty. The hand-off views (`make views`) come from the ECO's routed database of that run, and `doc/integration.rst` says how each was made and checked. The commits after 42c9984 change records and documents only.
 
 ## Release 1.1
 
