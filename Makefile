@@ -19,6 +19,12 @@ MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_VIEWS := $(foreach m,$(MACROS),$(BUILD)/macros/$(m).lef $(BUILD)/macros/$(m)_TT_1p8V_25C.lib \
                  $(BUILD)/macros/$(m)_TT_1p8V_25C.fast.lib)
 
+# Placement, the trees, repair, both routes and the ECO give results that
+# depend on their thread count, so the layout stages run on one pinned
+# count, which every stage signature holds. THREADS sets the parallelism of
+# reports and checks only.
+LAYOUT_THREADS := 8
+
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
@@ -31,11 +37,13 @@ all: place
 # Stage signatures
 # ------------------------------------------------------------------------------
 
-# A stage reruns when the hash of its inputs' contents changes, whatever the
-# files' dates. Each signature holds the one of the stage before it.
+# A stage reruns when the hash of its inputs' contents or the layout thread
+# count changes, whatever the files' dates. Each signature holds the one of
+# the stage before it.
 define signature
 	@mkdir -p $(dir $@)
-	@{ cat $(filter %.sig,$^) /dev/null; sha256sum $(filter-out %.sig FORCE,$^); echo '$(1)'; } \
+	@{ cat $(filter %.sig,$^) /dev/null; sha256sum $(filter-out %.sig FORCE,$^); echo '$(1)'; \
+	   echo 'layout threads $(LAYOUT_THREADS)'; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
@@ -62,12 +70,12 @@ $(LAYOUT_DIR)/cts.sig: $(LAYOUT_DIR)/cts_tree.sig flow/repair.tcl flow/repair_sh
 	$(call signature)
 $(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig FORCE
+$(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig flow/parasitics.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/eco_names.sig: $(LAYOUT_DIR)/final.sig flow/eco_names.tcl flow/parasitics.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl flow/parasitics.tcl FORCE
-	$(call signature,$(ECO_MODE))
+	$(call signature,$(ECO_MODES))
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -96,16 +104,18 @@ $(BUILD)/macros/%.lef: $(SRAMS)/lef/%.lef
 
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS)) \
-            RTL_FILES="$(abspath $(RTL_FILES))" MACRO_VIEWS=$(abspath $(BUILD)/macros) NUM_CORES=$(THREADS)
+            RTL_FILES="$(abspath $(RTL_FILES))" MACRO_VIEWS=$(abspath $(BUILD)/macros) NUM_CORES=$(LAYOUT_THREADS)
 
 $(BUILD)/synth.odb: $(BUILD)/synth.sig
 	@mkdir -p $(LOGS)
+	@date +%s > $(LOGS)/synth.start
 	$(ORFS_MAKE) clean_synth > /dev/null
 	TMPDIR=/tmp $(ORFS_MAKE) synth > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 	cp $(RESULTS)/1_synth.odb $@
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(ORFS)/reports/sky130hd/cpa/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -m1 "Chip area" $(BUILD)/synth_stat.txt || true
+	$(call stage_time,$@)
 
 synth: $(BUILD)/synth.odb
 
@@ -115,10 +125,18 @@ synth: $(BUILD)/synth.odb
 
 define stage
 	@mkdir -p $(dir $@)logs
-	FLOW_IN=$(abspath $(1)) FLOW_OUT=$(abspath $@) $(3) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(dir $@)logs/$(notdir $(basename $@)).log $(2) > /dev/null \
+	@date +%s > $(dir $@)logs/$(notdir $(basename $@)).start
+	FLOW_IN=$(abspath $(1)) FLOW_OUT=$(abspath $@) FLOW_THREADS=$(LAYOUT_THREADS) $(3) $(OPENROAD) -exit -no_init \
+	  -threads $(LAYOUT_THREADS) -log $(dir $@)logs/$(notdir $(basename $@)).log $(2) > /dev/null \
 	  || { tail -30 $(dir $@)logs/$(notdir $(basename $@)).log; rm -f $@; exit 1; }
 	@test -f $@
+	$(call stage_time,$@)
+endef
+
+# Wall time of a stage in seconds, from its start file, with its thread count
+define stage_time
+	@echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - $$(cat $(dir $(1))logs/$(notdir $(basename $(1))).start) )) s" \
+	  "$(LAYOUT_THREADS) threads" >> $(dir $(1))logs/stage_times.txt
 endef
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig $(BUILD)/synth.odb
@@ -215,19 +233,25 @@ $(LAYOUT_DIR)/eco_names.odb: $(LAYOUT_DIR)/eco_names.sig $(LAYOUT_DIR)/final.odb
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco_names.spef)
 	@cat $(LAYOUT_DIR)/eco_names_slack_func.txt $(LAYOUT_DIR)/eco_names_slack_shift.txt
 
-# The detailed route closes func and leaves shift-mode hold at the output
-# ports, which the repair at global route cannot see (flow/eco.tcl), so
-# the ECO repairs shift mode
-ECO_MODE ?= shift
+# Repair runs in one session for each mode, func first, each on the
+# extraction of the detailed route. The shift-mode session sees the
+# func-mode changes without their wires, and repairs shift-mode hold at the
+# output ports, which the repair at global route cannot see (flow/eco.tcl).
+ECO_MODES := func shift
 
-$(LAYOUT_DIR)/eco_placed.odb: $(LAYOUT_DIR)/eco.sig $(LAYOUT_DIR)/eco_names.odb
-	$(call stage,$(LAYOUT_DIR)/eco_names.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_MODE=$(ECO_MODE) \
+$(LAYOUT_DIR)/eco_placed_func.odb: $(LAYOUT_DIR)/eco.sig $(LAYOUT_DIR)/eco_names.odb
+	$(call stage,$(LAYOUT_DIR)/eco_names.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_MODE=func \
 	  FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef)
 
-ECO_ROUTE = FLOW_IN=$(abspath $<) FLOW_OUT=$(abspath $@) FLOW_STEP=route $(OPENROAD) -exit -no_init \
-	  -threads $(THREADS) -log $(LAYOUT_DIR)/logs/eco$(1).log flow/eco.tcl > /dev/null
+$(LAYOUT_DIR)/eco_placed.odb: $(LAYOUT_DIR)/eco_placed_func.odb
+	$(call stage,$(LAYOUT_DIR)/eco_placed_func.odb,flow/eco.tcl,FLOW_STEP=repair FLOW_MODE=shift \
+	  FLOW_SPEF=$(abspath $(LAYOUT_DIR))/eco_names.spef)
+
+ECO_ROUTE = FLOW_IN=$(abspath $<) FLOW_OUT=$(abspath $@) FLOW_STEP=route FLOW_THREADS=$(LAYOUT_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) -log $(LAYOUT_DIR)/logs/eco$(1).log flow/eco.tcl > /dev/null
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_placed.odb
+	@date +%s > $(LAYOUT_DIR)/logs/eco.start
 	rm -f $(LAYOUT_DIR)/eco_release.txt
 	$(ECO_ROUTE) || { \
 	  log=$(LAYOUT_DIR)/logs/eco.log; \
@@ -244,6 +268,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco_placed.odb
 	    test $$attempt -lt 5 || { tail -30 $$log; rm -f $@; exit 1; }; \
 	  done; }
 	@test -f $@
+	$(call stage_time,$@)
 	$(call stage_report,$@,func,$(abspath $(LAYOUT_DIR))/eco.spef)
 	$(call stage_report,$@,shift,$(abspath $(LAYOUT_DIR))/eco.spef)
 	@cat $(LAYOUT_DIR)/eco_slack_func.txt $(LAYOUT_DIR)/eco_slack_shift.txt
