@@ -449,8 +449,9 @@ proc root_beside_driver {root} {
 # the same way at the die centre, since one sdlclkp_4 cannot drive every
 # first-level buffer within the budget. The sizes are derived in the
 # specification's core clock budget.
-set core_root_copies  8
+set core_root_fan     4
 set core_first_count  32
+set core_first_fan    4
 set core_first_cell   sky130_fd_sc_hd__clkbuf_16
 set core_second_cell  sky130_fd_sc_hd__buf_16
 set core_second_fan   11
@@ -599,16 +600,23 @@ foreach group [split_count $leaf_inputs $core_first_count] {
     lappend second_inputs [list $x $y $input]
     incr second_count
   }
-  set name core_tree_1_[llength $first_inputs]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $core_first_cell] $name]
-  lassign [drive_group $driver A X $second_inputs ${name}_net] x y input
-  $driver setLocation $root_x $root_y
-  lappend first_inputs $input
+
+  # A first-level buffer with more than four second-level loads missed its
+  # output slew budget on the kit's extraction of run 13 (up to 0.67 ns for
+  # nine loads over 1.3 mm), so such a group takes more buffers
+  foreach part [split_within $second_inputs $core_first_fan 1e9] {
+    set name core_tree_1_[llength $first_inputs]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $core_first_cell] $name]
+    lassign [drive_group $driver A X $part ${name}_net] x y input
+    $driver setLocation $root_x $root_y
+    lappend first_inputs $input
+  }
 }
 
 # Root gate copies in the rows above and below the root gate, each
 # driving an equal share of the first level
-set per_copy [expr {$core_first_count / $core_root_copies}]
+set core_root_copies [expr {([llength $first_inputs] + $core_root_fan - 1) / $core_root_fan}]
+set per_copy [expr {([llength $first_inputs] + $core_root_copies - 1) / $core_root_copies}]
 for {set copy 0} {$copy < $core_root_copies} {incr copy} {
   if {$copy == 0} {
     set net $core_net
