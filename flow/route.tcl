@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 set ::env(FLOW_SCENES) modes
 source [file join [file dirname [info script]] stage_setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -36,10 +37,12 @@ if {$::env(FLOW_STEP) eq "global"} {
   # ----------------------------------------------------------------------------
 
   # Cells that repair adds or moves are legalized and their nets routed
-  # again incrementally. Slew and load are repaired with a fifth in hand,
-  # since detailed routing lengthens nets that global routing takes straight.
+  # again incrementally. Slew is repaired with 35% in hand: the three long
+  # nets that reached run 13's ECO within 5% of the limit read 1.15 to
+  # 1.17 ns here and 1.46 to 1.55 ns on the kit's extraction after the
+  # detailed route, which bent them and gave them up to 24 antenna diodes.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 35 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
@@ -76,7 +79,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   # once more
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 35 -cap_margin 20
   detailed_placement
   global_route -end_incremental -allow_congestion
   check_placement -verbose
@@ -183,7 +186,5 @@ if {$::env(FLOW_STEP) eq "global"} {
   # database and DEF are written first.
   write_db $::env(FLOW_OUT)
   write_def $out_base.def
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_base.spef
+  write_parasitics $out_base
 }
