@@ -10,17 +10,23 @@ set ::clock_tree_built 1
 read_sdc $project_root/flow/cpa_$mode.sdc
 
 # Extracted or global-route parasitics where the stage wrote them. The
-# global route writes one file for each mode and corner, extraction one
-# for both.
+# global route writes one file for each mode and corner, and extraction
+# one for each corner: the kit's max rules in <stage>.spef for ss and its
+# min rules in <stage>_ff.spef.
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
-  foreach corner {ss ff} {
-    set spef [file rootname $::env(FLOW_SPEF)]_${mode}_$corner.spef
+  set base [file rootname $::env(FLOW_SPEF)]
+  foreach {corner extracted} [list ss $::env(FLOW_SPEF) ff ${base}_ff.spef] {
+    set spef ${base}_${mode}_$corner.spef
     if {![file exists $spef]} {
-      set spef $::env(FLOW_SPEF)
+      set spef $extracted
+    }
+    if {![file exists $spef]} {
+      error "report_timing: no parasitics for $corner in $mode ($spef)"
     }
     read_spef -corner $corner $spef
+    lappend parasitics "$corner [file tail $spef]"
   }
-  set parasitics [file tail $::env(FLOW_SPEF)]
+  set parasitics [join $parasitics ", "]
 } else {
   estimate_parasitics -placement
   set parasitics placement
