@@ -291,6 +291,59 @@ if {$::env(FLOW_STEP) eq "repair"} {
 # Route
 # ------------------------------------------------------------------------------
 
+# The router works in windows of seven gcells, at an offset of 0 in its
+# first pass and of -2 and -5 gcells later. A pin whose met1 crosses a
+# window edge by a sliver with no access point in it, while its own net's
+# routed met1 ends exactly on that edge, stops the route (DRT-1231). Such
+# pins were all that stopped the ECO routes of runs 12 and 13, each a reset
+# pin of a cell the ECO did not touch, so their nets are routed again.
+proc edge_nets {} {
+  global block
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set gcell [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set origin [lindex $xs 0]
+  set step [expr {7 * $gcell}]
+  set sliver [expr {[$block getDbUnitsPerMicron] / 5}]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set box [$iterm getBBox]
+      foreach offset {0 -2 -5} {
+        set shift [expr {$origin + $offset * $gcell}]
+        set edge [expr {int(ceil(double([$box xMin] - $shift) / $step)) * $step + $shift}]
+        if {$edge <= [$box xMin] || $edge >= [$box xMax]} continue
+        if {$edge - [$box xMin] > $sliver && [$box xMax] - $edge > $sliver} continue
+        $path_itr begin [$net getWire]
+        while {[$path_itr getNextPath $path]} {
+          while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met1"} continue
+            if {[$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} continue
+            if {[$shape xMin] == $edge || [$shape xMax] == $edge} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set edge_released [edge_nets]
+foreach net $edge_released {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $edge_released] nets ending on a router window edge inside a pin released:\
+  [lmap net $edge_released {$net getName}]"
+
 # Only the nets without wires are routed. A pin that has no access point
 # stops the router (DRT-1231), and the router names such pins only in its
 # log, which is complete once the session ends. The Makefile then runs
