@@ -54,173 +54,179 @@ if {$::env(FLOW_STEP) eq "repair"} {
 
   global_route -start_incremental
 
-  # Cells placed by hand at the die centre and the edges kept the orientation
-  # R0 on rows that are flipped, which shorts their rails to the row's. Each
-  # one takes its row's orientation.
-  set flipped {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-    set y [[$inst getBBox] yMin]
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[$box yMin] != $y || [$box xMin] > [[$inst getBBox] xMin] || [$box xMax] < [[$inst getBBox] xMax]} continue
-      set allowed [expr {[$row getOrient] eq "R0" ? {R0 MY} : {MX R180}}]
-      if {[lsearch $allowed [$inst getOrient]] < 0} {
-        set status [$inst getPlacementStatus]
-        $inst setPlacementStatus PLACED
-        $inst setOrient [$row getOrient]
-        $inst setPlacementStatus $status
-        lappend flipped [$inst getName]
+  # The first session, in func mode, mends orientation, the clock tree,
+  # slew and setup. The shift-mode session reads the same extraction, which
+  # no longer fits the nets that the first one changed, so it repairs hold
+  # alone.
+  if {$::env(FLOW_MODE) eq "func"} {
+    # Cells placed by hand at the die centre and the edges kept the orientation
+    # R0 on rows that are flipped, which shorts their rails to the row's. Each
+    # one takes its row's orientation.
+    set flipped {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+      set y [[$inst getBBox] yMin]
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y || [$box xMin] > [[$inst getBBox] xMin] || [$box xMax] < [[$inst getBBox] xMax]} continue
+        set allowed [expr {[$row getOrient] eq "R0" ? {R0 MY} : {MX R180}}]
+        if {[lsearch $allowed [$inst getOrient]] < 0} {
+          set status [$inst getPlacementStatus]
+          $inst setPlacementStatus PLACED
+          $inst setOrient [$row getOrient]
+          $inst setPlacementStatus $status
+          lappend flipped [$inst getName]
+        }
+        break
       }
-      break
     }
-  }
-  puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
+    puts "eco: [llength $flipped] cells take their row's orientation: $flipped"
 
-  # ----------------------------------------------------------------------------
-  # Clock tree
-  # ----------------------------------------------------------------------------
+    # ----------------------------------------------------------------------------
+    # Clock tree
+    # ----------------------------------------------------------------------------
 
-  # A driver is split by giving a new cell of its kind, placed on it and
-  # connected to the same inputs, the half of its loads on one side of the
-  # median along the loads' longer spread. Each entry is {x y iterm}.
-  proc split_driver {driver net entries name inputs} {
-    global block
-    set twin [odb::dbInst_create $block [$driver getMaster] $name]
-    foreach pin $inputs {
-      [$twin findITerm $pin] connect [[$driver findITerm $pin] getNet]
-    }
-    set half_net [odb::dbNet_create $block "[$net getName]_split"]
-    foreach iterm [$twin getITerms] {
-      if {[$iterm isOutputSignal]} {
+    # A driver is split by giving a new cell of its kind, placed on it and
+    # connected to the same inputs, the half of its loads on one side of the
+    # median along the loads' longer spread. Each entry is {x y iterm}.
+    proc split_driver {driver net entries name inputs} {
+      global block
+      set twin [odb::dbInst_create $block [$driver getMaster] $name]
+      foreach pin $inputs {
+        [$twin findITerm $pin] connect [[$driver findITerm $pin] getNet]
+      }
+      set half_net [odb::dbNet_create $block "[$net getName]_split"]
+      foreach iterm [$twin getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $half_net
+        }
+      }
+      set box [$driver getBBox]
+      $twin setLocation [$box xMin] [$box yMin]
+      $twin setPlacementStatus PLACED
+      set xs [lmap entry $entries {lindex $entry 0}]
+      set ys [lmap entry $entries {lindex $entry 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $entries]
+      foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
         $iterm connect $half_net
       }
     }
-    set box [$driver getBBox]
-    $twin setLocation [$box xMin] [$box yMin]
-    $twin setPlacementStatus PLACED
-    set xs [lmap entry $entries {lindex $entry 0}]
-    set ys [lmap entry $entries {lindex $entry 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $entries]
-    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-      set iterm [lindex $entry 2]
-      $iterm disconnect
-      $iterm connect $half_net
-    }
-  }
 
-  # The loads of a net as {x y iterm}, and their worst slew
-  proc net_loads {net} {
-    set worst 0.0
-    set entries {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      set box [$iterm getBBox]
-      lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    # The loads of a net as {x y iterm}, and their worst slew
+    proc net_loads {net} {
+      set worst 0.0
+      set entries {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set box [$iterm getBBox]
+        lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+      return [list $worst $entries]
     }
-    return [list $worst $entries]
-  }
 
-  # The distribution levels are held to the output slew of their stage in
-  # the budget at ss (specification, section 5.2): 0.50 ns at the first
-  # level and 0.40 ns at the second. On the kit's extraction of run 12 four
-  # first-level buffers left with 0.51 to 0.60 ns, and the latest core
-  # sink in shift mode, behind the worst of them, reached 3.513 ns against
-  # 3.5 ns. A buffer over its stage's slew is split in two.
-  set stage_slew {1 0.50 2 0.40}
-  set next_index {1 0 2 0}
-  set tree {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^core_tree_([12])_(\d+)$} [$inst getName] -> level index]} {
-      dict set next_index $level [expr {max([dict get $next_index $level], $index + 1)}]
-      lappend tree [list $inst $level]
+    # The distribution levels are held to the output slew of their stage in
+    # the budget at ss (specification, section 5.2): 0.50 ns at the first
+    # level and 0.40 ns at the second. On the kit's extraction of run 12 four
+    # first-level buffers left with 0.51 to 0.60 ns, and the latest core
+    # sink in shift mode, behind the worst of them, reached 3.513 ns against
+    # 3.5 ns. A buffer over its stage's slew is split in two.
+    set stage_slew {1 0.50 2 0.40}
+    set next_index {1 0 2 0}
+    set tree {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^core_tree_([12])_(\d+)$} [$inst getName] -> level index]} {
+        dict set next_index $level [expr {max([dict get $next_index $level], $index + 1)}]
+        lappend tree [list $inst $level]
+      }
     }
-  }
-  set twins {}
-  foreach entry $tree {
-    lassign $entry inst level
-    set output [get_pins "[$inst getName]/X"]
-    set slew [get_property $output slew_max]
-    if {$slew <= [dict get $stage_slew $level]} continue
-    set net [[$inst findITerm X] getNet]
-    set name core_tree_${level}_[dict get $next_index $level]
-    dict incr next_index $level
-    split_driver $inst $net [lindex [net_loads $net] 1] $name {A}
-    lappend twins "[$inst getName] ([format %.3f $slew] ns)"
-  }
-  puts "eco: [llength $twins] tree buffers split: $twins"
-
-  # The clock slew limit holds at tt, which the session does not load. In
-  # run 12 every core leaf over 0.15 ns at tt had more than 0.22 ns at ss,
-  # and none under 0.13 ns at tt had more than 0.20 ns, so a leaf over
-  # 0.20 ns at ss is mended. A buffer leaf takes clkbuf_16. A gate copy,
-  # already the largest clock gate, gets a new copy of its gate beside it,
-  # which takes the half of its sinks on one side.
-  set leaf_slew 0.20
-  set resized 0
-  set split 0
-  set copies 0
-  foreach inst [$block getInsts] {
-    if {[regexp {_copy(\d+)$} [$inst getName] -> number]} {
-      set copies [expr {max($copies, $number)}]
+    set twins {}
+    foreach entry $tree {
+      lassign $entry inst level
+      set output [get_pins "[$inst getName]/X"]
+      set slew [get_property $output slew_max]
+      if {$slew <= [dict get $stage_slew $level]} continue
+      set net [[$inst findITerm X] getNet]
+      set name core_tree_${level}_[dict get $next_index $level]
+      dict incr next_index $level
+      split_driver $inst $net [lindex [net_loads $net] 1] $name {A}
+      lappend twins "[$inst getName] ([format %.3f $slew] ns)"
     }
-  }
-  foreach net [$block getNets] {
-    if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
-    lassign [net_loads $net] worst entries
-    if {$worst <= $leaf_slew} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
-      replace_cell [get_cells [$driver getName]] sky130_fd_sc_hd__clkbuf_16
-      incr resized
-      continue
+    puts "eco: [llength $twins] tree buffers split: $twins"
+
+    # The clock slew limit holds at tt, which the session does not load. In
+    # run 12 every core leaf over 0.15 ns at tt had more than 0.22 ns at ss,
+    # and none under 0.13 ns at tt had more than 0.20 ns, so a leaf over
+    # 0.20 ns at ss is mended. A buffer leaf takes clkbuf_16. A gate copy,
+    # already the largest clock gate, gets a new copy of its gate beside it,
+    # which takes the half of its sinks on one side.
+    set leaf_slew 0.20
+    set resized 0
+    set split 0
+    set copies 0
+    foreach inst [$block getInsts] {
+      if {[regexp {_copy(\d+)$} [$inst getName] -> number]} {
+        set copies [expr {max($copies, $number)}]
+      }
     }
-    incr copies
-    split_driver $driver $net $entries "[regsub {_copy\d+$} [$driver getName] {}]_copy$copies" {CLK GATE SCE}
-    incr split
-  }
-  puts "eco: $resized clock leaves take clkbuf_16, $split gate copies split"
-
-  # Hold is repaired with 0.05 ns in hand: the typical corner, which the
-  # session does not load, lies between the two, and the route of the new
-  # wires moves the slack a little. Slew takes a margin of 5% for the
-  # route of the new wires.
-  repair_design -slew_margin 5
-
-  # repair_design resizes the driver of a routed net but does not buffer
-  # it: on run 13's database it resized two drivers and left the net of
-  # run 12's 24 antenna diodes at 1.55 ns. A net that still has a pin
-  # within the margin of the design's 1.5 ns slew limit (its SDC) gets a
-  # buf_16 at its driver for all of its loads.
-  set slew_limit [expr {1.5 * 0.95}]
-  set slew_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set worst [lindex [net_loads $net] 0]
-    if {$worst > $slew_limit} {
-      lappend slew_nets [list $net $driver $worst]
+    foreach net [$block getNets] {
+      if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
+      lassign [net_loads $net] worst entries
+      if {$worst <= $leaf_slew} continue
+      set driver [[$net getFirstOutput] getInst]
+      if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
+        replace_cell [get_cells [$driver getName]] sky130_fd_sc_hd__clkbuf_16
+        incr resized
+        continue
+      }
+      incr copies
+      split_driver $driver $net $entries "[regsub {_copy\d+$} [$driver getName] {}]_copy$copies" {CLK GATE SCE}
+      incr split
     }
-  }
-  set index 0
-  foreach entry $slew_nets {
-    lassign $entry net driver worst
-    set box [[$driver getInst] getBBox]
-    set sta_net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-    insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_16 \
-      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
-      -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
-    puts "eco: [$net getName] ([format %.3f $worst] ns) takes eco_slew_buffer_$index"
-    incr index
-  }
-  puts "eco: $index nets over [format %.3f $slew_limit] ns of slew buffered"
+    puts "eco: $resized clock leaves take clkbuf_16, $split gate copies split"
 
-  repair_timing -setup -setup_margin 0.02
+    # Hold is repaired with 0.05 ns in hand: the typical corner, which the
+    # session does not load, lies between the two, and the route of the new
+    # wires moves the slack a little. Slew takes a margin of 5% for the
+    # route of the new wires.
+    repair_design -slew_margin 5
+
+    # repair_design resizes the driver of a routed net but does not buffer
+    # it: on run 13's database it resized two drivers and left the net of
+    # run 12's 24 antenna diodes at 1.55 ns. A net that still has a pin
+    # within the margin of the design's 1.5 ns slew limit (its SDC) gets a
+    # buf_16 at its driver for all of its loads.
+    set slew_limit [expr {1.5 * 0.95}]
+    set slew_nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set worst [lindex [net_loads $net] 0]
+      if {$worst > $slew_limit} {
+        lappend slew_nets [list $net $driver $worst]
+      }
+    }
+    set index 0
+    foreach entry $slew_nets {
+      lassign $entry net driver worst
+      set box [[$driver getInst] getBBox]
+      set sta_net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+      insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_16 \
+        -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+      puts "eco: [$net getName] ([format %.3f $worst] ns) takes eco_slew_buffer_$index"
+      incr index
+    }
+    puts "eco: $index nets over [format %.3f $slew_limit] ns of slew buffered"
+
+    repair_timing -setup -setup_margin 0.02
+  }
   repair_timing -hold -hold_margin 0.05
   report_worst_slack -max
   report_worst_slack -min
