@@ -1,17 +1,17 @@
 name,figure,value
 cpa,bench_latency_cycles,359
 cpa,bench_record_cycles,533
-cpa,cell_area_um2,751830
+cpa,cell_area_um2,740788
 cpa,core_area_um2,6.04828e+06
 cpa,die_area_um2,6.15495e+06
 cpa,die_aspect,1.4989
 cpa,excepted_endpoints,874
 cpa,exceptions,26
-cpa,hold_slack_ns,0.012862
+cpa,hold_slack_ns,0.050713
 cpa,max_delays_ns,93.5
 cpa,period_ns,12.5
-cpa,power_mw,148.29
-cpa,setup_slack_ns,0.413364
+cpa,power_mw,146.799
+cpa,setup_slack_ns,0.718401
 cpa,synth_cells,92753
-cpa,timed_endpoints,50188
-cpa,wire_length_um,3.65637e+06
+cpa,timed_endpoints,50178
+cpa,wire_length_um,3.65243e+06
