@@ -65,9 +65,10 @@ D9    ``clk_test`` through a south-edge core    Serious   Core mux and root gate
       root exceeded its 3.5 ns insertion                  centre, core tree budgeted at 3.0 ns,     tree in both modes, on the kit's extraction.
       limit at the slow corner                            skew counted per tree and mode. Since     Run 13_kit_extraction meets every limit:
                                                           run 12, root gate copies and unit gates   3.379 ns in func, 3.428 ns in shift, 2.275 ns
-                                                          copied to the leaves (section 3)          from the mux and 0.455 ns of skew. Runs 08 to
-                                                                                                    11 missed them, and run 12 missed shift by
-                                                                                                    13 ps on the kit's extraction
+                                                          copied to the leaves (section 3)          from the mux and 0.455 ns of skew, and run
+                                                                                                    14_one_chain 3.306, 3.393, 2.220 and 0.477
+                                                                                                    ns. Runs 08 to 11 missed them, and run 12
+                                                                                                    missed shift by 13 ps on the kit's extraction
 D10   Reset removal failed by 0.36 ns (ss) and  Serious   Balanced reset tree of at least 1.5 ns    ``make reset-report``, recovery and removal at
       0.17 ns (ff) with a three-level reset               (ss) and 0.5 ns (ff), transitions of      ss and ff in both modes, passed in run 08. The
       tree                                                0.5 ns or less                            core reset tree measured 2.03 to 2.38 ns at ss
@@ -150,13 +151,17 @@ was corrected for each fault that holds, and the last column gives what covers i
 No.   Failing case                              Severity  Fix                                       Covered by
 ====  ========================================  ========  ========================================  ==============================================
 T1    The far branch summed to 3.49 to          Serious   None to the structure, which the trials   ``make clock-report`` on the kit's extraction:
-      3.50 ns against 3.5 ns in shift mode,               found fastest. The margin is stated as a  run 12 missed shift by 13 ps, and run 13 met
-      and trial F2 read 3.506 ns on                       few tens of ps, and the tree is judged    it with 72 ps after the ECO split five
-      placement estimates                                 on extracted figures                      distribution buffers (section 5.3 of the
-                                                                                                    specification)
-T2    The derivation left out wire resistance,  Serious   Stated, about 15 ps a long stage on met3  the clock report on the extraction of the
-      about 50 ps over the trunk and two long                                                       signed database
-      branches
+      3.50 ns against 3.5 ns in shift mode,               found fastest. The margin is stated as a  run 12 missed shift by 13 ps, run 13 met it
+      and trial F2 read 3.506 ns on                       few tens of ps, and the tree is judged    with 72 ps after the ECO split five
+      placement estimates                                 on extracted figures. Later the first     distribution buffers, and run 14, with the
+                                                          level got one buffer per four loads       first level split at the clock-tree stage,
+                                                                                                    with 0.107 ns and no split (section 5.3 of
+                                                                                                    the specification)
+T2    The derivation left out wire resistance,  Serious   First stated as about 15 ps a long stage  the clock report on the extraction of the
+      about 50 ps over the trunk and two long             on met3. The budget was later restated    signed database, and the stage table of run
+      branches                                            with each level's wire as measured on     14 against the restated budget
+                                                          the kit's extraction, 0.26 ns on the far
+                                                          branch (section 5.2)
 T3    The far branch was budgeted below the     Serious   None. The budget is the estimate of one   the trials' latest arrivals, which hold every
       rules' limits (4 leaf inputs against 11,            far path, and the latest arrivals of the  leaf at its real load, and the clock report
       leaf wire of 200 um for a 150 um span)              trials hold the real loads

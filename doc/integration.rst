@@ -15,8 +15,10 @@ signed the block off (``SIGNOFF PASS``) on the placement, clock trees and routes
 09_closure_rebuild, the latest rebuild from a clean checkout, after an ECO that repaired shift-mode
 hold at the host stream outputs. Run 12_core_tree rebuilt the core clock tree, and run
 13_kit_extraction carried it through an ECO on the kit's extraction rules to the signed database of
-release 1.2, which meets every insertion and skew limit (section 5.2).
-Figures of runs 09 and 08_release_rebuild are kept where no later one exists, and say so.
+release 1.2, which meets every insertion and skew limit (section 5.2). Run 14_one_chain rebuilt the
+block in one chain from an empty build folder on 8 threads, with the first level of the core tree
+split by load, and is the signed database of release 1.3. Figures of runs 09 and
+08_release_rebuild are kept where no later one exists, and say so.
 
 2. Outline and keep-out
 =======================
@@ -59,7 +61,7 @@ in the 2 um margin. Its met1 wire gave one short and one spacing marker against 
 obstruction at (305.3, 1908.3) um. The placement blockage now covers the margin too, and the rows
 beside the keep-out start at least 1 um east of the margin, so that no cell or tap stands in it.
 The routing check of run 09_closure_rebuild found no violation, and no met1 to met4 wire inside the
-keep-out. On the signed databases of runs 11_eco_closure and 13_kit_extraction, after the ECO's
+keep-out. On the signed databases of runs 11_eco_closure, 13_kit_extraction and 14_one_chain, after the ECO's
 route, ``make check-keepout`` found no cell and no met1 to met4 wire inside the square.
 
 The abstract leaves the square open on every layer below met5 and obstructs the rest of the
@@ -136,12 +138,15 @@ after any change of the grid.
 
 The specification allows 3% of 1.80 V, 54 mV, on each rail, measured from the feed points. The
 drop of the SoC's trunks up to the feed points adds to it and belongs to the SoC's own budget.
-The analysis takes the cells' power from the sustained workload and 8 mW for each SRAM macro.
+The analysis takes the cells' power from the sustained workload, and for each SRAM macro its
+Liberty power plus the 8 mW that the specification gives, 12.4 mW for a 2 kB macro and 11.1 mW for
+a 1 kB one.
 The results are given in the following table.
 
 =====================================  ===========================  ===========================  =======
 Analysis                               VDD                          VSS                          Run
 =====================================  ===========================  ===========================  =======
+Fed at both ends of every strap        0.444% (7.99 mV)             0.455% (8.19 mV)             14
 Fed at both ends of every strap        0.440% (7.93 mV)             0.452% (8.13 mV)             09
 Every strap held at the supply over    1.04 mV (0.058%)             1.12 mV (0.062%)             08
 its whole length
@@ -184,7 +189,7 @@ the handshake of section 7, because only the block knows when its crossings are 
 
 The insertion delay of each tree is the arrival at its sinks, from the clock port to every flop
 and macro clock pin, on the routed database with the kit's extraction rules for the corner (max at ss, min at ff) and
-5% late derate, one corner at a time. The latest and earliest arrivals of run 13_kit_extraction
+5% late derate, one corner at a time. The latest and earliest arrivals of run 14_one_chain
 are given in the following table, in ns. The limit applies at every corner, and the skew within
 each tree is limited to 0.6 ns.
 
@@ -192,18 +197,18 @@ each tree is limited to 0.6 ns.
 Mode   Port        Tree    Sinks   ss      ss        ff      ff        Limit
                                    latest  earliest  latest  earliest
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
-func   clk_core    core     6,764   3.379     2.924   1.229     1.054    4.0
-func   clk_adc     ADC        498   1.754     1.610   0.672     0.620    3.5
-func   clk_host    host       713   2.372     1.872   0.866     0.695    3.5
-func   clk_aon     aon         30   1.383     1.351   0.541     0.524    3.5
-shift  clk_test    core     6,764   3.428     2.973   1.249     1.074    3.5
-shift  clk_test    ADC        498   2.988     2.845   1.113     1.061    3.5
-shift  clk_test    host       713   3.130     2.630   1.146     0.975    3.5
-shift  clk_test    aon         30   2.103     2.071   0.771     0.755    3.5
+func   clk_core    core     6,764   3.306     2.829   1.202     1.008    4.0
+func   clk_adc     ADC        498   1.752     1.608   0.671     0.619    3.5
+func   clk_host    host       713   2.362     1.867   0.859     0.693    3.5
+func   clk_aon     aon         30   1.395     1.362   0.545     0.528    3.5
+shift  clk_test    core     6,764   3.393     2.916   1.235     1.040    3.5
+shift  clk_test    ADC        498   3.023     2.879   1.124     1.072    3.5
+shift  clk_test    host       713   3.138     2.643   1.150     0.984    3.5
+shift  clk_test    aon         30   2.082     2.050   0.756     0.739    3.5
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
 
-Every tree meets its limits in both modes. The core tree's skew is 0.455 ns at ss, and the host
-tree's 0.500 ns. In shift mode the test input of each root mux is delayed until its tree's mean
+Every tree meets its limits in both modes. The core tree's skew is 0.477 ns at ss, and the host
+tree's 0.495 ns. In shift mode the test input of each root mux is delayed until its tree's mean
 arrival is within 0.8 ns of the core tree's, so the four trees arrive close together. The timing
 models carry their own minimum and maximum insertion for each clock of their mode.
 
@@ -254,18 +259,18 @@ reset ports act directly on their flops and they are timed to ``clk_test``.
 ----------------
 
 Recovery and removal are checked at every asynchronous reset pin, 5,463 in all, in both modes at
-both corners. The worst slacks of run 13_kit_extraction, over every domain, are given in the
-following table (``make reset-report``, runs/13_recovery_removal.txt by domain). In func the two
+both corners. The worst slacks of run 14_one_chain, over every domain, are given in the
+following table (``make reset-report``, runs/14_recovery_removal.txt by domain). In func the two
 stages of nine reset synchronizers (18 pins) have no removal check, because the constraints set no
 hold check from the reset ports, which deassert through these stages.
 
 =====  ======  ==============  =============  ========
 Mode   Corner  Recovery (ns)   Removal (ns)   Failing
 =====  ======  ==============  =============  ========
-func   ss      3.878           0.414          0
-func   ff      9.124           0.144          0
-shift  ss      16.137          3.127          0
-shift  ff      23.117          1.748          0
+func   ss      3.974           0.436          0
+func   ff      9.162           0.144          0
+shift  ss      17.929          3.096          0
+shift  ff      23.739          1.762          0
 =====  ======  ==============  =============  ========
 
 7. Stop and restart
@@ -453,9 +458,9 @@ in the following table.
 ============================================  ==============================
 Check                                         Result
 ============================================  ==============================
-``make views``, every view present and        pass, run 13
+``make views``, every view present and        pass, run 14
 checked
-``make views-bad``, the check fails on the    pass, run 13
+``make views-bad``, the check fails on the    pass, run 14
 bad set
 ============================================  ==============================
 
@@ -480,8 +485,9 @@ Hold at the macros' inputs           +0.27 ns at ff     fails if the hold times 
 Hold of the read data                +6.41 ns at ss     no practical limit
 Input transition at the macros       0.42 ns at ss      the view's tables end at 0.04 ns, so every
                                                         figure above is extrapolated from them
-Macro power on the workload          96.8 mW of         the drop analysis uses 8 mW for each macro
-                                     142.0 mW, at tt    (64 mW) by specification, not this figure
+Macro power on the workload          32.8 mW from the   the drop analysis adds the specification's
+                                     Liberty at tt      8 mW for each macro (64 mW), 96.8 mW in all
+                                     (run 13)
 ===================================  =================  ================================================
 
 No port arc of the timing models passes through a macro, so the models rest on the typical view

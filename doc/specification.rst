@@ -222,10 +222,12 @@ the east edge beside theirs. The aon mux is left to the placer, which put it 0.8
 port in run 08_release_rebuild. The registers clocked straight from the core or host mux, which are
 the root gates' enable synchronizers, are moved beside that mux.
 
-The core root gate and seven copies of it stand in the rows above and below ``u_core_root_gate``
-at the die centre, all on the core mux output and all sharing the root gate's enable and test
-enable. Each of the eight drives four first-level buffers (``clkbuf_16``) placed beside it. A first-level buffer drives
-one branch to its second-level buffers (``buf_16``), and each second-level buffer drives up to 11
+The core root gate and its copies stand in the rows above and below ``u_core_root_gate`` at the
+die centre, all on the core mux output and all sharing the root gate's enable and test enable.
+Each drives up to four first-level buffers (``clkbuf_16``) placed beside it. The core sinks are
+first split into 32 groups, and a group whose second-level buffers number more than four gets one
+first-level buffer for every four of them. A first-level buffer drives one branch to its
+second-level buffers (``buf_16``), and each second-level buffer drives up to 11
 leaf drivers within a span of 500 um. A leaf driver is a ``clkbuf_8`` on at most 24 ungated sinks
 within 300 um, or a copy of a unit clock gate on at most 10 of that unit's sinks within 150 um.
 The five unit gates (phase chain pipeline, phase chain delay line, resampler, line fit and
@@ -261,20 +263,20 @@ lengthen the shift-mode insertion. The port's driver sees the input of every tes
 the host trunk takes ``clkbuf_16`` and the ADC and aon trunks ``clkbuf_8``, whose inputs are 7 and
 4 fF against the 13 fF of ``buf_16``.
 
-The trees of run 12_core_tree are given in the following table.
+The trees of run 14_one_chain are given in the following table.
 
 =================  ================  ======  ==================================================
 Tree               Driven by         Pins    Drivers by level
 =================  ================  ======  ==================================================
-core               core mux          6,760   8 root gates, 32 first-level, 155 second-level,
+core               core mux          6,760   11 root gates, 44 first-level, 155 second-level,
                                              911 leaf (227 buffers and 684 unit gates)
 host               host root gate    709     77 buffers in 3 levels
 ADC                ADC mux           498     49 buffers in 3 levels
 aon                aon mux           30      4 buffers in 2 levels
 =================  ================  ======  ==================================================
 
-The ECO stage of run 13_kit_extraction added four first-level and one second-level buffer and 79
-gate copies to the core tree, and gave 53 buffer leaves a ``clkbuf_16`` (section 5.3).
+The ECO stage of run 14_one_chain split 71 gate copies at the leaves and gave 50 buffer leaves a
+``clkbuf_16`` (section 5.3).
 
 5.2 Core clock budget
 ---------------------
@@ -353,9 +355,40 @@ arrival as built.
 The far branch sets the floor. The stages down to the root gate copies take 1.54 ns in shift mode
 and cannot be shortened without moving the core mux from the die centre, which would only lengthen
 the branches on the other side. What remains of the 3.5 ns is 1.96 ns, for three stages that must
-also cover the 2,360 um to the far corner, and those take 1.91 ns. With the wire's resistance the
-margin at the far corner is a few tens of ps. A third distribution level would add about 0.4 ns,
-and without gate copies at the leaves a unit gate would add a stage of its own, so neither fits.
+also cover the 2,360 um to the far corner. A third distribution level would add about 0.4 ns, and
+without gate copies at the leaves a unit gate would add a stage of its own, so neither fits.
+
+The table above lumps each branch's wire with the pins. A long branch's far end is shielded by its
+resistance, so the lumped load overstates the driver's delay, while the branch's own delay is left
+out. The budget is therefore restated from the kit's max-rule extraction of run 13_kit_extraction
+at ss with the late derate. A cell's delay runs from its input pin to its output pin, and the
+wire's from that output pin to the next cell's input pin. Each level's wire is the worst among the
+branches that the detailed route laid, for the distance that the level spans. The first level's
+branches of 900 to 1,400 um took 0.07 to 0.10 ns and those of 600 to 900 um 0.04 ns on average,
+and the second level's took up to 0.09 ns. The revised budget of the far branch in shift mode is
+given in the following table, in ns.
+
+==============================  ======================================  ======  ======  ======
+Stage                           Rule                                    Cell    Wire    Sum
+==============================  ======================================  ======  ======  ======
+clk_test port driver            ``buf_4`` of the constraints            0.13    -       0.13
+Test trunk (``buf_16``)         one for each root mux, 1,040 um         0.45    0.05    0.62
+Root mux (``mux2_8``)           one load for each root gate copy        0.53    0.00    1.15
+Root gate copy (``sdlclkp_4``)  four first-level buffers                0.50    0.00    1.65
+First level (``clkbuf_16``)     at most four loads, slew 0.50           0.46    0.10    2.21
+Second level (``buf_16``)       11 leaves within 500 um, slew 0.40      0.58    0.09    2.88
+Leaf (``clkbuf_16`` or gate     24 sinks, or 10 behind a gate, slew     0.43    0.02    3.33
+copy)                           0.20 at ss
+==============================  ======================================  ======  ======  ======
+
+The far branch sums to 3.33 ns, 0.17 ns under the limit, and its wire takes 0.26 ns. The root gate
+copy's delay is that of a copy with four loads in run 13 (0.48 to 0.52 ns before the ECO), and the
+other cells' are those of run 13's far path. The first level's rule comes from the same
+extraction, where buffers with six to nine loads over up to 1.4 mm left with 0.41 to 0.67 ns of
+slew and every buffer with four loads stayed within 0.36 ns. So the clock-tree stage gives a group
+with more loads more first-level buffers, and the root gate one copy for every four of them. The
+slew limits hold each level at the load for which its delay was taken, and the ECO splits any
+buffer that still exceeds one.
 
 The structure was chosen by trials of the clock-tree stage on the placed database of release 1.1,
 each from the same placement and judged on placement estimates at ss with late derate (run
@@ -401,52 +434,48 @@ the structure of section 5.1.
 The routed stages extract each corner with the kit's rules for its RC corner, max at ss and min at
 ff, as sign-off does. Until run 13 they took the platform's rules at both corners, which read less:
 on the database of run 12_core_tree the kit's max rules gave clk_core 3.513 ns in shift mode, 13 ps
-over the limit, where the platform's rules had given 3.370 ns. Four first-level buffers of that
-database left with 0.51 to 0.60 ns of slew and one second-level buffer with 0.404 ns, over the
-stage slews of section 5.2, so the ECO stage splits every distribution buffer over its stage's slew
-at ss: a second buffer beside it, on the same input, takes half of its loads. In run
-13_kit_extraction it split ``core_tree_1_0``, ``1_10``, ``1_15``, ``1_22`` and ``2_55``, gave 53
-buffer leaves a ``clkbuf_16`` and split 79 gate copies, each leaf being held to 0.20 ns of slew at
-ss.
+over the limit, where the platform's rules had given 3.370 ns. The ECO stage splits every
+distribution buffer over its stage's slew at ss, and holds every leaf to 0.20 ns of slew at ss. In
+run 14_one_chain, built in one chain from an empty build folder, the split found no buffer over its
+slew, and the leaf step gave 50 buffer leaves a ``clkbuf_16`` and split 71 gate copies.
 
-The path to the latest core sink in shift mode, on the signed database of run 13_kit_extraction with
-the kit's max rules at ss and the late derate, is given in the following table against the budget
-of section 5.2. It runs through the split first-level buffer ``core_tree_1_32`` to the SRAM read
-registers of ``u_bank_gas_1`` at the south-west, behind a ``clkbuf_16`` leaf.
+The path to the latest core sink in shift mode, on the signed database of run 14_one_chain with the
+kit's max rules at ss and the late derate, is given in the following table against the revised
+budget of section 5.2. Arrival and slew are read at the next stage's input. The path runs through
+``core_tree_1_0`` to the SRAM read registers of ``u_bank_gas_0`` at the south-west, behind a
+``clkbuf_8`` leaf.
 
-=========================  ==========  ====================  =====================
-Point                      Budget      Routed arrival (ns)   Output slew (ns)
-                           sum (ns)
-=========================  ==========  ====================  =====================
-Test trunk output          0.58        0.574                 0.381
-Root mux output            1.08        1.154                 0.181
-Root gate copy output      1.54        1.683                 0.266
-First level output         2.18        2.147                 0.380
-Second level input         -           2.376                 0.571
-Second level output        2.79        2.956                 0.357
-Leaf output (clkbuf_16)    3.31        3.421                 0.136
-Sink                       3.31        3.428
-=========================  ==========  ====================  =====================
+=====================================  ======  ======  =========  ======  ===========
+Stage                                  Cell    Wire    Arrival    Slew    Budget sum
+                                       (ns)    (ns)    (ns)       (ns)    (ns)
+=====================================  ======  ======  =========  ======  ===========
+clk_test port driver                   0.13    -       0.132      0.169   0.13
+Test trunk                             0.41    0.07    0.610      0.374   0.62
+Root mux                               0.56    0.00    1.174      0.226   1.15
+Root gate copy                         0.49    0.00    1.669      0.203   1.65
+First level ``core_tree_1_0``          0.59    0.08    2.334      0.512   2.21
+Second level ``core_tree_2_5``         0.56    0.04    2.928      0.357   2.88
+Leaf ``core_leaf_18``                  0.46    0.01    3.393      0.177   3.33
+=====================================  ======  ======  =========  ======  ===========
 
-The root gate drives six first-level buffers after the split and is 0.14 ns over its budget. The
-branches' resistance, which the budget leaves out, shows between the first and second levels, where
-the 970 um branch to ``core_tree_2_5`` takes 0.23 ns against the 15 ps estimated for met3 alone.
-The insertion and skew of every tree are given in the following table, in ns (``make
-clock-report``, run 13_kit_extraction, kit's max rules at ss). In shift mode 99% of the core sinks
-arrive by 3.414 ns. Release 1.1's figures were read on the platform's rules.
+The first level sets the floor. ``core_tree_1_0`` drives four second-level buffers spread over
+1.3 mm and leaves with 0.495 ns of slew, within its 0.50 ns, but its delay is 0.13 ns over the
+budget's. The latest sink ends 60 ps over the budget sum, 0.107 ns under the limit. The insertion
+and skew of every tree are given in the following table, in ns (``make clock-report``, run
+14_one_chain, kit's max rules at ss). In shift mode 99% of the core sinks arrive by 3.302 ns.
 
 =====  ======  ======================  =========  =========  =========  =======================
-Mode   Tree    Insertion at ss         From mux   Skew       Limit      Release 1.1 (run 11)
+Mode   Tree    Insertion at ss         From mux   Skew       Limit      Release 1.2 (run 13)
                (latest sink)           at ss      at ss
 =====  ======  ======================  =========  =========  =========  =======================
-func   core    3.379                   2.275      0.455      4.0, 0.6   4.446, skew 1.074
-shift  core    3.428                   2.275      0.455      3.5, 0.6   4.637, skew 1.074
-func   host    2.372                   1.836      0.500      3.5, 0.6   2.371, skew 0.315
-shift  host    3.130                   1.836      0.500      3.5, 0.6   3.059
-func   ADC     1.754                   1.221      0.144      3.5, 0.6   1.739, skew 0.141
-shift  ADC     2.988                   1.221      0.143      3.5, 0.6   2.870
-func   aon     1.383                   0.524      0.032      3.5, 0.6   1.338, skew 0.037
-shift  aon     2.103                   0.524      0.032      3.5, 0.6   2.877
+func   core    3.306                   2.220      0.477      4.0, 0.6   3.379, skew 0.455
+shift  core    3.393                   2.220      0.477      3.5, 0.6   3.428
+func   host    2.362                   1.829      0.495      3.5, 0.6   2.372, skew 0.500
+shift  host    3.138                   1.829      0.495      3.5, 0.6   3.130
+func   ADC     1.752                   1.219      0.144      3.5, 0.6   1.754, skew 0.144
+shift  ADC     3.023                   1.219      0.144      3.5, 0.6   2.988
+func   aon     1.395                   0.528      0.033      3.5, 0.6   1.383, skew 0.032
+shift  aon     2.082                   0.528      0.032      3.5, 0.6   2.103
 =====  ======  ======================  =========  =========  =========  =======================
 
 6. Resets

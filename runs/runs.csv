@@ -61,3 +61,14 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 13_kit_extraction,signoff,make signoff at 120eb24,func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF FAIL (28 passed): only the two pending slew rows with nothing under them; every project check passed
 13_kit_extraction,signoff,make signoff at 42c9984 (pending rows removed),func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.379/3.428 ns; skew 0.455 ns
 13_kit_extraction,release,signoff run --release at 23a29cd on the files of make signoff at 42c9984,func,0.413,,0,0.089,0,0,751830,110016,SIGNOFF PASS (30 passed); record 18 items; mutants 26 of 30 and 18 of 20
+14_one_chain,global_route,trial on run 13's placement at c0fbbda and b189ed6,func,0.986,,0,0.115,0,,,,clk_core 3.121 ns func and 3.229 ns shift on global-route parasitics; 11 root gates and 44 first-level buffers
+14_one_chain,place,make signoff at ab542a7 from an empty build folder (8 threads),func,1.488,0.000,0,0.022,,,741393,94171,placement repeated the trial's byte for byte at global route
+14_one_chain,cts,make signoff at ab542a7 from an empty build folder (8 threads),func,1.117,0.000,0,0.067,,,,,189 hold buffers; first-level slew 0.419 ns on placement estimates
+14_one_chain,global_route,make signoff at ab542a7 from an empty build folder (8 threads),func,0.986,,0,0.115,0,,,,26 hold buffers; slew margin 35%
+14_one_chain,route,make signoff at ab542a7 from an empty build folder (8 threads),func,0.687,,0,0.106,0,0,,,kit's extraction per corner; clk_core 3.395 ns shift before the ECO; antenna rounds 43 and 1 nets
+14_one_chain,route,make signoff at ab542a7 from an empty build folder (8 threads),shift,14.276,,0,0.004,0,0,,,
+14_one_chain,eco,make signoff at ab542a7 from an empty build folder (8 threads),func,0.719,,0,0.096,0,0,,,no tree split and no near-limit net; 50 leaves resized and 71 gate copies split; 5 hold buffers; one route session without DRT-1231
+14_one_chain,eco,make signoff at ab542a7 from an empty build folder (8 threads),shift,14.194,,0,0.050,0,0,,,
+14_one_chain,signoff,make signoff at ab542a7 from an empty build folder (8 threads),func,0.718,,0,0.097,0,0,740788,105534,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.306/3.393 ns; skew 0.477 ns
+14_one_chain,signoff,make signoff at ab542a7 from an empty build folder (8 threads),shift,14.194,,0,0.051,0,0,740788,105534,
+14_one_chain,release,signoff run --release at c907416 on the files of make signoff at ab542a7,func,0.718,,0,0.097,0,0,740788,105534,SIGNOFF PASS (30 passed); record 18 items; mutants 26 of 30 and 18 of 20
