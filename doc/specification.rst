@@ -388,7 +388,9 @@ extraction, where buffers with six to nine loads over up to 1.4 mm left with 0.4
 slew and every buffer with four loads stayed within 0.36 ns. So the clock-tree stage gives a group
 with more loads more first-level buffers, and the root gate one copy for every four of them. The
 slew limits hold each level at the load for which its delay was taken, and the ECO splits any
-buffer that still exceeds one.
+buffer that still exceeds one. The rule counts loads but not span. In run 14_one_chain
+``core_tree_1_0`` drove four loads spread over 1.3 mm, where run 13's four-load buffers had spanned
+at most 830 um, and left with 0.495 ns (section 5.3).
 
 The structure was chosen by trials of the clock-tree stage on the placed database of release 1.1,
 each from the same placement and judged on placement estimates at ss with late derate (run
