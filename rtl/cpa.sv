@@ -736,75 +736,87 @@ module cpa
   end
 
   cpa_sram_512x32 u_bank_etalon_0 (
-    .clk    (core_clk),
-    .en0    (et_en0[0]),
-    .we0    (bank_wr_en[0]),
-    .addr0  (et_addr0[0]),
-    .wdata0 (et_wdata),
-    .rdata0 (et_rdata0[0]),
-    .en1    (bank_rd_en[0]),
-    .addr1  (bank_rd_addr),
-    .rdata1 (et_rdata1[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (et_en0[0]),
+    .we0         (bank_wr_en[0]),
+    .addr0       (et_addr0[0]),
+    .wdata0      (et_wdata),
+    .rdata0      (et_rdata0[0]),
+    .en1         (bank_rd_en[0]),
+    .addr1       (bank_rd_addr),
+    .rdata1      (et_rdata1[0])
   );
 
   cpa_sram_512x32 u_bank_etalon_1 (
-    .clk    (core_clk),
-    .en0    (et_en0[1]),
-    .we0    (bank_wr_en[1]),
-    .addr0  (et_addr0[1]),
-    .wdata0 (et_wdata),
-    .rdata0 (et_rdata0[1]),
-    .en1    (bank_rd_en[1]),
-    .addr1  (bank_rd_addr),
-    .rdata1 (et_rdata1[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (et_en0[1]),
+    .we0         (bank_wr_en[1]),
+    .addr0       (et_addr0[1]),
+    .wdata0      (et_wdata),
+    .rdata0      (et_rdata0[1]),
+    .en1         (bank_rd_en[1]),
+    .addr1       (bank_rd_addr),
+    .rdata1      (et_rdata1[1])
   );
 
   cpa_sram_512x32 u_bank_gas_0 (
-    .clk    (core_clk),
-    .en0    (gas_en0[0]),
-    .we0    (bank_wr_en[0]),
-    .addr0  (gas_port0_addr[0]),
-    .wdata0 (gas_wdata),
-    .rdata0 (gas_rdata0[0]),
-    .en1    (gas_en1[0]),
-    .addr1  (gas_port1_addr[0]),
-    .rdata1 (gas_rdata1[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (gas_en0[0]),
+    .we0         (bank_wr_en[0]),
+    .addr0       (gas_port0_addr[0]),
+    .wdata0      (gas_wdata),
+    .rdata0      (gas_rdata0[0]),
+    .en1         (gas_en1[0]),
+    .addr1       (gas_port1_addr[0]),
+    .rdata1      (gas_rdata1[0])
   );
 
   cpa_sram_512x32 u_bank_gas_1 (
-    .clk    (core_clk),
-    .en0    (gas_en0[1]),
-    .we0    (bank_wr_en[1]),
-    .addr0  (gas_port0_addr[1]),
-    .wdata0 (gas_wdata),
-    .rdata0 (gas_rdata0[1]),
-    .en1    (gas_en1[1]),
-    .addr1  (gas_port1_addr[1]),
-    .rdata1 (gas_rdata1[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (gas_en0[1]),
+    .we0         (bank_wr_en[1]),
+    .addr0       (gas_port0_addr[1]),
+    .wdata0      (gas_wdata),
+    .rdata0      (gas_rdata0[1]),
+    .en1         (gas_en1[1]),
+    .addr1       (gas_port1_addr[1]),
+    .rdata1      (gas_rdata1[1])
   );
 
   cpa_sram_512x32 u_axis_map_0 (
-    .clk    (core_clk),
-    .en0    (axis_en0[0]),
-    .we0    (axis_we[0]),
-    .addr0  (axis_port0_addr[0]),
-    .wdata0 (axis_wdata),
-    .rdata0 (ax_rdata0[0]),
-    .en1    (ax_rd_en[0]),
-    .addr1  (ax_addr1),
-    .rdata1 (ax_rdata1[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (axis_en0[0]),
+    .we0         (axis_we[0]),
+    .addr0       (axis_port0_addr[0]),
+    .wdata0      (axis_wdata),
+    .rdata0      (ax_rdata0[0]),
+    .en1         (ax_rd_en[0]),
+    .addr1       (ax_addr1),
+    .rdata1      (ax_rdata1[0])
   );
 
   cpa_sram_512x32 u_axis_map_1 (
-    .clk    (core_clk),
-    .en0    (axis_en0[1]),
-    .we0    (axis_we[1]),
-    .addr0  (axis_port0_addr[1]),
-    .wdata0 (axis_wdata),
-    .rdata0 (ax_rdata0[1]),
-    .en1    (ax_rd_en[1]),
-    .addr1  (ax_addr1),
-    .rdata1 (ax_rdata1[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (axis_en0[1]),
+    .we0         (axis_we[1]),
+    .addr0       (axis_port0_addr[1]),
+    .wdata0      (axis_wdata),
+    .rdata0      (ax_rdata0[1]),
+    .en1         (ax_rd_en[1]),
+    .addr1       (ax_addr1),
+    .rdata1      (ax_rdata1[1])
   );
 
   // Basis writes land in one half of the word
@@ -823,36 +835,42 @@ module cpa
   end
 
   cpa_sram_256x32 u_basis_0 (
-    .clk    (core_clk),
-    .en0    (basis_en0[0]),
-    .we0    (basis_we[0]),
-    .wmask0 (basis_wmask0[0]),
-    .addr0  (basis_addr0[0]),
-    .wdata0 (basis_wdata),
-    .rdata0 (basis_rdata[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (basis_en0[0]),
+    .we0         (basis_we[0]),
+    .wmask0      (basis_wmask0[0]),
+    .addr0       (basis_addr0[0]),
+    .wdata0      (basis_wdata),
+    .rdata0      (basis_rdata[0])
   );
 
   cpa_sram_256x32 u_basis_1 (
-    .clk    (core_clk),
-    .en0    (basis_en0[1]),
-    .we0    (basis_we[1]),
-    .wmask0 (basis_wmask0[1]),
-    .addr0  (basis_addr0[1]),
-    .wdata0 (basis_wdata),
-    .rdata0 (basis_rdata[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (basis_en0[1]),
+    .we0         (basis_we[1]),
+    .wmask0      (basis_wmask0[1]),
+    .addr0       (basis_addr0[1]),
+    .wdata0      (basis_wdata),
+    .rdata0      (basis_rdata[1])
   );
 
   // Five or six fit terms need a third macro, found by the flow in the
   // g_basis_2 scope.
   if (BASIS_MACROS > 2) begin : g_basis_2
     cpa_sram_256x32 u_basis_2 (
-      .clk    (core_clk),
-      .en0    (basis_en0[2]),
-      .we0    (basis_we[2]),
-      .wmask0 (basis_wmask0[2]),
-      .addr0  (basis_addr0[2]),
-      .wdata0 (basis_wdata),
-      .rdata0 (basis_rdata[2])
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .en0         (basis_en0[2]),
+      .we0         (basis_we[2]),
+      .wmask0      (basis_wmask0[2]),
+      .addr0       (basis_addr0[2]),
+      .wdata0      (basis_wdata),
+      .rdata0      (basis_rdata[2])
     );
   end
 

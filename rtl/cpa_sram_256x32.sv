@@ -1,10 +1,12 @@
 // ----------------------------------------------------------------------------
 // cpa_sram_256x32.sv
-// 256x32 single-port SRAM wrapper with registered reads
+// 256x32 single-port SRAM wrapper with registered reads and a gated clock
 // ----------------------------------------------------------------------------
 
 module cpa_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        en0,
   input  logic        we0,
   input  logic [3:0]  wmask0,
@@ -16,25 +18,52 @@ module cpa_sram_256x32 (
   logic [31:0] dout0;
   logic [31:0] dout1;
   logic        read0_pending;
+  logic        en0_previous;
+  logic        clk0_enable;
+  logic        clk0_gated;
+
+  // Port clock gate
+  // Port 0's clock passes the edges at which the port is selected and the
+  // edge after each access, as in the 512x32 wrapper, and the first edge
+  // after a reset. Port 1 is never selected. Its clock pin takes the same
+  // gated clock, which registers the deselect on the first edge after a
+  // reset and is idle whenever port 0 is. The gate is held open in scan
+  // shift.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en0_previous <= 1'b1;
+    end else begin
+      en0_previous <= en0;
+    end
+  end
+
+  assign clk0_enable = en0 | en0_previous;
+
+  cpa_clock_gate u_port0_gate (
+    .clk_in      (clk),
+    .enable      (clk0_enable),
+    .test_enable (test_enable),
+    .clk_out     (clk0_gated)
+  );
 
   // Macro, port 1 tied off
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk0_gated),
     .csb0   (!en0),
     .web0   (!we0),
     .wmask0 (wmask0),
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (dout0),
-    .clk1   (clk),
+    .clk1   (clk0_gated),
     .csb1   (1'b1),
     .addr1  (8'h00),
     .dout1  (dout1)
   );
 
   // Read data register
-  // No reset because the wrapper has no reset pin. The pending flag settles
-  // on the first clock edge of any reset.
+  // No reset. The pending flag settles on the first clock edge of any reset,
+  // and rdata0 is only read after a read has loaded it.
   always_ff @(posedge clk) begin
     read0_pending <= en0 & !we0;
   end

@@ -7,11 +7,21 @@ include = ["signoff/cpa.limits.toml", "signoff/cpa_feed.toml"]
 design  = "design.json"
 patience = 3
 
-# Activity for power comes from the sustained workload. The SRAMs' power
-# comes from their Liberty on that workload, and the feed points for the
-# drop analysis are in the included file.
+# Activity for power comes from the sustained workload. Each SRAM's power
+# is its Liberty's on that workload plus the limits' fixed 8 mW entry, and
+# the feed points for the drop analysis are in the included file.
 [power]
 workload = "test=workload"
+
+# Power on the workload may not rise above release 1.3's 146.80 mW. The
+# block's own power leaves out the eight fixed SRAM entries (64 mW).
+[[goal]]
+figure = "power_mw"
+max    = 146.80
+
+[[goal]]
+figure = "block_power_mw"
+value  = "power_mw - 64.0"
 
 # SRAM macros, kit views with the run-time LEF that carries input gate areas
 [[macro]]
