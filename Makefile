@@ -578,8 +578,8 @@ layout-picture: doc/images/cpa_routed.png
 # STEP_THREADS threads.
 SIGNOFF_BUILDS := eco
 SIGNOFF_STEPS  := views views-bad clock-report clock-report-bad reset-report reset-report-bad scan-shift \
-                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad check-floorplan check-floorplan-bad \
-                  check-keepout check-keepout-bad
+                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad sram-gate sram-gate-bad \
+                  check-floorplan check-floorplan-bad check-keepout check-keepout-bad
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
 STEP_THREADS   ?= $(THREADS)
@@ -643,6 +643,39 @@ xcheck:
 xcheck-bad:
 	! scripts/xcheck.sh tests/cases/xcheck_bad/lost_tvalid_reset.patch > /dev/null
 
+# SRAM port clock gates in Icarus on the kit's models, and the same with a
+# 512x32 copy whose gates pass only the selected edges, which must fail
+SRAM_GATE       := build/sram_gate
+SRAM_GATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+.PHONY: sram-gate sram-gate-bad
+
+# Icarus cannot elaborate the models' access printing, so it is cut from
+# run-time copies, as in the four-state check
+$(SRAM_GATE)/%.v: $(SRAMS)/verilog/%.v
+	@mkdir -p $(dir $@)
+	sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' -e 's/\$$display(.*);/;/' $< > $@
+
+define sram_gate
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s sram_gate_tb -o $(SRAM_GATE)/$(1).vvp tests/sram_gate_tb.sv $(2) \
+	  rtl/cpa_sram_256x32.sv rtl/cpa_clock_gate.sv $(SRAM_GATE_CELLS)/primitives.v $(SRAM_GATE_CELLS)/sky130_fd_sc_hd.v \
+	  $(foreach m,$(MACROS),$(SRAM_GATE)/$(m).v) 2> $(SRAM_GATE)/$(1)_compile.log \
+	  || { cat $(SRAM_GATE)/$(1)_compile.log; exit 1; }
+	timeout 60 vvp -n $(SRAM_GATE)/$(1).vvp > $(SRAM_GATE)/$(1).log
+endef
+
+sram-gate: $(foreach m,$(MACROS),$(SRAM_GATE)/$(m).v)
+	$(call sram_gate,rtl,rtl/cpa_sram_512x32.sv)
+	@cat $(SRAM_GATE)/rtl.log
+	! grep -q '^ERROR' $(SRAM_GATE)/rtl.log
+	grep -q '^SRAM GATE PASS$$' $(SRAM_GATE)/rtl.log
+
+sram-gate-bad: $(foreach m,$(MACROS),$(SRAM_GATE)/$(m).v)
+	$(call sram_gate,bad,tests/cases/sram_gate_bad/cpa_sram_512x32.sv)
+	grep -q '^FAIL .* 512x32 port 1: word line held, select registered (csb_reg=0) at an idle edge$$' \
+	  $(SRAM_GATE)/bad.log
+	grep -q '^SRAM GATE FAIL' $(SRAM_GATE)/bad.log
+
 # Long run at N = 4,096 with full-scale input, outside the sign-off bench
 long:
 	python3 model/gen_cases.py --long
@@ -657,7 +690,7 @@ ci:
 	@mkdir -p $(BUILD)
 	@signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci \
 	  > $(BUILD)/signoff-ci.log 2>&1 & pid=$$!; \
-	status=0; $(MAKE) xcheck xcheck-bad place || status=1; \
+	status=0; $(MAKE) xcheck xcheck-bad sram-gate sram-gate-bad place || status=1; \
 	wait $$pid || status=1; cat $(BUILD)/signoff-ci.log; exit $$status
 	$(MAKE) early
 	$(MAKE) check-floorplan

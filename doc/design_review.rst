@@ -185,3 +185,56 @@ T9    The enables of 261 and 264 gate copies    Minor     None. Every copy's clo
 T10   The func figure could not be              Minor     The ``clk_core`` port driver row is       this table
       reproduced from the shift rows                      given in the text (0.06 ns)
 ====  ========================================  ========  ========================================  ==============================================
+
+4. Review of the SRAM port clock gates
+======================================
+
+The port clock gates of the SRAM wrappers (specification, section 4.1) changed the clocking
+architecture, so the first form of the change was read against the requirements, the plan and this
+review, before it was built, by a reader with no part in it, who worked the cases in the following
+table. In that form each port's clock passed only its selected edges. The change was built with the
+fixes given, and the last column gives what covers each.
+
+====  ========================================  ========  ========================================  ==============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==============================================
+P1    The macro registers csb on its clock and  Serious   The gate also passes the edge after       ``make sram-gate``, which runs both wrappers
+      keeps a selected port's word line and               each access, which registers the          on the kit's models through random accesses
+      write driver on while the clock is low.             deselect, and the first edge after a      and six resets, and fails where a registered
+      With only selected edges passed, the                core reset (enable flags set by reset),   select outlasts its access or survives the
+      last row stayed open between accesses,              so that a select that came up at random   first edge after a reset. ``make
+      and a port-0 write met a port-1 read                is cleared                                sram-gate-bad`` shows it failing on the first
+      on one row, against the plan's rule                                                           form. The sign-off bench cannot show it, since
+      that the two ports never meet                                                                 the macro's model has no word line
+P2    The saving is the Liberty's, which        Minor     None to the design. The figure is         the power breakdown of run 15_sram_clock_gates,
+      charges one scalar energy per edge                  stated as a Liberty figure on the         which gives the SRAMs' Liberty power apart
+      whatever csb and web are. A real macro              typical-only view wherever it is given    from the cells'
+      spends less on an unselected edge, so
+      the silicon saving is unknown and
+      smaller
+P3    In the stop runs on the steep case        Serious   Fixed by P1: every gate passes the first  ``make stop-report``, RTL runs before the
+      (average of one), the etalon banks'                 edge after each reset, so every gate      chain, in which every one of the 21 gates
+      port-1 gates never opened, and the stop             pulses in every run                       pulsed at least 28 times in each run
+      report faults a gate that never pulses
+P4    The basis macros' port-1 clock pin lies   Minor     None. The copy keeps the unused port's    the clock report and ``signoff run`` of run
+      818 um from port 0's, so the tree                   clock idle whenever port 0 is, and        15_sram_clock_gates
+      copies the gate to it, and its enable               still gives it the deselect edge after
+      and test enable are routed that far for             a reset. Its enable has the whole cycle
+      a port that is never selected
+P5    The shift-mode insertion had 0.107 ns     Serious   None before the chain. The gates stand    the clock report of run 15_sram_clock_gates
+      to spare, and about 16 new leaf drivers             in place of the macro pins' leaf
+      at the die's edges can add second- and              buffers, at about the same delay
+      first-level buffers
+P6    Enable timing, glitches, X before         None      Not a fault. Each enable is a register    ``signoff run``, gating setup and hold at ss,
+      reset, stop and restart under the root              output or an OR of register outputs,      tt and ff; the stop runs
+      gate, pulse width at the macro and at               checked by the gate's Liberty arc with
+      the gate, crossings                                 most of the cycle to spare, and a gate
+                                                          passes whole pulses
+P7    The new gates add about 16 pins to the    Minor     None. The tree is built over every pin,   the electrical check of ``signoff run``
+      ``scan_en`` tree, which no repair stage             new ones included
+      sees
+P8    Mutants on a gate's enable or test        Minor     None. The mutant check replaces a         the mutant check of the chain's sign-off
+      enable change only which unselected                 mutant that a proof shows to change no
+      edges reach the macro, so no bench run              output, clock gates aside
+      can catch them
+====  ========================================  ========  ========================================  ==============================================

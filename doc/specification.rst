@@ -178,6 +178,39 @@ macro's output at ss, with its 10% derate, and the worst read reached its regist
 spare. These figures rest on the SRAMs' typical-only view and are estimates (Bergamot-CPA
 Integration Notes, section 11).
 
+4.1 Port clock gates
+--------------------
+
+Each macro port takes its clock through a clock gate in its wrapper (``u_port0_gate`` and
+``u_port1_gate``, a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``cpa_clock_gate``) on the core root
+gate's output. The gate passes the edges at which the port is selected, the edge after each access
+and the first edge after a core reset, and it is held open by ``scan_en`` in shift mode. The
+macro registers csb on the rising edge of its port clock and keeps a selected port's word line on
+while the clock is low, so the edge after an access must register the deselect, or the last row
+would stay open until the next access (design review, row P1). The enable is therefore the port's
+select ORed with the select of the previous edge, held in a flag that the core reset sets. The
+basis macros' port 1 is never selected, and its clock pin takes port 0's gated clock, which gives it
+the deselect edge after a reset and leaves it idle whenever port 0 is.
+
+The macros' Liberty charges one energy per edge of each port clock, whatever csb and web are, and on
+the workload the ports were selected on 0 to 42% of the cycles, which are given in the following
+table (run 14_one_chain, before the gates). The saving that the gates give is a figure of that
+typical-only view. A real macro spends less on an unselected edge than on a selected one, so the
+saving in silicon is smaller and unknown.
+
+===============================  ==========  ==========
+Macro                            Port 0      Port 1
+===============================  ==========  ==========
+u_axis_map_0                     0%          0%
+u_axis_map_1                     39.3%       13.1%
+u_bank_etalon_0                  27.8%       27.8%
+u_bank_etalon_1                  27.8%       0%
+u_bank_gas_0                     27.8%       27.8%
+u_bank_gas_1                     41.7%       13.9%
+u_basis_0                        17.4%       tied
+u_basis_1                        15.6%       tied
+===============================  ==========  ==========
+
 5. Clocks and modes
 ===================
 
@@ -197,9 +230,9 @@ clk_test    40.0 ns    south   all four root muxes in shift mode                
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0 and every root mux passes its functional clock.
 In ``shift`` mode both are 1, every root mux passes ``clk_test`` and every clock gate is held open
-by its test enable. Root gates take ``test_mode`` as their test enable and unit clock gates take
-``scan_en``. There are eight scan chains in the core domain and one in each other domain, and no
-chain crosses a domain.
+by its test enable. Root gates take ``test_mode`` as their test enable, and unit clock gates and the
+SRAM port gates take ``scan_en``. There are eight scan chains in the core domain and one in each
+other domain, and no chain crosses a domain.
 
 ``scan_en`` and ``test_mode`` each reach their pins through a tree of ``sky130_fd_sc_hd__buf_8``
 below the port buffer, built by the bisection of section 5.1. Its leaves hold up to 48 pins and are
@@ -222,22 +255,24 @@ the east edge beside theirs. The aon mux is left to the placer, which put it 0.8
 port in run 08_release_rebuild. The registers clocked straight from the core or host mux, which are
 the root gates' enable synchronizers, are moved beside that mux.
 
-The core root gate and its copies stand in the rows above and below ``u_core_root_gate`` at the
-die centre, all on the core mux output and all sharing the root gate's enable and test enable.
-Each drives up to four first-level buffers (``clkbuf_16``) placed beside it. The core sinks are
-first split into 32 groups, and a group whose second-level buffers number more than four gets one
+The core root gate and its copies stand in the rows above and below ``u_core_root_gate`` at the die
+centre, all on the core mux output and all sharing the root gate's enable and test enable. Each
+drives up to four first-level buffers (``clkbuf_16``) placed beside it. The core sinks are first
+split into 32 groups, and a group whose second-level buffers number more than four gets one
 first-level buffer for every four of them. A first-level buffer drives one branch to its
-second-level buffers (``buf_16``), and each second-level buffer drives up to 11
-leaf drivers within a span of 500 um. A leaf driver is a ``clkbuf_8`` on at most 24 ungated sinks
-within 300 um, or a copy of a unit clock gate on at most 10 of that unit's sinks within 150 um.
-The five unit gates (phase chain pipeline, phase chain delay line, resampler, line fit and
-averager) are thereby copied to their leaf groups, so that a gate takes the place of a leaf buffer
-instead of adding a stage. Every copy keeps the gate's enable and test enable nets. Every core sink,
+second-level buffers (``buf_16``), and each second-level buffer drives up to 11 leaf drivers within
+a span of 500 um. A leaf driver is a ``clkbuf_8`` on at most 24 ungated sinks within 300 um, or a
+copy of a unit clock gate on at most 10 of that unit's sinks within 150 um. The five unit gates
+(phase chain pipeline, phase chain delay line, resampler, line fit and averager) are thereby copied
+to their leaf groups, so that a gate takes the place of a leaf buffer instead of adding a stage. The
+SRAM port gates (section 4.1) stand on the root gate's output as the unit gates do and are built the
+same way, so each is the leaf driver of its macro's clock pin, and the basis gates are copied to
+their macros' port-1 pins. Every copy keeps the gate's enable and test enable nets. Every core sink,
 macro clock pins included, therefore sees the root mux, a root gate copy, two buffers and a leaf
 driver. The groups come from recursive bisection of the pins. Leaf drivers and second-level buffers
 stand at the centroid of their loads, except that a second-level buffer more than 800 um from the
-root gate is moved 40% of the way back towards it, which shares the long branch to the die's
-corners between the two levels. The sizes follow from the budget of section 5.2.
+root gate is moved 40% of the way back towards it, which shares the long branch to the die's corners
+between the two levels. The sizes follow from the budget of section 5.2.
 
 The host tree and the ADC and aon trees are built by recursive bisection, with ``buf_16`` at every
 level. The host root gate, the ADC mux and the aon mux each drive one root buffer placed beside
