@@ -192,8 +192,9 @@ T10   The func figure could not be              Minor     The ``clk_core`` port 
 The port clock gates of the SRAM wrappers (specification, section 4.1) changed the clocking
 architecture, so the first form of the change was read against the requirements, the plan and this
 review, before it was built, by a reader with no part in it, who worked the cases in the following
-table. In that form each port's clock passed only its selected edges. The change was built with the
-fixes given, and the last column gives what covers each.
+table. In that form each port's clock passed only its selected edges, and the basis macros' port 1 took
+port 0's gated clock. The change was built with the fixes given, and the last column gives what
+covers each.
 
 ====  ========================================  ========  ========================================  ==============================================
 No.   Failing case                              Severity  Fix                                       Covered by
@@ -216,11 +217,13 @@ P3    In the stop runs on the steep case        Serious   Fixed by P1: every gat
       (average of one), the etalon banks'                 edge after each reset, so every gate      chain, in which every one of the 21 gates
       port-1 gates never opened, and the stop             pulses in every run                       pulsed at least 28 times in each run
       report faults a gate that never pulses
-P4    The basis macros' port-1 clock pin lies   Minor     None. The copy keeps the unused port's    the clock report and ``signoff run`` of run
-      818 um from port 0's, so the tree                   clock idle whenever port 0 is, and        15_sram_clock_gates
-      copies the gate to it, and its enable               still gives it the deselect edge after
-      and test enable are routed that far for             a reset. Its enable has the whole cycle
-      a port that is never selected
+P4    The basis macros' port-1 clock pin lies   Minor     Port 1 of the basis macros keeps the      the clock-tree stage of the first start of run
+      818 um from port 0's, so the tree                   ungated clock, as before. The first       15_sram_clock_gates, and the clock report of
+      copies the gate to it, and its enable               chain start confirmed the case: that      the run
+      and test enable are routed that far for             copy was the latest core sink (3.313 ns
+      a port that is never selected                       at ss on placement estimates, against
+                                                          3.280 ns for the next), and the chain
+                                                          was stopped
 P5    The shift-mode insertion had 0.107 ns     Serious   None before the chain. The gates stand    the clock report of run 15_sram_clock_gates
       to spare, and about 16 new leaf drivers             in place of the macro pins' leaf
       at the die's edges can add second- and              buffers, at about the same delay

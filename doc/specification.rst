@@ -189,8 +189,10 @@ macro registers csb on the rising edge of its port clock and keeps a selected po
 while the clock is low, so the edge after an access must register the deselect, or the last row
 would stay open until the next access (design review, row P1). The enable is therefore the port's
 select ORed with the select of the previous edge, held in a flag that the core reset sets. The
-basis macros' port 1 is never selected, and its clock pin takes port 0's gated clock, which gives it
-the deselect edge after a reset and leaves it idle whenever port 0 is.
+basis macros' port 1 is never selected and keeps the ungated clock. Its pin lies at the far corner
+of the macro, 818 um from port 0's, and a copy of port 0's gate there became the latest core sink
+at the clock-tree stage (3.313 ns at ss on placement estimates, against 3.280 ns for the next), so
+its 1.5 mW a macro was left in (design review, row P4).
 
 The macros' Liberty charges one energy per edge of each port clock, whatever csb and web are, and on
 the workload the ports were selected on 0 to 42% of the cycles, which are given in the following
@@ -266,13 +268,13 @@ copy of a unit clock gate on at most 10 of that unit's sinks within 150 um. The 
 (phase chain pipeline, phase chain delay line, resampler, line fit and averager) are thereby copied
 to their leaf groups, so that a gate takes the place of a leaf buffer instead of adding a stage. The
 SRAM port gates (section 4.1) stand on the root gate's output as the unit gates do and are built the
-same way, so each is the leaf driver of its macro's clock pin, and the basis gates are copied to
-their macros' port-1 pins. Every copy keeps the gate's enable and test enable nets. Every core sink,
-macro clock pins included, therefore sees the root mux, a root gate copy, two buffers and a leaf
-driver. The groups come from recursive bisection of the pins. Leaf drivers and second-level buffers
-stand at the centroid of their loads, except that a second-level buffer more than 800 um from the
-root gate is moved 40% of the way back towards it, which shares the long branch to the die's corners
-between the two levels. The sizes follow from the budget of section 5.2.
+same way, so each is the leaf driver of its macro's clock pin. Every copy keeps the gate's enable
+and test enable nets. Every core sink, macro clock pins included, therefore sees the root mux, a
+root gate copy, two buffers and a leaf driver. The groups come from recursive bisection of the pins.
+Leaf drivers and second-level buffers stand at the centroid of their loads, except that a
+second-level buffer more than 800 um from the root gate is moved 40% of the way back towards it,
+which shares the long branch to the die's corners between the two levels. The sizes follow from the
+budget of section 5.2.
 
 The host tree and the ADC and aon trees are built by recursive bisection, with ``buf_16`` at every
 level. The host root gate, the ADC mux and the aon mux each drive one root buffer placed beside

@@ -23,12 +23,11 @@ module cpa_sram_256x32 (
   logic        clk0_gated;
 
   // Port clock gate
-  // Port 0's clock passes the edges at which the port is selected and the
-  // edge after each access, as in the 512x32 wrapper, and the first edge
-  // after a reset. Port 1 is never selected. Its clock pin takes the same
-  // gated clock, which registers the deselect on the first edge after a
-  // reset and is idle whenever port 0 is. The gate is held open in scan
-  // shift.
+  // Port 0's clock passes the edges at which the port is selected, the
+  // edge after each access and the first edge after a reset, as in the
+  // 512x32 wrapper. Port 1 is never selected and keeps the ungated clock,
+  // since its pin lies at the far corner of the macro, where a gate of its
+  // own became the latest core sink. The gate is held open in scan shift.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en0_previous <= 1'b1;
@@ -55,7 +54,7 @@ module cpa_sram_256x32 (
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (dout0),
-    .clk1   (clk0_gated),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'h00),
     .dout1  (dout1)

@@ -198,7 +198,7 @@ module sram_gate_tb;
         end
       end
 
-      // The basis port 1 takes port 0's gated clock and is never selected
+      // The basis port 1 is never selected
       value = select_register(3);
       if (first_after_reset) begin
         basis_cleared = 1'b1;
