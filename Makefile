@@ -458,6 +458,57 @@ scan-shift-bad: $(SCAN_NETLIST)
 	grep -q "^SCAN FAIL$$" $(SCAN_DIR)/cut.txt
 
 # ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# Power of every cell on the sustained workload's activity, one session for
+# each corner, then tables by group, unit and SRAM. The typical corner is
+# extracted into POWER_DIR unless <spef root>_tt.spef exists.
+POWER_DB       ?= $(LAYOUT_DIR)/$(SIGNED).odb
+POWER_SPEF     ?= $(LAYOUT_DIR)/$(SIGNED).spef
+POWER_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+POWER_CORNERS  ?= tt ss
+POWER_THREADS  ?= 4
+POWER_DIR      ?= $(LAYOUT_DIR)/power
+POWER_TABLES   := $(foreach c,$(POWER_CORNERS),$(POWER_DIR)/power_$(c).tsv)
+POWER_BAD      := tests/cases/power_breakdown_bad
+
+.PHONY: power-breakdown power-breakdown-bad
+
+define power_session
+FLOW_IN=$(abspath $(POWER_DB)) FLOW_SPEF=$(abspath $(POWER_SPEF)) FLOW_CORNER=$(1) FLOW_THREADS=$(POWER_THREADS) \
+	  POWER_ACTIVITY=$(abspath $(2)) POWER_OUT=$(abspath $(3)) \
+	  $(OPENROAD) -exit -no_init -threads $(POWER_THREADS) scripts/power_breakdown.tcl > $(4) 2>&1
+endef
+
+$(POWER_DIR)/power_%.tsv: $(POWER_DB) $(POWER_SPEF) $(POWER_ACTIVITY) scripts/power_breakdown.tcl flow/corner_setup.tcl \
+                          flow/cpa_func.sdc
+	@mkdir -p $(POWER_DIR)/logs
+	$(call power_session,$*,$(POWER_ACTIVITY),$@,$(POWER_DIR)/logs/power_$*.log) \
+	  || { tail -5 $(POWER_DIR)/logs/power_$*.log; rm -f $@; exit 1; }
+
+power-breakdown: $(POWER_TABLES) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --activity $(POWER_ACTIVITY) --out $(POWER_DIR)/power.rst $(POWER_TABLES)
+
+# The tables must fail on a broken row, an unknown class and an SRAM port
+# without a select entry, and a session on an activity file that holds the
+# ports alone
+power-breakdown-bad: $(POWER_DB) $(POWER_SPEF)
+	@mkdir -p $(POWER_DIR)/bad
+	! python3 scripts/power_breakdown.py --activity $(POWER_BAD)/activity_no_csb1.tcl --out $(POWER_DIR)/bad/power.rst \
+	  $(POWER_BAD)/broken_row.tsv 2> $(POWER_DIR)/bad/broken_row.txt
+	grep -q "broken_row.tsv:5: 7 fields, 8 expected$$" $(POWER_DIR)/bad/broken_row.txt
+	! python3 scripts/power_breakdown.py --activity $(POWER_BAD)/activity_no_csb1.tcl --out $(POWER_DIR)/bad/power.rst \
+	  $(POWER_BAD)/unknown_class.tsv 2> $(POWER_DIR)/bad/unknown_class.txt
+	grep -q "unknown_class.tsv:4: unknown class 'clock_tree' for core_leaf_0$$" $(POWER_DIR)/bad/unknown_class.txt
+	! python3 scripts/power_breakdown.py --activity $(POWER_BAD)/activity_no_csb1.tcl --out $(POWER_DIR)/bad/power.rst \
+	  $(POWER_BAD)/sram_rows.tsv 2> $(POWER_DIR)/bad/sram_rows.txt
+	grep -q "no activity entry for u_basis_0.u_macro.csb1$$" $(POWER_DIR)/bad/sram_rows.txt
+	! $(call power_session,ss,$(POWER_BAD)/activity_ports_only.tcl,$(POWER_DIR)/bad/power_ss.tsv,$(POWER_DIR)/bad/session.log)
+	grep -q "only 0.00% of [0-9]* connected cell pins take their activity from" $(POWER_DIR)/bad/session.log
+	test ! -e $(POWER_DIR)/bad/power_ss.tsv
+
+# ------------------------------------------------------------------------------
 # Stop and restart regression
 # ------------------------------------------------------------------------------
 
