@@ -412,6 +412,16 @@ foreach iterm $test_loads {
 }
 puts "cts: clk_test drives [llength $test_loads] trunks, [llength $test_buffers] old buffers removed"
 
+# Global routing holds nets of the clock type to the clock layers, and a
+# test trunk is a clock in shift mode only. Run 15's routes put 480 um of
+# the core mux's test trunk on met2, which added 0.07 ns to every core sink
+# in shift mode, so every trunk is typed as a clock net.
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(core|adc|host|aon|test)_trunk} [$inst getName]]} {
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
