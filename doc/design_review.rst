@@ -207,9 +207,9 @@ P1    The macro registers csb on its clock and  Serious   The gate also passes t
       and a port-0 write met a port-1 read                is cleared                                sram-gate-bad`` shows it failing on the first
       on one row, against the plan's rule                                                           form. The sign-off bench cannot show it, since
       that the two ports never meet                                                                 the macro's model has no word line
-P2    The saving is the Liberty's, which        Minor     None to the design. The figure is         the power breakdown of run 15_sram_clock_gates,
+P2    The saving is the Liberty's, which        Minor     None to the design. The figure is         ``make power-breakdown`` on the signed database
       charges one scalar energy per edge                  stated as a Liberty figure on the         which gives the SRAMs' Liberty power apart
-      whatever csb and web are. A real macro              typical-only view wherever it is given    from the cells'
+      whatever csb and web are. A real macro              typical-only view wherever it is given    from the cells' (run 16_clock_trunks)
       spends less on an unselected edge, so
       the silicon saving is unknown and
       smaller
@@ -224,10 +224,11 @@ P4    The basis macros' port-1 clock pin lies   Minor     Port 1 of the basis ma
       a port that is never selected                       at ss on placement estimates, against
                                                           3.280 ns for the next), and the chain
                                                           was stopped
-P5    The shift-mode insertion had 0.107 ns     Serious   None before the chain. The gates stand    the clock report of run 15_sram_clock_gates
-      to spare, and about 16 new leaf drivers             in place of the macro pins' leaf
-      at the die's edges can add second- and              buffers, at about the same delay
-      first-level buffers
+P5    The shift-mode insertion had 0.107 ns     Serious   None before the chain. The gates stand    the clock reports of run 15_sram_clock_gates,
+      to spare, and about 16 new leaf drivers             in place of the macro pins' leaf          0.046 ns to spare with the core test trunk
+      at the die's edges can add second- and              buffers, at about the same delay. Run 15  routed on met2, and of run 16_clock_trunks,
+      first-level buffers                                 lost 0.06 ns on its test trunk, and the   0.134 ns to spare
+                                                          trunks are now typed as clock nets
 P6    Enable timing, glitches, X before         None      Not a fault. Each enable is a register    ``signoff run``, gating setup and hold at ss,
       reset, stop and restart under the root              output or an OR of register outputs,      tt and ff; the stop runs
       gate, pulse width at the macro and at               checked by the gate's Liberty arc with
@@ -236,8 +237,8 @@ P6    Enable timing, glitches, X before         None      Not a fault. Each enab
 P7    The new gates add about 16 pins to the    Minor     None. The tree is built over every pin,   the electrical check of ``signoff run``
       ``scan_en`` tree, which no repair stage             new ones included
       sees
-P8    Mutants on a gate's enable or test        Minor     None. The mutant check replaces a         the mutant check of the chain's sign-off
-      enable change only which unselected                 mutant that a proof shows to change no
-      edges reach the macro, so no bench run              output, clock gates aside
+P8    Mutants on a gate's enable or test        Minor     None. The mutant check sets aside a       the mutant check of run 16, which set aside
+      enable change only which unselected                 mutant that changes only a RAM's idle     and redrew two mutants of the gates' enable
+      edges reach the macro, so no bench run              pins                                      logic
       can catch them
 ====  ========================================  ========  ========================================  ==============================================

@@ -139,13 +139,14 @@ after any change of the grid.
 The specification allows 3% of 1.80 V, 54 mV, on each rail, measured from the feed points. The
 drop of the SoC's trunks up to the feed points adds to it and belongs to the SoC's own budget.
 The analysis takes the cells' power from the sustained workload, and for each SRAM macro its
-Liberty power plus the 8 mW that the specification gives, 12.4 mW for a 2 kB macro and 11.1 mW for
-a 1 kB one.
+Liberty power plus the 8 mW that the specification gives. With the port clock gates of release 1.4
+that is 8.03 to 9.87 mW a macro (run 16), and it was 11.1 to 12.4 mW before them (run 14).
 The results are given in the following table.
 
 =====================================  ===========================  ===========================  =======
 Analysis                               VDD                          VSS                          Run
 =====================================  ===========================  ===========================  =======
+Fed at both ends of every strap        0.34% (6.16 mV)              0.35% (6.30 mV)              16
 Fed at both ends of every strap        0.444% (7.99 mV)             0.455% (8.19 mV)             14
 Fed at both ends of every strap        0.440% (7.93 mV)             0.452% (8.13 mV)             09
 Every strap held at the supply over    1.04 mV (0.058%)             1.12 mV (0.062%)             08
@@ -485,9 +486,11 @@ Hold at the macros' inputs           +0.27 ns at ff     fails if the hold times 
 Hold of the read data                +6.41 ns at ss     no practical limit
 Input transition at the macros       0.42 ns at ss      the view's tables end at 0.04 ns, so every
                                                         figure above is extrapolated from them
-Macro power on the workload          32.8 mW from the   the drop analysis adds the specification's
-                                     Liberty at tt      8 mW for each macro (64 mW), 96.8 mW in all
-                                     (run 13)
+Macro power on the workload          10.7 mW from the   the drop analysis adds the specification's
+                                     Liberty at tt      8 mW for each macro (64 mW), 74.7 mW in all.
+                                     (run 16), 32.8 mW  The typical view charges every port-clock
+                                     before the port    edge alike, so the gates' saving in silicon
+                                     gates (run 13)     is smaller and unknown
 ===================================  =================  ================================================
 
 No port arc of the timing models passes through a macro, so the models rest on the typical view

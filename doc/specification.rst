@@ -194,11 +194,12 @@ of the macro, 818 um from port 0's, and a copy of port 0's gate there became the
 at the clock-tree stage (3.313 ns at ss on placement estimates, against 3.280 ns for the next), so
 its 1.5 mW a macro was left in (design review, row P4).
 
-The macros' Liberty charges one energy per edge of each port clock, whatever csb and web are, and on
-the workload the ports were selected on 0 to 42% of the cycles, which are given in the following
-table (run 14_one_chain, before the gates). The saving that the gates give is a figure of that
-typical-only view. A real macro spends less on an unselected edge than on a selected one, so the
-saving in silicon is smaller and unknown.
+The macros' Liberty charges one energy per edge of each port clock, whatever csb and web are. The
+saving that the gates give is therefore a figure of that typical-only view. A real macro spends
+less on an unselected edge than on a selected one, so the saving in silicon is smaller and unknown.
+In run 16_clock_trunks the macros' Liberty power on the workload was 10.72 mW at tt, against
+32.80 mW in run 14_one_chain. The fraction of the workload's cycles in which each port is selected
+is given in the following table (run 14_one_chain, the same in run 16).
 
 ===============================  ==========  ==========
 Macro                            Port 0      Port 1
@@ -249,13 +250,16 @@ these trees, 48 scan-enable pins failed the electrical check (run 09_closure_reb
 
 Each clock port drives a trunk from one ``sky130_fd_sc_hd__buf_16`` at its pin to its root mux.
 ``clk_test`` has one such buffer at its port for each of the four root muxes, so that the core
-tree's shift path matches its functional one. The root muxes are ``sky130_fd_sc_hd__mux2_8``
-cells. The core mux is placed at the die centre, 1.0 mm above the south-edge clock ports, and the
-root gate beside it in the same row, so that the core tree is as short in every direction as the
-die allows. The ADC mux stands at the west edge beside its port, and the host mux and root gate at
-the east edge beside theirs. The aon mux is left to the placer, which put it 0.85 mm above its
-port in run 08_release_rebuild. The registers clocked straight from the core or host mux, which are
-the root gates' enable synchronizers, are moved beside that mux.
+tree's shift path matches its functional one. Every trunk net is typed as a clock net, which holds
+it to met3 and met4 in global routing. A test trunk is a clock in shift mode only, and as a signal
+net run 15_sram_clock_gates routed 480 um of the core mux's test trunk on met2, which doubled its
+wire delay to 0.14 ns. The root muxes are ``sky130_fd_sc_hd__mux2_8`` cells. The core mux is placed
+at the die centre, 1.0 mm above the south-edge clock ports, and the root gate beside it in the same
+row, so that the core tree is as short in every direction as the die allows. The ADC mux stands at
+the west edge beside its port, and the host mux and root gate at the east edge beside theirs. The
+aon mux is left to the placer, which put it 0.85 mm above its port in run 08_release_rebuild. The
+registers clocked straight from the core or host mux, which are the root gates' enable
+synchronizers, are moved beside that mux.
 
 The core root gate and its copies stand in the rows above and below ``u_core_root_gate`` at the die
 centre, all on the core mux output and all sharing the root gate's enable and test enable. Each
@@ -300,20 +304,21 @@ lengthen the shift-mode insertion. The port's driver sees the input of every tes
 the host trunk takes ``clkbuf_16`` and the ADC and aon trunks ``clkbuf_8``, whose inputs are 7 and
 4 fF against the 13 fF of ``buf_16``.
 
-The trees of run 14_one_chain are given in the following table.
+The trees of run 16_clock_trunks (release 1.4) are given in the following table.
 
 =================  ================  ======  ==================================================
 Tree               Driven by         Pins    Drivers by level
 =================  ================  ======  ==================================================
-core               core mux          6,760   11 root gates, 44 first-level, 155 second-level,
-                                             911 leaf (227 buffers and 684 unit gates)
-host               host root gate    709     77 buffers in 3 levels
-ADC                ADC mux           498     49 buffers in 3 levels
+core               core mux          6,778   11 root gates, 44 first-level, 155 second-level,
+                                             909 leaf (209 buffers, 686 unit gates and copies,
+                                             14 SRAM port gates)
+host               host root gate    709     76 buffers in 3 levels
+ADC                ADC mux           498     48 buffers in 3 levels
 aon                aon mux           30      4 buffers in 2 levels
 =================  ================  ======  ==================================================
 
-The ECO stage of run 14_one_chain split 71 gate copies at the leaves and gave 50 buffer leaves a
-``clkbuf_16`` (section 5.3).
+The ECO stage of run 16_clock_trunks split two second-level buffers, split 77 gate copies at the
+leaves and gave 55 buffer leaves a ``clkbuf_16`` (section 5.3).
 
 5.2 Core clock budget
 ---------------------
@@ -469,6 +474,16 @@ the structure of section 5.1.
 
 5.3 Measured tree
 -----------------
+
+In run 16_clock_trunks, which is release 1.4, the latest core sink in shift mode is the port-0
+clock pin of ``u_bank_etalon_0``, behind its port gate, at 3.366 ns on the kit's max rules at ss,
+0.134 ns under the limit. Its path is the test trunk (0.43 ns of cell and 0.06 ns of wire), the
+root mux (0.56 ns), a root gate copy (0.53 ns), the first level ``core_tree_1_17`` (0.61 and
+0.05 ns), the second level ``core_tree_2_56`` (0.53 and 0.05 ns), which the ECO split at 0.519 ns
+of slew, and the port gate (0.42 ns). The core tree reads 3.230 ns in func mode, 2.191 ns from the
+mux and 0.478 ns of skew. The rest of this section gives the figures of run 14_one_chain, whose
+tree had buffer leaves at the macro pins (runs/15_sram_clock_gates.rst, section 6, gives those of
+run 16).
 
 The routed stages extract each corner with the kit's rules for its RC corner, max at ss and min at
 ff, as sign-off does. Until run 13 they took the platform's rules at both corners, which read less:

@@ -72,3 +72,7 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 14_one_chain,signoff,make signoff at ab542a7 from an empty build folder (8 threads),func,0.718,,0,0.097,0,0,740788,105534,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.306/3.393 ns; skew 0.477 ns
 14_one_chain,signoff,make signoff at ab542a7 from an empty build folder (8 threads),shift,14.194,,0,0.051,0,0,740788,105534,
 14_one_chain,release,signoff run --release at c907416 on the files of make signoff at ab542a7,func,0.718,,0,0.097,0,0,740788,105534,SIGNOFF PASS (30 passed); record 18 items; mutants 26 of 30 and 18 of 20
+15_sram_clock_gates,signoff,make signoff at a25066f from an empty build folder (8 threads),func,0.347,,0,0.098,0,0,740072,105056,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.291/3.454 ns (0.046 ns in shift; floor of 0.1 ns missed); power 124.31 mW; not released
+15_sram_clock_gates,signoff,make signoff at a25066f from an empty build folder (8 threads),shift,14.044,,0,0.044,0,0,740072,105056,
+16_clock_trunks,signoff,make signoff at db9ad6f from an empty build folder (8 threads),func,0.203,,0,0.103,0,0,739490,104925,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.230/3.366 ns; skew 0.479 ns; power 124.25 mW (block 60.25 mW)
+16_clock_trunks,signoff,make signoff at db9ad6f from an empty build folder (8 threads),shift,14.177,,0,0.043,0,0,739490,104925,
