@@ -28,8 +28,7 @@ kit's nominal rules. On run 14 its tt total is 82.800 mW, against
 falling-edge arc and no register, so the power engine would carry no
 activity past a macro. The script reads copies of the views in which that
 arc is combinational, and 332,682 of 332,698 pins take their activity from
-the workload. The groups at tt and ss are given in the following table, in
-mW.
+the workload. The groups at tt are given in the following table, in mW.
 
 ===============================  =======  ========  =========  =======  ======  ======
 Group                              Cells  Internal  Switching  Leakage   Total   Share
@@ -469,7 +468,12 @@ shift  tt_025C_1v80    16.189  0.125
 shift  ff_n40C_1v95    16.981  0.043
 =====  ==============  ======  ======
 
-The other figures, against release 1.3, are given in the following table.
+``signoff run signoff/cpa.toml -j 14 --release`` at 83f47b0, which adds
+run 16's records to db9ad6f, ran on the same build folder and ended
+``SIGNOFF PASS cpa: 30 passed`` in 31 minutes, with the record check's 19
+items and the mutant bars at 27 of 30 and 18 of 20 without the extra
+bench. The other figures, against release 1.3, are given in the following
+table.
 
 ==========================  ==========================  ==========================
 Figure                      Run 14 (release 1.3)        Run 16
@@ -522,4 +526,5 @@ limits' 8 mW entry to each macro's own figure, which is now 0.03 to
 * ``make power-breakdown`` needs the activity file that ``signoff run``
   writes, so it runs after ``make signoff`` and is not one of its steps.
   It was run by hand on runs 14, 15 and 16, each on its own signed
-  database.
+  database, and ``make power-breakdown-bad`` was run by hand on run 16's
+  database, where each of its four bad inputs failed as it must.

@@ -76,3 +76,4 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 15_sram_clock_gates,signoff,make signoff at a25066f from an empty build folder (8 threads),shift,14.044,,0,0.044,0,0,740072,105056,
 16_clock_trunks,signoff,make signoff at db9ad6f from an empty build folder (8 threads),func,0.203,,0,0.103,0,0,739490,104925,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.230/3.366 ns; skew 0.479 ns; power 124.25 mW (block 60.25 mW)
 16_clock_trunks,signoff,make signoff at db9ad6f from an empty build folder (8 threads),shift,14.177,,0,0.043,0,0,739490,104925,
+16_clock_trunks,release,signoff run --release at 83f47b0 on the files of make signoff at db9ad6f,func,0.203,,0,0.103,0,0,739490,104925,SIGNOFF PASS (30 passed); record 19 items; mutants 27 of 30 and 18 of 20

@@ -4,43 +4,65 @@ Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrar
 
 ![Routed layout](doc/images/cpa_routed.png)
 
-The picture shows met3 and met4 of the ECO's database of run 14_one_chain (die 3037.38 by 2026.40 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
+The picture shows met3 and met4 of the ECO's database of run 16_clock_trunks (die 3037.38 by 2026.40 um, `make layout-picture`): etalon banks and axis map 1 along the north edge east of the keep-out, gas-cell banks and axis map 0 along the south edge, the two basis macros at the east, and the power straps over everything.
 
 ## Status
 
-Release 1.3 (tag `v1.3`, section Release 1.3) is signed off. It was built in one chain, from an empty build folder to sign-off, with every layout stage on the pinned count of 8 threads, and it meets every target of the requirements.
+Release 1.4 (tag `v1.4`, section Release 1.4) is signed off. It was built in one chain, from an empty build folder to sign-off, with every layout stage on the pinned count of 8 threads. It meets every target of the requirements and keeps every floor of release 1.3 that the power work was held to (runs/15_sram_clock_gates.rst, section 8).
 
-Run 12_core_tree (runs/12_core_tree.rst) rebuilt the core clock tree from the clock-tree stage: root gate copies, two distribution levels, and the unit clock gates copied to their leaf groups, derived in the specification's core clock budget and reviewed (doc/design_review.rst, section 3). Run 13_kit_extraction (runs/13_kit_extraction.rst) moved the routed stages to the kit's extraction rules, which sign-off uses, and release 1.2 came from its ECO on a build folder that kept placement from run 09 and trees and routes from run 12. Run 14_one_chain (runs/14_one_chain.rst) rebuilt everything at commit ab542a7 in one `make signoff` from an empty build folder. The core tree's first level now takes one buffer for every four second-level loads and the root gate one copy for every four first-level buffers, global route repairs slew with 35% in hand, the stage reports read each corner's own extraction, the ECO repairs func and then shift mode, and it releases the nets that stopped its routes with DRT-1231 before it routes. The ECO's split of tree buffers and its buffering of nets near the slew limit found nothing to do. `make signoff` gave `SIGNOFF PASS cpa: 29 passed`, and every project check passed.
+Release 1.4 takes 27.2% off the block's own power on the workload (section Power). Each SRAM port now takes its clock through a clock gate in its wrapper, which passes only the edges that the port needs (specification, section 4.1), and the change was read against the requirements before it was built (doc/design_review.rst, section 4). Run 15_sram_clock_gates built it and signed off, but its latest shift-mode core sink had only 0.046 ns to spare, because its routes put the core mux's test trunk on met2. The clock-tree stage now types every clock trunk as a clock net, which holds it to met3 and met4, and run 16_clock_trunks rebuilt the block at commit db9ad6f in one `make signoff` from an empty build folder. It gave `SIGNOFF PASS cpa: 29 passed`, and every project check passed.
+
+Runs 12 to 14 rebuilt the core clock tree (root gate copies, two distribution levels, unit gates copied to their leaf groups), moved the routed stages to the kit's extraction rules and pinned the layout stages' thread count (runs/12_core_tree.rst, runs/13_kit_extraction.rst, runs/14_one_chain.rst).
 
 The following table gives every target of the requirements against its measured figure, with the run that gave it.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Record-to-result latency | 700 core cycles | 359 | yes | run 14, bench run test=workload |
-| Throughput (capacity run) | 560 core cycles | 533 | yes | run 14, bench run test=capacity |
-| Coverage, lines and branches | 90% | 98.6%, 97.4% | yes | run 14 |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 90.0% (27 of 30, 18 of 20) | yes | run 14 |
-| Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.0% | yes | run 14, `scripts/check_floorplan.py` |
-| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 14, `make check-keepout` on the ECO's database |
-| Layers | signals met1 to met4 | no net above met4 | yes | run 14 |
-| Setup at ss, both modes | 0 | 0.718 ns (func), 14.194 ns (shift) | yes | run 14 |
-| Hold at ss, tt and ff | 0 | func 0.436 ns (ss), 0.206 ns (tt), 0.097 ns (ff); shift 0.356 ns (ss), 0.127 ns (tt), 0.051 ns (ff) | yes | run 14 |
-| Reset recovery and removal, both modes, ss and ff | met | all 5,463 pins met, worst removal 0.144 ns (ff) | yes | run 14, runs/14_recovery_removal.txt |
-| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.09 to 2.39 ns ss, 0.84 to 1.00 ns ff, 0.271 ns | yes | run 14, clock-tree stage |
-| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.306 ns (func), 3.393 ns (shift); others 1.40 to 3.14 ns | yes | run 14, `make clock-report` on the kit's extraction |
-| Core tree from the root mux (architecture) | 3.0 ns | 2.220 ns | yes | same |
-| Clock skew within each domain | 0.6 ns | clk_core 0.477 ns; others 0.03 to 0.50 ns | yes | same |
-| Clock slew at tt, port skew | 150 ps; per clock | 132.8 ps; shift 0.974 ns of 1.2 | yes | run 14 |
-| Static IR drop per rail | 3% (54 mV) | VDD 0.444% (7.99 mV), VSS 0.455% (8.19 mV) | yes | run 14, fed at both ends of every met5 strap |
-| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 14, `make stop-report`, RTL and final netlist |
-| Scan | 8 core chains, 1 in each other domain | 11 chains, 7,989 of 7,989 flops, shift passes | yes | run 14, `make scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown | yes | run 14, `make xcheck` |
-| DRC, LVS, antennas | clean | 0 markers, matched (572,071 instances, 100,340 nets), 0 nets | yes | run 14 |
-| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 14 |
-| Power on the workload | none set | 146.80 mW, of which 64 mW are the SRAMs' `macro_mw` entries (22.5 mW in the clock network) | - | run 14 |
-| Cells | about 38,000 (estimate) | 92,753 synthesized, 105,534 placed | - | run 14, see below |
+| Record-to-result latency | 700 core cycles | 359 | yes | run 16, bench run test=workload |
+| Throughput (capacity run) | 560 core cycles | 533 | yes | run 16, bench run test=capacity |
+| Coverage, lines and branches | 90% | 98.7%, 97.4% | yes | run 16 |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% (28 of 30, 18 of 20) | yes | run 16 |
+| Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.0% | yes | run 16, `scripts/check_floorplan.py` |
+| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 16, `make check-keepout` on the ECO's database |
+| Layers | signals met1 to met4 | no net above met4 | yes | run 16 |
+| Setup at ss, both modes | 0 | 0.203 ns (func), 14.177 ns (shift) | yes | run 16 |
+| Hold at ss, tt and ff | 0 | func 0.474 ns (ss), 0.215 ns (tt), 0.103 ns (ff); shift 0.354 ns (ss), 0.125 ns (tt), 0.043 ns (ff) | yes | run 16 |
+| Reset recovery and removal, both modes, ss and ff | met | all 5,477 pins met, worst removal 0.150 ns (ff) | yes | run 16, runs/16_recovery_removal.txt |
+| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.06 to 2.46 ns ss, 0.83 to 1.04 ns ff, 0.361 ns | yes | run 16, clock-tree stage |
+| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.230 ns (func), 3.366 ns (shift); others 1.38 to 3.13 ns | yes | run 16, `make clock-report` on the kit's extraction |
+| Core tree from the root mux (architecture) | 3.0 ns | 2.191 ns | yes | same |
+| Clock skew within each domain | 0.6 ns | clk_core 0.479 ns; others 0.04 to 0.44 ns | yes | same |
+| Clock slew at tt, port skew | 150 ps; per clock | 124.9 ps; shift 0.975 ns of 1.2 | yes | run 16 |
+| Static IR drop per rail | 3% (54 mV) | VDD 0.34% (6.16 mV), VSS 0.35% (6.30 mV) | yes | run 16, fed at both ends of every met5 strap |
+| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 16, `make stop-report`, RTL and final netlist |
+| Scan | 8 core chains, 1 in each other domain | 11 chains, 8,003 of 8,003 flops, shift passes | yes | run 16, `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown | yes | run 16, `make xcheck` |
+| DRC, LVS, antennas | clean | 0 markers, matched (571,187 instances, 100,176 nets), 0 nets | yes | run 16 |
+| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 16 |
+| Power on the workload | none set | 124.25 mW, of which 64 mW are the SRAMs' `macro_mw` entries; the block's own 60.25 mW | - | run 16, section Power |
+| Cells | about 38,000 (estimate) | 92,808 synthesized, 104,925 placed | - | run 16, see below |
 
 The planned size is about 93,000 synthesized cells at K = 3. The estimate of 38,000 in the requirements came before any synthesis, and the adders and multipliers of the phase chain, line fit and resampler account for most of the difference (the specification, section Size, gives the count of each unit). The design is neither padded nor cut for its count. The power, the IR drop and every timing figure through an SRAM rest on the kit's typical-only SRAM views and are estimates.
+
+## Power
+
+Power is read on the sign-off bench's sustained workload at tt, with the activity that the final netlist's simulation gives: triggers at 100 kHz, an average of two records, and 8 results for 16 records. `signoff run` gives `power_mw`, which holds each SRAM's Liberty power plus the limits' fixed 8 mW for each macro (64 mW for the eight). The block's own power, `block_power_mw` in `signoff/cpa.toml`, leaves the entries out, and a goal holds `power_mw` at release 1.3's 146.80 mW or less. `make power-breakdown` tables every cell's power by group, unit and SRAM at tt and ss on the signed database. The figures of both releases are given in the following table, in mW at tt.
+
+| Figure | Release 1.3 (run 14) | Release 1.4 (run 16) |
+|---|---|---|
+| `power_mw` | 146.80 | 124.25 |
+| SRAM entries of the limits | 64.00 | 64.00 |
+| Block's own power | 82.80 | 60.25 (27.2% less) |
+| SRAMs' Liberty power | 32.80 | 10.72 |
+| Standard cells | 50.00 | 49.53 |
+| Clock network (trunks, tree, leaves, gates, balance cells) | 22.65 | 22.28 |
+| Flip-flops and latches | 18.75 | 18.78 |
+
+The SRAM port clock gates (specification, section 4.1) give nearly all of the saving. The macros' typical view charges one energy on every edge of each port clock, selected or not, and the ports were selected on 0 to 42% of the workload's cycles, so the saving is a figure of that view. A real macro spends less on an unselected edge, and its saving in silicon is smaller and unknown. The block's own power fell by 27.2%, past the aim of 15%. The clock network and the registers are now 68% of it (runs/15_sram_clock_gates.rst, sections 1, 2 and 7). The standard cells' figures come from `make power-breakdown`, and `power_mw` and `block_power_mw` from `signoff run`.
+
+## Release 1.4
+
+Release 1.4 is the commit tagged `v1.4`. It is signed off. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit db9ad6f, with an empty build folder and every layout stage on 8 threads, gave `SIGNOFF PASS cpa: 29 passed` with every project check passing and every `-bad` target failing as it must, and `signoff run --release` on the same files and recorded figures gave `SIGNOFF PASS cpa: 30 passed` in 31 minutes (record check 19 items; mutant bars 27 of 30 and 18 of 20 without the extra bench; run at 83f47b0, which adds the records) (run 16_clock_trunks). It keeps every floor of release 1.3 that the power work was held to: func setup at ss of 0.2 ns or more (0.203 ns), the latest shift-mode core sink 0.1 ns or more under 3.5 ns (0.134 ns), hold at or above 0 in both modes at every corner, and the IR drop, skew, slew and project checks. `signoff/pending` is empty. The hand-off views (`make views`) come from the ECO's routed database of that run. The commits after db9ad6f change records and documents only.
 
 ## Release 1.3
 
@@ -64,13 +86,16 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 
 ## Known weaknesses
 
-- The core tree meets the shift-mode insertion limit with 0.107 ns to spare on the kit's extraction (3.393 ns against 3.5 ns, run 14), short of the project's own aim of 0.15 ns. The first-level buffer of the south-west branch, `core_tree_1_0`, drives four second-level buffers over 1.3 mm, leaves with 0.495 ns of slew and takes 0.13 ns more than its budget (specification, section 5.3). At most three loads on the far first-level groups would take about the missing 0.04 ns, which needs another chain from the clock-tree stage.
+- Func setup at ss has 3 ps above the floor of 0.2 ns that the power work kept (0.203 ns, run 16). The worst path runs from `u_resampler/grid_point` to `u_resampler/queue`, as in run 14, and its capture clock arrives 0.37 ns before its launch clock. Run 15, with the same placement, gave it 0.347 ns, so a later chain may read it on either side of the floor. No change aimed at that path was made.
+- The SRAM port gates' saving (22.08 mW at tt) is a figure of the macros' typical view, which charges the same energy on every edge of a port clock, selected or not. A real macro spends less on an unselected edge, so the saving in silicon is smaller and unknown. The macro's Verilog model has no word line, and the deselect edge that the gates pass after each access is covered only by `make sram-gate`, on the model's registered select. The basis macros' unused port 1 keeps the ungated clock (1.53 mW each), because a gate at its pin, 818 um from port 0's, became the latest core sink.
+- The clock network and the registers are 68% of the block's own power (41.06 of 60.25 mW, run 16). Gating the FIFO storage by entry (64 gates, an estimated 3 to 5 mW) and smaller tree cells need their own tree trials and were not made. The ECO's leaf step still gave 55 leaves a `clkbuf_16`, split 77 gate copies and split two second-level buffers, which the clock-tree stage does not hold to their slew on extracted wires.
+- `make power-breakdown` reads the activity file that `signoff run` writes, so it runs after `make signoff` and is not one of its steps.
 - The ECO's routes of runs 12 and 13 stopped on DRT-1231 at reset pins of cells that it did not touch. Each such pin crosses the edge of a detailed-route window by 0.055 um while its own net's met1 ends on that edge, and the ECO now releases every net that matches before it routes (runs/14_one_chain.rst, section 3). The route of run 14 ran once without the error. That the window edges lie every seven gcells, at offsets 0, -2 and -5, is inferred from the passes in which the pins failed, not read from the router, whose source is not installed. The Makefile's retry on DRT-1231 stays.
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
 - The ECO's hold repair loads ss and ff, not tt. It runs in func mode and then in shift mode, and the shift-mode session reads the extraction of the detailed route, which does not hold the nets that the func-mode session changed, so it repairs hold alone.
-- The drop analysis counts each SRAM above the 8 mW that the requirements give. The command takes a macro's power from its Liberty on the workload and adds the `macro_mw` entry of the limits (8 mW) on top. The kit's Liberty gives the clock pins one energy per edge whatever the access (13.81 pJ for the 2 kB macro, 9.59 pJ for the 1 kB), which comes to 4.44 and 3.08 mW at 80 MHz with leakage. The analysis therefore set 12.441 mW (6.91 mA at 1.8 V) on `u_bank_gas_0/u_macro`, and 4.441 mW (2.47 mA) in a run without the entry, where the worst drop fell from 0.446% to 0.278% on VDD and from 0.457% to 0.273% on VSS (run 13's database, `signoff run --only power,ir`, powers read in its `ir/VDD.tcl`). `power/instances.tsv` lists the Liberty figure alone, and the block's power figure includes the 64 mW of the eight entries (84.29 mW without them on run 13's database). The drop figures are thus on the safe side by 3.1 to 4.4 mW a macro.
+- The drop analysis counts each SRAM above the 8 mW that the requirements give. The command takes a macro's power from its Liberty on the workload and adds the `macro_mw` entry of the limits (8 mW) on top. The kit's Liberty gives the clock pins one energy per edge whatever the access (13.81 pJ for the 2 kB macro, 9.59 pJ for the 1 kB), which comes to 4.44 and 3.08 mW at 80 MHz with leakage. The analysis therefore set 12.441 mW (6.91 mA at 1.8 V) on `u_bank_gas_0/u_macro`, and 4.441 mW (2.47 mA) in a run without the entry, where the worst drop fell from 0.446% to 0.278% on VDD and from 0.457% to 0.273% on VSS (run 13's database, `signoff run --only power,ir`, powers read in its `ir/VDD.tcl`). `power/instances.tsv` lists the Liberty figure alone, and the block's power figure includes the 64 mW of the eight entries (84.29 mW without them on run 13's database). The drop figures are thus on the safe side by 3.1 to 4.4 mW a macro. With the port gates of release 1.4 the macros' Liberty power is 0.03 to 1.87 mW (run 16), and the entry is most of each macro's figure.
 - Record output at 100 kHz costs triggers, because a readout holds its bank pair past the next trigger that needs it. The rule is stated in the interface, and skipped triggers are counted.
-- Five mutants survive while both bars pass (27 of 30 and 18 of 20). The test-clock run that catches the clock-mux mutant is an extra bench, which does not count at a release, where the first bar reads 26 of 30. No port sequence can tell the five apart, and `signoff/cpa.toml` gives the reason for each: three lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`), one that makes a write reload an etalon bank's read register with the word it already holds (`read0_pending`), and the configuration decoder's header test, which differs only for a word without the first flag right after a packet ends or is cut.
+- Four mutants survive while both bars pass (28 of 30 and 18 of 20, run 16). The test-clock run that catches the clock-mux mutant is an extra bench, which does not count at a release, where the first bar reads 27 of 30. No port sequence can tell the four apart, and `signoff/cpa.toml` gives the reason for each: three lost resets of registers that are written before they are read after any reset (`align_index`, `word_count`, `readout_done`), and the configuration decoder's header test, which differs only for a word without the first flag right after a packet ends or is cut. The mutant of an etalon bank's `read0_pending` that survived in earlier runs was not drawn in run 16. Two mutants drawn in the SRAM wrappers' gate enables were set aside by the check's own rule, as changing only a RAM's idle pins, and redrawn.
 - The SRAM models are typical-only, so every figure that depends on their timing is an estimate.
 
 ## Use
@@ -81,9 +106,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail.
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail.
 
-`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. The layout stages (placement, the trees and their repair, global and detailed route, the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` in the Makefile and held in every stage signature, so a database built on another count is rebuilt, not kept. Eight threads leave room for a second run beside the chain on a 15-core machine, and placement repeated byte for byte on that count. `THREADS` sets the parallelism of the reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. In run 14_one_chain (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` from an empty build folder) synthesis took 1 minute, placement 16, the clock-tree stages 5.5, global route 4, detailed route with its antenna rounds 34, and the ECO 36, 1 hour 44 minutes to the signed database with the stage reports. The command and the checks then took 29 minutes, 2 hours 14 minutes in all. Each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
+`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. The layout stages (placement, the trees and their repair, global and detailed route, the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` in the Makefile and held in every stage signature, so a database built on another count is rebuilt, not kept. Eight threads leave room for a second run beside the chain on a 15-core machine, and placement repeated byte for byte on that count. `THREADS` sets the parallelism of the reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. In run 16_clock_trunks (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` from an empty build folder) synthesis took 1 minute, placement 18, the clock-tree stages 6.5, global route 5, detailed route with its antenna rounds 33, and the ECO 23, about 1 hour 38 minutes to the signed database with the stage reports. The command and the checks then took 28 minutes, 2 hours 6 minutes in all. Each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
 
 | Target | Result |
 |---|---|
@@ -93,7 +118,8 @@ It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`
 | `feed-points` | `signoff/cpa_feed.toml`, the drop analysis's feed points, from the power grid |
 | `views` | LEF, Liberty for each mode and corner (one corner per session), netlists, SPEF, SDC and GDS in `build/flow/views/` |
 | `clock-report`, `reset-report` | insertion and skew per domain tree, recovery and removal per mode and corner |
-| `scan-shift`, `stop-report`, `xcheck`, `check-floorplan`, `check-keepout`, `long` | the project's own checks |
+| `scan-shift`, `stop-report`, `xcheck`, `sram-gate`, `check-floorplan`, `check-keepout`, `long` | the project's own checks |
+| `power-breakdown` | every cell's power on the workload by group, unit and SRAM at tt and ss, after `make signoff` |
 | `layout-picture` | `doc/images/cpa_routed.png` |
 
 Every stage saves a database under `build/flow/` and reruns only when its inputs' content changes. Each project check has a `-bad` target that must fail on a bad input kept in `tests/cases/`.
