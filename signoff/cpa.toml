@@ -13,11 +13,12 @@ patience = 3
 [power]
 workload = "test=workload"
 
-# Power on the workload may not rise above release 1.3's 146.80 mW. The
-# block's own power leaves out the eight fixed SRAM entries (64 mW).
+# Power on the workload may not rise above release 1.4's 124.25 mW, so
+# that its recovery is not given back unseen. The block's own power
+# leaves out the eight fixed SRAM entries (64 mW).
 [[goal]]
 figure = "power_mw"
-max    = 146.80
+max    = 124.25
 
 [[goal]]
 figure = "block_power_mw"

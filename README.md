@@ -46,7 +46,7 @@ The planned size is about 93,000 synthesized cells at K = 3. The estimate of 38,
 
 ## Power
 
-Power is read on the sign-off bench's sustained workload at tt, with the activity that the final netlist's simulation gives: triggers at 100 kHz, an average of two records, and 8 results for 16 records. `signoff run` gives `power_mw`, which holds each SRAM's Liberty power plus the limits' fixed 8 mW for each macro (64 mW for the eight). The block's own power, `block_power_mw` in `signoff/cpa.toml`, leaves the entries out, and a goal holds `power_mw` at release 1.3's 146.80 mW or less. `make power-breakdown` tables every cell's power by group, unit and SRAM at tt and ss on the signed database. The figures of both releases are given in the following table, in mW at tt.
+Power is read on the sign-off bench's sustained workload at tt, with the activity that the final netlist's simulation gives: triggers at 100 kHz, an average of two records, and 8 results for 16 records. `signoff run` gives `power_mw`, which holds each SRAM's Liberty power plus the limits' fixed 8 mW for each macro (64 mW for the eight). The block's own power, `block_power_mw` in `signoff/cpa.toml`, leaves the entries out, and a goal holds `power_mw` at release 1.4's 124.25 mW or less, so that its recovery is not given back unseen. `make power-breakdown` tables every cell's power by group, unit and SRAM at tt and ss on the signed database. The figures of both releases are given in the following table, in mW at tt.
 
 | Figure | Release 1.3 (run 14) | Release 1.4 (run 16) |
 |---|---|---|
