@@ -28,7 +28,7 @@ LAYOUT_THREADS := 8
 export FLOW_BUILD   := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all synth floorplan pdn place cts global-route route final eco layout-picture clock-report clock-report-bad early signoff \
+.PHONY: all synth floorplan pdn place cts global-route route final eco layout-picture clock-report clock-report-bad clock-nets worst-endpoints early signoff \
         check-keepout check-keepout-bad \
         check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
 all: place
@@ -298,6 +298,38 @@ clock-report: $(CLOCK_TABLES)
 clock-report-bad:
 	! python3 scripts/clock_report.py tests/cases/clock_report_late/clock_*.tsv
 
+# The 20 worst func setup endpoints at ss on the signed database, with
+# each path's launch and capture clock arrivals and leaf drivers
+worst-endpoints:
+	@test -s $(LAYOUT_DIR)/$(SIGNED).odb || { echo "worst-endpoints: $(LAYOUT_DIR)/$(SIGNED).odb missing"; exit 1; }
+	FLOW_IN=$(abspath $(LAYOUT_DIR))/$(SIGNED).odb FLOW_SPEF=$(abspath $(LAYOUT_DIR))/$(SIGNED).spef FLOW_MODE=func \
+	  FLOW_CORNER=ss FLOW_REPORT=$(abspath $(LAYOUT_DIR))/worst_func_ss.rpt \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/worst_endpoints.tcl > $(LAYOUT_DIR)/logs/worst_func_ss.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/logs/worst_func_ss.log; exit 1; }
+	python3 scripts/worst_endpoints.py $(LAYOUT_DIR)/worst_func_ss.rpt 20 > $(LAYOUT_DIR)/worst_func_ss.rst
+
+# Clock-tree nets of one run at the clock-tree stage (placement estimate),
+# global route and the routed database before the ECO (the kit's
+# extraction), and the nets that the ECO's clock rules change. It reads
+# the stages' files as they are and builds none of them.
+CLOCK_NETS_DIR ?= $(LAYOUT_DIR)/clock_nets
+
+define clock_nets_session
+	@test -s $(1) || { echo "clock-nets: $(1) missing"; exit 1; }
+	FLOW_IN=$(abspath $(1)) FLOW_SPEF=$(if $(2),$(abspath $(2))) FLOW_REPORT=$(abspath $(CLOCK_NETS_DIR))/$(3).tsv \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_nets.tcl > $(CLOCK_NETS_DIR)/$(3).log 2>&1 \
+	  || { tail -5 $(CLOCK_NETS_DIR)/$(3).log; exit 1; }
+endef
+
+clock-nets:
+	@mkdir -p $(CLOCK_NETS_DIR)
+	$(call clock_nets_session,$(LAYOUT_DIR)/cts.odb,,cts)
+	$(call clock_nets_session,$(LAYOUT_DIR)/global_route.odb,$(LAYOUT_DIR)/global_route_func_ss.spef,global_route)
+	$(call clock_nets_session,$(LAYOUT_DIR)/eco_names.odb,$(LAYOUT_DIR)/eco_names.spef,routed)
+	python3 scripts/clock_nets.py --cts $(CLOCK_NETS_DIR)/cts.tsv --grt $(CLOCK_NETS_DIR)/global_route.tsv \
+	  --routed $(CLOCK_NETS_DIR)/routed.tsv --def $(LAYOUT_DIR)/eco_names.def --spef $(LAYOUT_DIR)/eco_names.spef \
+	  --out $(CLOCK_NETS_DIR)/clock_nets.rst
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -504,6 +536,9 @@ power-breakdown-bad: $(POWER_DB) $(POWER_SPEF)
 	! python3 scripts/power_breakdown.py --activity $(POWER_BAD)/activity_no_csb1.tcl --out $(POWER_DIR)/bad/power.rst \
 	  $(POWER_BAD)/sram_rows.tsv 2> $(POWER_DIR)/bad/sram_rows.txt
 	grep -q "no activity entry for u_basis_0.u_macro.csb1$$" $(POWER_DIR)/bad/sram_rows.txt
+	! python3 scripts/power_breakdown.py --activity $(POWER_BAD)/activity_no_csb1.tcl --out $(POWER_DIR)/bad/power.rst \
+	  $(POWER_BAD)/clock_no_tree.tsv 2> $(POWER_DIR)/bad/clock_no_tree.txt
+	grep -q "clock cell stray_buffer_0 (clock_distribution) fits no tree$$" $(POWER_DIR)/bad/clock_no_tree.txt
 	! $(call power_session,ss,$(POWER_BAD)/activity_ports_only.tcl,$(POWER_DIR)/bad/power_ss.tsv,$(POWER_DIR)/bad/session.log)
 	grep -q "only 0.00% of [0-9]* connected cell pins take their activity from" $(POWER_DIR)/bad/session.log
 	test ! -e $(POWER_DIR)/bad/power_ss.tsv

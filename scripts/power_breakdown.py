@@ -147,6 +147,52 @@ def summarize(rows):
     return groups, units, srams
 
 
+# Clock cells by tree and part, from their names as the clock-tree stage
+# gives them. A clock-network cell that fits no pattern is a fault.
+CLOCK_PARTS = [
+    (r"^clk_(core|adc|host|aon)_trunk", lambda m: (m.group(1), "trunk")),
+    (r"^clk_test_trunk_u_(core|adc|host|aon)_mux", lambda m: (m.group(1), "test trunk")),
+    (r"^u_(core|adc|host|aon)_mux_test_delay", lambda m: (m.group(1), "test trunk")),
+    (r"^u_(core|adc|host|aon)_mux[./]", lambda m: (m.group(1), "root mux")),
+    (r"^u_(core|host)_root_gate[./]", lambda m: (m.group(1), "root gates")),
+    (r"^core_tree_(\d+)_", lambda m: ("core", f"level {m.group(1)}")),
+    (r"^core_leaf_", lambda m: ("core", "leaf buffers")),
+    (r"(?:^|/)(core|host)_balance", lambda m: (m.group(1), "balance cells")),
+    (r"^host_tree_(\d+)_", lambda m: ("host", f"level {m.group(1)}")),
+    (r"^(adc|aon)_mux_tree_(\d+)_", lambda m: (m.group(1), f"level {m.group(2)}")),
+]
+TREE_ORDER = ["core", "host", "adc", "aon"]
+PART_ORDER = ["trunk", "test trunk", "root mux", "root gates", "level 0", "level 1", "level 2", "level 3",
+              "leaf buffers", "unit gates and copies", "SRAM port gates", "balance cells"]
+
+
+def clock_part(instance, group):
+    if group == "unit_gate":
+        return "core", "unit gates and copies"
+    if group == "sram_gate":
+        return "core", "SRAM port gates"
+    for pattern, name in CLOCK_PARTS:
+        match = re.search(pattern, instance)
+        if match:
+            key = name(match)
+            if key[1] not in PART_ORDER:
+                raise Fault(f"clock cell {instance} ({group}) in an unknown part {key[1]}")
+            return key
+    raise Fault(f"clock cell {instance} ({group}) fits no tree")
+
+
+def clock_by_tree(rows):
+    parts = {}
+    for instance, cell, group, unit, internal, switching, leakage, total in rows:
+        if group not in CLOCK_NETWORK:
+            continue
+        key = clock_part(instance, group)
+        sums = parts.setdefault(key, [0, 0.0])
+        sums[0] += 1
+        sums[1] += total
+    return parts
+
+
 def report(tables, activity):
     corners = [facts["corner"] for facts, _ in tables]
     summaries = [summarize(rows) for _, rows in tables]
@@ -197,6 +243,23 @@ def report(tables, activity):
         totals = [sum(groups[key][index] for key, _ in GROUPS) for index in range(5)]
         rows.append(["Block", f"{totals[0]:,}"] + [milliwatts(value) for value in totals[1:]] + ["100.0%"])
         out += table(heads, rows) + [""]
+
+    out.append("The clock network's power by tree and part is given in the following table in mW.")
+    out.append("")
+    trees = [clock_by_tree(rows) for _, rows in tables]
+    keys = sorted(set().union(*(parts.keys() for parts in trees)),
+                  key=lambda key: (TREE_ORDER.index(key[0]), PART_ORDER.index(key[1])))
+    heads = ["Tree", "Part", "Cells"] + [f"{corner}" for corner in corners]
+    rows = []
+    for tree in TREE_ORDER:
+        tree_keys = [key for key in keys if key[0] == tree]
+        for key in tree_keys:
+            rows.append([key[0], key[1], f"{trees[0].get(key, [0])[0]:,}"]
+                        + [milliwatts(parts.get(key, [0, 0.0])[1]) for parts in trees])
+        if tree_keys:
+            rows.append([tree, "total", f"{sum(trees[0].get(key, [0])[0] for key in tree_keys):,}"]
+                        + [milliwatts(sum(parts.get(key, [0, 0.0])[1] for key in tree_keys)) for parts in trees])
+    out += table(heads, rows, text_columns=2) + [""]
 
     out.append("The power of each unit is given in the following table in mW. Cells at the top level of "
                "the netlist (clock, reset, hold and repair cells and the flattened small units) are "
