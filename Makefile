@@ -64,17 +64,17 @@ $(BUILD)/place.sig: $(BUILD)/pdn.sig flow/place.tcl flow/scan.tcl flow/report_mo
 PLACED_DIR ?= $(BUILD)
 LAYOUT_DIR ?= $(BUILD)
 
-$(LAYOUT_DIR)/cts_tree.sig: $(PLACED_DIR)/place.sig flow/cts.tcl $(STAGE_TCL) FORCE
+$(LAYOUT_DIR)/cts_tree.sig: $(PLACED_DIR)/place.sig flow/cts.tcl flow/clock_slew.tcl $(STAGE_TCL) FORCE
 	$(call signature)
 $(LAYOUT_DIR)/cts.sig: $(LAYOUT_DIR)/cts_tree.sig flow/repair.tcl flow/repair_shift.tcl flow/report_timing.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl FORCE
+$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl flow/clock_slew.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig flow/parasitics.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/eco_names.sig: $(LAYOUT_DIR)/final.sig flow/eco_names.tcl flow/parasitics.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl flow/parasitics.tcl FORCE
+$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl flow/clock_slew.tcl flow/parasitics.tcl FORCE
 	$(call signature,$(ECO_MODES))
 
 # ------------------------------------------------------------------------------
@@ -127,8 +127,10 @@ define stage
 	@mkdir -p $(dir $@)logs
 	@date +%s > $(dir $@)logs/$(notdir $(basename $@)).start
 	FLOW_IN=$(abspath $(1)) FLOW_OUT=$(abspath $@) FLOW_THREADS=$(LAYOUT_THREADS) $(3) $(OPENROAD) -exit -no_init \
-	  -threads $(LAYOUT_THREADS) -log $(dir $@)logs/$(notdir $(basename $@)).log $(2) > /dev/null \
-	  || { tail -30 $(dir $@)logs/$(notdir $(basename $@)).log; rm -f $@; exit 1; }
+	  -threads $(LAYOUT_THREADS) -log $(dir $@)logs/$(notdir $(basename $@)).log $(2) \
+	  > $(dir $@)logs/$(notdir $(basename $@)).out 2>&1 \
+	  || { tail -30 $(dir $@)logs/$(notdir $(basename $@)).log; tail -20 $(dir $@)logs/$(notdir $(basename $@)).out; \
+	       rm -f $@; exit 1; }
 	@test -f $@
 	$(call stage_time,$@)
 endef

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_setup.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 read_sdc $project_root/flow/cpa_func.sdc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -657,6 +658,128 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Core level-2 cells
+# ------------------------------------------------------------------------------
+
+# Level 2 is built of buf_16, 0.06 ns faster at the slow corner than
+# clkbuf_16 but with 13.6 fF of input against 7.4 fF and more internal
+# power at the loads that a level-2 net sees. A level-2 buffer whose
+# leaves' latest output lies at least core_l2_room before the core tree's
+# latest takes clkbuf_16, so that only branches with time to spare slow
+# down and the latest shift-mode sink keeps its place.
+set core_l2_small sky130_fd_sc_hd__clkbuf_16
+set core_l2_room  0.15
+proc leaf_output_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    lappend arrivals [get_property [get_pins "[$inst getName]/$output"] arrival_max_rise]
+  }
+  return $arrivals
+}
+set core_l2 {}
+set core_latest 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^core_tree_2_\d+$} [$inst getName]]} {
+    set latest [tcl::mathfunc::max {*}[leaf_output_arrivals [[$inst findITerm X] getNet]]]
+    lappend core_l2 [list $inst $latest]
+    set core_latest [expr {max($core_latest, $latest)}]
+  }
+}
+set core_l2_resized 0
+foreach entry $core_l2 {
+  lassign $entry inst latest
+  if {$latest <= $core_latest - $core_l2_room} {
+    replace_cell [get_cells [$inst getName]] $core_l2_small
+    incr core_l2_resized
+  }
+}
+estimate_parasitics -placement
+puts [format "cts: %d of %d level-2 buffers take clkbuf_16, latest leaf output %.3f ns" $core_l2_resized [llength $core_l2] $core_latest]
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The core tree's drivers are held here to their stage's slew at ss
+# (flow/clock_slew.tcl), on the placement estimate, before the balance,
+# so that the balance sees the tree as it stays. Run 16's clock nets
+# (make clock-nets) gave the margins. A leaf's sinks read a median 0.001 ns
+# and at most 0.025 ns more on the kit's extraction than here. A target of
+# 0.19 ns would have mended 169 of run 16's 909 leaves and left 2 that the
+# extraction put over 0.20 ns, where 0.175 ns would have mended 328 for
+# none. Trial T1 (0.175 ns here and 0.18 ns again at global route) mended
+# 446 leaves, cost 3.2 mW at global route and took the skew to 0.644 ns,
+# so the leaf target is 0.19 ns and the ECO mends the few left. A level-1
+# output read at most 0.058 ns more on the extraction, so 0.44 ns would
+# hold its 0.50 ns. The far branches' first-level buffers, which drive
+# four second-level buffers over up to 1.4 mm, set the latest shift-mode
+# sink: in trial D, whose clk_test trunk routed 12 ps slower than run 16's,
+# the latest sink read 3.412 ns at global route behind core_tree_1_17
+# (0.37 ns of output slew here, 0.42 ns at global route). The level-1
+# target is therefore 0.34 ns, which splits the four widest of them, each
+# half on the same root gate copy. A level-2 net that the router takes round an SRAM read up to
+# 0.18 ns more (core_tree_2_56 of run 16 reaches its leaves above the
+# etalon SRAMs through the 60 um channel between them), which no margin
+# here covers without splitting most of the level, so level 2 is held to
+# 0.34 ns here and checked again at global route.
+set clock_slew_targets {0.34 0.34 0.19}
+set clock_slew_counts {0 0 0}
+for {set round 0} {$round < 4} {incr round} {
+  lassign [mend_clock_slew $clock_slew_targets 1] tree_splits resized split tree_names resized_names split_names
+  puts "cts: clock slew round $round: $tree_splits tree buffers split $tree_names, $resized leaves take clkbuf_16, $split leaves split"
+  set clock_slew_counts [lmap count $clock_slew_counts more [list $tree_splits $resized $split] {expr {$count + $more}}]
+  if {$tree_splits + $resized + $split == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: clock slew: [lindex $clock_slew_counts 0] tree buffers split, [lindex $clock_slew_counts 1] leaves resized, [lindex $clock_slew_counts 2] leaves split"
+
+# The host, ADC and aon trees were built with buf_16 at every level. Each
+# leaf-level buffer, whose loads are the sinks, takes the smallest clock
+# buffer that holds its sinks to the same 0.175 ns, from its own load
+# rather than by the largest cell. Levels above keep buf_16, whose delay
+# sets the trees' insertion.
+set small_tree_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(host|adc_mux|aon_mux)_tree_\d+_\d+$} [$inst getName]]} continue
+  set sinks_only 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      set sinks_only 0
+    }
+  }
+  if {$sinks_only} {
+    lappend small_tree_leaves $inst
+  }
+}
+# Every leaf tries clkbuf_8, then clkbuf_16, and keeps buf_16 if neither
+# holds its sinks
+set small_tree_left $small_tree_leaves
+foreach cell {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16} {
+  foreach inst $small_tree_left {
+    replace_cell [get_cells [$inst getName]] $cell
+  }
+  estimate_parasitics -placement
+  set small_tree_left [lsearch -all -inline -not -exact [lmap inst $small_tree_left {
+    expr {[lindex [clock_net_loads [[$inst findITerm X] getNet]] 0] > 0.175 ? $inst : ""}}] {}]
+  if {$cell ne "sky130_fd_sc_hd__buf_16"} {
+    puts "cts: [expr {[llength $small_tree_leaves] - [llength $small_tree_left]}] of [llength $small_tree_leaves] host, ADC and aon leaf buffers hold their sinks with $cell or smaller"
+  }
+}
+set small_tree_resized 0
+foreach inst $small_tree_leaves {
+  if {[[$inst getMaster] getName] ne $clock_cell} {
+    incr small_tree_resized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $small_tree_resized host, ADC and aon leaf buffers take a smaller cell"
+
 # Latest arrival at each level of every tree
 set levels {}
 foreach inst [$block getInsts] {
@@ -823,6 +946,7 @@ set host_mux [find_inst {^u_host_mux[./]}]
 balance_domain core [core_leaf_groups [[$core_mux findITerm X] getNet]]
 balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate findITerm GCLK] getNet]]
 
+
 # ------------------------------------------------------------------------------
 # Test clock branches
 # ------------------------------------------------------------------------------
@@ -907,6 +1031,108 @@ repair_design
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Skew on the worst paths
+# ------------------------------------------------------------------------------
+
+# This runs after the constraints are read again and the design is
+# repaired, since before that a few unbuffered nets read tens of ns.
+# Run 16's worst func paths at ss, 0.20 to 0.43 ns after sign-off, all ran
+# from one register to the queue of the resampler, whose capture clock
+# came up to 0.37 ns before the launch clock at sign-off and 0.12 ns
+# before it on this stage's estimate. The capture leaf of each of the
+# worst register paths, where its sinks' latest arrival lies at least
+# skew_gap below the launch leaf's, is delayed by one clkbuf_2 (about
+# 0.2 ns here) if that stays within the latest group as balanced, so that
+# the latest shift-mode sink does not move, and if the paths that start
+# at its sinks keep skew_room more slack than the worst path into them.
+# Hold on the paths into a delayed leaf is repaired with the rest.
+set skew_cell  sky130_fd_sc_hd__clkbuf_2
+set skew_delay 0.25
+set skew_gap   0.08
+set skew_room  0.50
+set skew_window 0.30
+
+# The leaf driver whose net reaches an instance's clock pin, or ""
+proc clock_leaf_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^core_leaf_\d+_net} [$net getName]]} {
+      return ""
+    }
+    return [[$net getFirstOutput] getInst]
+  }
+  return ""
+}
+
+proc leaf_sinks {driver} {
+  set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+  return [lmap iterm [[[$driver findITerm $output] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [pin_of $iterm] : [continue]}}]
+}
+
+proc leaf_latency {driver} {
+  return [tcl::mathfunc::max {*}[lmap pin [leaf_sinks $driver] {get_property $pin arrival_max_rise}]]
+}
+
+proc worst_from {pins} {
+  set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1 -sort_by_slack]
+  return [expr {[llength $paths] == 0 ? 1e9 : [get_property [lindex $paths 0] slack]}]
+}
+
+set core_target [tcl::mathfunc::max {*}[lmap group [core_leaf_groups [[$core_mux findITerm X] getNet]] {group_latency $group}]]
+set skewed {}
+for {set round 0} {$round < 3} {incr round} {
+  # The paths are read out before any edit, which leaves them stale. Only
+  # paths that start and end at a core leaf's sinks count.
+  set worst ""
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -path_group clk_core -group_path_count 100 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set points [get_property $path points]
+    set from [sta::sta_to_db_pin [get_property [lindex $points 0] pin]]
+    set to [sta::sta_to_db_pin [get_property [lindex $points end] pin]]
+    if {$from in {NULL ""} || $to in {NULL ""}} continue
+    set launch [clock_leaf_of [$from getInst]]
+    set capture [clock_leaf_of [$to getInst]]
+    if {$launch eq "" || $capture eq ""} continue
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$slack > $worst + $skew_window} break
+    lappend candidates [list $slack $launch $capture]
+  }
+  puts [format "cts: skew round %d: %d paths between core leaves within %.2f ns of the worst, %s ns" $round \
+    [llength $candidates] $skew_window $worst]
+  set done {}
+  set inserted 0
+  foreach candidate $candidates {
+    lassign $candidate slack launch capture
+    if {[$capture getName] in $skewed || [$capture getName] in $done} continue
+    lappend done [$capture getName]
+    set gap [expr {[leaf_latency $launch] - [leaf_latency $capture]}]
+    set room [expr {$core_target - [leaf_latency $capture]}]
+    if {$gap < $skew_gap || $room < $skew_delay} continue
+    set outgoing [worst_from [leaf_sinks $capture]]
+    if {$outgoing < $slack + $skew_room} continue
+    set input [expr {[$capture findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    lassign [centre_of $capture] x y
+    set buffer core_balance_skew_[llength $skewed]
+    insert_buffer -load_pins [pin_of [$capture findITerm $input]] -buffer_cell $skew_cell \
+      -location [list [micron $x] [expr {[micron $y] + 2.72}]] -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "cts: %s ahead of %s: slack %.3f ns, launch %s %.3f ns later, %.3f ns to the latest group, %.3f ns from its sinks" \
+      $buffer [$capture getName] $slack [$launch getName] $gap $room $outgoing]
+    lappend skewed [$capture getName]
+    incr inserted
+  }
+  if {$inserted == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: [llength $skewed] capture leaves delayed for the worst paths"
 
 lassign [reset_tree_figures ss] min_ss max_ss slew_ss
 lassign [reset_tree_figures ff] min_ff max_ff slew_ff

@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -86,109 +87,22 @@ if {$::env(FLOW_STEP) eq "repair"} {
     # Clock tree
     # ----------------------------------------------------------------------------
 
-    # A driver is split by giving a new cell of its kind, placed on it and
-    # connected to the same inputs, the half of its loads on one side of the
-    # median along the loads' longer spread. Each entry is {x y iterm}.
-    proc split_driver {driver net entries name inputs} {
-      global block
-      set twin [odb::dbInst_create $block [$driver getMaster] $name]
-      foreach pin $inputs {
-        [$twin findITerm $pin] connect [[$driver findITerm $pin] getNet]
-      }
-      set half_net [odb::dbNet_create $block "[$net getName]_split"]
-      foreach iterm [$twin getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $half_net
-        }
-      }
-      set box [$driver getBBox]
-      $twin setLocation [$box xMin] [$box yMin]
-      $twin setPlacementStatus PLACED
-      set xs [lmap entry $entries {lindex $entry 0}]
-      set ys [lmap entry $entries {lindex $entry 1}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set sorted [lsort -integer -index $axis $entries]
-      foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-        set iterm [lindex $entry 2]
-        $iterm disconnect
-        $iterm connect $half_net
-      }
-    }
-
-    # The loads of a net as {x y iterm}, and their worst slew
-    proc net_loads {net} {
-      set worst 0.0
-      set entries {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-        set box [$iterm getBBox]
-        lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-      }
-      return [list $worst $entries]
-    }
-
-    # The distribution levels are held to the output slew of their stage in
-    # the budget at ss (specification, section 5.2): 0.50 ns at the first
-    # level and 0.40 ns at the second. On the kit's extraction of run 12 four
-    # first-level buffers left with 0.51 to 0.60 ns, and the latest core
-    # sink in shift mode, behind the worst of them, reached 3.513 ns against
-    # 3.5 ns. A buffer over its stage's slew is split in two.
-    set stage_slew {1 0.50 2 0.40}
-    set next_index {1 0 2 0}
-    set tree {}
-    foreach inst [$block getInsts] {
-      if {[regexp {^core_tree_([12])_(\d+)$} [$inst getName] -> level index]} {
-        dict set next_index $level [expr {max([dict get $next_index $level], $index + 1)}]
-        lappend tree [list $inst $level]
-      }
-    }
-    set twins {}
-    foreach entry $tree {
-      lassign $entry inst level
-      set output [get_pins "[$inst getName]/X"]
-      set slew [get_property $output slew_max]
-      if {$slew <= [dict get $stage_slew $level]} continue
-      set net [[$inst findITerm X] getNet]
-      set name core_tree_${level}_[dict get $next_index $level]
-      dict incr next_index $level
-      split_driver $inst $net [lindex [net_loads $net] 1] $name {A}
-      lappend twins "[$inst getName] ([format %.3f $slew] ns)"
-    }
-    puts "eco: [llength $twins] tree buffers split: $twins"
-
-    # The clock slew limit holds at tt, which the session does not load. In
-    # run 12 every core leaf over 0.15 ns at tt had more than 0.22 ns at ss,
-    # and none under 0.13 ns at tt had more than 0.20 ns, so a leaf over
-    # 0.20 ns at ss is mended. A buffer leaf takes clkbuf_16. A gate copy,
-    # already the largest clock gate, gets a new copy of its gate beside it,
-    # which takes the half of its sinks on one side.
-    set leaf_slew 0.20
-    set resized 0
-    set split 0
-    set copies 0
-    foreach inst [$block getInsts] {
-      if {[regexp {_copy(\d+)$} [$inst getName] -> number]} {
-        set copies [expr {max($copies, $number)}]
-      }
-    }
-    foreach net [$block getNets] {
-      if {![regexp {^core_leaf_\d+_net$} [$net getName]]} continue
-      lassign [net_loads $net] worst entries
-      if {$worst <= $leaf_slew} continue
-      set driver [[$net getFirstOutput] getInst]
-      if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
-        replace_cell [get_cells [$driver getName]] sky130_fd_sc_hd__clkbuf_16
-        incr resized
-        continue
-      }
-      incr copies
-      split_driver $driver $net $entries "[regsub {_copy\d+$} [$driver getName] {}]_copy$copies" {CLK GATE SCE}
-      incr split
-    }
-    puts "eco: $resized clock leaves take clkbuf_16, $split gate copies split"
+    # The distribution levels and the leaves are held to their stage's
+    # output slew on the kit's extraction: 0.50 ns at the first level, 0.40
+    # ns at the second and 0.20 ns at a leaf's sinks (flow/clock_slew.tcl).
+    # On the extraction of run 12 four first-level buffers left with 0.51
+    # to 0.60 ns, and the latest core sink in shift mode, behind the worst
+    # of them, reached 3.513 ns against 3.5 ns. The clock slew limit holds
+    # at tt, which the session does not load: in run 12 every core leaf over
+    # 0.15 ns at tt had more than 0.22 ns at ss, and none under 0.13 ns at
+    # tt had more than 0.20 ns. The clock-tree stage and global route apply
+    # the same rules with margins, so that this step is a guard whose
+    # counts the run record gives.
+    lassign [mend_clock_slew {0.50 0.40 0.20} 0] tree_splits resized split tree_names resized_names split_names
+    puts "eco: $tree_splits tree buffers split: $tree_names"
+    puts "eco: $resized clock leaves take clkbuf_16, $split leaves split"
+    puts "eco: leaves resized: $resized_names"
+    puts "eco: leaves split: $split_names"
 
     # Hold is repaired with 0.05 ns in hand: the typical corner, which the
     # session does not load, lies between the two, and the route of the new
@@ -207,7 +121,7 @@ if {$::env(FLOW_STEP) eq "repair"} {
       if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
-      set worst [lindex [net_loads $net] 0]
+      set worst [lindex [clock_net_loads $net] 0]
       if {$worst > $slew_limit} {
         lappend slew_nets [list $net $driver $worst]
       }

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set ::env(FLOW_SCENES) modes
 source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -41,6 +42,28 @@ if {$::env(FLOW_STEP) eq "global"} {
   # nets that reached run 13's ECO within 5% of the limit read 1.15 to
   # 1.17 ns here and 1.46 to 1.55 ns on the kit's extraction after the
   # detailed route, which bent them and gave them up to 24 antenna diodes.
+  # The core tree's distribution levels are checked again on global-route
+  # parasitics (flow/clock_slew.tcl), which followed the kit's extraction
+  # after detailed route on run 16 to within 0.028 ns at a level-1 output
+  # and 0.061 ns at a level-2 output, where the clock-tree stage's estimate
+  # missed nets that the router takes round an SRAM. The targets are 0.47
+  # and 0.34 ns. Leaves are not mended here: in trials T1 and C, leaves
+  # mended at this stage, after the balance, took the core skew to 0.64 ns.
+  # The new drivers and nets are routed by a second global route of the
+  # whole block: the incremental one stopped on the new nets (EST-0104 with
+  # the edits inside its session, a crash in detailed placement with them
+  # ahead of it).
+  estimate_parasitics -global_routing
+  lassign [mend_clock_slew {0.47 0.34 {}} 1] tree_splits resized split tree_names resized_names split_names
+  puts "route: $tree_splits tree buffers split $tree_names"
+  puts "route: $resized leaves take clkbuf_16 $resized_names"
+  puts "route: $split leaves split $split_names"
+  puts "route: clock slew: $tree_splits tree buffers split, $resized leaves resized, $split leaves split"
+  if {$tree_splits + $resized + $split > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+  }
   estimate_parasitics -global_routing
   repair_design -slew_margin 35 -cap_margin 20
   global_route -start_incremental
