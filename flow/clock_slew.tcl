@@ -81,6 +81,11 @@ proc split_clock_driver {driver net entries name net_name inputs at_centroid} {
   return $twin
 }
 
+# A distribution buffer is split once: a half whose slew is still over
+# its target is held by its wire, which a second split beside the root
+# gate does not shorten. Nor is a driver of a single load split.
+set ::clock_split_done {}
+
 # The rules, applied to the parasitics loaded, against the targets
 # {first second leaf} in ns at ss; an empty leaf target leaves the leaves. A level-1 or level-2 buffer over its
 # target is split, its new half placed on it, since level-1 buffers stand
@@ -97,6 +102,8 @@ proc plan_clock_slew {targets} {
   set actions {}
   foreach inst [$block getInsts] {
     if {![regexp {^core_tree_([12])_\d+$} [$inst getName] -> level]} continue
+    if {[$inst getName] in $::clock_split_done
+        || [llength [clock_net_entries [[$inst findITerm X] getNet]]] < 2} continue
     set slew [get_property [get_pins "[$inst getName]/X"] slew_max]
     if {$slew > [dict get $stage_target $level]} {
       lappend actions [list tree $inst $slew $level]
@@ -109,8 +116,10 @@ proc plan_clock_slew {targets} {
     set driver [[$net getFirstOutput] getInst]
     if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
       lappend actions [list resize $driver $worst]
-    } else {
+    } elseif {[llength [clock_net_entries $net]] >= 2} {
       lappend actions [list leaf $driver $worst]
+    } else {
+      puts "clock_slew: [$driver getName] drives one sink at [format %.3f $worst] ns and is left"
     }
   }
   return $actions
@@ -147,6 +156,7 @@ proc apply_clock_slew {actions at_centroid} {
         set name core_tree_${level}_[dict get $next_index $level]
         dict incr next_index $level
         split_clock_driver $inst $net [clock_net_entries $net] $name ${name}_net {A} 0
+        lappend ::clock_split_done [$inst getName] $name
       }
       resize {
         $inst swapMaster $clkbuf_16

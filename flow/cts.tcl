@@ -720,12 +720,13 @@ puts [format "cts: %d of %d level-2 buffers take clkbuf_16, latest leaf output %
 # sink: in trial D, whose clk_test trunk routed 12 ps slower than run 16's,
 # the latest sink read 3.412 ns at global route behind core_tree_1_17
 # (0.37 ns of output slew here, 0.42 ns at global route). The level-1
-# target is therefore 0.34 ns, which splits the four widest of them, each
-# half on the same root gate copy. A level-2 net that the router takes round an SRAM read up to
-# 0.18 ns more (core_tree_2_56 of run 16 reaches its leaves above the
-# etalon SRAMs through the 60 um channel between them), which no margin
-# here covers without splitting most of the level, so level 2 is held to
-# 0.34 ns here and checked again at global route.
+# target is therefore 0.34 ns, which splits the four widest of them once,
+# each half on the same root gate copy. A level-2 net that the router
+# takes round an SRAM read up to 0.18 ns more (core_tree_2_56 of run 16
+# reaches its leaves above the etalon SRAMs through the 60 um channel
+# between them), which no margin here covers without splitting most of
+# the level, so level 2 is held to 0.34 ns here and checked again at
+# global route.
 set clock_slew_targets {0.34 0.34 0.19}
 set clock_slew_counts {0 0 0}
 for {set round 0} {$round < 4} {incr round} {
