@@ -773,23 +773,29 @@ long:
 	grep -q '^BENCH PASS$$' build/long/long.log
 
 # The command's checks of the RTL run beside placement, with four threads
-# of their own, which keeps the whole run near 20 minutes
+# of their own, and the early sign-off beside the project's checks of the
+# placed database. CI places on 11 threads, pinned for every stage of its
+# run, so that placement and the RTL checks fill the 15 cores: on 8 threads
+# with the early sign-off after the checks, CI took 1,264 s with nothing
+# else running. Its placed database is CI's own; the signed chain places
+# on LAYOUT_THREADS.
+CI_LAYOUT_THREADS := 11
+CI_MAKE = $(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS)
+
 ci:
 	@mkdir -p $(BUILD)
 	@signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci \
 	  > $(BUILD)/signoff-ci.log 2>&1 & pid=$$!; \
-	status=0; $(MAKE) xcheck xcheck-bad sram-gate sram-gate-bad place || status=1; \
+	status=0; $(CI_MAKE) xcheck xcheck-bad sram-gate sram-gate-bad place || status=1; \
 	wait $$pid || status=1; cat $(BUILD)/signoff-ci.log; exit $$status
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) check-keepout-bad KEEPOUT_DB=$(BUILD)/place.odb
-	$(MAKE) scan-shift SCAN_DB=$(BUILD)/place.odb
-	$(MAKE) scan-shift-bad SCAN_DB=$(BUILD)/place.odb
-	$(MAKE) clock-report-bad
-	$(MAKE) reset-report-bad
-	$(MAKE) stop-report-bad
-	$(MAKE) views-bad
+	@$(CI_MAKE) early > $(BUILD)/early-ci.log 2>&1 & pid=$$!; \
+	status=0; \
+	{ $(CI_MAKE) check-floorplan && $(CI_MAKE) check-floorplan-bad \
+	  && $(CI_MAKE) check-keepout-bad KEEPOUT_DB=$(BUILD)/place.odb \
+	  && $(CI_MAKE) scan-shift SCAN_DB=$(BUILD)/place.odb && $(CI_MAKE) scan-shift-bad SCAN_DB=$(BUILD)/place.odb \
+	  && $(CI_MAKE) clock-report-bad && $(CI_MAKE) reset-report-bad && $(CI_MAKE) stop-report-bad \
+	  && $(CI_MAKE) views-bad; } || status=1; \
+	wait $$pid || status=1; cat $(BUILD)/early-ci.log; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
