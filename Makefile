@@ -147,8 +147,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sig $(BUILD)/floorplan.odb
 	$(call stage,$(BUILD)/floorplan.odb,flow/pdn.tcl)
 $(BUILD)/place.odb: $(BUILD)/place.sig $(BUILD)/pdn.odb
 	$(call stage,$(BUILD)/pdn.odb,flow/place.tcl)
-	$(call timing_report,func)
-	$(call timing_report,shift)
+	{ $(call timing_report,func) & pid=$$!; $(call timing_report,shift); wait $$pid; }
 	@cat $(BUILD)/place_slack_func.txt $(BUILD)/place_slack_shift.txt
 
 # Worst slack per path group, one session per mode
@@ -774,13 +773,11 @@ long:
 
 # The command's checks of the RTL run beside placement, with four threads
 # of their own, and the early sign-off beside the project's checks of the
-# placed database. CI places on 11 threads, pinned for every stage of its
-# run, so that placement and the RTL checks fill the 15 cores: on 8 threads
-# with the early sign-off after the checks, CI took 1,264 s with nothing
-# else running. Its placed database is CI's own; the signed chain places
-# on LAYOUT_THREADS.
-CI_LAYOUT_THREADS := 11
-CI_MAKE = $(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS)
+# placed database. With the early sign-off after the checks, CI took
+# 1,264 s with nothing else running; with it beside them, 1,198 s.
+# Placement took 987 s on 8 threads and 988 s on 11, so CI places on
+# LAYOUT_THREADS, as the signed chain does.
+CI_MAKE = $(MAKE)
 
 ci:
 	@mkdir -p $(BUILD)
