@@ -280,8 +280,32 @@ second-level buffer more than 800 um from the root gate is moved 40% of the way 
 which shares the long branch to the die's corners between the two levels. The sizes follow from the
 budget of section 5.2.
 
+Second-level buffers are ``buf_16``, 0.06 ns faster than ``clkbuf_16`` at the slow corner, where
+their branch is within 0.15 ns of the core tree's latest leaf output on the placement estimate.
+Every other second-level buffer takes ``clkbuf_16``, whose input is 7.4 fF against 13.6 fF and
+whose internal power at these loads is lower. In run 17_clock_stage 146 of the 155 took it.
+
+The clock-tree stage then holds every driver of the core tree to its stage's output slew at ss on
+its own placement estimate, before the balance, so that the balance sees the tree as it stays:
+0.34 ns at the first level, 0.34 ns at the second and 0.19 ns at a leaf's sinks. A ``clkbuf_8``
+leaf over its slew takes ``clkbuf_16``, and a ``clkbuf_16`` leaf or a gate copy is split, each half
+at its sinks' centroid. A distribution buffer over its slew is split once, its new half placed on
+it and driven by the same root gate copy or first-level buffer. A half that stays over its slew is
+held by its wire, which a second split beside its driver does not shorten, and a driver of a
+single load is not split. The margins against the limits of section 5.2 (0.50, 0.40 and 0.20 ns)
+come from run 16's clock nets at three stages (runs/17_clock_stage.rst, section 1). A leaf's
+sinks read at most 0.025 ns more on the kit's extraction than on this estimate and a first-level
+output 0.058 ns more; the level-1 target is lower than that margin asks, because the far branches'
+first-level buffers set the latest shift-mode sink. Global route checks the first and second
+levels again on its own parasitics (0.47 and 0.34 ns), since a second-level net that the router
+takes round an SRAM reads up to 0.18 ns more than the estimate, and routes the block again if it
+splits one. The ECO applies the same rules at the limits themselves, on the extraction, as a guard.
+
 The host tree and the ADC and aon trees are built by recursive bisection, with ``buf_16`` at every
-level. The host root gate, the ADC mux and the aon mux each drive one root buffer placed beside
+level above the sinks. Each buffer that drives sinks takes the smallest of ``clkbuf_8``,
+``clkbuf_16`` and ``buf_16`` that holds them to 0.175 ns of slew at ss on the placement estimate;
+in run 17_clock_stage all 109 took a smaller cell than ``buf_16`` (108 ``clkbuf_8``, one
+``clkbuf_16``). The host root gate, the ADC mux and the aon mux each drive one root buffer placed beside
 them, because an ``sdlclkp_4`` slows by 0.57 ns between 20 fF and 0.2 pF (section 5.2). Each
 buffer is placed at the centroid of its loads and every buffer above the leaves is then moved
 halfway towards its driver. The first two levels branch eightfold and every later level fourfold,
@@ -295,6 +319,15 @@ only where the gap is at least the cell's delay at the slow corner plus 0.1 ns
 so that no group passes the latest one. The gaps are measured on placement estimates, and global
 routing moved the groups by about 0.1 ns against each other in run 12_core_tree. The registers on
 a mux output, which are the root gates' enable synchronizers, are one more group.
+
+Once the constraints are read again and the design repaired, the worst func paths of clk_core are
+read on the estimate, up to three times. The capture leaf of each path within 0.30 ns of the worst,
+where its sinks' latest arrival lies at least 0.08 ns before the launch leaf's, is delayed by one
+``clkbuf_2`` (named ``core_balance_skew_N``), if that leaves it at least 0.25 ns before the latest
+group, so that the latest sink does not move, and if the paths that start at its sinks keep 0.5 ns
+more slack than the worst path into them. Hold is repaired after, with the rest. In run 16 the 20
+worst func paths all ran from ``u_resampler/grid_point[15]`` to ``u_resampler/queue``, with the
+capture clock up to 0.37 ns early at sign-off (runs/17_clock_stage.rst, section 1.2).
 
 In shift mode every port is timed to ``clk_test`` from the mean arrival at its registers, and the
 registers on port paths must lie within 1.2 ns of that mean, so the four trees must arrive close
@@ -318,7 +351,11 @@ aon                aon mux           30      4 buffers in 2 levels
 =================  ================  ======  ==================================================
 
 The ECO stage of run 16_clock_trunks split two second-level buffers, split 77 gate copies at the
-leaves and gave 55 buffer leaves a ``clkbuf_16`` (section 5.3).
+leaves and gave 55 buffer leaves a ``clkbuf_16`` (section 5.3). In run 17_clock_stage, built by the
+flow that this section describes, the core tree had 48 first-level, 160 second-level (146 of them
+``clkbuf_16``) and 1,018 leaf drivers (209 buffers, 795 unit gates and copies, 14 SRAM port gates)
+and 327 balance cells, 12 of them for skew; the ECO split one second-level buffer, gave five leaves
+a ``clkbuf_16`` and split one gate copy. Run 17 is not a release (section 5.3).
 
 5.2 Core clock budget
 ---------------------
@@ -429,10 +466,12 @@ other cells' are those of run 13's far path. The first level's rule comes from t
 extraction, where buffers with six to nine loads over up to 1.4 mm left with 0.41 to 0.67 ns of
 slew and every buffer with four loads stayed within 0.36 ns. So the clock-tree stage gives a group
 with more loads more first-level buffers, and the root gate one copy for every four of them. The
-slew limits hold each level at the load for which its delay was taken, and the ECO splits any
-buffer that still exceeds one. The rule counts loads but not span. In run 14_one_chain
-``core_tree_1_0`` drove four loads spread over 1.3 mm, where run 13's four-load buffers had spanned
-at most 830 um, and left with 0.495 ns (section 5.3).
+slew limits hold each level at the load for which its delay was taken. The rule counts loads but
+not span. In run 14_one_chain ``core_tree_1_0`` drove four loads spread over 1.3 mm, where run 13's
+four-load buffers had spanned at most 830 um, and left with 0.495 ns (section 5.3). Since run
+17_clock_stage the clock-tree stage reads each level's slew on its own estimate, with margins
+below these limits, and splits or resizes what is over before the balance (section 5.1); global
+route and the ECO check again.
 
 The structure was chosen by trials of the clock-tree stage on the placed database of release 1.1,
 each from the same placement and judged on placement estimates at ss with late derate (run
@@ -484,6 +523,14 @@ of slew, and the port gate (0.42 ns). The core tree reads 3.230 ns in func mode,
 mux and 0.478 ns of skew. The rest of this section gives the figures of run 14_one_chain, whose
 tree had buffer leaves at the macro pins (runs/15_sram_clock_gates.rst, section 6, gives those of
 run 16).
+
+In run 17_clock_stage, which was not released, the latest core sink in shift mode is
+``u_bank_gas_1/rdata0[1]`` at 3.431 ns, 0.069 ns under the limit. Its second-level buffer
+``core_tree_2_5`` drives three leaves at the south-west corner, and the detailed route's second
+antenna round laid its 890 um of wire on met1 and met2, which took 0.184 ns where global route had
+0.049 ns; the same sink read 3.180 ns at global route, and the latest one 3.382 ns. Nothing in
+the flow holds a clock net to the clock layers after the detailed route's antenna repairs. The core
+tree of run 17 read 3.354 ns in func mode, 2.277 ns from the mux and 0.484 ns of skew.
 
 The routed stages extract each corner with the kit's rules for its RC corner, max at ss and min at
 ff, as sign-off does. Until run 13 they took the platform's rules at both corners, which read less:

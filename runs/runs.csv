@@ -77,3 +77,6 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 16_clock_trunks,signoff,make signoff at db9ad6f from an empty build folder (8 threads),func,0.203,,0,0.103,0,0,739490,104925,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.230/3.366 ns; skew 0.479 ns; power 124.25 mW (block 60.25 mW)
 16_clock_trunks,signoff,make signoff at db9ad6f from an empty build folder (8 threads),shift,14.177,,0,0.043,0,0,739490,104925,
 16_clock_trunks,release,signoff run --release at 83f47b0 on the files of make signoff at db9ad6f,func,0.203,,0,0.103,0,0,739490,104925,SIGNOFF PASS (30 passed); record 19 items; mutants 27 of 30 and 18 of 20
+17_clock_stage,global_route,trial E from run 16's placed database with the flow of 0c8c4b6 (8 threads),func,0.679,,0,0.113,0,,,,clk_core 3.261/3.382 ns and 0.534 ns skew at global route; block power 60.65 mW on global-route parasitics
+17_clock_stage,signoff,make signoff at 0c8c4b6 from an empty build folder (8 threads),func,0.230,,0,0.109,0,0,739983,105363,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.354/3.431 ns (0.069 ns in shift; floor of 0.1 ns missed); skew 0.484 ns; power 123.53 mW (block 59.53 mW); ECO clock steps 1 tree split 5 resized 1 split; not released
+17_clock_stage,signoff,make signoff at 0c8c4b6 from an empty build folder (8 threads),shift,14.052,,0,0.076,0,0,739983,105363,

@@ -12,6 +12,8 @@ Release 1.4 (tag `v1.4`, section Release 1.4) is signed off. It was built in one
 
 Release 1.4 takes 27.2% off the block's own power on the workload (section Power). Each SRAM port now takes its clock through a clock gate in its wrapper, which passes only the edges that the port needs (specification, section 4.1), and the change was read against the requirements before it was built (doc/design_review.rst, section 4). Run 15_sram_clock_gates built it and signed off, but its latest shift-mode core sink had only 0.046 ns to spare, because its routes put the core mux's test trunk on met2. The clock-tree stage now types every clock trunk as a clock net, which holds it to met3 and met4, and run 16_clock_trunks rebuilt the block at commit db9ad6f in one `make signoff` from an empty build folder. It gave `SIGNOFF PASS cpa: 29 passed`, and every project check passed.
 
+Run 17_clock_stage moved the shaping of the clock trees from the ECO to the clock-tree stage and took 0.72 mW out of the clock network (runs/17_clock_stage.rst). Built in one chain at commit 0c8c4b6, it gave `SIGNOFF PASS cpa: 29 passed` with every project check passing, and the ECO's clock steps found 7 nets to mend against run 16's 134. It is not released: its latest shift-mode core sink is 3.431 ns, 0.069 ns under the 3.5 ns limit, where release 1.4 holds 0.1 ns or more. The detailed route's second antenna round moved one second-level clock net, `core_tree_2_5`, from met3 and met4 onto met1 and met2, which gave it 0.18 ns of wire (section Known weaknesses). Release 1.4 stays the signed release.
+
 Runs 12 to 14 rebuilt the core clock tree (root gate copies, two distribution levels, unit gates copied to their leaf groups), moved the routed stages to the kit's extraction rules and pinned the layout stages' thread count (runs/12_core_tree.rst, runs/13_kit_extraction.rst, runs/14_one_chain.rst).
 
 The following table gives every target of the requirements against its measured figure, with the run that gave it.
@@ -48,17 +50,17 @@ The planned size is about 93,000 synthesized cells at K = 3. The estimate of 38,
 
 Power is read on the sign-off bench's sustained workload at tt, with the activity that the final netlist's simulation gives: triggers at 100 kHz, an average of two records, and 8 results for 16 records. `signoff run` gives `power_mw`, which holds each SRAM's Liberty power plus the limits' fixed 8 mW for each macro (64 mW for the eight). The block's own power, `block_power_mw` in `signoff/cpa.toml`, leaves the entries out, and a goal holds `power_mw` at release 1.4's 124.25 mW or less, so that its recovery is not given back unseen. `make power-breakdown` tables every cell's power by group, unit and SRAM at tt and ss on the signed database. The figures of both releases are given in the following table, in mW at tt.
 
-| Figure | Release 1.3 (run 14) | Release 1.4 (run 16) |
-|---|---|---|
-| `power_mw` | 146.80 | 124.25 |
-| SRAM entries of the limits | 64.00 | 64.00 |
-| Block's own power | 82.80 | 60.25 (27.2% less) |
-| SRAMs' Liberty power | 32.80 | 10.72 |
-| Standard cells | 50.00 | 49.53 |
-| Clock network (trunks, tree, leaves, gates, balance cells) | 22.65 | 22.28 |
-| Flip-flops and latches | 18.75 | 18.78 |
+| Figure | Release 1.3 (run 14) | Release 1.4 (run 16) | Run 17, not released |
+|---|---|---|---|
+| `power_mw` | 146.80 | 124.25 | 123.53 |
+| SRAM entries of the limits | 64.00 | 64.00 | 64.00 |
+| Block's own power | 82.80 | 60.25 (27.2% less) | 59.53 |
+| SRAMs' Liberty power | 32.80 | 10.72 | 10.72 |
+| Standard cells | 50.00 | 49.53 | 48.81 |
+| Clock network (trunks, tree, leaves, gates, balance cells) | 22.65 | 22.28 | 21.56 |
+| Flip-flops and latches | 18.75 | 18.78 | 18.77 |
 
-The SRAM port clock gates (specification, section 4.1) give nearly all of the saving. The macros' typical view charges one energy on every edge of each port clock, selected or not, and the ports were selected on 0 to 42% of the workload's cycles, so the saving is a figure of that view. A real macro spends less on an unselected edge, and its saving in silicon is smaller and unknown. The block's own power fell by 27.2%, past the aim of 15%. The clock network and the registers are now 68% of it (runs/15_sram_clock_gates.rst, sections 1, 2 and 7). The standard cells' figures come from `make power-breakdown`, and `power_mw` and `block_power_mw` from `signoff run`.
+The SRAM port clock gates (specification, section 4.1) give nearly all of the saving. The macros' typical view charges one energy on every edge of each port clock, selected or not, and the ports were selected on 0 to 42% of the workload's cycles, so the saving is a figure of that view. A real macro spends less on an unselected edge, and its saving in silicon is smaller and unknown. The block's own power fell by 27.2%, past the aim of 15%. The clock network and the registers are now 68% of it (runs/15_sram_clock_gates.rst, sections 1, 2 and 7). The standard cells' figures come from `make power-breakdown`, and `power_mw` and `block_power_mw` from `signoff run`. Run 17 gave the host, ADC and aon trees' leaves `clkbuf_8` for `buf_16`, which took those trees from 2.89 to 1.99 mW. The core tree rose by 0.18 mW: its second level fell by 0.19 mW (`clkbuf_16` on the early branches), and 32 more gate copies, 58 more balance cells and the leaves' resizes added 0.37 mW. The registers did not move (runs/17_clock_stage.rst, section 6).
 
 ## Release 1.4
 
@@ -86,9 +88,11 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 
 ## Known weaknesses
 
-- Func setup at ss has 3 ps above the floor of 0.2 ns that the power work kept (0.203 ns, run 16). The worst path runs from `u_resampler/grid_point` to `u_resampler/queue`, as in run 14, and its capture clock arrives 0.37 ns before its launch clock. Run 15, with the same placement, gave it 0.347 ns, so a later chain may read it on either side of the floor. No change aimed at that path was made.
+- Run 17's latest shift-mode core sink came to 3.431 ns, 0.031 ns short of the floor of 0.1 ns under the limit, so it was not released. The detailed route needed a second antenna round, and its reroute laid `core_tree_2_5`'s 890 um on met1 and met2 (0.184 ns of wire, against 0.049 ns at global route). Global route holds clock nets to met3 and met4, but the detailed stage's repairs do not, and nothing in the flow reads a clock net's layers after them. A trial of the ECO stages on run 17's database that released the wires of the eight clock distribution nets with more than 100 um and a quarter of their length on met1 and met2 got the same routes back (the router followed, it seems, the nets' old guides), and the latest sink stayed at 3.430 ns (runs/17_clock_stage.rst, section 11). The fix is open.
+- The clock-tree stage holds the core tree to its slew on its own estimate since run 17, but the estimate's scatter at a leaf (up to 0.025 ns) left 6 leaves for the ECO, and a second-level net that runs round an SRAM (`core_tree_2_56`) still read 0.49 ns on the extraction after its split at global route, so the ECO split it again. Holding every leaf with a margin for all of the scatter cost 3.2 mW in trial T1 and was not taken.
+- Func setup at ss has 3 ps above the floor of 0.2 ns that the power work kept (0.203 ns, run 16; 0.230 ns in run 17). The worst path runs from `u_resampler/grid_point` to `u_resampler/queue`, as in run 14, and its capture clock arrives 0.37 ns before its launch clock. Run 15, with the same placement, gave it 0.347 ns, so a later chain may read it on either side of the floor. No change aimed at that path was made.
 - The SRAM port gates' saving (22.08 mW at tt) is a figure of the macros' typical view, which charges the same energy on every edge of a port clock, selected or not. A real macro spends less on an unselected edge, so the saving in silicon is smaller and unknown. The macro's Verilog model has no word line, and the deselect edge that the gates pass after each access is covered only by `make sram-gate`, on the model's registered select. The basis macros' unused port 1 keeps the ungated clock (1.53 mW each), because a gate at its pin, 818 um from port 0's, became the latest core sink.
-- The clock network and the registers are 68% of the block's own power (41.06 of 60.25 mW, run 16). Gating the FIFO storage by entry (64 gates, an estimated 3 to 5 mW) and smaller tree cells need their own tree trials and were not made. The ECO's leaf step still gave 55 leaves a `clkbuf_16`, split 77 gate copies and split two second-level buffers, which the clock-tree stage does not hold to their slew on extracted wires.
+- The clock network and the registers are 68% of the block's own power (41.06 of 60.25 mW, run 16; 40.33 of 59.53 mW in run 17). Run 17 sized the host, ADC and aon leaves and the core tree's early second-level branches from their budgets, but gating the FIFO storage by entry (64 gates, an estimated 3 to 5 mW) needs an RTL change and a tree trial and was not made, and the registers (18.77 mW) are what limits the aim of 10% less.
 - `make power-breakdown` reads the activity file that `signoff run` writes, so it runs after `make signoff` and is not one of its steps.
 - The ECO's routes of runs 12 and 13 stopped on DRT-1231 at reset pins of cells that it did not touch. Each such pin crosses the edge of a detailed-route window by 0.055 um while its own net's met1 ends on that edge, and the ECO now releases every net that matches before it routes (runs/14_one_chain.rst, section 3). The route of run 14 ran once without the error. That the window edges lie every seven gcells, at offsets 0, -2 and -5, is inferred from the passes in which the pins failed, not read from the router, whose source is not installed. The Makefile's retry on DRT-1231 stays.
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
@@ -106,7 +110,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail.
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail. The command's RTL checks run beside synthesis and placement, and the early sign-off beside the checks of the placed database. `.ci/run`, from a clean clone with an empty HOME and nothing else running, took 1,264 s at commit 1c79858 with the early sign-off after the checks, and 1,198 s at 9899a93 with it beside them, of which placement took 988 s (on 11 threads there; on 8 it had taken 987 s, so CI places on the pinned 8 again). CI_TIME_AFTER
 
 `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. The layout stages (placement, the trees and their repair, global and detailed route, the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` in the Makefile and held in every stage signature, so a database built on another count is rebuilt, not kept. Eight threads leave room for a second run beside the chain on a 15-core machine, and placement repeated byte for byte on that count. `THREADS` sets the parallelism of the reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. In run 16_clock_trunks (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` from an empty build folder) synthesis took 1 minute, placement 18, the clock-tree stages 6.5, global route 5, detailed route with its antenna rounds 33, and the ECO 23, about 1 hour 38 minutes to the signed database with the stage reports. The command and the checks then took 28 minutes, 2 hours 6 minutes in all. Each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
 
@@ -114,12 +118,13 @@ It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | databases under `build/flow/` |
 | `cts`, `global-route`, `route`, `final` | clock and reset trees with repair in both modes, global route with repair and antennas, detailed route with fill, GDS |
-| `eco` | the signed database and its GDS: net names after the detailed route (`flow/eco_names.tcl`), then, on the kit's extraction of each corner (`flow/parasitics.tcl`), core tree buffers over their stage's slew split, clock leaves held to their slew, slew, setup and hold repaired in func mode, hold in shift mode, nets near the slew limit buffered, and the changed nets routed (`flow/eco.tcl`) |
+| `eco` | the signed database and its GDS: net names after the detailed route (`flow/eco_names.tcl`), then, on the kit's extraction of each corner (`flow/parasitics.tcl`), core tree buffers over their stage's slew split, clock leaves held to their slew (the clock-tree stage's rules of `flow/clock_slew.tcl` at the limits themselves), slew, setup and hold repaired in func mode, hold in shift mode, nets near the slew limit buffered, and the changed nets routed (`flow/eco.tcl`) |
 | `feed-points` | `signoff/cpa_feed.toml`, the drop analysis's feed points, from the power grid |
 | `views` | LEF, Liberty for each mode and corner (one corner per session), netlists, SPEF, SDC and GDS in `build/flow/views/` |
 | `clock-report`, `reset-report` | insertion and skew per domain tree, recovery and removal per mode and corner |
 | `scan-shift`, `stop-report`, `xcheck`, `sram-gate`, `check-floorplan`, `check-keepout`, `long` | the project's own checks |
-| `power-breakdown` | every cell's power on the workload by group, unit and SRAM at tt and ss, after `make signoff` |
+| `power-breakdown` | every cell's power on the workload by group, unit, clock tree part and SRAM at tt and ss, after `make signoff` |
+| `clock-nets`, `worst-endpoints` | every clock-tree net at the clock-tree stage, global route and the routed database before the ECO, with the nets that the ECO's clock rules change; the 20 worst func setup endpoints at ss with their clock arrivals and leaves |
 | `layout-picture` | `doc/images/cpa_routed.png` |
 
 Every stage saves a database under `build/flow/` and reruns only when its inputs' content changes. Each project check has a `-bad` target that must fail on a bad input kept in `tests/cases/`.
