@@ -776,7 +776,9 @@ long:
 # placed database. With the early sign-off after the checks, CI took
 # 1,264 s with nothing else running; with it beside them, 1,198 s.
 # Placement took 987 s on 8 threads and 988 s on 11, so CI places on
-# LAYOUT_THREADS, as the signed chain does.
+# LAYOUT_THREADS, as the signed chain does. The early sign-off is called
+# directly, not through a second make: two makes in one build folder
+# race on the stage signatures, and in one CI run both placed again.
 CI_MAKE = $(MAKE)
 
 ci:
@@ -785,7 +787,8 @@ ci:
 	  > $(BUILD)/signoff-ci.log 2>&1 & pid=$$!; \
 	status=0; $(CI_MAKE) xcheck xcheck-bad sram-gate sram-gate-bad place || status=1; \
 	wait $$pid || status=1; cat $(BUILD)/signoff-ci.log; exit $$status
-	@$(CI_MAKE) early > $(BUILD)/early-ci.log 2>&1 & pid=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early \
+	  > $(BUILD)/early-ci.log 2>&1 & pid=$$!; \
 	status=0; \
 	{ $(CI_MAKE) check-floorplan && $(CI_MAKE) check-floorplan-bad \
 	  && $(CI_MAKE) check-keepout-bad KEEPOUT_DB=$(BUILD)/place.odb \
