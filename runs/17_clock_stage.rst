@@ -591,3 +591,12 @@ run.
   from run 16's nets and trials D and E; they are not swept.
 - The trials' power at global route reads the workload's activity of run
   16 on global-route parasitics, which are not the kit's extraction.
+- **CI time.** ``.ci/run`` from a clean clone with an empty HOME and nothing
+  else running took 1,264 s at 1c79858 (checks in a row after placement),
+  1,198 s at 9899a93 (the early sign-off beside the checks; placement on
+  11 threads took 988 s, against 987 s on 8) and 1,235 s at 6c5a293, the
+  form that CI now runs, where placement took 1,043 s. A run at cbadaf6
+  was stopped: its early sign-off ran through a second make in the same
+  build folder, and the two makes raced on the stage signatures and both
+  placed again. Placement is 82 to 84% of CI and does not gain from more
+  threads, so CI is not reliably under 20 minutes.
