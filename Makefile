@@ -68,13 +68,13 @@ $(LAYOUT_DIR)/cts_tree.sig: $(PLACED_DIR)/place.sig flow/cts.tcl flow/clock_slew
 	$(call signature)
 $(LAYOUT_DIR)/cts.sig: $(LAYOUT_DIR)/cts_tree.sig flow/repair.tcl flow/repair_shift.tcl flow/report_timing.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl flow/clock_slew.tcl FORCE
+$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl flow/clock_slew.tcl flow/clock_layers.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig flow/parasitics.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/eco_names.sig: $(LAYOUT_DIR)/final.sig flow/eco_names.tcl flow/parasitics.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl flow/clock_slew.tcl flow/parasitics.tcl FORCE
+$(LAYOUT_DIR)/eco.sig: $(LAYOUT_DIR)/eco_names.sig flow/eco.tcl flow/clock_slew.tcl flow/clock_layers.tcl flow/parasitics.tcl FORCE
 	$(call signature,$(ECO_MODES))
 
 # ------------------------------------------------------------------------------

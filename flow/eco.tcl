@@ -7,6 +7,19 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] clock_layers.tcl]
+
+# The incremental route lays the clock distribution nets that it routes
+# again on met1 and met2 as well, so these are lifted (flow/clock_layers.tcl)
+# and the route run once more, which writes them as guides
+proc lift_eco_clock_routes {} {
+  lassign [lift_clock_routes [file dirname $::env(FLOW_OUT)]] nets um names
+  puts "eco: clock routes lifted: $nets nets, $um um $names"
+  if {$nets > 0} {
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -199,6 +212,7 @@ if {$::env(FLOW_STEP) eq "repair"} {
   }
   puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
   global_route -end_incremental
+  lift_eco_clock_routes
   global_connect
 
   # The placed database, with the guides of the touched nets, is what the
@@ -400,6 +414,7 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $out_dir/eco_anten
   }
   global_connect
   global_route -end_incremental
+  lift_eco_clock_routes
   route_eco $out_dir/eco_drc.rpt
 }
 if {[check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {

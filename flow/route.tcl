@@ -8,6 +8,7 @@ set ::env(FLOW_SCENES) modes
 source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] clock_layers.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -32,6 +33,15 @@ if {$::env(FLOW_STEP) eq "global"} {
 
   global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $out_dir/global_route_congestion.rpt
+
+  # Clock distribution runs on met1 and met2 go up to met3 and met4
+  # (flow/clock_layers.tcl), after each full route and once more at the
+  # end, for nets that the incremental routes laid again
+  proc lift_and_report {when} {
+    lassign [lift_clock_routes [file dirname $::env(FLOW_OUT)]] nets um names
+    puts "route: clock routes lifted $when: $nets nets, $um um $names"
+  }
+  lift_and_report "after the first route"
 
   # ----------------------------------------------------------------------------
   # Repair with global-route parasitics
@@ -63,6 +73,7 @@ if {$::env(FLOW_STEP) eq "global"} {
     detailed_placement
     estimate_parasitics -placement
     global_route -congestion_iterations 30 -allow_congestion -verbose
+    lift_and_report "after the second route"
   }
   estimate_parasitics -global_routing
   repair_design -slew_margin 35 -cap_margin 20
@@ -107,6 +118,11 @@ if {$::env(FLOW_STEP) eq "global"} {
   global_route -end_incremental -allow_congestion
   check_placement -verbose
   global_connect
+
+  # The lifted routes are written as guides when a route ends
+  lift_and_report "at the end"
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
 
   # ----------------------------------------------------------------------------
   # Results
