@@ -5,32 +5,56 @@
 
 # The global router does not hold the core tree's distribution nets to the
 # clock layers (met3 and met4) that set_routing_layers gives it: on run
-# 17_clock_stage's placement, a full global route laid 14,380 um of these
-# nets on met1 and met2 (core_tree_2_5_net: 421 um of met2 in the channel
-# between the gas banks, clk_aon_trunk 725 um, the clk_core trunk 483 um),
-# and the detailed router follows the guides. On met2 a wire has 5.7 times
-# the resistance per um of met4 in the kit's rules, and run 17's latest
-# shift-mode core sink lost 0.13 ns on that one net.
+# 17_clock_stage's global-route database, 21 of the 580 distribution nets
+# had 2,753 um of guides on met1 and met2 (counting guides longer than one
+# gcell), core_tree_2_5_net among them with 421 um of met2 in the channel
+# between the gas banks, and the detailed router follows the guides. On
+# met2 a wire has 5.7 times the resistance per um of met4 in the kit's
+# rules.
 #
 # The ECO's incremental routes do the same to the nets that they route
 # again: run 17's ECO resized core_leaf_6, and its driver's net,
 # core_tree_2_5_net, then ran its 890 um on met1 and met2 and took 0.184 ns
-# of wire to the leaves, against 0.049 ns at global route.
+# of wire to the leaves, against 0.096 ns before the ECO.
 #
 # lift_clock_routes reads the global routes of every distribution net (a
 # clock net that drives no flip-flop, latch or macro clock pin and has no
-# detailed wires, so that a routed net keeps its wires), and moves
-# each run of met1 or met2 wires of min_um or more two layers up, to met3
-# or met4. The vias at its points move up with it, and where a run meets a
-# pin, the pin's vias stay and a via stack joins them to the run. The
-# routes are read back into the global router, which writes them as the
-# detailed router's guides at the end of its next run. Returns the count
-# of nets changed, the um moved and the nets' names.
+# detailed wires, so that a routed net keeps its wires), and moves each run
+# of met1 or met2 wires of min_um or more two layers up, to met3 or met4.
+# The vias at its points move up with it, and where a run meets a pin, the
+# pin's vias stay and a via stack joins them to the run. The routes are
+# read back into the global router, which writes them as the detailed
+# router's guides at the end of its next run. Returns the count of nets
+# changed, the um moved and the nets' names.
+#
+# Trunks, the nets from a clock port's buffer to its tree's root, stay as
+# the router laid them. Their buffers are buf_16, for which the wire's
+# capacitance counts more than its resistance: in trial L on run 17's
+# placement, the clk_test trunk to the core mux, lifted from 197 um of met2
+# to met4, had 0.230 pF on the kit's extraction against 0.195 pF, and the
+# core mux's output came 0.063 ns later in shift mode.
+
+# A trunk: its driver's input comes from a port
+proc clock_trunk {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set in [$iterm getNet]
+    if {$in ne "NULL" && [llength [$in getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc clock_distribution_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[clock_trunk $net]} continue
     set leaf 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
