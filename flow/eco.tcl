@@ -381,8 +381,14 @@ proc find_object {kind name} {
   return $object
 }
 
+# One diode a round was not always enough: in trial L on run 17's placement
+# an SRAM address pin (u_bank_etalon_1/u_macro/addr0[8]) still broke the
+# rule after two such rounds, and after three more of one, two and three
+# diodes, each placed at the macro's lower-left corner. A diode therefore
+# goes to the pin itself, and each round gives every pin left one diode
+# more than the round before, for up to four rounds.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-for {set round 0} {$round < 2 && [check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {incr round} {
+for {set round 0} {$round < 4 && [check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {incr round} {
   set placed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -394,15 +400,22 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $out_dir/eco_anten
   dict for {pin net_name} [antenna_pins $out_dir/eco_antenna.rpt] {
     set inst [find_object Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set net [find_object Net $net_name]
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_${round}_$count]
-    set box [$inst getBBox]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
+    set term [string range $pin [expr {[string last / $pin] + 1}] end]
+    set iterm [$inst findITerm [string map {\\ {}} $term]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: no pin $pin in the antenna report's cell"
+    }
+    set box [$iterm getBBox]
+    for {set k 0} {$k <= $round} {incr k} {
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_${round}_$count]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr count
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr count
   }
   puts "eco: $count diodes added on pins that repair_antennas left"
   foreach inst $placed {
