@@ -250,10 +250,17 @@ these trees, 48 scan-enable pins failed the electrical check (run 09_closure_reb
 
 Each clock port drives a trunk from one ``sky130_fd_sc_hd__buf_16`` at its pin to its root mux.
 ``clk_test`` has one such buffer at its port for each of the four root muxes, so that the core
-tree's shift path matches its functional one. Every trunk net is typed as a clock net, which holds
-it to met3 and met4 in global routing. A test trunk is a clock in shift mode only, and as a signal
-net run 15_sram_clock_gates routed 480 um of the core mux's test trunk on met2, which doubled its
-wire delay to 0.14 ns. The root muxes are ``sky130_fd_sc_hd__mux2_8`` cells. The core mux is placed
+tree's shift path matches its functional one. Every trunk net is typed as a clock net. A test
+trunk is a clock in shift mode only, and as a signal net run 15_sram_clock_gates routed 480 um of
+the core mux's test trunk on met2, which doubled its wire delay to 0.14 ns. Typed as a clock, it
+still ran 197 um on met2 in run 17_clock_stage and 67 um in run 18_clock_layers: the global router
+does not hold clock nets to met3 and met4. The distribution nets of the trees (every clock net that
+drives no flip-flop, latch or macro clock pin, trunks apart) have their met1 and met2 runs of 20 um
+or more lifted to met3 and met4 at global route and after the ECO's incremental routes
+(``flow/clock_layers.tcl``). The trunks are left as the router laid them. The core test trunk ran
+1 mm on met4 in both trial L, which lifted it, and run 18, which did not, and took 0.05 pF more
+load than in run 17 either way, so its delay rests on the router (runs/18_clock_layers.rst,
+sections 2.1 and 3). The root muxes are ``sky130_fd_sc_hd__mux2_8`` cells. The core mux is placed
 at the die centre, 1.0 mm above the south-edge clock ports, and the root gate beside it in the same
 row, so that the core tree is as short in every direction as the die allows. The ADC mux stands at
 the west edge beside its port, and the host mux and root gate at the east edge beside theirs. The
@@ -526,11 +533,18 @@ run 16).
 
 In run 17_clock_stage, which was not released, the latest core sink in shift mode is
 ``u_bank_gas_1/rdata0[1]`` at 3.431 ns, 0.069 ns under the limit. Its second-level buffer
-``core_tree_2_5`` drives three leaves at the south-west corner, and the detailed route's second
-antenna round laid its 890 um of wire on met1 and met2, which took 0.184 ns where global route had
-0.049 ns; the same sink read 3.180 ns at global route, and the latest one 3.382 ns. Nothing in
-the flow holds a clock net to the clock layers after the detailed route's antenna repairs. The core
-tree of run 17 read 3.354 ns in func mode, 2.277 ns from the mux and 0.484 ns of skew.
+``core_tree_2_5`` drives three leaves at the south-west corner. Global route laid 421 um of its
+net on met2, in the channel between the gas banks, and the ECO, which resized one of its leaves,
+routed it again on met1 and met2, which took 0.184 ns of wire where the detailed route's had taken
+0.096 ns (runs/18_clock_layers.rst, section 1); the same sink read 3.180 ns at global route, and
+the latest one 3.382 ns. The core tree of run 17 read 3.354 ns in func mode, 2.277 ns from the mux
+and 0.484 ns of skew.
+
+Run 18_clock_layers, which lifts the distribution nets' met1 and met2 runs (section 5.1), was
+stopped after its detailed route, where the latest core sink in shift mode, the port-0 gate of
+``u_bank_etalon_0``, read 3.466 ns. The core mux's test trunk then held 0.253 pF of load against
+0.202 pF in run 17 (1,000 um on met4 and 14 antenna diodes, against 809 um on met4, 197 um on met2
+and 2 diodes), and the mux's output came 0.073 ns later (runs/18_clock_layers.rst, section 3).
 
 The routed stages extract each corner with the kit's rules for its RC corner, max at ss and min at
 ff, as sign-off does. Until run 13 they took the platform's rules at both corners, which read less:

@@ -28,11 +28,12 @@
 # changed, the um moved and the nets' names.
 #
 # Trunks, the nets from a clock port's buffer to its tree's root, stay as
-# the router laid them. Their buffers are buf_16, for which the wire's
-# capacitance counts more than its resistance: in trial L on run 17's
-# placement, the clk_test trunk to the core mux, lifted from 197 um of met2
-# to met4, had 0.230 pF on the kit's extraction against 0.195 pF, and the
-# core mux's output came 0.063 ns later in shift mode.
+# the router laid them. In trial L on run 17's placement, which lifted
+# them, the clk_test trunk to the core mux ran 995 um on met4 and had
+# 0.230 pF on the kit's extraction against run 17's 0.195 pF, and the core
+# mux's output came 0.063 ns later in shift mode. Run 18, which left them,
+# got the same route for it (1,000 um on met4, 0.234 pF), so the trunk's
+# delay rests on the router, not on this lift.
 
 # A trunk: its driver's input comes from a port
 proc clock_trunk {net} {

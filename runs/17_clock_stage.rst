@@ -600,3 +600,31 @@ run.
   build folder, and the two makes raced on the stage signatures and both
   placed again. Placement is 82 to 84% of CI and does not gain from more
   threads, so CI is not reliably under 20 minutes.
+
+13. Correction: what moved ``core_tree_2_5`` off the clock layers
+------------------------------------------------------------------
+
+Sections 5, 10 and 12 put the route of ``core_tree_2_5_net`` on met1 and
+met2 down to the detailed stage's second antenna round. That is wrong.
+The net's guides and wires, read afterwards on run 17's own databases
+(record of run 18_clock_layers, section 1), give the following.
+
+- **Global route** gave the net guides with 421 um of met2 in the channel
+  between ``u_bank_gas_0`` and ``u_bank_gas_1`` (a run at x = 790 um from
+  y = 93 to 493 um), with 476 um of met3 and 62 um of met4. Global route
+  does not hold the clock distribution nets to met3 and met4: on run 17's
+  global-route database, 21 of the 580 distribution nets (clock nets that
+  drive no flip-flop or macro clock pin) had 2,753 um of guides on met1
+  and met2, counting only guides longer than one gcell.
+- **Detailed route** followed the guides (met3 453 um, met2 430 um, met1
+  10 um, met4 57 um). On ``final.odb`` with its extraction the sink read
+  3.369 ns, with 0.096 ns of wire on the second level.
+- **The ECO** gave ``core_leaf_6``, one of the net's three leaves, a
+  ``clkbuf_16`` (section 3). The net was released, and the ECO's
+  incremental global route laid it again on met1 (438 um) and met2
+  (457 um): 0.184 ns of wire, and the sink at 3.431 ns.
+
+The cause is therefore the ECO's leaf resize and its incremental route,
+with the global router's layers for clock nets under both. In section 11,
+that the released nets came back on their old guides was not read from
+the router; the same incremental route laid them again.

@@ -80,3 +80,11 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 17_clock_stage,global_route,trial E from run 16's placed database with the flow of 0c8c4b6 (8 threads),func,0.679,,0,0.113,0,,,,clk_core 3.261/3.382 ns and 0.534 ns skew at global route; block power 60.65 mW on global-route parasitics
 17_clock_stage,signoff,make signoff at 0c8c4b6 from an empty build folder (8 threads),func,0.230,,0,0.109,0,0,739983,105363,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.354/3.431 ns (0.069 ns in shift; floor of 0.1 ns missed); skew 0.484 ns; power 123.53 mW (block 59.53 mW); ECO clock steps 1 tree split 5 resized 1 split; not released
 17_clock_stage,signoff,make signoff at 0c8c4b6 from an empty build folder (8 threads),shift,14.052,,0,0.076,0,0,739983,105363,
+18_clock_layers,global_route,trial L from run 17's clock-tree database with the flow of 57d4425 (8 threads),func,0.696,,0,0.109,0,,,,clk_core 3.245/3.363 ns and 0.513 ns skew at global route; clock routes lifted on 16/13/5 nets
+18_clock_layers,final,trial L from run 17's clock-tree database with the flow of 57d4425 (8 threads),func,0.256,,0,0.106,,,,,five antenna rounds (62/4/1/3/16 nets) left 19 nets; latest shift core sink 3.423 ns (u_bank_etalon_0 port-0 gate); core mux 0.063 ns later with the lifted clk_test trunk
+18_clock_layers,final,trial L from run 17's clock-tree database with the flow of 57d4425 (8 threads),shift,14.145,,0,-0.024,,,,,2 shift hold misses at ff before the ECO
+18_clock_layers,eco,trial L from run 17's clock-tree database with the flow of 57d4425 (8 threads),func,,,,,,,,,stopped on its antenna check: u_bank_etalon_1/u_macro/addr0[8] over the rule after two rounds of one diode each at the macro's corner
+18_clock_layers,global_route,make signoff at 45aaa21 from an empty build folder (8 threads),func,0.679,,0,0.110,0,,,,clock routes lifted on 14/11/2 distribution nets; trunks left as routed
+18_clock_layers,final,make signoff at 45aaa21 from an empty build folder (8 threads),func,0.241,,0,0.111,,0,,,five antenna rounds (61/11/2/5/7 nets) left 14 nets; latest shift core sink 3.466 ns (u_bank_etalon_0 port-0 gate; floor of 0.1 ns missed); test trunk load 0.253 pF against run 17's 0.202 pF; chain stopped in the ECO
+18_clock_layers,final,make signoff at 45aaa21 from an empty build folder (8 threads),shift,14.082,,0,-0.029,,0,,,2 shift hold misses at ff before the ECO
+18_clock_layers,global_route,trial N from run 18's clock-tree database: trunks at double width and spacing (8 threads),func,0.178,,0,0.114,170,,,,170 overflows; core tree 2.358 ns from the mux; latest shift core sink 3.431 ns at global route; stopped before the detailed route

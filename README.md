@@ -10,9 +10,11 @@ The picture shows met3 and met4 of the ECO's database of run 16_clock_trunks (di
 
 Release 1.4 (tag `v1.4`, section Release 1.4) is signed off. It was built in one chain, from an empty build folder to sign-off, with every layout stage on the pinned count of 8 threads. It meets every target of the requirements and keeps every floor of release 1.3 that the power work was held to (runs/15_sram_clock_gates.rst, section 8).
 
-Release 1.4 takes 27.2% off the block's own power on the workload (section Power). Each SRAM port now takes its clock through a clock gate in its wrapper, which passes only the edges that the port needs (specification, section 4.1), and the change was read against the requirements before it was built (doc/design_review.rst, section 4). Run 15_sram_clock_gates built it and signed off, but its latest shift-mode core sink had only 0.046 ns to spare, because its routes put the core mux's test trunk on met2. The clock-tree stage now types every clock trunk as a clock net, which holds it to met3 and met4, and run 16_clock_trunks rebuilt the block at commit db9ad6f in one `make signoff` from an empty build folder. It gave `SIGNOFF PASS cpa: 29 passed`, and every project check passed.
+Release 1.4 takes 27.2% off the block's own power on the workload (section Power). Each SRAM port now takes its clock through a clock gate in its wrapper, which passes only the edges that the port needs (specification, section 4.1), and the change was read against the requirements before it was built (doc/design_review.rst, section 4). Run 15_sram_clock_gates built it and signed off, but its latest shift-mode core sink had only 0.046 ns to spare, because its routes put the core mux's test trunk on met2. The clock-tree stage now types every clock trunk as a clock net (which does not hold it to met3 and met4: read in run 18, run 17's core test trunk still ran 197 um on met2), and run 16_clock_trunks rebuilt the block at commit db9ad6f in one `make signoff` from an empty build folder. It gave `SIGNOFF PASS cpa: 29 passed`, and every project check passed.
 
-Run 17_clock_stage moved the shaping of the clock trees from the ECO to the clock-tree stage and took 0.72 mW out of the clock network (runs/17_clock_stage.rst). Built in one chain at commit 0c8c4b6, it gave `SIGNOFF PASS cpa: 29 passed` with every project check passing, and the ECO's clock steps found 7 nets to mend against run 16's 134. It is not released: its latest shift-mode core sink is 3.431 ns, 0.069 ns under the 3.5 ns limit, where release 1.4 holds 0.1 ns or more. The detailed route's second antenna round moved one second-level clock net, `core_tree_2_5`, from met3 and met4 onto met1 and met2, which gave it 0.18 ns of wire (section Known weaknesses). Release 1.4 stays the signed release.
+Run 17_clock_stage moved the shaping of the clock trees from the ECO to the clock-tree stage and took 0.72 mW out of the clock network (runs/17_clock_stage.rst). Built in one chain at commit 0c8c4b6, it gave `SIGNOFF PASS cpa: 29 passed` with every project check passing, and the ECO's clock steps found 7 nets to mend against run 16's 134. It is not released: its latest shift-mode core sink is 3.431 ns, 0.069 ns under the 3.5 ns limit, where release 1.4 holds 0.1 ns or more. Global route laid 421 um of one second-level clock net, `core_tree_2_5`, on met2, and the ECO, which resized one of its leaves, routed it again on met1 and met2, which gave it 0.18 ns of wire (runs/18_clock_layers.rst, section 1, which corrects run 17's record). Release 1.4 stays the signed release.
+
+Run 18_clock_layers lifts the trees' distribution nets from met1 and met2 to met3 and met4 at global route and after the ECO's incremental routes (`flow/clock_layers.tcl`). Its chain at commit 45aaa21 was stopped after the detailed route, where the latest shift-mode core sink, the port-0 gate of `u_bank_etalon_0`, read 3.466 ns: the core mux's test trunk, which the flow leaves as the router lays it, took 0.05 pF more load than in run 17 and came 0.068 ns later. It is not released, and release 1.4 stays the signed release (section Known weaknesses).
 
 Runs 12 to 14 rebuilt the core clock tree (root gate copies, two distribution levels, unit gates copied to their leaf groups), moved the routed stages to the kit's extraction rules and pinned the layout stages' thread count (runs/12_core_tree.rst, runs/13_kit_extraction.rst, runs/14_one_chain.rst).
 
@@ -88,12 +90,13 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 
 ## Known weaknesses
 
-- Run 17's latest shift-mode core sink came to 3.431 ns, 0.031 ns short of the floor of 0.1 ns under the limit, so it was not released. The detailed route needed a second antenna round, and its reroute laid `core_tree_2_5`'s 890 um on met1 and met2 (0.184 ns of wire, against 0.049 ns at global route). Global route holds clock nets to met3 and met4, but the detailed stage's repairs do not, and nothing in the flow reads a clock net's layers after them. A trial of the ECO stages on run 17's database that released the wires of the eight clock distribution nets with more than 100 um and a quarter of their length on met1 and met2 got the same routes back (the router followed, it seems, the nets' old guides), and the latest sink stayed at 3.430 ns (runs/17_clock_stage.rst, section 11). The fix is open.
+- The latest shift-mode core sink is the floor that stops release 1.5. Run 17's came to 3.431 ns, 0.031 ns short of the floor of 0.1 ns under the limit, and run 18's read 3.466 ns after the detailed route, where its chain was stopped. Two causes are known. The global router does not hold clock nets to met3 and met4, and the ECO's incremental route laid `core_tree_2_5` on met1 and met2 in run 17; the flow now lifts the distribution nets' met1 and met2 runs (run 18). The core mux's test trunk, a `buf_16` driving 1 mm to the die centre, moves by 0.07 ns with the router's choice of layer and track and with the antenna diodes that it collects (0.202 pF of load in run 17, 0.253 pF in run 18), and nothing in the flow holds its route (runs/18_clock_layers.rst, section 3). The second-level net round the etalon SRAMs, `core_tree_2_56`, is the other long branch: it read 0.49 and 0.44 ns of slew after the detailed routes of runs 17 and 18.
+- The detailed stage's antenna rounds do not settle on every route: run 17 needed two, but trial L and run 18 ended five rounds with 19 and 14 nets left (61, 11, 2, 5 and 7 nets in run 18), since each round at a wider margin finds more nets than `check_antennas` and the routes of their diodes break others. The ECO then mends what is left; in trial L its diodes on the pins that `repair_antennas` left were placed at the cell's lower-left corner, which for an SRAM address pin is the macro's corner, and the pin stayed over the rule through five rounds (runs/18_clock_layers.rst, section 4).
 - The clock-tree stage holds the core tree to its slew on its own estimate since run 17, but the estimate's scatter at a leaf (up to 0.025 ns) left 6 leaves for the ECO, and a second-level net that runs round an SRAM (`core_tree_2_56`) still read 0.49 ns on the extraction after its split at global route, so the ECO split it again. Holding every leaf with a margin for all of the scatter cost 3.2 mW in trial T1 and was not taken.
 - Func setup at ss has 3 ps above the floor of 0.2 ns that the power work kept (0.203 ns, run 16; 0.230 ns in run 17). The worst path runs from `u_resampler/grid_point` to `u_resampler/queue`, as in run 14, and its capture clock arrives 0.37 ns before its launch clock. Run 15, with the same placement, gave it 0.347 ns, so a later chain may read it on either side of the floor. In run 17 the clock-tree stage delayed 12 of its capture leaves by a `clkbuf_2` each, but its launch branch took a `clkbuf_16` at the second level and came 0.13 ns later, and its worst capture leaf (0.31 ns early) was not among those delayed (runs/17_clock_stage.rst, section 8).
 - The SRAM port gates' saving (22.08 mW at tt) is a figure of the macros' typical view, which charges the same energy on every edge of a port clock, selected or not. A real macro spends less on an unselected edge, so the saving in silicon is smaller and unknown. The macro's Verilog model has no word line, and the deselect edge that the gates pass after each access is covered only by `make sram-gate`, on the model's registered select. The basis macros' unused port 1 keeps the ungated clock (1.53 mW each), because a gate at its pin, 818 um from port 0's, became the latest core sink.
 - The clock network and the registers are 68% of the block's own power (41.06 of 60.25 mW, run 16; 40.33 of 59.53 mW in run 17). Run 17 sized the host, ADC and aon leaves and the core tree's early second-level branches from their budgets, but gating the FIFO storage by entry (64 gates, an estimated 3 to 5 mW) needs an RTL change and a tree trial and was not made, and the registers (18.77 mW) are what limits the aim of 10% less.
-- CI takes about 20 minutes: 1,198 and 1,235 s in the two timed runs of its present form, with nothing else running. Placement is 16.5 to 17.5 minutes of it and took as long on 11 threads as on 8; the rest already runs side by side.
+- CI takes over 20 minutes: 1,198, 1,235 and 1,313 s in the three timed runs of its present form, with nothing else running. Placement is 16.5 to 18.5 minutes of it and took as long on 11 threads as on 8; the rest already runs side by side. About two-thirds of global placement is its first timing-driven pass (`repair_design` and the resizer's buffer step, runs/18_clock_layers.rst, section 6), and any setting that shortens it changes the placement that every later stage reads, so none was taken.
 - `make power-breakdown` reads the activity file that `signoff run` writes, so it runs after `make signoff` and is not one of its steps.
 - The ECO's routes of runs 12 and 13 stopped on DRT-1231 at reset pins of cells that it did not touch. Each such pin crosses the edge of a detailed-route window by 0.055 um while its own net's met1 ends on that edge, and the ECO now releases every net that matches before it routes (runs/14_one_chain.rst, section 3). The route of run 14 ran once without the error. That the window edges lie every seven gcells, at offsets 0, -2 and -5, is inferred from the passes in which the pins failed, not read from the router, whose source is not installed. The Makefile's retry on DRT-1231 stays.
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
@@ -111,7 +114,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail. The command's RTL checks run beside synthesis and placement, and the early sign-off beside the checks of the placed database. `.ci/run`, from a clean clone with an empty HOME and nothing else running, took 1,264 s at commit 1c79858 with the early sign-off after the checks, and 1,198 s at 9899a93 with it beside them, of which placement took 988 s (on 11 threads there; on 8 it had taken 987 s, so CI places on the pinned 8 again). At 6c5a293, the form that CI now runs, it took 1,235 s, with placement at 1,043 s: placement is 82 to 84% of the run, varies by about 60 s from run to run and does not gain from more threads, so CI is not reliably under 20 minutes (section Known weaknesses).
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail. The command's RTL checks run beside synthesis and placement, and the early sign-off beside the checks of the placed database. `.ci/run`, from a clean clone with an empty HOME and nothing else running, took 1,264 s at commit 1c79858 with the early sign-off after the checks, and 1,198 s at 9899a93 with it beside them, of which placement took 988 s (on 11 threads there; on 8 it had taken 987 s, so CI places on the pinned 8 again). At 6c5a293, the form that CI now runs, it took 1,235 s, with placement at 1,043 s, and at 25ef93c (the same form) 1,313 s, with placement at 1,112 s: placement is 82 to 85% of the run, varies by about 150 s from run to run and does not gain from more threads, so CI is not under 20 minutes (section Known weaknesses).
 
 `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. The layout stages (placement, the trees and their repair, global and detailed route, the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` in the Makefile and held in every stage signature, so a database built on another count is rebuilt, not kept. Eight threads leave room for a second run beside the chain on a 15-core machine, and placement repeated byte for byte on that count. `THREADS` sets the parallelism of the reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. In run 16_clock_trunks (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` from an empty build folder) synthesis took 1 minute, placement 18, the clock-tree stages 6.5, global route 5, detailed route with its antenna rounds 33, and the ECO 23, about 1 hour 38 minutes to the signed database with the stage reports. The command and the checks then took 28 minutes, 2 hours 6 minutes in all. Each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
 
