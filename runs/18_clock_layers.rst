@@ -196,7 +196,11 @@ in trial L, where it was lifted:
   laid it so among the lifted distribution nets, lifted or not;
 - its wire held 0.234 pF on the kit's max rules against 0.195 pF, and it
   carried 14 antenna diodes against 2, for 0.253 pF of load in all
-  against 0.202 pF;
+  against 0.202 pF. At global route its guides read met4 930 um, met2
+  75 um and met3 46 um with 2 diodes (run 17: met4 812, met2 190, met3
+  100, 2 diodes; trial L: met4 1,011, met3 47, 4 diodes), so the other 12
+  diodes came from the detailed stage's antenna rounds on its longer met4
+  run;
 - what part of the extra capacitance is coupling to the met4 straps of
   the power grid, which run the same way at a pitch of 27.14 um, was not
   separated in the extraction.
