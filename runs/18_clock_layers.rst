@@ -133,7 +133,7 @@ gives each pin left one diode more in each round, for up to four rounds
 The ECO's clock steps in trial L's func session split one second-level
 buffer (``core_tree_2_56`` at 0.431 ns), gave five leaves a ``clkbuf_16``
 and split two gate copies, against 1, 5 and 1 in run 17; the aim of none
-is missed by the same nets, within 0.006 ns of the leaves' 0.20 ns.
+is missed, by leaves within 0.006 ns of their 0.20 ns limit.
 
 The ECO's func session lifted nothing: it released ``core_tree_2_5_net``
 again (``core_leaf_6`` took a ``clkbuf_16`` as in run 17), and the
