@@ -339,8 +339,12 @@ Left open, with what this run found:
 - **``core_tree_2_56``.** The second-level net round the etalon SRAMs read
   0.44 to 0.49 ns of slew after the detailed routes of runs 17 and 18,
   where global route's check holds the second level to 0.34 ns, and it
-  feeds the latest shift-mode sink. Its estimate at global route against
-  its extraction was not read in this run.
+  feeds the latest shift-mode sink. On run 18's global-route parasitics
+  the check had split it, and its two halves still read 0.386 ns
+  (``core_tree_2_56``) and 0.496 ns (``core_tree_2_157``) at their
+  sinks, 0.446 and 0.416 ns after the detailed route: the split does not
+  shorten a wire that runs round the SRAM, and the flow places no buffer
+  along it.
 - **Antenna closure.** The detailed stage's rounds at a margin that grows
   by 10% a round did not settle in trial L or run 18, and an SRAM address
   pin with a long met4 run stayed over the side-area rule through ten
