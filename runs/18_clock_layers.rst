@@ -216,7 +216,7 @@ of the trunks from the lift bought nothing. Against trial L the latest
 sink came 0.043 ns later (3.466 against 3.423 ns), a little at each
 stage: the core mux 0.010 ns, the root gate copy 0.013 ns, the first
 level 0.010 ns and the second level 0.009 ns, on run 18's own routes of
-the tree. Section 5 gives a trial that sets
+the tree. Section 5 gives trials that set
 the trunks' width and spacing.
 
 4. Trial: the ECO's diodes at the pin
@@ -257,8 +257,8 @@ holds the ratio; nine more diodes took the allowed ratio from 3,304 to
 pin protects it without a wire to the macro's corner, but it does not
 settle such a pin, and the ECO's antenna closure stays open (section 7).
 
-5. Trial N: the trunks at double width and spacing
---------------------------------------------------
+5. Trials N, S and S0: a rule on the trunks
+-------------------------------------------
 
 Trial N ran global route on run 18's clock-tree database with a
 non-default rule of double width and double spacing on met3 and met4
@@ -270,6 +270,16 @@ insertion. Global route ended with 170 overflows (run 18: none), took
 latest shift-mode core sink read 3.431 ns at global route. The flow
 stops on any overflow before the detailed route, so the trial ended there.
 The rule was not kept. Where the overflows lay was not read.
+
+Trial S set double spacing alone, and trial S0 the same without the lift
+of ``flow/clock_layers.tcl``. Both read the same figures: no overflow on
+the first full route, and 167 overflows (162 on met4) on the second,
+which global route runs after splitting four second-level buffers and
+legalizing them; func setup at global route read 0.175 ns in trial S.
+The overflows therefore come from the rule on the trunks at the second
+full route, not from the lift. Why a second full route of the same
+session overflows with the rule, where the first does not, was not
+found.
 
 6. CI and where placement spends its time
 -----------------------------------------
@@ -333,9 +343,9 @@ Left open, with what this run found:
 - **The core test trunk.** Its ``buf_16`` drives 1 mm of wire from the
   south edge to the core mux at the die centre, and its delay moved by
   0.068 ns with its layers and the antenna diodes it collected. The flow
-  holds neither. A double-width, double-spacing rule on the trunks
-  overflowed global route (trial N). Whether a rule of spacing alone, or a
-  second buffer halfway, holds the trunk without overflow was not tried.
+  holds neither. A rule of double width and spacing on the trunks, or of
+  double spacing alone, overflowed global route's second full route
+  (trials N, S and S0). A second buffer halfway was not tried.
 - **``core_tree_2_56``.** The second-level net round the etalon SRAMs read
   0.44 to 0.49 ns of slew after the detailed routes of runs 17 and 18,
   where global route's check holds the second level to 0.34 ns, and it

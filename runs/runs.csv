@@ -88,3 +88,5 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 18_clock_layers,final,make signoff at 45aaa21 from an empty build folder (8 threads),func,0.241,,0,0.111,,0,,,five antenna rounds (61/11/2/5/7 nets) left 14 nets; latest shift core sink 3.466 ns (u_bank_etalon_0 port-0 gate; floor of 0.1 ns missed); test trunk load 0.253 pF against run 17's 0.202 pF; chain stopped in the ECO
 18_clock_layers,final,make signoff at 45aaa21 from an empty build folder (8 threads),shift,14.082,,0,-0.029,,0,,,2 shift hold misses at ff before the ECO
 18_clock_layers,global_route,trial N from run 18's clock-tree database: trunks at double width and spacing (8 threads),func,0.178,,0,0.114,170,,,,170 overflows; core tree 2.358 ns from the mux; latest shift core sink 3.431 ns at global route; stopped before the detailed route
+18_clock_layers,global_route,trial S from run 18's clock-tree database: trunks at double spacing (8 threads),func,0.175,,0,0.114,167,,,,no overflow on the first full route; 167 (162 on met4) on the second; stopped before the detailed route
+18_clock_layers,global_route,trial S0: trial S without the clock-route lift (8 threads),func,,,,,167,,,,the same overflows as trial S; stopped during the global-route repairs
