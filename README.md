@@ -91,7 +91,7 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 ## Known weaknesses
 
 - The latest shift-mode core sink is the floor that stops release 1.5. Run 17's came to 3.431 ns, 0.031 ns short of the floor of 0.1 ns under the limit, and run 18's read 3.466 ns after the detailed route, where its chain was stopped. Two causes are known. The global router does not hold clock nets to met3 and met4, and the ECO's incremental route laid `core_tree_2_5` on met1 and met2 in run 17; the flow now lifts the distribution nets' met1 and met2 runs (run 18). The core mux's test trunk, a `buf_16` driving 1 mm to the die centre, moves by 0.07 ns with the router's choice of layer and track and with the antenna diodes that it collects (0.202 pF of load in run 17, 0.253 pF in run 18), and nothing in the flow holds its route (runs/18_clock_layers.rst, section 3). The second-level net round the etalon SRAMs, `core_tree_2_56`, is the other long branch: it read 0.49 and 0.44 ns of slew after the detailed routes of runs 17 and 18.
-- The detailed stage's antenna rounds do not settle on every route: run 17 needed two, but trial L and run 18 ended five rounds with 19 and 14 nets left (61, 11, 2, 5 and 7 nets in run 18), since each round at a wider margin finds more nets than `check_antennas` and the routes of their diodes break others. The ECO then mends what is left; in trial L its diodes on the pins that `repair_antennas` left were placed at the cell's lower-left corner, which for an SRAM address pin is the macro's corner, and the pin stayed over the rule through five rounds (runs/18_clock_layers.rst, section 4).
+- The detailed stage's antenna rounds do not settle on every route: run 17 needed two, but trial L and run 18 ended five rounds with 19 and 14 nets left (61, 11, 2, 5 and 7 nets in run 18), since each round at a wider margin finds more nets than `check_antennas` and the routes of their diodes break others. The ECO then mends what is left; in trial L its diodes on the pins that `repair_antennas` left were placed at the cell's lower-left corner, which for an SRAM address pin is the macro's corner, and the pin stayed over the rule through the ECO's two rounds and three more in a trial. The ECO now puts them at the pin, with one diode more a round for up to four rounds (commit 25ef93c); in a trial on the same database the pin still stayed 12% over the rule after ten diodes, so the ECO's antenna closure is open (runs/18_clock_layers.rst, section 4).
 - The clock-tree stage holds the core tree to its slew on its own estimate since run 17, but the estimate's scatter at a leaf (up to 0.025 ns) left 6 leaves for the ECO, and a second-level net that runs round an SRAM (`core_tree_2_56`) still read 0.49 ns on the extraction after its split at global route, so the ECO split it again. Holding every leaf with a margin for all of the scatter cost 3.2 mW in trial T1 and was not taken.
 - Func setup at ss has 3 ps above the floor of 0.2 ns that the power work kept (0.203 ns, run 16; 0.230 ns in run 17). The worst path runs from `u_resampler/grid_point` to `u_resampler/queue`, as in run 14, and its capture clock arrives 0.37 ns before its launch clock. Run 15, with the same placement, gave it 0.347 ns, so a later chain may read it on either side of the floor. In run 17 the clock-tree stage delayed 12 of its capture leaves by a `clkbuf_2` each, but its launch branch took a `clkbuf_16` at the second level and came 0.13 ns later, and its worst capture leaf (0.31 ns early) was not among those delayed (runs/17_clock_stage.rst, section 8).
 - The SRAM port gates' saving (22.08 mW at tt) is a figure of the macros' typical view, which charges the same energy on every edge of a port clock, selected or not. A real macro spends less on an unselected edge, so the saving in silicon is smaller and unknown. The macro's Verilog model has no word line, and the deselect edge that the gates pass after each access is covered only by `make sram-gate`, on the model's registered select. The basis macros' unused port 1 keeps the ungated clock (1.53 mW each), because a gate at its pin, 818 um from port 0's, became the latest core sink.
