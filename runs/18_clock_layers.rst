@@ -310,8 +310,9 @@ was taken here.
 
 ``.ci/run`` at 25ef93c, from a clean clone with an empty HOME and nothing
 else running, took 1,313 s and passed; placement took 1,112 s of it (the
-same form as at 6c5a293, 1,235 s). CI is over 20 minutes and was not
-brought under.
+same form as at 6c5a293, 1,235 s). At 75ed0d4, which changes records and
+a comment only, it took 1,353 s and passed, with placement at 1,161 s. CI
+is over 20 minutes and was not brought under.
 
 7. Not released, and what is left open
 --------------------------------------

@@ -96,7 +96,7 @@ The RTL is frozen as it stands at commit b80ccb6, the last change under `rtl/`. 
 - Func setup at ss has 3 ps above the floor of 0.2 ns that the power work kept (0.203 ns, run 16; 0.230 ns in run 17). The worst path runs from `u_resampler/grid_point` to `u_resampler/queue`, as in run 14, and its capture clock arrives 0.37 ns before its launch clock. Run 15, with the same placement, gave it 0.347 ns, so a later chain may read it on either side of the floor. In run 17 the clock-tree stage delayed 12 of its capture leaves by a `clkbuf_2` each, but its launch branch took a `clkbuf_16` at the second level and came 0.13 ns later, and its worst capture leaf (0.31 ns early) was not among those delayed (runs/17_clock_stage.rst, section 8).
 - The SRAM port gates' saving (22.08 mW at tt) is a figure of the macros' typical view, which charges the same energy on every edge of a port clock, selected or not. A real macro spends less on an unselected edge, so the saving in silicon is smaller and unknown. The macro's Verilog model has no word line, and the deselect edge that the gates pass after each access is covered only by `make sram-gate`, on the model's registered select. The basis macros' unused port 1 keeps the ungated clock (1.53 mW each), because a gate at its pin, 818 um from port 0's, became the latest core sink.
 - The clock network and the registers are 68% of the block's own power (41.06 of 60.25 mW, run 16; 40.33 of 59.53 mW in run 17). Run 17 sized the host, ADC and aon leaves and the core tree's early second-level branches from their budgets, but gating the FIFO storage by entry (64 gates, an estimated 3 to 5 mW) needs an RTL change and a tree trial and was not made, and the registers (18.77 mW) are what limits the aim of 10% less.
-- CI takes over 20 minutes: 1,198, 1,235 and 1,313 s in the three timed runs of its present form, with nothing else running. Placement is 16.5 to 18.5 minutes of it and took as long on 11 threads as on 8; the rest already runs side by side. About two-thirds of global placement is its first timing-driven pass (`repair_design` and the resizer's buffer step, runs/18_clock_layers.rst, section 6), and any setting that shortens it changes the placement that every later stage reads, so none was taken.
+- CI takes over 20 minutes: 1,198, 1,235, 1,313 and 1,353 s in the four timed runs of its present form, with nothing else running. Placement is 16.5 to 19.5 minutes of it and took as long on 11 threads as on 8; the rest already runs side by side. About two-thirds of global placement is its first timing-driven pass (`repair_design` and the resizer's buffer step, runs/18_clock_layers.rst, section 6), and any setting that shortens it changes the placement that every later stage reads, so none was taken.
 - `make power-breakdown` reads the activity file that `signoff run` writes, so it runs after `make signoff` and is not one of its steps.
 - The ECO's routes of runs 12 and 13 stopped on DRT-1231 at reset pins of cells that it did not touch. Each such pin crosses the edge of a detailed-route window by 0.055 um while its own net's met1 ends on that edge, and the ECO now releases every net that matches before it routes (runs/14_one_chain.rst, section 3). The route of run 14 ran once without the error. That the window edges lie every seven gcells, at offsets 0, -2 and -5, is inferred from the passes in which the pins failed, not read from the router, whose source is not installed. The Makefile's retry on DRT-1231 stays.
 - Shift-mode hold at the host stream outputs is met only by the ECO stage. The repair at global route runs both modes in one session, where the port budgets take their reference register before any wire is estimated, and the SDC cannot be read again there (OpenSTA cannot replace an input delay with a reference pin). The detailed route of run 09 left those outputs 0.185 ns short at ss.
@@ -114,7 +114,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail. The command's RTL checks run beside synthesis and placement, and the early sign-off beside the checks of the placed database. `.ci/run`, from a clean clone with an empty HOME and nothing else running, took 1,264 s at commit 1c79858 with the early sign-off after the checks, and 1,198 s at 9899a93 with it beside them, of which placement took 988 s (on 11 threads there; on 8 it had taken 987 s, so CI places on the pinned 8 again). At 6c5a293, the form that CI now runs, it took 1,235 s, with placement at 1,043 s, and at 25ef93c (the same form) 1,313 s, with placement at 1,112 s: placement is 82 to 85% of the run, varies by about 150 s from run to run and does not gain from more threads, so CI is not under 20 minutes (section Known weaknesses).
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its failing variant, the SRAM gate check and its failing variant, the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl`, `flow/place.tcl` with scan), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, the scan shift simulation on the placed netlist, the failing variants of the project's report scripts and of the views check, and the keep-out check on the placed database with a wire added in the square, which must fail. The command's RTL checks run beside synthesis and placement, and the early sign-off beside the checks of the placed database. `.ci/run`, from a clean clone with an empty HOME and nothing else running, took 1,264 s at commit 1c79858 with the early sign-off after the checks, and 1,198 s at 9899a93 with it beside them, of which placement took 988 s (on 11 threads there; on 8 it had taken 987 s, so CI places on the pinned 8 again). At 6c5a293, the form that CI now runs, it took 1,235 s, with placement at 1,043 s, at 25ef93c (the same form) 1,313 s, with placement at 1,112 s, and at 75ed0d4 1,353 s, with placement at 1,161 s: placement is 82 to 86% of the run, varies by about 200 s from run to run and does not gain from more threads, so CI is not under 20 minutes (section Known weaknesses).
 
 `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, runs the project's scripts and then the whole `signoff run`. The project's checks run beside the command. The layout stages (placement, the trees and their repair, global and detailed route, the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` in the Makefile and held in every stage signature, so a database built on another count is rebuilt, not kept. Eight threads leave room for a second run beside the chain on a 15-core machine, and placement repeated byte for byte on that count. `THREADS` sets the parallelism of the reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. In run 16_clock_trunks (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` from an empty build folder) synthesis took 1 minute, placement 18, the clock-tree stages 6.5, global route 5, detailed route with its antenna rounds 33, and the ECO 23, about 1 hour 38 minutes to the signed database with the stage reports. The command and the checks then took 28 minutes, 2 hours 6 minutes in all. Each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. A failure to build the signed database stops it; a failing view or check is recorded and the rest still run. Other targets:
 
