@@ -16,6 +16,12 @@ proc micron {value} {
   return [expr {$value / double($dbu)}]
 }
 
+proc centre_of_bterm {port} {
+  global block
+  set box [[$block findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc find_inst {pattern} {
   global block
   foreach inst [$block getInsts] {
@@ -31,8 +37,9 @@ proc find_inst {pattern} {
 # ------------------------------------------------------------------------------
 
 # The root muxes take the mux2_8, 0.05 ns faster than the mux2_4 at the
-# slow corner. The root mux and gate must stand at the die centre, within
-# one row.
+# slow corner. The core root gate stands at the die centre, where the
+# floorplan put it beside the core mux, and the mux then moves down to its
+# clock ports (below).
 foreach unit {u_core_mux u_adc_mux u_host_mux u_aon_mux} {
   replace_cell [get_cells [[find_inst "^${unit}\[./\]"] getName]] sky130_fd_sc_hd__mux2_8
 }
@@ -73,7 +80,28 @@ foreach unit {u_core_mux u_host_mux} {
     puts "cts: [$inst getName] moved beside $unit"
   }
 }
+
+# The core mux then moves to the first row above clk_core and clk_test,
+# which enter within 40 um of the south edge's centre, and one buf_16
+# beside it drives the 1 mm trunk to the root gate and its copies. With
+# the mux at the die centre each port had a buf_16 trunk of its own, and
+# the mux2_8 drove the root gate copies from the trunk's slow end: in run
+# 18_clock_layers its test input arrived with 0.41 ns of slew and it took
+# 0.58 ns at ss in shift mode. At the ports it sees the port driver's
+# edge and one buffer's input, and only the root gate copies see the
+# trunk's slew, which costs an sdlclkp_4 less than it costs the mux.
+set core_ports_x [expr {([lindex [centre_of_bterm clk_core] 0] + [lindex [centre_of_bterm clk_test] 0]) / 2}]
+$core_mux setPlacementStatus PLACED
+place_on_row $core_mux [expr {$core_ports_x - [[$core_mux getMaster] getWidth]}] [[$block getCoreArea] yMin]
+set box [$core_mux getBBox]
+insert_buffer -net [[[$core_mux findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_16 \
+  -location [list [micron [expr {[$box xMax] + round(1.38 * $dbu)}]] [micron [$box yMin]]] \
+  -buffer_name clk_core_trunk -net_name clk_core_trunk_net
 detailed_placement
+$core_mux setPlacementStatus FIRM
+set box [$core_mux getBBox]
+puts [format "cts: u_core_mux moved to (%.2f, %.2f) beside its ports, clk_core_trunk after it" \
+  [micron [$box xMin]] [micron [$box yMin]]]
 
 # ------------------------------------------------------------------------------
 # Buffer trees
@@ -375,15 +403,18 @@ proc buffer_trunk {port} {
     -buffer_name ${port}_trunk -net_name ${port}_trunk_net
 }
 
-foreach port {clk_core clk_adc clk_host clk_aon} {
+# The core mux stands at its ports and clk_core_trunk after it, so
+# clk_core drives the mux directly.
+foreach port {clk_adc clk_host clk_aon} {
   buffer_trunk $port
 }
 
 # clk_test feeds the test input of all four root muxes, from the west edge
 # to the east. As one net, with the repeater that placement gave it, it
-# added about 0.5 ns to every shift-mode tree. Each mux gets its own
-# trunk buffer at the port instead, so that the core tree's shift path
-# matches its functional one.
+# added about 0.5 ns to every shift-mode tree. Each of the ADC, host and
+# aon muxes gets its own trunk buffer at the port instead; the core mux,
+# which stands at the port, takes clk_test directly, as it takes clk_core,
+# so that the core tree's shift path matches its functional one.
 set test_net [[$block findBTerm clk_test] getNet]
 set test_buffers {}
 set test_loads [collect_loads $test_net test_buffers]
@@ -399,7 +430,7 @@ foreach inst $test_buffers {
 # aon trunks, which have time to spare in shift mode, take clkbuf_16 and
 # clkbuf_8 (7 and 4 fF against 13 fF). That saves about 0.1 ns ahead of
 # the core mux.
-set test_trunk_cells [dict create u_core_mux $trunk_cell u_host_mux sky130_fd_sc_hd__clkbuf_16 \
+set test_trunk_cells [dict create u_host_mux sky130_fd_sc_hd__clkbuf_16 \
   u_adc_mux sky130_fd_sc_hd__clkbuf_8 u_aon_mux sky130_fd_sc_hd__clkbuf_8]
 set source [[$block findBTerm clk_test] getBBox]
 set test_x [micron [expr {([$source xMin] + [$source xMax]) / 2}]]
@@ -407,6 +438,7 @@ set test_y [micron [expr {([$source yMin] + [$source yMax]) / 2}]]
 foreach iterm $test_loads {
   $iterm connect $test_net
   set unit [regsub {[./]u_cell$} [[$iterm getInst] getName] {}]
+  if {$unit eq "u_core_mux"} continue
   insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
     -buffer_cell [dict get $test_trunk_cells $unit] -location [list $test_x $test_y] \
     -buffer_name clk_test_trunk_$unit -net_name clk_test_trunk_${unit}_net
@@ -944,7 +976,7 @@ proc balance_domain {name groups} {
 
 set core_mux [find_inst {^u_core_mux[./]}]
 set host_mux [find_inst {^u_host_mux[./]}]
-balance_domain core [core_leaf_groups [[$core_mux findITerm X] getNet]]
+balance_domain core [core_leaf_groups [[$root_gate findITerm CLK] getNet]]
 balance_domain host [domain_groups [[$host_mux findITerm X] getNet] [[$host_gate findITerm GCLK] getNet]]
 
 
@@ -1083,7 +1115,7 @@ proc worst_from {pins} {
   return [expr {[llength $paths] == 0 ? 1e9 : [get_property [lindex $paths 0] slack]}]
 }
 
-set core_target [tcl::mathfunc::max {*}[lmap group [core_leaf_groups [[$core_mux findITerm X] getNet]] {group_latency $group}]]
+set core_target [tcl::mathfunc::max {*}[lmap group [core_leaf_groups [[$root_gate findITerm CLK] getNet]] {group_latency $group}]]
 set skewed {}
 for {set round 0} {$round < 3} {incr round} {
   # The paths are read out before any edit, which leaves them stale. Only

@@ -152,7 +152,12 @@ if {$::env(FLOW_STEP) eq "repair"} {
     }
     puts "eco: $index nets over [format %.3f $slew_limit] ns of slew buffered"
 
-    repair_timing -setup -setup_margin 0.02
+    # Setup is repaired to 0.4 ns on the extraction. The floor of func setup
+    # at ss is 0.2 ns, and from global route to the detailed route's
+    # extraction run 18_clock_layers lost 0.44 ns on its worst path, so the
+    # detailed route alone does not hold it. Run 18's detailed route left 14
+    # endpoints under 0.5 ns, all from one register.
+    repair_timing -setup -setup_margin 0.4
   }
   repair_timing -hold -hold_margin 0.05
   report_worst_slack -max

@@ -220,8 +220,10 @@ foreach {first second} {u_bank_etalon_0 u_bank_etalon_1 u_bank_etalon_1 u_axis_m
 # Clock roots
 # ------------------------------------------------------------------------------
 
-# The core root mux and gate sit at the die centre, so that clk_test's
-# insertion in shift mode stays within its limit through the core tree.
+# The core root mux and gate sit at the die centre, so that the core tree
+# is as short in every direction as the die allows. The clock-tree stage
+# keeps the gate there and moves the mux down to its clock ports, with one
+# trunk buffer after it (flow/cts.tcl).
 set centre_x [on_sites [expr {$die_width / 2.0}]]
 set centre_y [expr {round($die_height / 2.0 / 2.72) * 2.72}]
 foreach unit {u_core_mux u_core_root_gate} {
