@@ -248,28 +248,37 @@ these trees, 48 scan-enable pins failed the electrical check (run 09_closure_reb
 5.1 Clock structure
 -------------------
 
-Each clock port drives a trunk from one ``sky130_fd_sc_hd__buf_16`` at its pin to its root mux.
-``clk_test`` has one such buffer at its port for each of the four root muxes, so that the core
-tree's shift path matches its functional one. Every trunk net is typed as a clock net. A test
-trunk is a clock in shift mode only, and as a signal net run 15_sram_clock_gates routed 480 um of
-the core mux's test trunk on met2, which doubled its wire delay to 0.14 ns. Typed as a clock, it
-still ran 197 um on met2 in run 17_clock_stage and 67 um in run 18_clock_layers: the global router
-does not hold clock nets to met3 and met4. The distribution nets of the trees (every clock net that
-drives no flip-flop, latch or macro clock pin, trunks apart) have their met1 and met2 runs of 20 um
-or more lifted to met3 and met4 at global route and after the ECO's incremental routes
-(``flow/clock_layers.tcl``). The trunks are left as the router laid them. The core test trunk ran
-1 mm on met4 in both trial L, which lifted it, and run 18, which did not, and took 0.05 pF more
-load than in run 17 either way, so its delay rests on the router (runs/18_clock_layers.rst,
-sections 2.1 and 3). The root muxes are ``sky130_fd_sc_hd__mux2_8`` cells. The core mux is placed
-at the die centre, 1.0 mm above the south-edge clock ports, and the root gate beside it in the same
-row, so that the core tree is as short in every direction as the die allows. The ADC mux stands at
-the west edge beside its port, and the host mux and root gate at the east edge beside theirs. The
-aon mux is left to the placer, which put it 0.85 mm above its port in run 08_release_rebuild. The
-registers clocked straight from the core or host mux, which are the root gates' enable
-synchronizers, are moved beside that mux.
+The root muxes are ``sky130_fd_sc_hd__mux2_8`` cells. The core mux stands in the first row above
+``clk_core`` and ``clk_test``, which enter within 40 um of the south edge's centre, and takes both
+ports directly. One ``sky130_fd_sc_hd__buf_16`` beside it, ``clk_core_trunk``, drives the core
+trunk, 1.0 mm up to the root gate at the die centre, so that the core tree is as short in every
+direction as the die allows. Every other clock port drives a trunk from one ``buf_16`` at its pin
+to its root mux, and ``clk_test`` has one trunk buffer at its port for each of the ADC, host and
+aon muxes. Until run 18_clock_layers the core mux stood at the die centre beside the root gate,
+with a ``buf_16`` trunk from each of its two ports; it then took the test trunk's slow edge (0.41
+ns of slew after the detailed route of run 18) into its twelve loads, which took it 0.58 ns at ss.
+At the ports it sees the port driver's edge and one buffer's input, and only the root gate copies
+see the trunk's slew; on run 18's placement that took the latest shift-mode core sink from 3.356 to
+3.139 ns at global route (runs/19_core_mux.rst, section 2). The floorplan still places the mux at
+the die centre, and the clock-tree stage moves it.
+
+Every trunk net is typed as a clock net. A test trunk is a clock in shift mode only, and as a
+signal net run 15_sram_clock_gates routed 480 um of the core mux's test trunk on met2, which
+doubled its wire delay to 0.14 ns. Typed as a clock, it still ran 197 um on met2 in run
+17_clock_stage and 67 um in run 18_clock_layers: the global router does not hold clock nets to met3
+and met4. The distribution nets of the trees (every clock net that drives no flip-flop, latch or
+macro clock pin, the port trunks apart) have their met1 and met2 runs of 20 um or more lifted to
+met3 and met4 at global route and after the ECO's incremental routes (``flow/clock_layers.tcl``).
+The core trunk after the mux is such a net, since no port drives its buffer; the port trunks are
+left as the router laid them. In run 18 the core test trunk ran 1 mm on met4 and took 0.05 pF more
+load than in run 17, so its delay rested on the router (runs/18_clock_layers.rst, sections 2.1 and
+3). The ADC mux stands at the west edge beside its port, and the host mux and root gate at the east
+edge beside theirs. The aon mux is left to the placer, which put it 0.85 mm above its port in run
+08_release_rebuild. The registers clocked straight from the core or host mux, which are the root
+gates' enable synchronizers, are moved beside the core root gate or the host mux.
 
 The core root gate and its copies stand in the rows above and below ``u_core_root_gate`` at the die
-centre, all on the core mux output and all sharing the root gate's enable and test enable. Each
+centre, all on the core trunk and all sharing the root gate's enable and test enable. Each
 drives up to four first-level buffers (``clkbuf_16``) placed beside it. The core sinks are first
 split into 32 groups, and a group whose second-level buffers number more than four gets one
 first-level buffer for every four of them. A first-level buffer drives one branch to its
@@ -480,6 +489,13 @@ four-load buffers had spanned at most 830 um, and left with 0.495 ns (section 5.
 below these limits, and splits or resizes what is over before the balance (section 5.1); global
 route and the ECO check again.
 
+Since run 19_core_mux the mux comes before the trunk: the port driver drives the mux directly, the
+mux drives one ``buf_16``, and the ``buf_16`` drives the 1 mm trunk and the root gate copies. On
+run 19's signed database in shift mode at ss these stages took 0.105 ns (port driver), 0.338 ns
+(mux, 18 fF of load), 0.441 ns (trunk buffer, 0.276 pF) and 0.065 ns of wire, and the root gate
+copy 0.633 ns at 0.44 ns of input slew: 1.581 ns to the root gate copy's output against 1.65 ns in
+the table above and 1.780 ns in run 18_clock_layers (runs/19_core_mux.rst, section 5).
+
 The structure was chosen by trials of the clock-tree stage on the placed database of release 1.1,
 each from the same placement and judged on placement estimates at ss with late derate (run
 12_core_tree). The latest core arrival in both modes, the delay from the core mux's output and the
@@ -520,6 +536,16 @@ the structure of section 5.1.
 
 5.3 Measured tree
 -----------------
+
+In run 19_core_mux the latest core sink in shift mode is the port-0 clock pin of ``u_bank_etalon_0``,
+behind its port gate, at 3.296 ns on the kit's max rules at ss, 0.204 ns under the limit. Its path,
+at each cell's output, is the ``clk_test`` port driver (0.105 ns), the core mux at the ports
+(0.443 ns, 0.106 ns of slew), the core trunk buffer ``clk_core_trunk`` (0.884 ns; 0.276 pF of
+load, 0.43 ns of slew at the root gate copies), root gate copy 4 (1.581 ns), the first level
+``core_tree_1_46`` (2.148 ns), the second level ``core_tree_2_56`` (2.768 ns, 0.449 ns of slew),
+which the ECO split, and the port gate (3.296 ns). Against run 18_clock_layers after its detailed
+route the root gate copy's output came 0.199 ns sooner. The core tree reads 3.194 ns in func mode,
+2.854 ns from the mux (the trunk now included) and 0.482 ns of skew (runs/19_core_mux.rst).
 
 In run 16_clock_trunks, which is release 1.4, the latest core sink in shift mode is the port-0
 clock pin of ``u_bank_etalon_0``, behind its port gate, at 3.366 ns on the kit's max rules at ss,
