@@ -157,3 +157,197 @@ The ADC, host and aon trees read 2.999, 2.954 and 2.008 ns in shift mode
 after the detailed route. Func setup fell from 0.604 ns at global route
 to 0.163 ns after the detailed route, under the floor of 0.2 ns, and the
 ECO's repair to 0.4 ns brought it above the aim.
+
+5. Run 19: the chain at 83f5ab4
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7`` ran
+at 83f5ab4 in a fresh clone with an empty build folder, every layout stage
+on 8 threads, from 16:38 to 18:49 (2 h 11 min), beside trial A's detailed
+route and ECO for its first 75 minutes. Its placement differs from run
+18's in one cell's orientation (``u_resampler/u_divider/_09947_``), as
+run 17's did from run 16's. The stage times are given in the following
+table.
+
+==================  ========  ========  ===============================================
+Stage               Threads   Time (s)  Result
+==================  ========  ========  ===============================================
+synth               8         95        the same netlist as run 18's
+floorplan, pdn      8         15
+place               8         1,077
+cts_tree            8         289       core mux moved to (1532.26, 10.88) um;
+                                        146 second-level ``clkbuf_16``; 4 first-level
+                                        buffers split; 61 leaves resized, 108 split;
+                                        12 capture leaves delayed
+cts_repair          8         105       179 hold buffers
+cts                 8         37        no shift-mode hold miss
+global_route        8         337       13, 14 and 0 distribution nets lifted; 4
+                                        second-level buffers split (``core_tree_2_1``,
+                                        ``_2``, ``_56``, ``_78``); no overflow; 44 hold
+                                        buffers
+final               8         2,662     two antenna rounds (72 and 2 nets), none left;
+                                        no route violation
+eco_names           8         71
+eco_placed_func     8         390       clock steps below; one cell resized for setup;
+                                        11 hold buffers
+eco_placed          8         56        3 hold buffers (shift)
+eco                 8         399       one route session; no antenna diode added
+==================  ========  ========  ===============================================
+
+The core trunk, ``core_root_clk`` after ``clk_core_trunk``, was among the
+nets that global route lifted after its second full route. The ECO's log
+gave the following lines::
+
+    eco: 1 tree buffers split: {core_tree_2_56 (0.460 ns)}
+    eco: 3 clock leaves take clkbuf_16, 2 leaves split
+    eco: leaves resized: {core_leaf_159 (0.203 ns)} {core_leaf_161 (0.202 ns)} {core_leaf_178 (0.200 ns)}
+    eco: leaves split: {u_resampler/u_clock_gate.u_cell_copy213 (0.204 ns)} {u_phase_chain/u_clock_gate.u_cell_copy25 (0.200 ns)}
+    eco: 0 nets over 1.425 ns of slew buffered
+
+``repair_timing`` resized ``u_resampler/_12898_`` from ``nor2_4`` to
+``nor2_8``, as in the test of section 3, and func setup at ss went from
+0.163 ns after the detailed route to 0.413 ns on the ECO's extraction.
+
+It gave ``SIGNOFF PASS cpa: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``, and every project check passed with every
+``-bad`` target failing as it must (19 steps of ``make signoff``).
+
+6. The ECO's clock steps
+------------------------
+
+``make clock-nets`` on run 19's build folder reads the nets that the
+ECO's clock rules changed at three stages (``runs/19_after_clock_nets.rst``;
+slew at ss in ns).
+
+=============  ======  ======  ======  ======================================
+ECO step       Run 16  Run 17  Run 19  Run 19's nets
+=============  ======  ======  ======  ======================================
+tree split     2       1       1       ``core_tree_2_56``: 0.336 (estimate),
+                                       0.429 (global route), 0.460
+                                       (extraction); 1,317 um routed for
+                                       1,082 um of span, round the etalon
+                                       SRAMs
+leaf resized   55      5       3       0.200 to 0.203 on the extraction,
+                                       0.187 to 0.188 on the estimate
+leaf split     77      1       2       0.200 and 0.204
+=============  ======  ======  ======  ======================================
+
+The aim of no clock step is missed by 6 nets. The five leaves lie within
+0.004 ns of their 0.20 ns limit, inside the estimate's scatter (the
+clock-tree stage holds them to 0.19 ns); ``core_tree_2_56`` is held by
+its wire round the SRAMs, which global route's split does not shorten.
+
+7. Clock trees
+--------------
+
+``make clock-report`` read every tree on the kit's extraction (max rules at
+ss, min at ff) with the late derate. The figures at ss are given in the
+following table, in ns, against run 16's (release 1.4). "From mux" now
+includes the core trunk, which comes after the mux.
+
+=====  ========  =========  ========  =====  ==========================
+Mode   Tree      Insertion  From mux  Skew   Run 16
+=====  ========  =========  ========  =====  ==========================
+func   clk_core  3.194      2.854     0.482  3.230, 2.191, 0.478
+shift  clk_core  3.296      2.854     0.482  3.366
+func   clk_host  2.238      1.712     0.376  2.303, 1.777, 0.435
+shift  clk_host  2.954      1.712     0.376  3.112
+func   clk_adc   1.744      1.212     0.117  1.753, 1.222, 0.131
+shift  clk_adc   2.999      1.212     0.117  3.132
+func   clk_aon   1.413      0.558     0.063  1.375, 0.517, 0.036
+shift  clk_aon   2.008      0.558     0.063  2.071
+=====  ========  =========  ========  =====  ==========================
+
+At ff the core tree reads 1.150 ns in func and 1.189 ns in shift, with
+0.175 ns of skew. The latest shift-mode core sink is the port-0 clock pin
+of ``u_bank_etalon_0`` behind its gate (3.296 ns); its path is given in
+specification section 5.3. The mux's output comes at 0.443 ns and the
+root gate copy's at 1.581 ns in shift mode, against 1.226 and 1.780 ns
+after run 18's detailed route.
+
+8. Worst func paths
+-------------------
+
+``make worst-endpoints`` (``runs/19_after_worst_endpoints.rst``) gives the
+20 worst func setup endpoints at ss. All start at
+``u_resampler/grid_point[15]`` behind resampler gate copy 232 on
+``core_tree_2_109``, whose clock arrives at 2.940 ns, and end in
+``u_resampler/queue``. The worst, ``queue[67]`` at 0.413 ns, captures at
+copy 194 on ``core_tree_2_123`` at 2.634 ns, 0.306 ns early; the capture
+clocks of the 20 lie 0.19 to 0.34 ns before the launch clock. In run 16
+the same path had 0.203 ns with the capture clock 0.37 ns early.
+
+9. Power
+--------
+
+``make power-breakdown`` on run 19's signed database, at tt on the kit's
+nominal extraction and the workload's activity, gives the following, in
+mW, against run 16's (release 1.4; runs/17_clock_stage.rst, section 1.3).
+
+====  =====================  =====  ======  ======
+Tree  Part                   Cells  Run 19  Run 16
+====  =====================  =====  ======  ======
+core  trunks                 1      0.086   0.090
+core  root mux, root gates   12     0.223   0.227
+core  level 1                48     2.768   2.756
+core  level 2                160    6.729   6.919
+core  leaf buffers           209    4.570   4.514
+core  unit gates and copies  796    3.964   3.866
+core  SRAM port gates        14     0.052   0.052
+core  balance cells          352    1.244   0.968
+core  total                  1,592  19.637  19.393
+host  total                  83     1.039   1.553
+adc   total                  51     0.912   1.288
+aon   total                  8      0.041   0.049
+====  =====================  =====  ======  ======
+
+The clock network is 21.629 mW and the flip-flops and latches 18.773 mW,
+together 40.402 mW of the block's own 59.589 mW (run 16: 22.283, 18.775,
+41.058 and 60.251 mW). The core tree lost its test trunk (the core trunk
+and the two port trunks of run 16 cost 0.090 mW together, the one trunk
+0.086 mW) and took 0.28 mW more in balance cells, 352 against 269,
+since its tree is earlier and its skew lower from the mux; the host and
+ADC trees' leaves on ``clkbuf_8`` (run 17) took 0.89 mW off. The aim of
+37.0 mW is missed by 3.4 mW: the registers (18.77 mW) did not move, and
+the core tree's second level (6.73 mW) and leaves (4.57 mW) are the
+largest clock groups. Smaller core tree cells were not tried beyond run
+17's second level, and FIFO storage gating was not built.
+
+10. Floors and hold cells
+-------------------------
+
+==========================================  =====================  =====================
+Floor                                       Run 16 (release 1.4)   Run 19
+==========================================  =====================  =====================
+Every target of the requirements            met                    met (SIGNOFF PASS)
+Func setup at ss, 0.2 ns or more            0.203                  0.413
+Latest shift-mode core sink, 3.40 ns or     3.366                  3.296
+less
+Hold at or above 0, both modes, ss, tt and  0.043 (shift, ff)      0.058 (shift, ff)
+ff
+Block's own power, 60.25 mW or less         60.25                  59.59
+IR drop per rail                            0.34% VDD, 0.35% VSS   0.34% VDD (6.16 mV),
+                                                                   0.35% VSS (6.30 mV)
+Clock slew at tt, 150 ps                    124.9 ps               124.2 ps
+==========================================  =====================  =====================
+
+Worst slack by mode and corner (``signoff run``, ns):
+
+=====  ======  ======  ======
+Mode   Corner  Setup   Hold
+=====  ======  ======  ======
+func   ss      0.412   0.488
+func   tt      3.211   0.204
+func   ff      4.027   0.104
+shift  ss      14.144  0.396
+shift  tt      16.165  0.153
+shift  ff      16.969  0.058
+=====  ======  ======  ======
+
+Hold cells: 179 at the clock-tree stage's repair, 44 at global route, 11
+in the ECO's func session and 3 in its shift session, 237 in all
+(``make power-breakdown`` counts 237 hold buffers). DRC: 0 markers (236
+KLayout rules). LVS: matched, 570,779 instances, 100,327 nets and 135
+ports. Antenna: 0 nets. Reset recovery and removal: every one of the
+5,477 pins met, worst removal 0.154 ns (func, ff;
+``runs/19_recovery_removal.txt``).

@@ -90,3 +90,10 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 18_clock_layers,global_route,trial N from run 18's clock-tree database: trunks at double width and spacing (8 threads),func,0.178,,0,0.114,170,,,,170 overflows; core tree 2.358 ns from the mux; latest shift core sink 3.431 ns at global route; stopped before the detailed route
 18_clock_layers,global_route,trial S from run 18's clock-tree database: trunks at double spacing (8 threads),func,0.175,,0,0.114,167,,,,no overflow on the first full route; 167 (162 on met4) on the second; stopped before the detailed route
 18_clock_layers,global_route,trial S0: trial S without the clock-route lift (8 threads),func,,,,,167,,,,the same overflows as trial S; stopped during the global-route repairs
+19_core_mux,global_route,trial A from run 18's placed database with the flow of 83f5ab4 (8 threads),func,0.604,,0,0.116,0,,,,core mux at its ports; clk_core 3.027/3.139 ns and 0.420 ns skew at global route (run 18: 3.242/3.356 and 0.514)
+19_core_mux,final,trial A from run 18's placed database with the flow of 83f5ab4 (8 threads),func,0.163,,0,0.105,,0,,,two antenna rounds (72/2 nets) left none; latest shift core sink 3.290 ns
+19_core_mux,eco,trial A from run 18's placed database with the flow of 83f5ab4 (6 threads),func,,,,,,,,,no func endpoint under 0.4 ns at ss; latest shift core sink 3.296 ns; antenna check passed
+19_core_mux,global_route,make signoff at 83f5ab4 from an empty build folder (8 threads),func,0.604,,0,0.116,0,,,,4 second-level buffers split; 44 hold buffers
+19_core_mux,final,make signoff at 83f5ab4 from an empty build folder (8 threads),func,0.163,,0,0.105,,0,,,two antenna rounds (72/2 nets) left none
+19_core_mux,signoff,make signoff at 83f5ab4 from an empty build folder (8 threads),func,0.413,,0,0.104,0,0,737227,104326,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.194/3.296 ns; skew 0.482 ns; block power 59.59 mW; ECO clock steps 1/3/2
+19_core_mux,signoff,make signoff at 83f5ab4 from an empty build folder (8 threads),shift,14.144,,0,0.058,0,0,737227,104326,
