@@ -537,8 +537,9 @@ the structure of section 5.1.
 5.3 Measured tree
 -----------------
 
-In run 19_core_mux the latest core sink in shift mode is the port-0 clock pin of ``u_bank_etalon_0``,
-behind its port gate, at 3.296 ns on the kit's max rules at ss, 0.204 ns under the limit. Its path,
+In run 19_core_mux, which is release 1.5, the latest core sink in shift mode is the port-0 clock
+pin of ``u_bank_etalon_0``, behind its port gate, at 3.296 ns on the kit's max rules at ss, 0.204 ns
+under the limit. Its path,
 at each cell's output, is the ``clk_test`` port driver (0.105 ns), the core mux at the ports
 (0.443 ns, 0.106 ns of slew), the core trunk buffer ``clk_core_trunk`` (0.884 ns; 0.276 pF of
 load, 0.43 ns of slew at the root gate copies), root gate copy 4 (1.581 ns), the first level

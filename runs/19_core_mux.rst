@@ -351,3 +351,52 @@ KLayout rules). LVS: matched, 570,779 instances, 100,327 nets and 135
 ports. Antenna: 0 nets. Reset recovery and removal: every one of the
 5,477 pins met, worst removal 0.154 ns (func, ff;
 ``runs/19_recovery_removal.txt``).
+
+11. Release
+-----------
+
+The run's records went in at 073be0e (``runs/signoff.csv``, the layout
+picture, the stop report and the recovery and removal table), which
+changes no flow file. ``signoff run signoff/cpa.toml -j 14 --release --out
+build/flow/signoff-release`` at 073be0e in the chain's clone, on the
+chain's build folder, ran from 18:50 to 19:15 and gave ``SIGNOFF PASS cpa:
+30 passed; not applicable: frozen, rebuilt, levels, faults`` (record check
+19 of 19 items; mutant bars 27 of 30 and 18 of 20, without the extra bench
+that the release does not count). Release 1.5 is tagged ``v1.5`` at the
+README commit that declares it; the commits after 83f5ab4 change records
+and documents only.
+
+``.ci/run`` at acf601c (records only after 83f5ab4), from a clean clone
+with an empty HOME and nothing else running, took 1,205 s and passed;
+placement took 1,020 s of it, synthesis 66 s. That is 5 s over 20
+minutes, within the spread of the earlier timings of the same form (1,198
+to 1,353 s), and CI was not brought under: its placement is the flow's,
+and no setting that shortens it keeps the placement that every later
+stage and CI's early sign-off read (runs/18_clock_layers.rst, section 6).
+
+12. Left open
+-------------
+
+- **The ECO's clock steps.** Six nets (section 6); the aim of none is
+  missed. Five leaves lie within 0.004 ns of their limit, inside the
+  estimate's scatter, and ``core_tree_2_56`` is held by its wire round the
+  etalon SRAMs. A repeater along that branch was not tried.
+- **Clock and register power.** 40.40 mW against the aim of 37.0 mW
+  (section 9). Smaller core tree cells beyond run 17's and FIFO storage
+  gating by entry were not tried in this run.
+- **Setup rests on the ECO.** The detailed route alone left 0.163 ns,
+  under the floor; the ECO's ``repair_timing`` reads the nets that it
+  changes without their extracted parasitics (EST-0027), so its own figure
+  (0.67 ns in its log) is optimistic, and it stops once it believes its
+  target met. The figure of 0.413 ns is the extraction after the ECO's
+  route.
+- **The core trunk's route.** The trunk after the mux is laid by the
+  router and lifted like a distribution net; nothing holds its layer,
+  track or antenna diodes. It took 0.276 pF in run 19.
+- **Placement sees the mux at the die centre.** The floorplan still
+  places it there, and the clock-tree stage moves it to its ports; the
+  placer therefore optimizes the two enable synchronizers and the root
+  gate's neighbourhood for a mux that then moves. Its effect was not read.
+- **Antenna closure of an SRAM pin.** Run 19's detailed stage settled in
+  two rounds, so the case of trial L (run 18's record, section 4) did not
+  arise; the ECO's handling of it is as open as before.
