@@ -68,7 +68,7 @@ $(LAYOUT_DIR)/cts_tree.sig: $(PLACED_DIR)/place.sig flow/cts.tcl flow/clock_slew
 	$(call signature)
 $(LAYOUT_DIR)/cts.sig: $(LAYOUT_DIR)/cts_tree.sig flow/repair.tcl flow/repair_shift.tcl flow/report_timing.tcl FORCE
 	$(call signature)
-$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl flow/clock_slew.tcl flow/clock_layers.tcl FORCE
+$(LAYOUT_DIR)/global_route.sig: $(LAYOUT_DIR)/cts.sig flow/route.tcl flow/clock_slew.tcl flow/clock_layers.tcl flow/layer_rc.tcl FORCE
 	$(call signature)
 $(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/global_route.sig flow/parasitics.tcl FORCE
 	$(call signature)

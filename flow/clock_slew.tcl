@@ -23,11 +23,14 @@ proc clock_net_loads {net} {
   return [list $worst $entries]
 }
 
-# The input loads of a net as {x y iterm}, without timing
+# The input loads of a net as {x y iterm}, without timing. Antenna diodes
+# are no loads: counted as inputs, they took the half of core_tree_2_56's
+# pins that the ECO of run 19_core_mux split off, and both leaves stayed.
 proc clock_net_entries {net} {
   set entries {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal]
+        || [string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} continue
     set box [$iterm getBBox]
     lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }

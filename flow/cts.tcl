@@ -37,53 +37,43 @@ proc find_inst {pattern} {
 # ------------------------------------------------------------------------------
 
 # The root muxes take the mux2_8, 0.05 ns faster than the mux2_4 at the
-# slow corner. The core root gate stands at the die centre, where the
-# floorplan put it beside the core mux, and the mux then moves down to its
-# clock ports (below).
+# slow corner. The floorplan holds the core root gate at the die centre and
+# the core mux at its clock ports.
 foreach unit {u_core_mux u_adc_mux u_host_mux u_aon_mux} {
   replace_cell [get_cells [[find_inst "^${unit}\[./\]"] getName]] sky130_fd_sc_hd__mux2_8
 }
-set die      [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set core_mux [find_inst {^u_core_mux[./]}]
 set root_gate [find_inst {^u_core_root_gate[./]}]
-$core_mux setPlacementStatus PLACED
-$root_gate setPlacementStatus PLACED
-set box      [$core_mux getBBox]
-if {max(abs([$box xMin] - $centre_x), abs([$box yMin] - $centre_y)) > 10 * $dbu} {
-  set y [expr {round(double($centre_y) / (2.72 * $dbu)) * round(2.72 * $dbu)}]
-  place_on_row $core_mux $centre_x $y
-  puts "cts: u_core_mux moved to the die centre"
-}
-set box [$core_mux getBBox]
-place_on_row $root_gate [expr {[$box xMax] + round(0.92 * $dbu)}] [$box yMin]
-foreach inst [list $core_mux $root_gate] {
-  $inst setPlacementStatus FIRM
-  puts [format "cts: %s at (%.2f, %.2f)" [$inst getName] [micron [[$inst getBBox] xMin]] [micron [[$inst getBBox] yMin]]]
-}
+puts [format "cts: %s at (%.2f, %.2f)" [$root_gate getName] [micron [[$root_gate getBBox] xMin]] \
+  [micron [[$root_gate getBBox] yMin]]]
 
 # The registers clocked straight from a root mux (the root gates' enable
 # synchronizers) are moved beside their mux. The placer follows their data
 # from the always-on logic and put the host pair 1.4 mm from the host mux,
 # whose output then missed the slew limit and took 44 antenna diodes.
+# The core's pair stands west of the root gate, whose enable it drives.
+set anchors [dict create u_core_mux [list [expr {[[$root_gate getBBox] xMin] - round(10.58 * $dbu)}] \
+  [[$root_gate getBBox] yMin]]]
+set host_box [[find_inst {^u_host_mux[./]}] getBBox]
+dict set anchors u_host_mux [list [$host_box xMin] [$host_box yMin]]
 foreach unit {u_core_mux u_host_mux} {
   set mux [find_inst "^${unit}\[./\]"]
-  set mux_box [$mux getBBox]
-  set y [expr {[$mux_box yMin] + round(3 * 2.72 * $dbu)}]
+  lassign [dict get $anchors $unit] x y
+  set y [expr {$y + round(3 * 2.72 * $dbu)}]
   foreach iterm [[[$mux findITerm X] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [$inst getPlacementStatus] ne "PLACED"
         || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-    $inst setLocation [$mux_box xMin] $y
+    $inst setLocation $x $y
     set y [expr {$y + round(2 * 2.72 * $dbu)}]
-    puts "cts: [$inst getName] moved beside $unit"
+    puts "cts: [$inst getName] moved beside [expr {$unit eq "u_core_mux" ? [$root_gate getName] : $unit}]"
   }
 }
 
-# The core mux then moves to the first row above clk_core and clk_test,
-# which enter within 40 um of the south edge's centre, and one buf_16
-# beside it drives the 1 mm trunk to the root gate and its copies. With
+# The core mux, now a mux2_8, is placed again in the first row above
+# clk_core and clk_test, which enter within 40 um of the south edge's
+# centre, and one buf_16 beside it drives the 1 mm trunk to the root gate
+# and its copies. With
 # the mux at the die centre each port had a buf_16 trunk of its own, and
 # the mux2_8 drove the root gate copies from the trunk's slow end: in run
 # 18_clock_layers its test input arrived with 0.41 ns of slew and it took

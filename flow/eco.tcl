@@ -392,7 +392,46 @@ proc find_object {kind name} {
 # diodes, each placed at the macro's lower-left corner. A diode therefore
 # goes to the pin itself, and each round gives every pin left one diode
 # more than the round before, for up to four rounds.
+#
+# An SRAM input has only the 0.06 um2 of gate area that the run-time LEF
+# gives it, so a diode_2 buys it 174 of side-area ratio, while a met4 run of
+# 200 um puts 5,460 on it: that pin stayed 12% over the rule after ten
+# diodes at the pin. A macro pin left over the rule therefore takes a buf_4
+# just outside the macro's edge instead, and the long wire ends on the
+# buffer's gate (0.2475 um2) beside its driver's diffusion.
+proc buffer_macro_pin {iterm net name} {
+  global block dbu
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType SIGNAL
+  $iterm disconnect
+  $iterm connect $pin_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set gap [expr {round(3 * $dbu)}]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  set sides [list west [expr {[$pin xMin] - [$macro xMin]}] east [expr {[$macro xMax] - [$pin xMax]}] \
+                  south [expr {[$pin yMin] - [$macro yMin]}] north [expr {[$macro yMax] - [$pin yMax]}]]
+  switch [lindex [lsort -integer -stride 2 -index 1 $sides] 0] {
+    west  { set x [expr {[$macro xMin] - $gap - [$master getWidth]}] }
+    east  { set x [expr {[$macro xMax] + $gap}] }
+    south { set y [expr {[$macro yMin] - $gap - [$master getHeight]}] }
+    north { set y [expr {[$macro yMax] + $gap}] }
+  }
+  if {[catch {place_on_row $buffer $x $y}]} {
+    $buffer setLocation $x $y
+  }
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set buffers {}
 for {set round 0} {$round < 4 && [check_antennas -report_file $out_dir/eco_antenna.rpt] > 0} {incr round} {
   set placed {}
   foreach inst [$block getInsts] {
@@ -402,6 +441,7 @@ for {set round 0} {$round < 4 && [check_antennas -report_file $out_dir/eco_anten
   }
   global_route -start_incremental
   set count 0
+  set buffers_before [llength $buffers]
   dict for {pin net_name} [antenna_pins $out_dir/eco_antenna.rpt] {
     set inst [find_object Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set net [find_object Net $net_name]
@@ -410,13 +450,18 @@ for {set round 0} {$round < 4 && [check_antennas -report_file $out_dir/eco_anten
     if {$iterm eq "NULL" || $iterm eq ""} {
       error "eco: no pin $pin in the antenna report's cell"
     }
-    set box [$iterm getBBox]
-    for {set k 0} {$k <= $round} {incr k} {
-      set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_${round}_$count]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
-      incr count
+    if {[[$inst getMaster] isBlock]} {
+      set buffer [buffer_macro_pin $iterm $net eco_antenna_buffer_[llength $buffers]]
+      lappend buffers [list $buffer $pin]
+    } else {
+      set box [$iterm getBBox]
+      for {set k 0} {$k <= $round} {incr k} {
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_${round}_$count]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr count
+      }
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -429,6 +474,12 @@ for {set round 0} {$round < 4 && [check_antennas -report_file $out_dir/eco_anten
   detailed_placement
   foreach inst $placed {
     $inst setPlacementStatus PLACED
+  }
+  foreach entry [lrange $buffers $buffers_before end] {
+    lassign $entry buffer pin
+    set box [$buffer getBBox]
+    puts [format "eco: %s takes %s at (%.2f, %.2f) um" $pin [$buffer getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   }
   global_connect
   global_route -end_incremental

@@ -220,17 +220,19 @@ foreach {first second} {u_bank_etalon_0 u_bank_etalon_1 u_bank_etalon_1 u_axis_m
 # Clock roots
 # ------------------------------------------------------------------------------
 
-# The core root mux and gate sit at the die centre, so that the core tree
-# is as short in every direction as the die allows. The clock-tree stage
-# keeps the gate there and moves the mux down to its clock ports, with one
-# trunk buffer after it (flow/cts.tcl).
+# The core root mux and gate sit at the die centre while the pins are
+# placed, which sets the pins' order. The gate stays there, so that the
+# core tree is as short in every direction as the die allows, and the mux
+# then moves to its clock ports (below).
 set centre_x [on_sites [expr {$die_width / 2.0}]]
 set centre_y [expr {round($die_height / 2.0 / 2.72) * 2.72}]
+set core_roots {}
 foreach unit {u_core_mux u_core_root_gate} {
   foreach inst [$block getInsts] {
     if {[regexp "^${unit}\[./\]" [$inst getName]] && ![[$inst getMaster] isBlock]} {
       place_on_row $inst [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
       $inst setPlacementStatus FIRM
+      dict set core_roots $unit $inst
       set centre_x [expr {$centre_x + 8.28}]
     }
   }
@@ -254,6 +256,27 @@ set_io_pin_constraint -pin_names $west_pins  -region [format "left:0-%.2f" [expr
 set_io_pin_constraint -pin_names $east_pins  -region right:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2
+
+# The root gate takes the place that the clock-tree stage gave it beside
+# a mux2_8, and the mux ends at the midpoint of clk_core and clk_test in
+# the first row above them.
+set root_gate [dict get $core_roots u_core_root_gate]
+set core_mux [dict get $core_roots u_core_mux]
+foreach inst [list $core_mux $root_gate] {
+  $inst setPlacementStatus PLACED
+}
+place_on_row $root_gate [expr {[[$root_gate getBBox] xMin] + round(2.30 * $dbu)}] [[$root_gate getBBox] yMin]
+set ports_x 0
+foreach port {clk_core clk_test} {
+  set pin [[$block findBTerm $port] getBBox]
+  set ports_x [expr {$ports_x + ([$pin xMin] + [$pin xMax]) / 4}]
+}
+place_on_row $core_mux [expr {$ports_x - [[$core_mux getMaster] getWidth]}] [$core yMin]
+foreach inst [list $core_mux $root_gate] {
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at (%.2f, %.2f)" [$inst getName] [expr {[[$inst getBBox] xMin] / double($dbu)}] \
+    [expr {[[$inst getBBox] yMin] / double($dbu)}]]
+}
 
 # ------------------------------------------------------------------------------
 # Edge clock roots

@@ -23,6 +23,11 @@ scan_swap $block
 # Global placement
 # ------------------------------------------------------------------------------
 
+# Synthesis buffers are removed first, as in the stock flow. The
+# timing-driven pass strips and rebuilds every buffer tree at its first
+# point, and on the synthesis trees that step took most of the stage.
+remove_buffers
+
 # Routability mode inflates cells across the whole flat block and then
 # overflows the SRAM channels, so density alone is set.
 global_placement -timing_driven -density 0.50

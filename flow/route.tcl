@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_layers.tcl]
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -52,28 +53,36 @@ if {$::env(FLOW_STEP) eq "global"} {
   # nets that reached run 13's ECO within 5% of the limit read 1.15 to
   # 1.17 ns here and 1.46 to 1.55 ns on the kit's extraction after the
   # detailed route, which bent them and gave them up to 24 antenna diodes.
-  # The core tree's distribution levels are checked again on global-route
-  # parasitics (flow/clock_slew.tcl), which followed the kit's extraction
-  # after detailed route on run 16 to within 0.028 ns at a level-1 output
-  # and 0.061 ns at a level-2 output, where the clock-tree stage's estimate
-  # missed nets that the router takes round an SRAM. The targets are 0.47
-  # and 0.34 ns. Leaves are not mended here: in trials T1 and C, leaves
-  # mended at this stage, after the balance, took the core skew to 0.64 ns.
+  # The core tree is checked again on global-route parasitics
+  # (flow/clock_slew.tcl), where the clock-tree stage's estimate missed
+  # nets that the router takes round an SRAM. With the fitted layer RC
+  # (flow/layer_rc.tcl) the long clock nets of run 19_core_mux read their
+  # loads' slew 0.02 to 0.03 ns under the kit's extraction after detailed
+  # route, so the distribution levels' targets are the budget less 0.03 ns
+  # (0.47 and 0.37 ns). Leaves are not mended here. A global route puts a
+  # via stack and a wire to the gcell's centre at every pin, so short leaf
+  # nets read high: in trial B of run 20 a leaf target of 0.19 ns resized or
+  # split 238 leaves, where the extraction after detailed route of run 19
+  # put 5 over 0.20 ns.
   # The new drivers and nets are routed by a second global route of the
   # whole block: the incremental one stopped on the new nets (EST-0104 with
   # the edits inside its session, a crash in detailed placement with them
   # ahead of it).
-  estimate_parasitics -global_routing
-  lassign [mend_clock_slew {0.47 0.34 {}} 1] tree_splits resized split tree_names resized_names split_names
-  puts "route: $tree_splits tree buffers split $tree_names"
-  puts "route: $resized leaves take clkbuf_16 $resized_names"
-  puts "route: $split leaves split $split_names"
-  puts "route: clock slew: $tree_splits tree buffers split, $resized leaves resized, $split leaves split"
-  if {$tree_splits + $resized + $split > 0} {
+  #
+  # A second round may split a second-level half again. Its two loads can
+  # lie on two sides of an SRAM, each reached round a different face: in
+  # trial G of run 20 core_tree_2_56 kept core_leaf_76 and the etalon
+  # port-0 gate after one split, at 0.413 ns.
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -global_routing
+    lassign [mend_clock_slew {0.47 0.37 {}} 1] tree_splits resized split tree_names resized_names split_names
+    puts "route: round $round: $tree_splits tree buffers split $tree_names"
+    if {$tree_splits == 0} break
     detailed_placement
     estimate_parasitics -placement
     global_route -congestion_iterations 30 -allow_congestion -verbose
-    lift_and_report "after the second route"
+    lift_and_report "after clock slew round $round"
+    set ::clock_split_done [lsearch -all -inline -regexp $::clock_split_done {^core_tree_1_}]
   }
   estimate_parasitics -global_routing
   repair_design -slew_margin 35 -cap_margin 20
@@ -123,6 +132,45 @@ if {$::env(FLOW_STEP) eq "global"} {
   lift_and_report "at the end"
   global_route -start_incremental
   global_route -end_incremental -allow_congestion
+
+  # ----------------------------------------------------------------------------
+  # Core trunk
+  # ----------------------------------------------------------------------------
+
+  # The 1 mm trunk from clk_core_trunk to the root gates is held to one
+  # met4 guide over at least nine tenths of its rise to the lowest root
+  # gate copy, so that the detailed router lays one straight wire on the
+  # clock layer. In run 17 global route gave the trunks 228 to 407 um of
+  # met2, and the wire reached 883 ohm against 464 to 605 ohm on met4.
+  set trunk_driver ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_core_trunk[0-9]*$} [$inst getName]]} {
+      set trunk_driver $inst
+    }
+  }
+  if {$trunk_driver eq ""} {
+    error "route: no core trunk buffer"
+  }
+  set trunk_net [[$trunk_driver findITerm X] getNet]
+  set rise_min [[$trunk_driver getBBox] yMax]
+  set rise_max 1e12
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set rise_max [expr {min($rise_max, [[$iterm getBBox] yMin])}]
+    }
+  }
+  set longest 0
+  foreach guide [$trunk_net getGuides] {
+    set box [$guide getBox]
+    if {[[$guide getLayer] getName] eq "met4"} {
+      set longest [expr {max($longest, [$box yMax] - [$box yMin])}]
+    }
+  }
+  puts [format "route: core trunk %s rises %.1f um, longest met4 guide %.1f um" [$trunk_net getName] \
+    [expr {($rise_max - $rise_min) / double($dbu)}] [expr {$longest / double($dbu)}]]
+  if {$longest < 0.9 * ($rise_max - $rise_min)} {
+    error "route: the core trunk's global route leaves met4"
+  }
 
   # ----------------------------------------------------------------------------
   # Results
