@@ -242,3 +242,42 @@ P8    Mutants on a gate's enable or test        Minor     None. The mutant check
       edges reach the macro, so no bench run              pins                                      logic
       can catch them
 ====  ========================================  ========  ========================================  ==============================================
+
+5. Causes in the flow for release 1.6
+=====================================
+
+Release 1.5 held its margins on steps that the flow did not hold by rule. The causes found on the
+databases of runs 16 to 19 and of trial L of run 18, the fix of each and the run that covers it are
+given in the following table (runs/20_flow_rules.rst, section 1).
+
+====  ========================================  ========  ========================================  ==============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==============================================
+F1    The core trunk's layer was the global     Minor     Global route checks that the trunk keeps  run 20's global route, and the check's stop on
+      router's: run 17's guides held 407 um               one met4 guide over nine tenths of its    run 17's global-route database
+      of met2 and the wire reached 883 ohm                rise, and stops otherwise; met1 and met2
+      against 464 to 605 ohm on met4                      runs are lifted as before
+F2    A far second-level driver pulled into     Serious   Global route, whose estimate sees the     run 20's global route and the ECO's clock
+      an SRAM was legalized south of it and               route round the SRAM, splits such a       steps
+      reached two leaves round its east and               driver at 0.37 ns and may split a half
+      north faces (``core_tree_2_56``, 0.478              again in a second round. Four rules at
+      ns on the extraction)                               the clock-tree stage were tried and made
+                                                          it worse
+F3    The ECO's split of ``core_tree_2_56``     Serious   Antenna diodes are not counted as loads   run 20's ECO
+      moved four antenna diodes and no load,              of a clock driver
+      because diodes counted as inputs
+F4    Global route read the latest shift-mode   Serious   Global route's estimate takes per-layer   run 20's latest shift-mode core sink at global
+      core sink 0.15 ns early, because the                RC fitted to the kit's extraction         route and after the detailed route
+      platform's RC lies near the kit's min
+      rules and sign-off extracts at ss with
+      the max rules
+F5    An SRAM address pin stayed 12% over the   Serious   A macro pin left over the rule after the  trial L2 of run 20 (the ECO's route step on
+      antenna rule after ten diodes, and the              ECO's antenna rounds takes a ``buf_4``    trial L's database: 0 antenna nets), trial 19E
+      ECO stopped                                         beside the macro's edge                   (on run 19's: unchanged) and run 20's ECO
+F6    Placement's first timing-driven pass      Minor     Synthesis buffers are removed before      run 20's placement and CI
+      spent 537 s stripping the synthesis                 global placement
+      buffer trees, 63% of placement
+F7    The placer saw the core mux at the die    Minor     The floorplan places the mux at its       run 20's placement
+      centre, which the clock-tree stage then             ports and the root gate where the tree
+      moved to its ports                                  keeps it
+====  ========================================  ========  ========================================  ==============================================

@@ -259,8 +259,9 @@ with a ``buf_16`` trunk from each of its two ports; it then took the test trunk'
 ns of slew after the detailed route of run 18) into its twelve loads, which took it 0.58 ns at ss.
 At the ports it sees the port driver's edge and one buffer's input, and only the root gate copies
 see the trunk's slew; on run 18's placement that took the latest shift-mode core sink from 3.356 to
-3.139 ns at global route (runs/19_core_mux.rst, section 2). The floorplan still places the mux at
-the die centre, and the clock-tree stage moves it.
+3.139 ns at global route (runs/19_core_mux.rst, section 2). The floorplan places the mux at its
+ports and the root gate at the die centre once the pins are placed, so that placement sees both
+where the tree keeps them (runs/20_flow_rules.rst, section 2.1).
 
 Every trunk net is typed as a clock net. A test trunk is a clock in shift mode only, and as a
 signal net run 15_sram_clock_gates routed 480 um of the core mux's test trunk on met2, which
@@ -272,7 +273,10 @@ met3 and met4 at global route and after the ECO's incremental routes (``flow/clo
 The core trunk after the mux is such a net, since no port drives its buffer; the port trunks are
 left as the router laid them. In run 18 the core test trunk ran 1 mm on met4 and took 0.05 pF more
 load than in run 17, so its delay rested on the router (runs/18_clock_layers.rst, sections 2.1 and
-3). The ADC mux stands at the west edge beside its port, and the host mux and root gate at the east
+3). Global route checks that the core trunk keeps one met4 guide over at least nine tenths of its
+rise from ``clk_core_trunk`` to the lowest root gate copy, and stops otherwise; in run 17 the
+guides held 407 um of met2 and the wire reached 883 ohm against 464 to 605 ohm on met4
+(runs/20_flow_rules.rst, sections 1.1 and 2.3). The ADC mux stands at the west edge beside its port, and the host mux and root gate at the east
 edge beside theirs. The aon mux is left to the placer, which put it 0.85 mm above its port in run
 08_release_rebuild. The registers clocked straight from the core or host mux, which are the root
 gates' enable synchronizers, are moved beside the core root gate or the host mux.
@@ -313,9 +317,15 @@ come from run 16's clock nets at three stages (runs/17_clock_stage.rst, section 
 sinks read at most 0.025 ns more on the kit's extraction than on this estimate and a first-level
 output 0.058 ns more; the level-1 target is lower than that margin asks, because the far branches'
 first-level buffers set the latest shift-mode sink. Global route checks the first and second
-levels again on its own parasitics (0.47 and 0.34 ns), since a second-level net that the router
-takes round an SRAM reads up to 0.18 ns more than the estimate, and routes the block again if it
-splits one. The ECO applies the same rules at the limits themselves, on the extraction, as a guard.
+levels again on its own parasitics, since a second-level net that the router takes round an SRAM
+reads up to 0.18 ns more than the estimate here. Its per-layer RC is fitted to the kit's extraction
+(section 9.5), so its slews lie 0.02 to 0.03 ns under the extraction after the detailed route, and
+its targets are the limits less 0.03 ns (0.47 and 0.37 ns). It runs up to two rounds and routes the
+block again after each round that splits a driver. The second round may split a second-level half
+again, because the two loads of such a half can lie on two sides of an SRAM, each reached round a
+different face (``core_tree_2_56`` of run 19). Leaves are not mended there, because its estimate
+reads short nets high. Antenna diodes are not counted as loads of a driver. The ECO applies the
+same rules at the limits themselves, on the extraction, as a guard.
 
 The host tree and the ADC and aon trees are built by recursive bisection, with ``buf_16`` at every
 level above the sinks. Each buffer that drives sinks takes the smallest of ``clkbuf_8``,
@@ -829,6 +839,55 @@ the workload, and with 64 mW for the macros a rail carries 60.7 mA, 0.83 mA for 
 The drop is then about 5.6 mV, a tenth of the budget. The met4 straps share load between met5
 straps, and the macros concentrate it, so this is an estimate only. The figure of the analysis with
 these feed points is given in the Bergamot-CPA Integration Notes, section 4.2.
+
+9.5 Layout flow
+---------------
+
+The layout stages are OpenROAD scripts of the project (``flow/``), each of which starts from the
+database of the stage before and runs on 8 threads, a count that every stage signature holds. Their
+main rules are given in the following table.
+
+=================  ==================================================================================
+Stage              Rules
+=================  ==================================================================================
+Floorplan          outline and keep-out of sections 9.1 and 9.2, macros of section 9.3, pins, the
+                   core mux at its ports and the root gates and edge muxes beside their logic or
+                   ports (section 5.1), taps
+Power grid         section 9.4
+Placement          scan flops swapped, synthesis buffers removed, timing-driven global placement at a
+                   density of 0.50, scan chains stitched, port buffers, electrical repair, detailed
+                   placement
+Clock-tree stage   core reset tree, trunks and clock trees of section 5.1 with their slew rules and
+                   balance, then setup and hold repair in both modes at ss and ff
+Global route       layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, clock slew rounds
+                   and the core trunk check of section 5.1, clock routes lifted from met1 and met2,
+                   repair, antenna repair
+Detailed route     antenna rounds, fill, extraction with the kit's max and min rules
+ECO                repair of hold, slew and setup on the extraction, antenna rounds, changed nets
+                   routed again
+=================  ==================================================================================
+
+Global route's estimate takes wire and via RC per layer fitted to the kit's extraction
+(``flow/layer_rc.tcl``), at ss to its max rules and at ff to its min rules. Placement and the
+clock-tree stage keep the platform's figures, on which their margins were derived. The
+fit regressed the summed resistance and the total capacitance of every routed net of run
+19_core_mux, 99,184 nets, on its routed length per layer and its vias. The figures at ss are given
+in the following table per um of min-width wire.
+
+=======  =================  ==================
+Layer    Resistance (ohm)   Capacitance (fF)
+=======  =================  ==================
+met1     1.670              0.179
+met2     1.666              0.173
+met3     0.231              0.206
+met4     0.231              0.186
+=======  =================  ==================
+
+The platform's figures lie near the min rules' resistance, and with them global route read the
+latest shift-mode core sink of run 19 0.15 ns early; with the fitted figures it read 3.285 ns
+against 3.290 ns after the detailed route (runs/20_flow_rules.rst, section 1.3). An SRAM input that
+the ECO's antenna rounds leave over the rule takes a ``buf_4`` beside the macro's edge, so that the
+long wire ends on a standard cell's gate (runs/20_flow_rules.rst, section 1.4).
 
 10. Verification
 ================

@@ -97,3 +97,16 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 19_core_mux,final,make signoff at 83f5ab4 from an empty build folder (8 threads),func,0.163,,0,0.105,,0,,,two antenna rounds (72/2 nets) left none
 19_core_mux,signoff,make signoff at 83f5ab4 from an empty build folder (8 threads),func,0.413,,0,0.104,0,0,737227,104326,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.194/3.296 ns; skew 0.482 ns; block power 59.59 mW; ECO clock steps 1/3/2
 19_core_mux,signoff,make signoff at 83f5ab4 from an empty build folder (8 threads),shift,14.144,,0,0.058,0,0,737227,104326,
+20_flow_rules,place,trial P1 on run 19's pdn database: synthesis buffers removed ahead of global placement (8 threads),func,1.461,0.000,0,0.005,,,,,432 s against 852 s for run 19's placement in trial P0 beside other jobs; shift 15.004 ns
+20_flow_rules,global_route,trial B from run 19's placed database: one level-2 driver a leaf behind a macro; mid-span trunk repeater; fitted RC; leaf target 0.19 ns (4 threads),func,0.615,,0,0.114,0,,,,latest shift core sink 3.554 ns and 0.610 ns skew at global route; 238 leaves mended; repeater cost 0.25 ns at the root gate copies
+20_flow_rules,global_route,trial E from run 19's placed database: leaves behind a macro on a second driver; fitted RC; targets 0.47/0.37 ns (4 threads),func,0.620,,0,0.115,0,,,,latest shift core sink 3.341 ns and 0.504 ns skew; core_tree_2_160 at 0.500 ns after one split
+20_flow_rules,global_route,trial F: trial E with one driver per 200 um of the leaves behind (4 threads),func,0.635,,0,0.118,0,,,,latest shift core sink 3.350 ns and 0.495 ns skew; core_tree_2_3 0.548 ns and core_tree_2_59 0.486 ns after one split
+20_flow_rules,global_route,trial G from run 19's clock-tree database: fitted RC; targets 0.47/0.37 ns; one round (4 threads),func,0.587,,0,0.114,0,,,,latest shift core sink 3.223 ns and 0.397 ns skew; core_tree_2_56 at 0.413 ns after one split; 401 s
+20_flow_rules,global_route,trial H: trial G with a second round for level-2 halves (4 threads),func,0.587,,0,0.114,0,,,,5 then 3 level-2 drivers split; none over 0.37 ns; latest shift core sink 3.233 ns and 0.407 ns skew; 479 s
+20_flow_rules,eco,trial L2: the ECO's route step with the SRAM-pin buffer on trial L's eco_placed database (3 threads),func,,,,,,0,,,eco_antenna_buffer_0 on u_bank_etalon_1/u_macro/addr0[8]; 0 antenna nets; pin setup 7.708 to 7.300 ns at ss
+20_flow_rules,eco,trial 19E: the same on run 19's eco_placed database (3 threads),func,,,,,,0,,,no pin over the rule; DEF byte for byte equal to run 19's
+20_flow_rules,place,make signoff at 7bfb11a from an empty build folder (8 threads),func,1.495,0.000,0,0.005,,,,,425 s; core mux at its ports from the floorplan; synthesis buffers removed ahead of global placement; shift 14.843 ns
+20_flow_rules,global_route,make signoff at 7bfb11a from an empty build folder (8 threads),func,0.535,,0,0.113,0,,,,fitted layer RC; 3 then 4 level-2 drivers split in two rounds; trunk 952.2 um of met4 guide on a 961.6 um rise; latest shift core sink 3.261 ns; 27 hold buffers; 510 s
+20_flow_rules,final,make signoff at 7bfb11a from an empty build folder (8 threads),func,0.588,,0,0.102,,0,,,three antenna rounds (68/5/1 nets) left none; latest shift core sink 3.268 ns and 0.536 ns skew
+20_flow_rules,signoff,make signoff at 7bfb11a from an empty build folder (8 threads),func,0.590,,0,0.099,0,0,738037,,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.166/3.268 ns; skew 0.529 ns; block power 59.11 mW; ECO clock steps 0/2/4; no ECO setup or hold repair
+20_flow_rules,signoff,make signoff at 7bfb11a from an empty build folder (8 threads),shift,14.008,,0,0.066,0,0,738037,,
