@@ -179,10 +179,10 @@ clk_aon     83.333 ns  south   always-on reference. Must run whenever any other 
 clk_test    40.0 ns    south   scan shift only. Replaces all four clocks at their root muxes
 ==========  =========  ======  ======================================================================
 
-In run 19_core_mux the core mux stood at (1532.26, 10.88) um, beside ``clk_core`` and ``clk_test``,
-with its trunk buffer ``clk_core_trunk`` at (1556.18, 10.88) um, and the core root gate at
+In run 20_flow_rules the core mux stood at (1534.56, 10.88) um, beside ``clk_core`` and ``clk_test``,
+with its trunk buffer ``clk_core_trunk`` at (1540.54, 13.60) um, and the core root gate at
 (1529.50, 1014.56) um; the ADC mux at (20.24, 992.80) um, the host mux and root gate at
-(3007.48, 941.12) and (2999.20, 941.12) um, and the aon mux at (1505.12, 851.36) um. The SoC must
+(3007.48, 941.12) and (2999.20, 941.12) um, and the aon mux at (1486.26, 764.32) um. The SoC must
 not gate ``clk_core`` or ``clk_host`` itself. It asks the block to stop them through
 the handshake of section 7, because only the block knows when its crossings are drained.
 
@@ -191,7 +191,7 @@ the handshake of section 7, because only the block knows when its crossings are 
 
 The insertion delay of each tree is the arrival at its sinks, from the clock port to every flop
 and macro clock pin, on the routed database with the kit's extraction rules for the corner (max at ss, min at ff) and
-5% late derate, one corner at a time. The latest and earliest arrivals of run 19_core_mux
+5% late derate, one corner at a time. The latest and earliest arrivals of run 20_flow_rules
 (``make clock-report`` in its chain) are given in the following table, in ns. The limit applies
 at every corner, and the skew within each tree is limited to 0.6 ns.
 
@@ -199,18 +199,18 @@ at every corner, and the skew within each tree is limited to 0.6 ns.
 Mode   Port        Tree    Sinks   ss      ss        ff      ff        Limit
                                    latest  earliest  latest  earliest
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
-func   clk_core    core     6,778   3.194     2.712   1.150     0.975    4.0
-func   clk_adc     ADC        498   1.744     1.627   0.668     0.619    3.5
-func   clk_host    host       713   2.238     1.862   0.816     0.691    3.5
-func   clk_aon     aon         30   1.413     1.350   0.546     0.516    3.5
-shift  clk_test    core     6,778   3.296     2.814   1.189     1.014    3.5
-shift  clk_test    ADC        498   2.999     2.882   1.124     1.076    3.5
-shift  clk_test    host       713   2.954     2.578   1.081     0.956    3.5
-shift  clk_test    aon         30   2.008     1.945   0.728     0.699    3.5
+func   clk_core    core     6,778   3.166     2.637   1.143     0.950    4.0
+func   clk_adc     ADC        498   1.760     1.623   0.672     0.619    3.5
+func   clk_host    host       713   2.101     1.697   0.770     0.632    3.5
+func   clk_aon     aon         30   1.344     1.297   0.520     0.502    3.5
+shift  clk_test    core     6,778   3.268     2.739   1.183     0.990    3.5
+shift  clk_test    ADC        498   2.999     2.861   1.111     1.058    3.5
+shift  clk_test    host       713   2.839     2.434   1.049     0.911    3.5
+shift  clk_test    aon         30   2.007     1.960   0.735     0.717    3.5
 =====  ==========  ======  ======  ======  ========  ======  ========  =====
 
-Every tree meets its limits in both modes. The core tree's skew is 0.482 ns at ss, and the host
-tree's 0.376 ns. In shift mode the test input of each root mux is delayed until its tree's mean
+Every tree meets its limits in both modes. The core tree's skew is 0.529 ns at ss, and the host
+tree's 0.405 ns. In shift mode the test input of each root mux is delayed until its tree's mean
 arrival is within 0.8 ns of the core tree's, so the four trees arrive close together. The timing
 models carry their own minimum and maximum insertion for each clock of their mode.
 
@@ -261,18 +261,18 @@ reset ports act directly on their flops and they are timed to ``clk_test``.
 ----------------
 
 Recovery and removal are checked at every asynchronous reset pin, 5,477 in all, in both modes at
-both corners. The worst slacks of run 19_core_mux, over every domain, are given in the
-following table (``make reset-report``, runs/19_recovery_removal.txt by domain). In func the two
+both corners. The worst slacks of run 20_flow_rules, over every domain, are given in the
+following table (``make reset-report``, runs/20_recovery_removal.txt by domain). In func the two
 stages of nine reset synchronizers (18 pins) have no removal check, because the constraints set no
 hold check from the reset ports, which deassert through these stages.
 
 =====  ======  ==============  =============  ========
 Mode   Corner  Recovery (ns)   Removal (ns)   Failing
 =====  ======  ==============  =============  ========
-func   ss      4.659           0.488          0
-func   ff      9.404           0.154          0
-shift  ss      18.595          2.873          0
-shift  ff      23.960          1.650          0
+func   ss      4.452           0.508          0
+func   ff      9.302           0.184          0
+shift  ss      18.621          2.981          0
+shift  ff      23.902          1.714          0
 =====  ======  ==============  =============  ========
 
 7. Stop and restart
@@ -460,9 +460,9 @@ in the following table.
 ============================================  ==============================
 Check                                         Result
 ============================================  ==============================
-``make views``, every view present and        pass, run 19
+``make views``, every view present and        pass, run 20
 checked
-``make views-bad``, the check fails on the    pass, run 19
+``make views-bad``, the check fails on the    pass, run 20
 bad set
 ============================================  ==============================
 

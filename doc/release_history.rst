@@ -20,6 +20,7 @@ Release  Tag   Commit   Run                                 Result
 1.3      v1.3  df4923d  14_one_chain                        signed off, first release built in one chain
 1.4      v1.4  bf19238  16_clock_trunks                     signed off
 1.5      v1.5  5c7fa35  19_core_mux                         signed off
+1.6      v1.6  tagged   20_flow_rules                       signed off
 =======  ====  =======  ==================================  ============================================
 
 2. Sign-off runs
@@ -45,6 +46,8 @@ Release  ``make signoff`` at  Verdict                   Release run at          
                               passed                                            passed
 1.5      83f5ab4              ``SIGNOFF PASS``, 29      073be0e                 ``SIGNOFF PASS``, 30      19       27/30, 18/20
                               passed                                            passed
+1.6      7bfb11a              ``SIGNOFF PASS``, 29      7b96739                 ``SIGNOFF PASS``, 30      19       27/30, 18/20
+                              passed                                            passed
 =======  ===================  ========================  ======================  ========================  =======  =============
 
 In releases 1.0 and 1.1 the project's clock report failed on the core tree, so ``make signoff``
@@ -69,12 +72,13 @@ Release  Run     Setup      Hold (ns)                   clk_core, func   Core sk
 1.3      14      0.718      0.051 (shift, ff)           3.306 / 3.393    0.477      0.444 / 0.455%  146.80      82.80       105,534
 1.4      16      0.203      0.043 (shift, ff)           3.230 / 3.366    0.479      0.34 / 0.35%    124.25      60.25       104,925
 1.5      19      0.413      0.058 (shift, ff)           3.194 / 3.296    0.482      0.34 / 0.35%    123.59      59.59       104,326
+1.6      20      0.590      0.066 (shift, ff)           3.166 / 3.268    0.529      0.34 / 0.35%    123.11      59.11       103,968
 =======  ======  =========  ==========================  ===============  =========  ==============  ==========  ==========  ========
 
 The limits are 4.0 ns of insertion on clk_core in func, 3.5 ns in shift and 0.6 ns of skew. The
 block's own power leaves out the 64 mW of the SRAMs' ``macro_mw`` entries and is given from run 14
 on. Setup of release 1.5 reads 0.413 ns on the ECO's extraction and 0.412 ns in
-``signoff run``.
+``signoff run``; that of release 1.6 reads 0.591 and 0.590 ns.
 
 4. Power by release
 ===================
@@ -93,6 +97,7 @@ Release             Run     power_mw  Block's own  SRAM Liberty  Std. cells   Cl
 1.4                 16      124.25    60.25        10.72         49.53        22.28     18.78
 not released        17      123.53    59.53        10.72         48.81        21.56     18.77
 1.5                 19      123.59    59.59        10.72         48.87        21.63     18.77
+1.6                 20      123.11    59.11        10.72         48.39        21.06     18.87
 ==================  ======  ========  ===========  ============  ===========  ========  ===============
 
 In every row ``power_mw`` includes the limits' 64 mW of ``macro_mw`` entries. From release 1.4 on a
@@ -197,3 +202,41 @@ steps changed 6 nets against an aim of none, and the clock network and registers
 against an aim of 37.0 mW (runs/19_core_mux.rst, sections 6 and 9). The chain took 2 hours
 11 minutes and the release run 25 minutes. The commits after 83f5ab4 change records and documents
 only.
+
+6.7 Release 1.6
+---------------
+
+Release 1.6 holds by rules of the flow what release 1.5 left to the router and the ECO
+(runs/20_flow_rules.rst). Global route estimates with wire and via RC per layer fitted to the kit's
+extraction, where the platform's figures had read the latest shift-mode core sink 0.15 ns early,
+mends the core tree's distribution levels there in up to two rounds at the limits less 0.03 ns, and
+checks that the core trunk keeps one met4 guide. Antenna diodes no longer count as loads when a
+clock driver is split, an SRAM pin that the ECO's antenna rounds leave over the rule takes a
+``buf_4`` beside the macro, the floorplan places the core mux at its ports, and placement removes
+the synthesis buffers before its timing-driven pass, which took it from 1,077 to 425 s. Run
+20_flow_rules kept every floor of release 1.5, with func setup at 0.590 ns, the latest shift-mode
+core sink at 3.268 ns (3.261 ns at global route) and the block's own power at 59.11 mW. The ECO's
+clock steps changed six leaves against an aim of none, and the detailed route's antenna rounds took
+three against an aim of two. The chain took 2 hours 27 minutes and the release run 38
+minutes. The commits after 7b96739 change records and documents only.
+
+7. CI times
+===========
+
+The timed runs of ``.ci/run`` from a clean clone, with an empty HOME and nothing else running, are
+given in the following table. Until release 1.5 placement took 82 to 86% of the run; from release
+1.6 on placement removes the synthesis buffers before its timing-driven pass (runs/20_flow_rules.rst,
+section 1.5).
+
+=======  ==========================================================  =========  =============
+Commit   Form of CI                                                  Total (s)  Placement (s)
+=======  ==========================================================  =========  =============
+1c79858  early sign-off after the checks                             1,264      -
+9899a93  early sign-off beside the checks, placement on 11 threads   1,198      988
+6c5a293  present form                                                1,235      1,043
+25ef93c  present form                                                1,313      1,112
+75ed0d4  present form                                                1,353      1,161
+acf601c  present form                                                1,205      1,020
+7b96739  present form, synthesis buffers removed before placement    756        527
+7b96739  the same, second run                                        858  607
+=======  ==========================================================  =========  =============

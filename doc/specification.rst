@@ -547,6 +547,17 @@ the structure of section 5.1.
 5.3 Measured tree
 -----------------
 
+In run 20_flow_rules, which is release 1.6, the latest core sink in shift mode is a line-fit
+register behind a copy of the line fit's unit gate, ``u_line_fit/product_low[8]``, at 3.268 ns on
+the kit's max rules at ss, 0.232 ns under the limit. Its path, at each cell's output, is the core
+mux (0.434 ns), the trunk buffer ``clk_core_trunk`` (0.871 ns; 0.44 ns of slew at the root gate
+copies, 0.940 ns at their inputs), root gate copy 7 (1.591 ns), the first level ``core_tree_1_29``
+(2.156 ns), the second level ``core_tree_2_104`` (2.731 ns) and the gate copy (3.266 ns). The
+port-0 gate of ``u_bank_etalon_0``, the latest sink of runs 16 to 19, reads 3.065 ns: global route
+split its second-level buffer in both rounds, and the gate's input slew fell to 0.29 ns. The core
+tree reads 3.166 ns in func mode, 2.834 ns from the mux and 0.529 ns of skew, and the latest sink
+read 3.261 ns at global route (runs/20_flow_rules.rst, sections 3 and 4).
+
 In run 19_core_mux, which is release 1.5, the latest core sink in shift mode is the port-0 clock
 pin of ``u_bank_etalon_0``, behind its port gate, at 3.296 ns on the kit's max rules at ss, 0.204 ns
 under the limit. Its path,
