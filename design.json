@@ -12,6 +12,7 @@
     "rtl/cpa_config.sv",
     "rtl/cpa_cordic.sv",
     "rtl/cpa_divider.sv",
+    "rtl/cpa_fifo_clear.sv",
     "rtl/cpa_fir_pair.sv",
     "rtl/cpa_host_rx.sv",
     "rtl/cpa_host_tx.sv",

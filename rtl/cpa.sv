@@ -175,8 +175,8 @@ module cpa
   );
 
   // FIFO halves, cleared only while both sides are in reset
-  logic adc_core_rst_in_n;
-  logic host_core_rst_in_n;
+  logic adc_core_clear_n;
+  logic host_core_clear_n;
   logic adc_fifo_wr_rst_n;
   logic adc_fifo_rd_rst_n;
   logic input_fifo_wr_rst_n;
@@ -184,67 +184,72 @@ module cpa
   logic output_fifo_wr_rst_n;
   logic output_fifo_rd_rst_n;
 
-  assign adc_core_rst_in_n  = rst_adc_n | rst_core_n;
-  assign host_core_rst_in_n = rst_host_n | rst_core_n;
+  cpa_fifo_clear u_adc_core_clear (
+    .clk       (core_root_clk),
+    .rst_a_n   (rst_adc_n),
+    .rst_b_n   (rst_core_n),
+    .test_mode (test_mode),
+    .clear_n   (adc_core_clear_n)
+  );
+
+  cpa_fifo_clear u_host_core_clear (
+    .clk       (core_root_clk),
+    .rst_a_n   (rst_host_n),
+    .rst_b_n   (rst_core_n),
+    .test_mode (test_mode),
+    .clear_n   (host_core_clear_n)
+  );
 
   cpa_reset_sync u_adc_fifo_wr_reset_sync (
     .clk       (adc_clk),
-    .rst_in_n  (adc_core_rst_in_n),
+    .rst_in_n  (adc_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (adc_fifo_wr_rst_n)
   );
 
   cpa_reset_sync u_adc_fifo_rd_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (adc_core_rst_in_n),
+    .rst_in_n  (adc_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (adc_fifo_rd_rst_n)
   );
 
   cpa_reset_sync u_input_fifo_wr_reset_sync (
     .clk       (host_clk),
-    .rst_in_n  (host_core_rst_in_n),
+    .rst_in_n  (host_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (input_fifo_wr_rst_n)
   );
 
   cpa_reset_sync u_input_fifo_rd_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (host_core_rst_in_n),
+    .rst_in_n  (host_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (input_fifo_rd_rst_n)
   );
 
   cpa_reset_sync u_output_fifo_wr_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (host_core_rst_in_n),
+    .rst_in_n  (host_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (output_fifo_wr_rst_n)
   );
 
   cpa_reset_sync u_output_fifo_rd_reset_sync (
     .clk       (host_clk),
-    .rst_in_n  (host_core_rst_in_n),
+    .rst_in_n  (host_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (output_fifo_rd_rst_n)
   );
 
-  // One-sided reset indications
+  // One-sided reset indication
   logic adc_reset_seen;
-  logic core_reset_seen;
 
   cpa_sync u_adc_reset_seen_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (!rst_adc_n),
     .q     (adc_reset_seen)
-  );
-
-  cpa_sync u_core_reset_seen_sync (
-    .clk   (host_clk),
-    .rst_n (host_rst_n),
-    .d     (!rst_core_n),
-    .q     (core_reset_seen)
   );
 
   // --------------------------------------------------------------------------
@@ -302,16 +307,19 @@ module cpa
   );
 
   cpa_async_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) u_adc_fifo (
-    .wr_clk   (adc_clk),
-    .wr_rst_n (adc_fifo_wr_rst_n),
-    .wr_en    (adc_fifo_wr_en),
-    .wr_data  (adc_fifo_wr_data),
-    .wr_full  (adc_fifo_full),
-    .rd_clk   (core_clk),
-    .rd_rst_n (adc_fifo_rd_rst_n),
-    .rd_en    (adc_fifo_pop),
-    .rd_data  (adc_fifo_word),
-    .rd_empty (adc_fifo_empty)
+    .wr_clk       (adc_clk),
+    .wr_rst_n     (adc_fifo_wr_rst_n),
+    .writer_rst_n (1'b1),
+    .wr_en        (adc_fifo_wr_en),
+    .wr_data      (adc_fifo_wr_data),
+    .wr_full      (adc_fifo_full),
+    .rd_clk       (core_clk),
+    .rd_rst_n     (adc_fifo_rd_rst_n),
+    .reader_rst_n (1'b1),
+    .rd_en        (adc_fifo_pop),
+    .rd_take      (1'b0),
+    .rd_data      (adc_fifo_word),
+    .rd_empty     (adc_fifo_empty)
   );
 
   // --------------------------------------------------------------------------
@@ -331,6 +339,7 @@ module cpa
   logic [33:0] output_fifo_wr_data;
   logic        output_fifo_full;
   logic        output_fifo_pop;
+  logic        output_fifo_take;
   logic [33:0] output_fifo_word;
   logic        output_fifo_empty;
   logic        host_tx_idle;
@@ -345,6 +354,7 @@ module cpa
   cpa_host_rx u_host_rx (
     .clk           (host_clk),
     .rst_n         (host_rst_n),
+    .word_rst_n    (input_fifo_wr_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -357,29 +367,43 @@ module cpa
   );
 
   cpa_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) u_input_fifo (
-    .wr_clk   (host_clk),
-    .wr_rst_n (input_fifo_wr_rst_n),
-    .wr_en    (input_fifo_wr_en),
-    .wr_data  (input_fifo_wr_data),
-    .wr_full  (input_fifo_full),
-    .rd_clk   (core_clk),
-    .rd_rst_n (input_fifo_rd_rst_n),
-    .rd_en    (input_fifo_pop),
-    .rd_data  (input_fifo_word),
-    .rd_empty (input_fifo_empty)
+    .wr_clk       (host_clk),
+    .wr_rst_n     (input_fifo_wr_rst_n),
+    .writer_rst_n (1'b1),
+    .wr_en        (input_fifo_wr_en),
+    .wr_data      (input_fifo_wr_data),
+    .wr_full      (input_fifo_full),
+    .rd_clk       (core_clk),
+    .rd_rst_n     (input_fifo_rd_rst_n),
+    .reader_rst_n (1'b1),
+    .rd_en        (input_fifo_pop),
+    .rd_take      (1'b0),
+    .rd_data      (input_fifo_word),
+    .rd_empty     (input_fifo_empty)
   );
 
-  cpa_async_fifo #(.WIDTH(34), .DEPTH_LOG2(5)) u_output_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (output_fifo_wr_rst_n),
-    .wr_en    (output_fifo_wr_en),
-    .wr_data  (output_fifo_wr_data),
-    .wr_full  (output_fifo_full),
-    .rd_clk   (host_clk),
-    .rd_rst_n (output_fifo_rd_rst_n),
-    .rd_en    (output_fifo_pop),
-    .rd_data  (output_fifo_word),
-    .rd_empty (output_fifo_empty)
+  // A core reset inside an output packet closes it in the FIFO with the core
+  // reset abort word, and a host reset offers again a word not yet taken.
+  cpa_async_fifo #(
+    .WIDTH        (34),
+    .DEPTH_LOG2   (5),
+    .CLOSE_CUT    (1'b1),
+    .CUT_WORD     ({1'b1, 1'b0, ABORT_CORE_RESET}),
+    .KEEP_UNTAKEN (1'b1)
+  ) u_output_fifo (
+    .wr_clk       (core_clk),
+    .wr_rst_n     (output_fifo_wr_rst_n),
+    .writer_rst_n (core_rst_n),
+    .wr_en        (output_fifo_wr_en),
+    .wr_data      (output_fifo_wr_data),
+    .wr_full      (output_fifo_full),
+    .rd_clk       (host_clk),
+    .rd_rst_n     (output_fifo_rd_rst_n),
+    .reader_rst_n (host_rst_n),
+    .rd_en        (output_fifo_pop),
+    .rd_take      (output_fifo_take),
+    .rd_data      (output_fifo_word),
+    .rd_empty     (output_fifo_empty)
   );
 
   cpa_host_tx u_host_tx (
@@ -390,8 +414,8 @@ module cpa
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tready   (m_axis_tready),
     .drain_req       (host_drain_sync),
-    .core_reset_seen (core_reset_seen),
     .fifo_rd_en      (output_fifo_pop),
+    .fifo_take       (output_fifo_take),
     .fifo_rd_data    (output_fifo_word),
     .fifo_empty      (output_fifo_empty),
     .idle            (host_tx_idle)

@@ -6,6 +6,7 @@
 module cpa_host_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        word_rst_n,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
@@ -54,14 +55,16 @@ module cpa_host_rx (
   // ==========================================================================
 
   // Two word registers keep tready a plain flop at full rate. The second one
-  // fills only when the FIFO refuses the first while a beat is accepted.
+  // fills only when the FIFO refuses the first while a beat is accepted. They
+  // are cleared with the FIFO's write half and not by rst_n, so that a host
+  // reset keeps the words already taken.
   assign main_free       = !main_valid || !fifo_full;
   assign fifo_wr_en      = main_valid && !fifo_full;
   assign fifo_wr_data    = main_word;
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid || keep);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -73,8 +76,8 @@ module cpa_host_rx (
   end
 
   // Word registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
       main_word <= '0;
       skid_word <= '0;
     end else begin

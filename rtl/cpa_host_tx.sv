@@ -13,61 +13,42 @@ module cpa_host_tx
   output logic        m_axis_tlast,
   input  logic        m_axis_tready,
   input  logic        drain_req,
-  input  logic        core_reset_seen,
   output logic        fifo_rd_en,
+  output logic        fifo_take,
   input  logic [33:0] fifo_rd_data,
   input  logic        fifo_empty,
   output logic        idle
 );
 
-  logic       head_last;
-  logic       head_first;
-  logic       slot_free;
-  logic       host_abort_pending;
-  logic       in_packet;
-  logic [2:0] reset_seen_history;
-  logic       core_reset_settled;
+  logic head_last;
+  logic head_first;
+  logic slot_free;
+  logic host_abort_pending;
+  logic in_packet;
+  logic offering_word;
 
-  logic       send_host_abort;
-  logic       send_core_abort;
-  logic       send_word;
-  logic       drop_word;
+  logic send_host_abort;
+  logic send_word;
+  logic drop_word;
 
   assign head_last  = fifo_rd_data[33];
   assign head_first = fifo_rd_data[32];
   assign slot_free  = !m_axis_tvalid || m_axis_tready;
 
   // ==========================================================================
-  // Core reset indication
-  // ==========================================================================
-
-  // The FIFO's empty flag lags the reset indication by a stage, so the cut
-  // packet is closed only after the indication has been high for three
-  // cycles. Words written just before the reset are sent first.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen_history <= '0;
-    end else begin
-      reset_seen_history <= {reset_seen_history[1:0], core_reset_seen};
-    end
-  end
-
-  assign core_reset_settled = &reset_seen_history;
-
-  // ==========================================================================
   // Beat selection
   // ==========================================================================
 
   // A word outside a packet that is not a first word belongs to a packet cut
-  // by a reset, and is dropped without a beat.
+  // by a reset, and is dropped without a beat. The FIFO keeps a loaded word
+  // until it is taken or dropped, and offers it again after a host reset.
   assign send_host_abort = slot_free && !drain_req && host_abort_pending;
-  assign send_core_abort = slot_free && !drain_req && !host_abort_pending && in_packet &&
-                           (fifo_empty ? core_reset_settled : head_first);
   assign send_word       = slot_free && !drain_req && !host_abort_pending && !fifo_empty &&
-                           (in_packet ? !head_first : head_first);
+                           (in_packet || head_first);
   assign drop_word       = !fifo_empty && !in_packet && !head_first;
 
-  assign fifo_rd_en      = send_word || drop_word;
+  assign fifo_rd_en = send_word || drop_word;
+  assign fifo_take  = (offering_word && m_axis_tready) || drop_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,9 +59,7 @@ module cpa_host_tx
         host_abort_pending <= 1'b0;
       end
 
-      if (send_core_abort) begin
-        in_packet <= 1'b0;
-      end else if (send_word) begin
+      if (send_word) begin
         in_packet <= !head_last;
       end
     end
@@ -95,14 +74,13 @@ module cpa_host_tx
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       m_axis_tdata  <= '0;
+      offering_word <= 1'b0;
     end else if (slot_free) begin
-      m_axis_tvalid <= send_host_abort || send_core_abort || send_word;
+      m_axis_tvalid <= send_host_abort || send_word;
+      offering_word <= send_word;
       if (send_host_abort) begin
         m_axis_tlast <= 1'b1;
         m_axis_tdata <= ABORT_HOST_RESET;
-      end else if (send_core_abort) begin
-        m_axis_tlast <= 1'b1;
-        m_axis_tdata <= ABORT_CORE_RESET;
       end else if (send_word) begin
         m_axis_tlast <= head_last;
         m_axis_tdata <= fifo_rd_data[31:0];
