@@ -644,7 +644,8 @@ shift  aon     2.082                   0.528      0.032      3.5, 0.6   2.103
 6. Resets
 =========
 
-Every flop has an asynchronous reset. Each domain's reset port asserts asynchronously and is
+Every flop has an asynchronous reset, except the FIFO storage and the FIFO clear registers (section
+8.2). Each domain's reset port asserts asynchronously and is
 released through ``cpa_reset_sync`` in that domain. In shift mode ``test_mode`` bypasses the
 synchronizer and the reset ports are timed to ``clk_test``. The core synchronizer's last stage is
 clocked by the gated core clock.
@@ -729,13 +730,54 @@ clk_host to clk_core             async FIFO, 16 x 34                   input wor
 clk_core to clk_host             async FIFO, 32 x 34                   output words with first and last flags
 clk_aon to the other domains     two-flop synchronizers                drain request, pause request, gate enable
 other domains to clk_aon         two-flop synchronizers                drained, paused, gate echo
-one side's reset to the other    two-flop synchronizers (level)        one-sided reset indication
+clk_adc reset to clk_core        two-flop synchronizer (level)         ADC reset indication for the averager
+reset ports to clk_core          two-flop synchronizers, one register  FIFO clear while both sides are in reset
 ===============================  ====================================  ===========================================
 
 The output FIFO (32 words) holds a result packet (5 words at K = 3) and a record packet (17 words)
-together. The pointers of each FIFO half are cleared only when both sides are in reset, so a
-one-sided reset never clears state that the running side is using. The storage registers have no
-reset.
+together. The input port takes 18 words while the core waits, 16 in the input FIFO and 2 in the
+skid registers of ``cpa_host_rx``. The storage registers have no reset.
+
+8.1 FIFO halves and one-sided resets
+------------------------------------
+
+The pointers of each FIFO half are cleared only when both sides are in reset, so a one-sided reset
+never clears state that the running side is using. A one-sided reset clears the writer's or the
+reader's logic asynchronously, at any point of the running half's clock period. Each half therefore
+takes the other logic's enables and words only through its sample registers (``push_sample``,
+``word_sample``, ``pop_sample``, ``take_sample``, ``rewind_sample`` and ``writer_reset_sample``),
+one flop per bit on the half's own clock. The pointers, the full and empty state and the storage
+see only these registers, so a change caused by the reset reaches them on the half's edge. A
+sample register that the reset catches within its setup and hold window resolves within one
+period of its clock before anything else uses it, and the transfer in that cycle is the one that
+the reset cut. The head of a FIFO moves in the cycle after a pop from ``pop_sample``, so the
+reader keeps first-word fall-through. A written word reaches the storage one write-clock cycle
+after it is offered. A half in reset reads full to its writer and empty to its reader.
+
+The output FIFO frees a word only when ``cpa_host_tx`` takes it, that is, when it is transferred
+on ``m_axis`` or dropped as the tail of a cut packet. While ``rst_host_n`` is asserted the head
+returns to the first word not taken and the FIFO reads empty, so a packet whose first word was
+offered and not taken leaves whole after 0xF000_0002. When ``rst_core_n`` asserts while the words
+written so far leave an output packet open, the write half appends 0xF000_0001 with the last flag
+and holds further writes until it is in. The skid registers of ``cpa_host_rx`` are cleared with the
+input FIFO's write half, so a host reset keeps the words that the port has taken.
+
+8.2 FIFO clear
+--------------
+
+The clear of each FIFO pair (``cpa_fifo_clear``, one for the ADC FIFO and one for the two host
+FIFOs) is a single register in the core root clock, set while both reset ports read asserted
+through their own two-flop synchronizers. Both halves' reset synchronizers take that one register,
+so they see one clean edge or none. Two reset ports combined in logic ahead of the synchronizers
+would give a runt when one asserts as the other releases, and one half could clear while the other
+did not. The clear follows the later assertion and the earlier release each within four core cycles, well
+within the 334 ns minimum length. These six flops have no reset, because
+any reset that cleared them would either clear a FIFO under one running side or hold it uncleared
+at power-up, and they take their inputs' value within two cycles of the core clock. In scan, the
+two reset ports drive both halves directly.
+
+``make reset-crossings`` holds both rules on the RTL: every reset pin has one source, a reset port
+or a flop, and every FIFO flop other than a sample register samples only flops of its own FIFO.
 
 9. Floorplan and power grid
 ===========================

@@ -34,10 +34,6 @@ module cpa_async_fifo #(
   // the clock period, and a half that is kept running must see the change on
   // its own edge, in one register, and not in every pointer bit.
 
-  // ==========================================================================
-  // Write half
-  // ==========================================================================
-
   logic                push_sample;
   logic [WIDTH-1:0]    word_sample;
   logic [DEPTH_LOG2:0] wr_binary;
@@ -51,6 +47,23 @@ module cpa_async_fifo #(
   logic                room;
   logic                cut_pending;
   logic                cut_push;
+
+  logic                pop_sample;
+  logic [DEPTH_LOG2:0] rd_binary;
+  logic [DEPTH_LOG2:0] rd_binary_ahead;
+  logic [DEPTH_LOG2:0] head_gray;
+  logic [DEPTH_LOG2:0] head_gray_ahead;
+  logic [DEPTH_LOG2:0] head_binary;
+  logic [DEPTH_LOG2:0] rd_binary_next;
+  logic [DEPTH_LOG2:0] rd_ahead_next;
+  logic [DEPTH_LOG2:0] rd_gray;
+  logic [DEPTH_LOG2:0] wr_gray_synced;
+  logic                rewind;
+  logic [DEPTH_LOG2:0] taken_next;
+
+  // ==========================================================================
+  // Write half
+  // ==========================================================================
 
   assign wr_binary_next  = wr_binary + (DEPTH_LOG2 + 1)'(push_sample);
   assign wr_binary_ahead = wr_binary_next + (DEPTH_LOG2 + 1)'(1);
@@ -135,19 +148,6 @@ module cpa_async_fifo #(
   // ==========================================================================
   // Read half
   // ==========================================================================
-
-  logic                pop_sample;
-  logic [DEPTH_LOG2:0] rd_binary;
-  logic [DEPTH_LOG2:0] rd_binary_ahead;
-  logic [DEPTH_LOG2:0] head_gray;
-  logic [DEPTH_LOG2:0] head_gray_ahead;
-  logic [DEPTH_LOG2:0] head_binary;
-  logic [DEPTH_LOG2:0] rd_binary_next;
-  logic [DEPTH_LOG2:0] rd_ahead_next;
-  logic [DEPTH_LOG2:0] rd_gray;
-  logic [DEPTH_LOG2:0] wr_gray_synced;
-  logic                rewind;
-  logic [DEPTH_LOG2:0] taken_next;
 
   // The head moves on in the cycle after a pop, from the sample register
   assign head_binary = pop_sample ? rd_binary_ahead : rd_binary;
