@@ -133,10 +133,13 @@ R5    A host reset lost the packet position on  Serious   Input is discarded thr
       both streams                                        ``s_axis_tlast``, and output starts with  and in result packets. The output monitor
                                                           an abort word                             expects 0xF000_0002 first after each host
                                                                                                     reset
-R6    Record output at 100 kHz costs triggers,  Minor     None. Avoiding the skips would need a     open. The rule is stated in the Bergamot-CPA
-      because a readout of 1,088 host cycles              third bank pair or a much faster          Interface, section 6, and skipped triggers
-      holds its bank pair past the next                   readout, which the architecture does not  are counted in the status. No bench run drives
-      triggers that need it                               have                                      record output at 100 kHz
+R6    Record output at 100 kHz costs triggers,  Minor     The first record of an average may        open. The rule is stated in the Bergamot-CPA
+      because a readout of 1,088 host cycles              write the pair of the previous record,    Interface, section 6, and skipped triggers
+      holds its bank pair past the next                   so one trigger per output is skipped at   are counted in the status. No bench run drives
+      triggers that need it                               N = 1 and two at larger N. Avoiding the   record output at 100 kHz
+                                                          rest would need a third bank pair or a
+                                                          much faster readout, which the
+                                                          architecture does not have
 ====  ========================================  ========  ========================================  ==============================================
 
 3. Review of the core clock tree

@@ -280,13 +280,13 @@ shift  ff      23.902          1.714          0
 
 Each gated domain uses a four-phase handshake on ``pm_core_stop_req`` and ``pm_core_stop_ack``
 (likewise ``pm_host_*``), timed to ``clk_aon``. The power manager raises the request and waits for
-the acknowledge, and the clock is stopped while the acknowledge is high. It lowers the request to
-restart the clock, and the acknowledge falls once the clock runs again. A core stop first waits
-for the record in progress to end and the ADC FIFO to empty. A host stop waits until the sink has
-taken any offered output word, so the time to the acknowledge has no bound while the sink holds
-``m_axis_tready`` low. The ADC gives no handshake. It raises ``adc_sleep`` and keeps ``clk_adc``
-running for at least 8 more cycles, and a record cut by the sleep is discarded and counted in the
-next result's status.
+the acknowledge. An acknowledge high with its request high means that the clock is stopped. The
+power manager lowers the request to restart the clock, and the acknowledge falls once the clock
+runs again. A core stop first waits for the record in progress to end and the ADC FIFO to empty. A
+host stop waits until the sink has taken any offered output word, so the time to the acknowledge
+has no bound while the sink holds ``m_axis_tready`` low. The ADC gives no handshake. It raises
+``adc_sleep`` and keeps ``clk_adc`` running for at least 8 more cycles, and a record cut by the
+sleep is discarded and counted in the next result's status.
 
 The stop and restart regression (12 random stops per domain in continuous traffic) gave the figures
 in the following table in run 08_release_rebuild. Restart times count clk_aon cycles from the
@@ -331,7 +331,8 @@ matter to the host software.
   average then hold both bank pairs, and every trigger is skipped and counted until output flows
   again.
 * Record output at 100 kHz should be requested for every third average or less often, and each
-  output still costs triggers, as given in the Bergamot-CPA Interface, section 6.
+  output still costs one trigger at N = 1 and two at larger N, as given in the Bergamot-CPA
+  Interface, section 6.
 
 9. Scan
 =======

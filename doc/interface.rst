@@ -65,17 +65,19 @@ record are ignored. A trigger held high starts records back to back, so that the
 511 can be sample 0 of the next record.
 
 When the registered ``adc_sleep`` is high, an open record is closed as aborted and capture pauses.
-The ADC must keep ``clk_adc`` running for at least 8 cycles after ``adc_sleep`` rises at the port.
-Capture needs 5 of them. Capture leaves the pause only after it has read the power sequencer's pause
-request low in 3 consecutive cycles with the registered ``adc_sleep`` low.
+A record whose sample 511 is registered together with ``adc_sleep`` is aborted, and a trigger
+registered together with ``adc_sleep`` starts no record. The ADC must keep ``clk_adc`` running for
+at least 8 cycles after ``adc_sleep`` rises at the port. Capture needs 5 of them. Capture leaves the
+pause at the third consecutive read of the pause request low with the registered ``adc_sleep`` low.
 
 2.2 Averaging
 -------------
 
 Each record reads the running sum from one bank pair (etalon and gas) and writes the new sum into
-the other pair, so consecutive records always write different pairs. An aborted record leaves the
-previous sum intact and does not count. A record that would write a pair that is still held is not
-started (section 6).
+the other pair. The first record of an average writes without reading, and it writes the pair that
+the previous record wrote when the other pair is held and that one is free. An aborted record
+leaves the previous sum intact and does not count. A record that would write a pair that is still
+held is not started (section 6).
 
 2.3 Completion
 --------------
@@ -86,6 +88,14 @@ average only once the fit and the previous result are clear, so a host that stop
 holds both pairs (section 6), and no completed result is dropped. The phase chain writes the axis
 within 48 core cycles of the last accumulate, and the result packet's first word leaves the core
 domain within 700 core cycles of the last accumulate while the output FIFO has room.
+
+At the ports, the first result word is offered on ``m_axis`` at most 2 clk_adc, 708 clk_core and
+4 clk_host cycles after the ``clk_adc`` edge that registers sample 511 from ``adc_data``, which is
+8,962 ns at the nominal periods, while the output FIFO is empty and ``m_axis_tready`` is high. The
+clk_adc cycles are the ADC FIFO write and its write-side stage. The clk_core cycles are 3 through
+the synchronizer and the empty flag, 4 through the averager to the last accumulate, the 700-cycle
+budget and the output FIFO's write-side stage. The clk_host cycles are 1 to the first synchronizer
+edge, the second synchronizer stage, the empty flag and the output register.
 
 3. Registers
 ============
@@ -117,9 +127,9 @@ frequency, and the basis rows must be computed in that order.
 
 Record output counts completed averages since the last output. At each completed average the count
 is compared with M = RECORD_EVERY: if M is 0 the count is cleared and nothing is output, if the count
-plus one reaches M the average is output and the count is cleared, and otherwise the count is
-incremented. The count is cleared by a core reset, so the first output after reset is the M-th
-completed average.
+plus one reaches or exceeds M the average is output and the count is cleared, and otherwise the
+count is incremented. The count is cleared by a core reset, so the first output after reset is the
+M-th completed average.
 
 4. Numerics
 ===========
@@ -284,18 +294,22 @@ separate sequences.
 
 The outcome wherever two requests meet on one resource is given in the following table. The core
 is quiet when no average is in progress (no record of an unfinished average accumulated), the phase
-chain and stage 2 are idle, no result is pending and no record readout is in progress.
+chain and stage 2 are idle, no result is pending and no record readout is in progress. An aborted
+record does not count, so an average whose records were all aborted is not in progress.
 
 ===================================  ============================================================
 Requests                             Outcome
 ===================================  ============================================================
 Input packet against any running     The first word of a packet is taken only when the core is
 work (basis load against a fit)      quiet. While it waits, no new average starts, its triggers
-                                     are skipped and counted, and ``s_axis_tready`` falls once the
-                                     input FIFO (16 words) is full. Once taken, the whole packet is
-                                     processed before anything else starts
+                                     are skipped and counted, and ``s_axis_tready`` falls once
+                                     the input FIFO (16 words) is full. Once taken, the whole
+                                     packet is processed before anything else starts, and
+                                     triggers meanwhile are skipped and counted
 Configuration while running          Same rule: the write waits for quiet, so RUN = 0 takes effect
-                                     after the average in progress and its result
+                                     after the average in progress and its result. If the
+                                     triggers stop before the average completes, the packet waits
+                                     until they resume or until a core reset
 Trigger with no free bank pair       A pair is held from its last accumulate until its result
                                      packet is complete in the output FIFO and, if output, until
                                      its readout ends. Stage 2 starts the next completed average
@@ -307,22 +321,23 @@ Trigger with no free bank pair       A pair is held from its last accumulate unt
                                      resumes. No completed result is dropped
 Record readout against bank reuse    The output pair stays held until its readout ends, and the
                                      readout starts once its result packet is in the output FIFO.
-                                     With N = 1 the next record into that pair starts two trigger
-                                     periods later, so output without skips needs 2T >= 8.2 us +
-                                     latency + 21.8 us, which is T >= 19 us at 50 MHz with
-                                     ``m_axis_tready`` high. A stalled sink lengthens the hold,
-                                     and the triggers meanwhile are skipped and counted
+                                     Meanwhile the first record of an average writes the other
+                                     pair if it is free (section 2.2). A stalled sink lengthens
+                                     the hold, and the triggers meanwhile are skipped and counted
 Trigger while paused (stop, sleep)   Ignored, not counted
 Trigger during a record              Ignored, not counted
-Trigger with RUN = 0                 Record discarded, not counted
+Trigger with RUN = 0                 Record discarded, not counted, also while a packet waits
 Trigger with the ADC FIFO full       The open record is cut and closed with an abort word once
                                      there is room. Triggers are ignored until then
 Result against record packets        Result sent at the next record packet boundary
 ===================================  ============================================================
 
-At 100 kHz a record output holds its pair for about 34 to 38 us after its trigger, so with N = 1
-the second and third triggers after it are skipped. The rule is part of this design, and the skips
-appear in bits [7:0] of the next status word.
+At 100 kHz a record output holds its pair for about 34 to 38 us after its trigger. With N = 1 the
+second trigger after it is skipped, because the record of the first trigger holds the other pair
+until its result packet is complete, and the third trigger writes that pair again. With N >= 2 the
+second and third triggers are skipped, because the records after the first of an average need the
+held pair. The rule is part of this design, and the skips appear in bits [7:0] of the next status
+word.
 
 7. Stage 2 timing
 =================
@@ -353,18 +368,20 @@ rst_adc_n    Capture returns to paused with no record open. The core reads the w
              written, then closes an open record as aborted. After the reset capture waits for
              the pause request to read low 3 times, and the core discards words up to the next
              start word
-rst_core_n   Registers return to their reset values (RUN = 0), the sequence number to 0 and the
-             average in progress is lost. The basis memory keeps its contents, but a load cut by
-             the reset leaves a partial row. Capture keeps writing until the ADC FIFO is full and
-             then cuts its record with an abort word. ``s_axis`` keeps filling the input FIFO. The
-             host closes an output packet cut by the reset with 0xF000_0001 once no more of its
-             words are in the FIFO. After the reset the core discards input words and samples
-             up to the next packet start and record start
+rst_core_n   Registers return to their reset values (RUN = 0), the sequence number to 0 and
+             the average in progress is lost. The skip and abort counts and the error flag
+             pending for the next result are cleared. The basis memory keeps its contents,
+             but a load cut by the reset leaves a partial row. Capture finishes its open
+             record, and the core discards the ADC words during the reset and up to the next
+             record start. ``s_axis`` keeps filling the input FIFO. The host closes an output
+             packet cut by the reset with 0xF000_0001 once no more of its words are in the
+             FIFO. After the reset the core discards input words up to the next packet start
 rst_host_n   ``s_axis_tready`` and ``m_axis_tvalid`` are low. After the reset the input is
              discarded through the first ``s_axis_tlast``, and the output starts with
              0xF000_0002. A packet already partly in the input FIFO stays open in the core until
              the next packet's first word arrives, and it is then ended as a short packet (an
-             error). Output words up to the next packet start are discarded
+             error, except for a NULL packet). Output words up to the next packet start are
+             discarded
 rst_aon_n    Any stop is cancelled: root clock gates open, acknowledges low, drain and pause
              requests low. The power manager must lower both stop requests before it releases
              this reset
@@ -374,9 +391,10 @@ rst_aon_n    Any stop is cancelled: root clock gates open, acknowledges low, dra
 ===================
 
 The power manager stops ``clk_core`` or ``clk_host`` with a four-phase handshake on
-``pm_*_stop_req`` and ``pm_*_stop_ack``. An acknowledge high means that the clock is stopped. A core
-stop pauses capture at the next record boundary and waits until the ADC FIFO is empty and no record
-is open in the core. A host stop lowers ``s_axis_tready`` and waits until no output word is
-offered, and a word already offered waits for ``m_axis_tready``. The clock runs again and the
-acknowledge falls within 16 clk_aon cycles of the request falling. A stop does not lose, repeat or
-change a completed record.
+``pm_*_stop_req`` and ``pm_*_stop_ack``. An acknowledge high with its request high means that the
+clock is stopped. A core stop pauses capture at the next record boundary and waits until the ADC
+FIFO is empty and no record is open in the core. A host stop lowers ``s_axis_tready`` and waits
+until no output word is offered, and a word already offered waits for ``m_axis_tready``. A stop
+requested while its domain's reset is asserted is acknowledged after the reset is released. The
+clock runs again and the acknowledge falls within 16 clk_aon cycles of the request falling. A stop
+does not lose, repeat or change a completed record.

@@ -83,5 +83,5 @@ Every stage saves a database under `build/flow/` and reruns only when its inputs
 - The ECO releases nets that end on a detailed-route window edge inside a pin, to avoid DRT-1231. The window geometry is inferred from failing passes, and the Makefile's retry stays (runs/14_one_chain.rst, section 3).
 - Shift-mode hold at the host stream outputs is met only by the ECO, since the SDC cannot be read again in the global-route repair (runs/11_eco_closure.rst, section 1). The ECO's hold repair loads ss and ff, not tt, and its shift-mode session repairs hold alone (runs/14_one_chain.rst, section 10).
 - The drop analysis adds the limits' 8 mW `macro_mw` entry to each SRAM's Liberty power, whose clock pins take 13.81 pJ (2 kB macro) or 9.59 pJ (1 kB) on every edge whatever the access. On run 13's database `u_bank_gas_0/u_macro` took 12.441 mW with the entry and 4.441 mW without, and the worst drop fell from 0.446% to 0.278% on VDD, so the figures are on the safe side (runs/14_one_chain.rst, section 8).
-- Record output at 100 kHz costs triggers, because a readout holds its bank pair past the next trigger that needs it. The skipped triggers are counted (interface, section 6).
+- Record output at 100 kHz costs one trigger per output at N = 1 and two at larger N, because a readout holds its bank pair for about 34 to 38 us while the next records need a free pair. The skipped triggers are counted (interface, section 6).
 - Four mutants survive (28 of 30 and 18 of 20, runs 16, 19 and 20), and the release bar reads 27 of 30 without the extra bench. `signoff/cpa.toml` gives the reason for each.
