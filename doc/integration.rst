@@ -319,8 +319,9 @@ matter to the host software.
 * After each host reset the block discards input through the first ``s_axis_tlast``, so the host
   sends a NULL packet first. A packet cut by the reset stays open in the core until the next
   packet's first word arrives, so a second NULL packet closes it at once.
-* The first output word after each host reset is the abort word 0xF000_0002. The word 0xF000_0001
-  ends a packet that a core reset cut.
+* The first output word after each host reset is the abort word 0xF000_0002. An output packet of
+  which no word was transferred before the reset follows it whole. The word 0xF000_0001 ends a
+  packet that a core reset cut, right after the packet's last word that was written.
 * Packets are applied only when the core is quiet. While a packet waits, triggers are skipped and
   counted, so configuration is best sent with RUN = 0 or between bursts.
 * The basis memory is not reset, so every term must be loaded after power-up.

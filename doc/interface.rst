@@ -89,13 +89,13 @@ holds both pairs (section 6), and no completed result is dropped. The phase chai
 within 48 core cycles of the last accumulate, and the result packet's first word leaves the core
 domain within 700 core cycles of the last accumulate while the output FIFO has room.
 
-At the ports, the first result word is offered on ``m_axis`` at most 2 clk_adc, 708 clk_core and
-4 clk_host cycles after the ``clk_adc`` edge that registers sample 511 from ``adc_data``, which is
-8,962 ns at the nominal periods, while the output FIFO is empty and ``m_axis_tready`` is high. The
-clk_adc cycles are the ADC FIFO write and its write-side stage. The clk_core cycles are 3 through
-the synchronizer and the empty flag, 4 through the averager to the last accumulate, the 700-cycle
-budget and the output FIFO's write-side stage. The clk_host cycles are 1 to the first synchronizer
-edge, the second synchronizer stage, the empty flag and the output register.
+At the ports, the first result word is offered on ``m_axis`` at most 2 clk_adc, 707 clk_core and
+3 clk_host cycles after the ``clk_adc`` edge that registers sample 511 from ``adc_data``, which is
+8,929.5 ns at the nominal periods, while the output FIFO is empty and ``m_axis_tready`` is high.
+The clk_adc cycles are the ADC FIFO's sample register and its write. The clk_core cycles are 2
+through the pointer synchronizer, 4 through the averager to the last accumulate, the 700-cycle
+budget and the output FIFO's sample register. The clk_host cycles are 2 through the pointer
+synchronizer and 1 for the output register.
 
 3. Registers
 ============
@@ -303,9 +303,10 @@ Requests                             Outcome
 Input packet against any running     The first word of a packet is taken only when the core is
 work (basis load against a fit)      quiet. While it waits, no new average starts, its triggers
                                      are skipped and counted, and ``s_axis_tready`` falls once
-                                     the input FIFO (16 words) is full. Once taken, the whole
-                                     packet is processed before anything else starts, and
-                                     triggers meanwhile are skipped and counted
+                                     the port holds 18 words (16 in the input FIFO and 2 in its
+                                     skid registers). Once taken, the whole packet is processed
+                                     before anything else starts, and triggers meanwhile are
+                                     skipped and counted
 Configuration while running          Same rule: the write waits for quiet, so RUN = 0 takes effect
                                      after the average in progress and its result. If the
                                      triggers stop before the average completes, the packet waits
@@ -359,7 +360,9 @@ port whose logic is in reset accepts nothing: ``s_axis_tready`` and ``m_axis_tva
 
 The effect of each reset alone on the crossings is given in the following table. The half of a
 FIFO on each side is cleared only when both sides' resets are asserted at the same time, so a
-one-sided reset leaves the FIFO and its words to the surviving side.
+one-sided reset leaves the FIFO and its words to the surviving side. Both halves clear together,
+within four ``clk_core`` cycles of the later assertion. An overlap shorter than that can leave the
+FIFO uncleared, and each side then acts as for its own reset alone.
 
 ===========  ================================================================================
 Reset        Effect
@@ -373,15 +376,16 @@ rst_core_n   Registers return to their reset values (RUN = 0), the sequence numb
              pending for the next result are cleared. The basis memory keeps its contents,
              but a load cut by the reset leaves a partial row. Capture finishes its open
              record, and the core discards the ADC words during the reset and up to the next
-             record start. ``s_axis`` keeps filling the input FIFO. The host closes an output
-             packet cut by the reset with 0xF000_0001 once no more of its words are in the
-             FIFO. After the reset the core discards input words up to the next packet start
-rst_host_n   ``s_axis_tready`` and ``m_axis_tvalid`` are low. After the reset the input is
-             discarded through the first ``s_axis_tlast``, and the output starts with
-             0xF000_0002. A packet already partly in the input FIFO stays open in the core until
-             the next packet's first word arrives, and it is then ended as a short packet (an
-             error, except for a NULL packet). Output words up to the next packet start are
-             discarded
+             record start. ``s_axis`` keeps filling the input FIFO. An output packet cut by the
+             reset is closed in the output FIFO with 0xF000_0001 right after its last written
+             word. After the reset the core discards input words up to the next packet start
+rst_host_n   ``s_axis_tready`` and ``m_axis_tvalid`` are low. Every word that the port took
+             before the reset reaches the core. After the reset the input is discarded through
+             the first ``s_axis_tlast``, and the output starts with 0xF000_0002. A packet
+             already partly in the core stays open until the next packet's first word arrives,
+             and it is then ended as a short packet (an error, except for a NULL packet). The
+             rest of an output packet of which a word was transferred is discarded up to the
+             next packet start. A packet of which no word was transferred is sent whole
 rst_aon_n    Any stop is cancelled: root clock gates open, acknowledges low, drain and pause
              requests low. The power manager must lower both stop requests before it releases
              this reset
