@@ -30,7 +30,7 @@ export FLOW_THREADS := $(THREADS)
 
 .PHONY: all synth floorplan pdn place cts global-route route final eco layout-picture clock-report clock-report-bad clock-nets worst-endpoints early signoff \
         check-keepout check-keepout-bad \
-        check-floorplan check-floorplan-bad xcheck xcheck-bad long ci clean-flow FORCE
+        check-floorplan check-floorplan-bad xcheck xcheck-bad reset-crossings long ci clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -729,6 +729,11 @@ xcheck:
 	scripts/xcheck.sh
 xcheck-bad:
 	! scripts/xcheck.sh tests/cases/xcheck_bad/lost_tvalid_reset.patch > /dev/null
+
+# Sources of every asynchronous reset input, and what the FIFO halves sample,
+# on the flattened RTL with the scan controls tied low
+reset-crossings:
+	python3 scripts/reset_crossings.py
 
 # SRAM port clock gates in Icarus on the kit's models, and the same with a
 # 512x32 copy whose gates pass only the selected edges, which must fail
