@@ -30,7 +30,7 @@ export FLOW_THREADS := $(THREADS)
 
 .PHONY: all synth floorplan pdn place cts global-route route final eco layout-picture clock-report clock-report-bad clock-nets worst-endpoints early signoff \
         check-keepout check-keepout-bad \
-        check-floorplan check-floorplan-bad xcheck xcheck-bad reset-crossings long ci clean-flow FORCE
+        check-floorplan check-floorplan-bad xcheck xcheck-bad reset-crossings reset-crossings-bad long ci clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -665,7 +665,8 @@ layout-picture: doc/images/cpa_routed.png
 # STEP_THREADS threads.
 SIGNOFF_BUILDS := eco
 SIGNOFF_STEPS  := views views-bad clock-report clock-report-bad reset-report reset-report-bad scan-shift \
-                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad sram-gate sram-gate-bad \
+                  scan-shift-bad stop-report stop-report-bad xcheck xcheck-bad reset-crossings reset-crossings-bad \
+                  sram-gate sram-gate-bad \
                   check-floorplan check-floorplan-bad check-keepout check-keepout-bad
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
@@ -735,6 +736,21 @@ xcheck-bad:
 reset-crossings:
 	python3 scripts/reset_crossings.py
 
+# The check must fail on a copy with two reset ports OR-ed ahead of one FIFO
+# reset synchronizer and the write pointers stepped by the writer's enable
+RESET_CROSSINGS_BAD := build/reset_crossings_bad.txt
+
+reset-crossings-bad:
+	@mkdir -p build
+	! python3 scripts/reset_crossings.py --patch tests/cases/reset_crossings_bad/combined_reset_and_push.patch \
+	    --out build/reset_crossings_bad > $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_adc_fifo_wr_reset_sync.stage1 reset depends on rst_adc_n, rst_core_n " $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_adc_fifo_wr_reset_sync.stage2 reset depends on rst_adc_n, rst_core_n " $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_adc_fifo.wr_binary\[0\] samples u_adc_capture.abort_pending$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_input_fifo.wr_gray\[0\] samples u_host_rx.main_valid$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_output_fifo.full_now samples u_result_packer.buffer_count\[0\]$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^RESET CROSSINGS FAIL (2 reset inputs, 12 FIFO samples)$$" $(RESET_CROSSINGS_BAD)
+
 # SRAM port clock gates in Icarus on the kit's models, and the same with a
 # 512x32 copy whose gates pass only the selected edges, which must fail
 SRAM_GATE       := build/sram_gate
@@ -790,7 +806,7 @@ ci:
 	@mkdir -p $(BUILD)
 	@signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci \
 	  > $(BUILD)/signoff-ci.log 2>&1 & pid=$$!; \
-	status=0; $(CI_MAKE) xcheck xcheck-bad sram-gate sram-gate-bad place || status=1; \
+	status=0; $(CI_MAKE) xcheck xcheck-bad reset-crossings reset-crossings-bad sram-gate sram-gate-bad place || status=1; \
 	wait $$pid || status=1; cat $(BUILD)/signoff-ci.log; exit $$status
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early \
 	  > $(BUILD)/early-ci.log 2>&1 & pid=$$!; \

@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants` beside the four-state reset check, the SRAM gate check, the failing variant of each, and the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl` and `flow/place.tcl` with scan). On the placed database `signoff run --early` then runs beside `scripts/check_floorplan.py`, the scan shift simulation of the placed netlist, the failing variants of those two, of the clock, reset and stop reports and of the views check, and the keep-out check with a wire added in the square, which must fail. Placement runs on the pinned 8 threads, as in `make signoff`, so CI places exactly as the sign-off chain does. Two runs of `.ci/run` at 7b96739, each from a clean clone with an empty HOME and nothing else running, took 756 s and 858 s, of which placement took 527 s and 607 s (runs/20_flow_rules.rst, section 6). Earlier timings are given in `doc/release_history.rst`, section 7.
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants` beside the four-state reset check, the reset crossings check (`scripts/reset_crossings.py`), the SRAM gate check, the failing variant of each, and the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl` and `flow/place.tcl` with scan). On the placed database `signoff run --early` then runs beside `scripts/check_floorplan.py`, the scan shift simulation of the placed netlist, the failing variants of those two, of the clock, reset and stop reports and of the views check, and the keep-out check with a wire added in the square, which must fail. Placement runs on the pinned 8 threads, as in `make signoff`, so CI places exactly as the sign-off chain does. Two runs of `.ci/run` at 7b96739, each from a clean clone with an empty HOME and nothing else running, took 756 s and 858 s, of which placement took 527 s and 607 s (runs/20_flow_rules.rst, section 6). Earlier timings are given in `doc/release_history.rst`, section 7.
 
 `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs `signoff run` with the project's checks beside it. A failure to build the signed database stops it. A failing view or check is recorded, and the rest still run. The layout stages (placement, the trees and their repair, both routes and the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` and held in every stage signature. A database built on another count is rebuilt, not kept. `THREADS` sets the parallelism of reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. Run 20_flow_rules took 1 hour 44 minutes to the signed database and 2 hours 27 minutes in all (runs/20_flow_rules.rst, section 3), and each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. The other targets are given in the following table.
 
@@ -62,7 +62,7 @@ It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`
 | `views` | LEF, Liberty for each mode and corner, netlists, SPEF, SDC and GDS in `build/flow/views/` |
 | `early` | `signoff run --early` on the placed database |
 | `clock-report`, `reset-report` | insertion and skew per domain tree, recovery and removal per mode and corner |
-| `scan-shift`, `stop-report`, `xcheck`, `sram-gate`, `check-floorplan`, `check-keepout`, `long` | the project's own checks |
+| `scan-shift`, `stop-report`, `xcheck`, `reset-crossings`, `sram-gate`, `check-floorplan`, `check-keepout`, `long` | the project's own checks |
 | `power-breakdown` | every cell's power on the workload by group, unit, clock tree part and SRAM at tt and ss, after `make signoff`, whose activity file it reads |
 | `clock-nets`, `worst-endpoints` | clock-tree nets at three stages with those that the ECO's clock rules change, and the 20 worst func setup endpoints at ss |
 | `feed-points`, `layout-picture` | `signoff/cpa_feed.toml` from the power grid, and `doc/images/cpa_routed.png` |
