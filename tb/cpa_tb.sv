@@ -402,8 +402,13 @@ module cpa_tb;
     return text;
   endfunction
 
-  // Every reset is held exactly the minimum length of four clk_aon cycles
+  // Every reset is held exactly the minimum length of four clk_aon cycles,
+  // unless an event asks for a longer one
   task automatic reset_pulse(int mask);
+    reset_pulse_for(mask, 4.0 * aon_period);
+  endtask
+
+  task automatic reset_pulse_for(int mask, realtime length);
     reset_assert_time = $realtime;
     if (mask & RESET_CORE) begin
       rst_core_n = 1'b0;
@@ -425,7 +430,7 @@ module cpa_tb;
       last_io_reset = reset_assert_time;
     end
     excuse_from(reset_assert_time, mask);
-    #(4.0 * aon_period);
+    #(length);
     if (mask & RESET_AON) begin
       pm_core_stop_req = 1'b0;
       pm_host_stop_req = 1'b0;
@@ -600,6 +605,12 @@ module cpa_tb;
   int          packets_seen      = 0;
   int          result_beat       = -1;
   int          cut_packets       = 0;
+  logic [31:0] record_header     = '0;
+
+  // First word offered and not taken when rst_host_n asserted. No word of
+  // that packet was transferred, so it must follow 0xF0000002 whole.
+  bit          offered_due       = 1'b0;
+  logic [31:0] offered_word      = '0;
 
   initial begin
     bit          valid;
@@ -1009,6 +1020,15 @@ module cpa_tb;
       return;
     end
 
+    // packet offered at the host reset
+    if (offered_due) begin
+      offered_due = 1'b0;
+      if (packet[0] !== offered_word) begin
+        fail($sformatf("packet after 0xF0000002 begins %08h, but %08h was offered and not taken at the host reset, so its packet was lost",
+                       packet[0], offered_word));
+      end
+    end
+
     // packet cut by a core reset
     // (no status or record data word can equal 0xF0000001)
     if (packet[n - 1] == ABORT_CORE_RESET &&
@@ -1045,6 +1065,7 @@ module cpa_tb;
         end
         else begin
           records_seen++;
+          record_header = packet[0];
           if (tracked) begin
             track_record();
           end
@@ -1154,6 +1175,7 @@ module cpa_tb;
   int aborted_total   = 0;
   int skipped_total   = 0;
   int reset_lost      = 0;
+  int result_record   = -1;
   int sequence_record[int];
 
   // In the resets run a result must also come within match_window core
@@ -1313,6 +1335,7 @@ module cpa_tb;
                status[7:0], status[15:8]);
     end
     sequence_record[sequence_number] = found;
+    result_record = found;
     reset_lost += found - track_next + 1 - avg_count - lost_count;
     stall_check(found, status, sequence_number);
     completed += avg_count;
@@ -1866,6 +1889,163 @@ module cpa_tb;
     recover(RESET_CORE);
   endtask
 
+  // One CONFIG packet
+  task automatic send_register(logic [7:0] address, logic [31:0] value);
+    host_queue.push_back({1'b0, PKT_CONFIG, 20'd0, address});
+    host_queue.push_back({1'b1, value});
+  endtask
+
+  // Host reset while the sink refuses the first word of a result
+  task automatic host_offered_reset_event();
+    // tready is set a cycle ahead, so the hold is kept only if no word
+    // passed in that cycle
+    forever begin
+      wait_records(1);
+      @(posedge clk_host);
+      #2;
+      sink_hold = 1'b1;
+      @(posedge clk_host);
+      #2;
+      if (packet.size() == 0) begin
+        break;
+      end
+      sink_hold = 1'b0;
+      wait (packet.size() == 0);
+    end
+    while (!m_axis_tvalid) begin
+      @(posedge clk_host);
+      #2;
+    end
+    at_random_phase(host_period);
+    offered_word = m_axis_tdata;
+    offered_due  = 1'b1;
+    $display("%0.1f ns: rst_host_n with %08h offered and not taken", $realtime, offered_word);
+    reset_pulse_for(RESET_HOST, 4.0 * aon_period + $urandom_range(700));
+    sink_hold = 1'b0;
+    recover(RESET_HOST);
+    if (offered_due) begin
+      fail($sformatf("no packet after the host reset that found %08h offered", offered_word));
+      offered_due = 1'b0;
+    end
+  endtask
+
+  // Host reset 1 to 15 ns after the sink took the last word of a record
+  // packet, with the next packet's first word offered. Record output must
+  // be on.
+  task automatic host_record_reset_event();
+    int  target;
+    bit  taken;
+    realtime edge_time;
+    target = records_seen + $urandom_range(2, 20);
+    wait (records_seen >= target);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      do begin
+        @(negedge clk_host);
+        taken = m_axis_tvalid && m_axis_tready && m_axis_tlast && packet.size() == 16 &&
+                packet[0][31:28] == OUT_RECORD;
+        @(posedge clk_host);
+        edge_time = $realtime;
+      end while (!taken);
+      #0.5;
+      if (m_axis_tvalid) begin
+        offered_word = m_axis_tdata;
+        offered_due  = 1'b1;
+        #($urandom_range(13) + $urandom_range(999) / 1000.0 + 0.5);
+        $display("%0.1f ns: rst_host_n %0.1f ns after record packet %08h ended, %08h offered",
+                 $realtime, $realtime - edge_time, packet.size() > 0 ? packet[0] : record_header, offered_word);
+        reset_pulse(RESET_HOST);
+        recover(RESET_HOST);
+        if (offered_due) begin
+          fail($sformatf("no packet after the host reset that found %08h offered", offered_word));
+          offered_due = 1'b0;
+        end
+        return;
+      end
+    end
+    fail("no record packet was followed at once by another word, so no host reset was placed");
+  endtask
+
+  // Core reset while the sink holds off record output. The cut record
+  // packet must end with 0xF0000001 right after its last word in the FIFO.
+  task automatic core_stalled_record_event(output bit cut);
+    int      position;
+    int      seen;
+    int      idle;
+    int      cut_words;
+    int      words;
+    bit      valid;
+    bit      ready;
+    bit      last;
+    bit      closed;
+    logic [31:0] data;
+    logic [31:0] header;
+    realtime stall;
+    realtime length;
+    realtime after;
+
+    // 4 to 24 record packets into an output
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    position = $urandom_range(4, 24);
+    do begin
+      seen = records_seen;
+      wait (records_seen > seen);
+    end while (int'(record_header[27]) * 32 + int'(record_header[24:20]) != position - 1);
+
+    stall  = $urandom_range(6000, 2000);
+    length = 4.0 * aon_period + $urandom_range(300);
+    after  = $urandom_range(1000, (stall - length - 300.0 < 5000.0) ? int'(stall - length - 300.0) : 5000);
+    sink_hold = 1'b1;
+    #(stall - length - after);
+    $display("%0.1f ns: rst_core_n for %0.0f ns in a %0.0f ns sink stall, %0d record packets into an output",
+             $realtime, length, stall, position);
+    reset_pulse_for(RESET_CORE, length);
+    #(after);
+    sink_stall = 0;
+    sink_hold  = 1'b0;
+
+    // words of the cut packet, then the abort word
+    idle      = 0;
+    closed    = 1'b0;
+    cut_words = -1;
+    header    = '0;
+    words     = 0;
+    while (idle < 8 && !closed) begin
+      @(negedge clk_host);
+      valid = m_axis_tvalid;
+      ready = m_axis_tready;
+      data  = m_axis_tdata;
+      last  = m_axis_tlast;
+      @(posedge clk_host);
+      #2;
+      if (valid && ready) begin
+        idle = 0;
+        words++;
+        closed = (data == ABORT_CORE_RESET && last);
+      end
+      else begin
+        idle++;
+      end
+      if (packet.size() > 0) begin
+        cut_words = packet.size();
+        header    = packet[0];
+      end
+      else if (!closed) begin
+        cut_words = -1;
+      end
+    end
+    if (!closed && cut_words > 0) begin
+      fail($sformatf("record packet %08h cut by rst_core_n after %0d words: no 0xF0000001 within 8 host cycles of its last word",
+                     header, cut_words));
+    end
+    else if (!closed) begin
+      $display("%0.1f ns: the core reset cut no packet (%0d words after the stall)", $realtime, words);
+    end
+    cut        = closed || cut_words > 0;
+    sink_stall = 20;
+    recover(RESET_CORE);
+  endtask
+
   // Aon reset in mid-traffic, then a stop request in its first cycle after
   task automatic aon_reset_event();
     bit stopped;
@@ -1916,6 +2096,7 @@ module cpa_tb;
 
   task automatic run_resets();
     int core_points[$];
+    bit cut;
     tracked    = 1'b1;
     check_tracked_case();
     match_window = 1500.0;
@@ -1965,6 +2146,18 @@ module cpa_tb;
     core_input_reset_event(0);
     core_input_reset_event(1);
     core_stalled_sink_event();
+
+    $display("%0.1f ns: output packets at resets", $realtime);
+    host_offered_reset_event();
+    send_register(REG_RECORD_EVERY, 32'd1);
+    host_record_reset_event();
+    cut = 1'b0;
+    for (int attempt = 0; attempt < 3 && !cut; attempt++) begin
+      core_stalled_record_event(cut);
+    end
+    if (!cut) begin
+      fail("three core resets in stalled record output cut no packet");
+    end
 
     $display("%0.1f ns: aon resets", $realtime);
     aon_reset_event();
