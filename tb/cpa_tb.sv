@@ -1767,12 +1767,177 @@ module cpa_tb;
     print_tracking();
   endtask
 
+  // Basis row of a term as the case's input leaves it
+  function automatic void case_row(int term, output logic [15:0] row[256]);
+    int start;
+    start = 0;
+    for (int k = 0; k < 256; k++) begin
+      row[k] = '0;
+    end
+    for (int i = 0; i < early_words; i++) begin
+      if (packet_words[i][32]) begin
+        if (packet_words[start][31:28] == PKT_BASIS && int'(packet_words[start][2:0]) == term) begin
+          for (int k = 0; k < i - start && k < 256; k++) begin
+            row[k] = packet_words[start + 1 + k][15:0];
+          end
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic send_row(int term, logic [15:0] row[256]);
+    host_queue.push_back({1'b0, PKT_BASIS, 25'd0, 3'(term)});
+    for (int k = 0; k < 256; k++) begin
+      host_queue.push_back({k == 255, 16'd0, row[k]});
+    end
+  endtask
+
+  // Two host resets while a basis load waits behind record output. The
+  // first cuts the load with the input FIFO full, the second finds the
+  // closing NULL packet taken but not yet in the FIFO. The load repeats the
+  // row in force, so only the flow of results is at stake.
+  task automatic host_waiting_row_event();
+    int          term;
+    logic [15:0] row[256];
+    int          seen;
+    int          base;
+    int          low;
+    int          cycles;
+    realtime     second;
+    realtime     waited;
+
+    deadline   = $realtime + 600000.0;
+    term       = $urandom_range(terms - 1);
+    sink_stall = 0;
+    case_row(term, row);
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(1);
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    seen = records_seen;
+    wait (records_seen > seen);
+
+    // the core is busy, so the port fills and holds off
+    base = host_words_sent;
+    send_row(term, row);
+    low    = 0;
+    cycles = 0;
+    while (low < 20 && cycles < 2000 && host_queue.size() > 0) begin
+      @(posedge clk_host);
+      #2;
+      low = s_axis_tready ? 0 : low + 1;
+      cycles++;
+    end
+    if (host_words_sent - base != 18) begin
+      fail($sformatf("s_axis_tready fell after %0d words of a waiting basis load, expected 18 (16 in the input FIFO and 2 in the port)",
+                     host_words_sent - base));
+    end
+
+    #($urandom_range(600, 100) + 0.5);
+    $display("%0.1f ns: rst_host_n in a waiting basis load of term %0d, %0d words taken", $realtime, term,
+             host_words_sent - base);
+    // The port may hold the NULL packets off until the core takes the row,
+    // so they are not waited for.
+    reset_pulse_for(RESET_HOST, 4.0 * aon_period + $urandom_range(300));
+    host_queue.push_back({1'b1, PKT_NULL, 28'd0});
+    cycles = 0;
+    while (host_queue.size() > 0 && cycles < 50) begin
+      @(posedge clk_host);
+      cycles++;
+    end
+    #($urandom_range(3000, 1800) + 0.5);
+    second = $realtime;
+    $display("%0.1f ns: rst_host_n with %0d of the NULL packets taken", $realtime, 2 - host_queue.size());
+    reset_pulse(RESET_HOST);
+
+    // No input for a while: records must start again. Two record outputs
+    // and a trigger period can pass before the core is quiet.
+    while ($realtime - second < 120000.0 && (result_record < 0 || record_start[result_record] < second)) begin
+      #(500.0);
+    end
+    waited = $realtime - second;
+    if (result_record < 0 || record_start[result_record] < second) begin
+      fail($sformatf("no result from a record started in the %0.0f ns after the second host reset: the cut basis load was not closed by the second NULL packet",
+                     waited));
+    end
+    wait_input_sent(100000.0);
+    last_error_sent = $realtime;
+    sink_stall      = 25;
+    send_register(REG_RECORD_EVERY, 32'd0);
+    recover(RESET_HOST);
+    last_error_sent = $realtime;
+  endtask
+
+  // Host reset 1 to 15 ns after the handshake of word n of a basis load
+  // (the header is word 1), so n - 1 coefficients were transferred. The row
+  // is first loaded with coefficient n - 2 changed, and the cut load carries
+  // the row in force up to that coefficient, so the results match the case
+  // only if the last transferred coefficient was written.
+  task automatic host_cut_basis_event();
+    int          term;
+    int          words;
+    int          base;
+    int          corrupted_before;
+    logic [15:0] row[256];
+    logic [15:0] changed[256];
+    logic [15:0] load[256];
+
+    deadline = $realtime + 600000.0;
+    term     = $urandom_range(terms - 1);
+    words    = $urandom_range(220, 21);
+    case_row(term, row);
+    changed = row;
+    changed[words - 2] ^= 16'h4000;
+    load = row;
+    for (int k = words - 1; k < 256; k++) begin
+      load[k] ^= 16'h4000;
+    end
+
+    // records under RUN = 0 are dropped without a count
+    excuse_open = 1'b1;
+    send_register(REG_RUN, 32'd0);
+    send_row(term, changed);
+    base = host_words_sent + host_queue.size();
+    send_row(term, load);
+    wait (host_words_sent >= base + words);
+    #($urandom_range(13) + ($urandom_range(998) + 1) / 1000.0);
+    $display("%0.1f ns: rst_host_n after word %0d of a basis load of term %0d", $realtime, words, term);
+    last_error_sent = $realtime;
+    reset_pulse(RESET_HOST);
+    host_queue.push_back({1'b1, PKT_NULL, 28'd0});
+    corrupted_before = corrupted;
+    recover(RESET_HOST);
+    last_error_sent = $realtime;
+    if (corrupted > corrupted_before) begin
+      fail($sformatf("basis row %0d cut by rst_host_n after word %0d of its load does not hold %0d new coefficients: coefficient %0d was not written",
+                     term, words, words - 1, words - 2));
+      // restore the row and match results from fresh records, because the
+      // unmatched results left the tracking behind
+      hold_triggers = 1'b1;
+      send_row(term, row);
+      wait_input_sent(100000.0);
+      #(20000.0);
+      track_next    = records_ended;
+      hold_triggers = 1'b0;
+      wait_records(3);
+    end
+  endtask
+
   task automatic run_errors();
     sink_stall = 25;
     source_gap = 20;
     run_ordered();
     stalled_error_event();
     cut_basis_event();
+    host_waiting_row_event();
+    host_cut_basis_event();
+    wait_records(2);
+    drain_tracked(200000.0);
+    print_tracking();
   endtask
 
   task automatic run_capacity();
@@ -1895,7 +2060,9 @@ module cpa_tb;
     host_queue.push_back({1'b1, value});
   endtask
 
-  // Host reset while the sink refuses the first word of a result
+  // Host reset while the sink refuses the first word of a result. The host
+  // resets of these events fall between clk_host edges, since a reset on
+  // the monitor's sampling edge races the port's own reset.
   task automatic host_offered_reset_event();
     // tready is set a cycle ahead, so the hold is kept only if no word
     // passed in that cycle
@@ -1916,9 +2083,9 @@ module cpa_tb;
       @(posedge clk_host);
       #2;
     end
-    at_random_phase(host_period);
     offered_word = m_axis_tdata;
     offered_due  = 1'b1;
+    #($urandom_range(17, 1) + 0.5);
     $display("%0.1f ns: rst_host_n with %08h offered and not taken", $realtime, offered_word);
     reset_pulse_for(RESET_HOST, 4.0 * aon_period + $urandom_range(700));
     sink_hold = 1'b0;
@@ -1950,7 +2117,7 @@ module cpa_tb;
       if (m_axis_tvalid) begin
         offered_word = m_axis_tdata;
         offered_due  = 1'b1;
-        #($urandom_range(13) + $urandom_range(999) / 1000.0 + 0.5);
+        #($urandom_range(13) + ($urandom_range(998) + 1) / 1000.0 + 0.5);
         $display("%0.1f ns: rst_host_n %0.1f ns after record packet %08h ended, %08h offered",
                  $realtime, $realtime - edge_time, packet.size() > 0 ? packet[0] : record_header, offered_word);
         reset_pulse(RESET_HOST);
