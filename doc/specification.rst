@@ -923,9 +923,13 @@ Run                                      Checks
 ``+test=basis_after_stop``               RUN = 0 and a new basis load sent right after a record, during the
                                          walk, so that no result mixes old and new rows
 ``+test=errors``                         every malformed input packet, an error packet waiting behind a
-                                         stalled result, and a core reset inside a basis load
+                                         stalled result, a core reset inside a basis load, and host resets
+                                         inside a waiting and a flowing basis load, with the 18 words that
+                                         the port takes while a load waits
 ``+test=resets +case=steep``             each reset alone in mid-traffic and at each word of a transfer,
-                                         an access in the first cycle after it, and resets together
+                                         an access in the first cycle after it, host resets with a first
+                                         output word offered, a core reset in stalled record output, and
+                                         resets together
 ``+test=stops +case=steep``              12 random stops per domain, host resets while stopped, a core stop
                                          during ADC sleep and ``rst_aon_n`` during a stop, counting records
 ``+test=wake +case=steep``               ADC wake-up with the core stopped, where early triggers must not
