@@ -41,11 +41,13 @@ module cpa_host_tx
 
   // A word outside a packet that is not a first word belongs to a packet cut
   // by a reset, and is dropped without a beat. The FIFO keeps a loaded word
-  // until it is taken or dropped, and offers it again after a host reset.
+  // until it is taken or dropped, and offers it again after a host reset, so
+  // nothing is dropped before the abort word, while a loaded word may still be
+  // untaken behind the one at the head.
   assign send_host_abort = slot_free && !drain_req && host_abort_pending;
   assign send_word       = slot_free && !drain_req && !host_abort_pending && !fifo_empty &&
                            (in_packet || head_first);
-  assign drop_word       = !fifo_empty && !in_packet && !head_first;
+  assign drop_word       = !host_abort_pending && !fifo_empty && !in_packet && !head_first;
 
   assign fifo_rd_en = send_word || drop_word;
   assign fifo_take  = (offering_word && m_axis_tready) || drop_word;
