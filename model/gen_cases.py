@@ -110,8 +110,8 @@ class Case:
         return beats
 
     def trigger(self, etalon, gas):
-        self.core.record(etalon, gas)
         self.records.append(model.adc_words(etalon, gas))
+        return self.core.record(etalon, gas)
 
     def mark_split(self):
         self.split_words = len(self.inputs)
@@ -211,12 +211,30 @@ def workload(terms):
 
 
 def capacity(terms):
-    case = Case("capacity", terms, 512)
+    # Back-to-back records on the longest walk that any grid gives. With
+    # GRID_STEP 0 and GRID_START inside the last axis interval of every
+    # record, the first grid point waits for the walk to cross all 481
+    # intervals, and the other 255 points follow one per cycle.
+    case = Case("capacity", terms, model.RECORD_LENGTH)
     registers = registers_for(LATE_CHIRP, -200, 0, 0)
-    case.send(model.null_packet()
-              + case.configure(registers, basis_for(terms, LATE_CHIRP, registers)))
-    for etalon, gas in records_of([LATE_CHIRP], 14, 202):
-        case.trigger(etalon, gas)
+    basis = basis_for(terms, LATE_CHIRP, registers)
+    sources = list(records_of([LATE_CHIRP], 12, 202))
+
+    low = None
+    high = None
+    for etalon, _ in sources:
+        axis = model.phase_chain(etalon, 0, registers[model.REG_AXIS_SCALE])["axis"]
+        low = axis[model.LAST_ENTRY - 1] if low is None else max(low, axis[model.LAST_ENTRY - 1])
+        high = axis[model.LAST_ENTRY] if high is None else min(high, axis[model.LAST_ENTRY])
+    model.check(low < high, "the records share no point of their last axis interval")
+    registers[model.REG_GRID_START] = model.unsigned((low + high) // 2, 32)
+    registers[model.REG_GRID_STEP] = 0
+
+    case.send(model.null_packet() + case.configure(registers, basis))
+    for etalon, gas in sources:
+        average = case.trigger(etalon, gas)
+        model.check(average["advanced"][0] == model.LAST_ENTRY - 1 - model.FIRST_ENTRY,
+                    "the first grid point does not cross every interval")
     return case
 
 

@@ -36,11 +36,16 @@ module cpa_tb;
     end
   end
 
-  // The ADC clock stops low, after a whole high phase
+  // The ADC clock stops low, after a whole high phase. Edges are placed
+  // from their running total, so that a period finer than the time
+  // precision does not drift.
   initial begin
+    realtime adc_edge;
     wait (clocks_on);
+    adc_edge = $realtime;
     forever begin
-      #(adc_period / 2.0);
+      adc_edge += adc_period / 2.0;
+      #(adc_edge - $realtime);
       if (adc_clock_on || clk_adc) begin
         clk_adc = ~clk_adc;
       end
@@ -690,6 +695,7 @@ module cpa_tb;
   int      records_ended   = 0;
 
   bit      hold_triggers   = 1'b0;
+  bit      trigger_held    = 1'b0;
   bit      traffic_on      = 1'b0;
   bit      adc_idle        = 1'b1;
 
@@ -818,7 +824,7 @@ module cpa_tb;
         outcome = 1;
         break;
       end
-      adc_trigger = (i == 0);
+      adc_trigger = trigger_held || (i == 0);
       adc_data    = sample(n, i);
       if (i == 0) begin
         record_start[n] = $realtime - 1.0 + adc_period;
@@ -969,6 +975,7 @@ module cpa_tb;
   int      next_result   = 0;
   int      next_record   = 0;
   realtime result_time[$];
+  int      result_skips[$];
   real     latency_worst = 0.0;
   real     latency_limit = 0.0;
 
@@ -1083,6 +1090,7 @@ module cpa_tb;
       fail($sformatf("result %0d (expected.hex line %0d) differs\n  expected%s\n  seen    %s",
                      next_result, start + 1, expected_text(start, terms + 2), words_text(packet)));
     end
+    result_skips.push_back(int'(packet[terms + 1][7:0]));
     if (packet[terms + 1][7:0] != 8'd0) begin
       fail($sformatf("result %0d reports %0d skipped triggers", next_result, packet[terms + 1][7:0]));
     end
@@ -1752,13 +1760,32 @@ module cpa_tb;
     cut_basis_event();
   endtask
 
+  // Records of exactly 560 core cycles with the trigger held high. The
+  // spacing is taken in whole picoseconds, so that an exact 560 cycles is
+  // not rounded up by the division.
   task automatic run_capacity();
-    real spacing;
-    adc_period = 13.0;
+    string  skips;
+    longint span;
+    longint cycle;
+    longint intervals;
+    adc_period   = 13.671875;
+    trigger_held = 1'b1;
     run_ordered();
+
+    skips = "";
+    foreach (result_skips[i]) begin
+      skips = {skips, $sformatf(" %0d", result_skips[i])};
+    end
+    $display("capacity skipped triggers per result:%s", skips);
+    if (next_result < records_ended / avg_count) begin
+      fail($sformatf("capacity run: %0d results for %0d records captured", next_result, records_ended));
+    end
+
     if (result_time.size() >= 2) begin
-      spacing = (result_time[result_time.size() - 1] - result_time[0]) / (result_time.size() - 1) / core_period;
-      $display("FIGURE record_cycles %0d", int'($ceil(spacing)));
+      intervals = result_time.size() - 1;
+      span      = longint'((result_time[intervals] - result_time[0]) * 1000.0 + 0.5);
+      cycle     = longint'(core_period * 1000.0 + 0.5);
+      $display("FIGURE record_cycles %0d", (span + intervals * cycle - 1) / (intervals * cycle));
     end
     else begin
       fail("capacity run saw fewer than two results");
