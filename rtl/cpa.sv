@@ -621,8 +621,8 @@ module cpa
     .grid_bank       (grid_bank),
     .clamp_low       (clamp_low),
     .clamp_high      (clamp_high),
-    .walk_done       (),
-    .walk_bank       (),
+    .walk_done       (walk_done),
+    .walk_bank       (walk_bank),
     .busy            (resampler_busy)
   );
 
@@ -686,17 +686,15 @@ module cpa
     .ofifo_wr       (output_fifo_wr_en),
     .ofifo_data     (output_fifo_wr_data),
     .ofifo_full     (output_fifo_full),
-    .result_done      (walk_done),
-    .result_done_bank (walk_bank),
-    .result_pending   (result_pending),
+    .result_pending (result_pending),
     .readout_done   (readout_done),
     .readout_bank   (readout_bank),
     .busy           (packer_busy)
   );
 
   // Stage 2 holds its next record until the fit and its result are clear. A
-  // pair is released once its result is in the output FIFO (and its readout
-  // is done), so a stalled host stops new averages instead of losing results.
+  // pair is released once its walk has read it (and its readout is done),
+  // so a stalled host stops new averages instead of losing results.
   assign stage2_hold = fit_busy | fit_valid | result_pending;
 
   assign quiet = !averager_active && !phase_busy && !resampler_busy && !fit_busy && !packer_busy;

@@ -59,34 +59,45 @@ module cpa_resampler (
   // Start queue and clock enable (ungated)
   // ----------------------------------------------------------------------------
 
-  logic queued;
-  logic queued_bank;
-  logic running;
-  logic start;
-  logic idle;
-  logic gated_clk;
+  // Completed axes wait in completion order, the older in slot 0. A pair is
+  // released once its walk has read it, so with the fit held by a pending
+  // result both pairs can complete and wait here.
+  logic [1:0] queued;
+  logic [1:0] queued_bank;
+  logic [1:0] queued_kept;
+  logic [1:0] queued_kept_bank;
+  logic       running;
+  logic       start;
+  logic       idle;
+  logic       gated_clk;
+
+  assign queued_kept      = start ? {1'b0, queued[1]} : queued;
+  assign queued_kept_bank = start ? {1'b0, queued_bank[1]} : queued_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued      <= 1'b0;
-      queued_bank <= 1'b0;
+      queued      <= 2'b00;
+      queued_bank <= 2'b00;
       running     <= 1'b0;
     end else begin
-      if (axis_done) begin
-        queued      <= 1'b1;
-        queued_bank <= axis_bank;
-      end else if (start) begin
-        queued      <= 1'b0;
+      queued      <= queued_kept;
+      queued_bank <= queued_kept_bank;
+      if (axis_done && queued_kept[0]) begin
+        queued[1]      <= 1'b1;
+        queued_bank[1] <= axis_bank;
+      end else if (axis_done) begin
+        queued[0]      <= 1'b1;
+        queued_bank[0] <= axis_bank;
       end
       running <= start | (running & ~idle);
     end
   end
 
-  assign busy = queued | running;
+  assign busy = (|queued) | running;
 
   cpa_clock_gate u_clock_gate (
     .clk_in      (clk),
-    .enable      (queued | running),
+    .enable      (busy),
     .test_enable (scan_en),
     .clk_out     (gated_clk)
   );
@@ -119,7 +130,7 @@ module cpa_resampler (
   assign read_pending = (|ax_rd_en) | read_1 | read_2;
   // A record starts only once the previous one has left the fit and its
   // result is in the output FIFO, so that no finished fit waits for room.
-  assign start        = queued & ~running & ~start_hold;
+  assign start        = queued[0] & ~running & ~start_hold;
 
   // The fetch decision ignores this cycle's consumption, so that it depends
   // on registers only. It counts every entry in the queue or in flight.
@@ -342,7 +353,7 @@ module cpa_resampler (
       // record start
       if (start) begin
         walk_active <= 1'b1;
-        record_bank <= queued_bank;
+        record_bank <= queued_bank[0];
         entry_index <= FIRST_ENTRY;
         point_count <= '0;
         grid_point  <= cfg_grid_start;
@@ -450,7 +461,7 @@ module cpa_resampler (
         gas_addr1 <= (tap_index == LAST_ENTRY) ? tap_index : tap_index + 9'd1;
       end
 
-      // bank release once the last read has returned
+      // pair release once the last gas-cell read has returned
       walk_done <= fraction_valid & fraction_tag[1];
       if (fraction_valid & fraction_tag[1]) begin
         walk_bank <= gas_bank_select;

@@ -30,8 +30,6 @@ module cpa_result_packer
   output logic [33:0]                ofifo_data,
   input  logic                       ofifo_full,
 
-  output logic                       result_done,
-  output logic                       result_done_bank,
   output logic                       result_pending,
   output logic                       readout_done,
   output logic                       readout_bank,
@@ -68,12 +66,9 @@ module cpa_result_packer
   logic                       error_seen;
   logic                       result_sent;
 
-  assign result_sent = write_now && (out_state == SEND_RESULT) && packet_end;
-
   // Stage 2 starts a record only with no result pending, so a fit never
   // finds the previous result unsent.
-  assign result_done      = result_sent;
-  assign result_done_bank = result_bank;
+  assign result_sent = write_now && (out_state == SEND_RESULT) && packet_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

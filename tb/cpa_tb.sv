@@ -1217,6 +1217,7 @@ module cpa_tb;
     status          = packet[terms + 1];
     lost_count      = int'(status[7:0]) + int'(status[15:8]);
     skipped_total  += int'(status[7:0]);
+    result_skips.push_back(int'(status[7:0]));
     aborted_total  += int'(status[15:8]);
 
     if (packet[0][27:24] != 4'(terms) || packet[0][23:12] != 12'd0) begin
@@ -1710,6 +1711,42 @@ module cpa_tb;
     print_tracking();
   endtask
 
+  // Sink held while records keep coming. Once the output FIFO and the
+  // output register refuse a result, it waits in the packer, and the next
+  // two averages complete into the two pairs and wait for stage 2, because a
+  // pair is free once its walk has read it. Only then are triggers skipped.
+  task automatic stalled_sink_event();
+    int burst;
+    int first;
+    int clean;
+    burst      = 33 / (terms + 2) + 1;
+    first      = result_skips.size();
+    deadline   = $realtime + 600000.0;
+    sink_hold  = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(burst + 5);
+    #(3000.0);
+    $display("%0.1f ns: sink released after %0d records", $realtime, burst + 5);
+    sink_hold = 1'b0;
+    wait_records(4);
+    drain_tracked(200000.0);
+
+    clean = 0;
+    while (first + clean < result_skips.size() && result_skips[first + clean] == 0) begin
+      clean++;
+    end
+    if (first + clean >= result_skips.size()) begin
+      fail("no trigger was skipped behind the held sink");
+    end
+    else if (clean != burst + 2) begin
+      fail($sformatf("%0d results before the first skip behind the held sink, expected %0d", clean, burst + 2));
+    end
+    print_tracking();
+  endtask
+
   // Core reset inside a basis load that rewrites the loaded row of term 0
   // with packet types in the ignored bits [31:28]. The tail left in the input
   // FIFO must be discarded up to the next first word, so the row, the
@@ -1757,6 +1794,7 @@ module cpa_tb;
     source_gap = 20;
     run_ordered();
     stalled_error_event();
+    stalled_sink_event();
     cut_basis_event();
   endtask
 
