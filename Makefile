@@ -643,6 +643,28 @@ stop-report-bad:
 	grep -q "^FAIL not run: pulse widths at ff: no table$$" $(STOP)/bad/report.txt
 	grep -q "^STOP REPORT FAIL" $(STOP)/bad/report.txt
 
+# ------------------------------------------------------------------------------
+# Stage 2 timing on the capacity case
+# ------------------------------------------------------------------------------
+
+STAGE2 ?= build/stage2
+
+.PHONY: stage2-timing
+
+# The probe is bound into the design, so like the stop report's it has its
+# own build of the bench, with the models that signoff wrote.
+stage2-timing:
+	@mkdir -p $(STAGE2)
+	signoff run $(SIGNOFF_CONFIG) -j $(STOP_THREADS) --only design,bench --out $(STAGE2)/signoff \
+	  > $(STAGE2)/signoff.txt 2>&1 || tail -20 $(STAGE2)/signoff.txt
+	verilator --binary -j $(STOP_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --Mdir $(STAGE2)/probe --prefix Vbench --top-module cpa_tb -o bench -Itb -Irtl \
+	  $(STAGE2)/signoff/bench/models.sv $(STOP_SOURCES) tb/cpa_stage2_probe.sv > $(STAGE2)/probe_build.log 2>&1
+	$(STAGE2)/probe/bench +test=capacity +period_ns=$(STOP_PERIOD) > $(STAGE2)/capacity.log
+	grep -q "^BENCH PASS" $(STAGE2)/capacity.log
+	grep "^stage2 \|^FIGURE" $(STAGE2)/capacity.log
+
 # Picture of the routed layout for the README, met3 and met4 over the cell
 # outlines
 doc/images/cpa_routed.png: $(LAYOUT_DIR)/$(SIGNED).odb scripts/layout_picture.py
