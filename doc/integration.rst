@@ -327,9 +327,9 @@ matter to the host software.
 * AXIS_SCALE must be negative for a rising axis, whatever the chirp direction. Its reset value
   0x0100 (+1.0) gives a falling axis, so it is written before RUN (Bergamot-CPA Interface,
   section 3).
-* A host that stops taking output loses no result, but the pending result and the next completed
-  average then hold both bank pairs, and every trigger is skipped and counted until output flows
-  again.
+* A host that stops taking output loses no result, but the two averages that complete behind the
+  pending result then hold both bank pairs, and every trigger is skipped and counted until output
+  flows again.
 * Record output at 100 kHz should be requested for every third average or less often, and each
   output still costs triggers, as given in the Bergamot-CPA Interface, section 6.
 

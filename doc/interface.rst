@@ -80,12 +80,13 @@ started (section 6).
 2.3 Completion
 --------------
 
-A completed average is held in its bank pair until its result packet is complete in the output FIFO
-and, if it is output, until its records have been read out. Stage 2 starts the next completed
-average only once the fit and the previous result are clear, so a host that stops taking output
-holds both pairs (section 6), and no completed result is dropped. The phase chain writes the axis
-within 48 core cycles of the last accumulate, and the result packet's first word leaves the core
-domain within 700 core cycles of the last accumulate while the output FIFO has room.
+A completed average is held in its bank pair until stage 2 has read it and, if it is output, until
+its records have been read out. Up to two completed averages wait for stage 2 in completion order,
+and stage 2 starts the next one only once the fit and the previous result are clear, so a host
+that stops taking output leaves both pairs held (section 6), and no completed result is dropped.
+The phase chain writes the axis within 48 core cycles of the last accumulate, and the result
+packet's first word leaves the core domain within 700 core cycles of the last accumulate while the
+output FIFO has room.
 
 3. Registers
 ============
@@ -296,15 +297,16 @@ work (basis load against a fit)      quiet. While it waits, no new average start
                                      processed before anything else starts
 Configuration while running          Same rule: the write waits for quiet, so RUN = 0 takes effect
                                      after the average in progress and its result
-Trigger with no free bank pair       A pair is held from its last accumulate until its result
-                                     packet is complete in the output FIFO and, if output, until
-                                     its readout ends. Stage 2 starts the next completed average
-                                     only once the fit and the previous result are clear. A record
-                                     that needs a held pair is not started, and its trigger is
-                                     skipped and counted. With the sink stalled, the pending
-                                     result holds one pair and the next completed average the
-                                     other, so every trigger is skipped and counted until the sink
-                                     resumes. No completed result is dropped
+Trigger with no free bank pair       A pair is held from its last accumulate until stage 2 has
+                                     read its last gas-cell entry and, if output, until its
+                                     readout ends. Two completed averages can wait for stage 2,
+                                     which starts the next one only once the fit and the previous
+                                     result are clear. A record that needs a held pair is not
+                                     started, and its trigger is skipped and counted. With the
+                                     sink stalled, the pending result holds no pair, so the next
+                                     two averages complete into both pairs and wait, and every
+                                     later trigger is skipped and counted until the sink resumes.
+                                     No completed result is dropped
 Record readout against bank reuse    The output pair stays held until its readout ends, and the
                                      readout starts once its result packet is in the output FIFO.
                                      With N = 1 the next record into that pair starts two trigger

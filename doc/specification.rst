@@ -43,17 +43,17 @@ Result       cpa_result_packer    header, K results and status into the output F
 2.1 Bank pair holds
 -------------------
 
-A completed average holds its bank pair from its last accumulate until its result packet is
-complete in the output FIFO and, if the average is flagged for record output, until its record
-readout has ended. The pair is not released at the end of the walk. Stage 2 keeps one completed
-axis in queue and starts it only once the fit is idle and the previous result has been written
-to the output FIFO. A record whose destination pair is held is not started, and its trigger is
+A completed average holds its bank pair from its last accumulate until the last gas-cell read of
+its walk has returned (the resampler's ``walk_done``) and, if the average is flagged for record
+output, until its record readout has ended. Stage 2 queues up to two completed axes in completion
+order and starts the older only once the fit is idle and the previous result has been written to
+the output FIFO. A record whose destination pair is held is not started, and its trigger is
 skipped and counted in the next result's status.
 
 When the host stops taking output, the output FIFO fills and the last result stays pending in the
-packer, which holds its pair. The next average completes into the other pair and waits for stage
-2, so both pairs are held, and every further trigger is skipped and counted until the host takes
-output again. A completed result is never dropped.
+packer. Its pair is already free, so the next two averages complete into the two pairs and wait
+for stage 2, and every further trigger is skipped and counted until the host takes output again.
+A completed result is never dropped.
 
 2.2 Derived rates and margins
 -----------------------------
@@ -62,15 +62,23 @@ The figures below follow from the budgets and clocks.
 
 * Record period at 62.5 MS/s: 512 x 16 ns = 8,192 ns = 655 core cycles. Stage 2 idles for about
   95 cycles of every record in operation.
-* Capacity test with ``clk_adc`` at 13.0 ns and back-to-back triggers: 512 x 13 ns = 6,656 ns =
-  532 core cycles per record, which stage 2 must sustain within its 560-cycle budget.
+* Capacity test with ``clk_adc`` at 13.671875 ns and the trigger held high: 512 x 13.671875 ns =
+  7,000 ns = 560 core cycles per record, the required rate. Its grid (GRID_STEP 0, GRID_START in
+  the last axis interval of every record) gives the longest walk that any grid can give.
 * Record-to-result latency: 48 + 560 + 8 = 616 core cycles against the limit of 700, a margin of
   84 cycles. The figure is counted to the first result word, and a result packet enters the output
   FIFO only when complete.
 * Stage 2 walk: at most one grid point and at least two axis entries per cycle, so 256 to
   256 + 241 = 497 cycles plus fill, leaving 63 cycles for the divider, interpolation and fit
-  pipelines. The model estimates 278 to 285 cycles for the realistic chirps of the test cases and
-  342 for the steepest down-chirp.
+  pipelines. The model estimates 278 to 285 cycles for the realistic chirps of the test cases,
+  342 for the steepest down-chirp and 495 for the capacity case. On the RTL
+  (``make stage2-timing``) the capacity case takes 500 cycles from the start of stage 2 to its
+  last grid point, 518 to the release of its pair and 525 to the fit result.
+* Pair hold: stage 1 (29 cycles on the RTL, 48 budgeted), one cycle to start stage 2, stage 2 up
+  to the release and one cycle to clear the hold. The next record into the same pair starts one
+  record period after the last accumulate, so at the required rate the hold must end within 560
+  cycles. On the capacity case it lasts 549 cycles, and the next record into the pair starts 561
+  cycles after the last accumulate.
 * Record output: 64 packets of 17 words, 1,088 host cycles = 21.8 us = 1,741 core cycles. At
   100 kHz the stream can carry the records of every third average at most (3 x 10 us > 21.8 us).
 * Phase chain input: the FIR window of entry j spans samples j - 15 to j + 15, so entry 496 needs
@@ -913,8 +921,9 @@ Run                                      Checks
 =======================================  ======================================================================
 ``+test=workload``                       sustained 100 kHz triggers at N = 2 with random sink stalls, every
                                          packet in order, gives the activity for power and ``latency_cycles``
-``+test=capacity``                       ``clk_adc`` at 13.0 ns and back-to-back triggers at N = 1, fails on
-                                         any skipped record, gives ``record_cycles``
+``+test=capacity``                       ``clk_adc`` at 13.671875 ns (560 core cycles a record) with the trigger
+                                         held high at N = 1, on the longest walk, fails on any skipped record
+                                         or missing result, gives ``record_cycles``
 ``+test=steep``                          steep up- and down-chirps on a grid clamped at both ends, with the
                                          sink held for three trigger periods so that results queue behind it
 ``+test=records +case=record_pairs``     record output of every third average from both bank pairs, with
@@ -923,7 +932,8 @@ Run                                      Checks
 ``+test=basis_after_stop``               RUN = 0 and a new basis load sent right after a record, during the
                                          walk, so that no result mixes old and new rows
 ``+test=errors``                         every malformed input packet, an error packet waiting behind a
-                                         stalled result, and a core reset inside a basis load
+                                         stalled result, two averages waiting for stage 2 behind a held
+                                         sink, and a core reset inside a basis load
 ``+test=resets +case=steep``             each reset alone in mid-traffic and at each word of a transfer,
                                          an access in the first cycle after it, and resets together
 ``+test=stops +case=steep``              12 random stops per domain, host resets while stopped, a core stop
@@ -939,13 +949,14 @@ Run                                      Checks
 =======================================  ======================================================================
 
 The sign-off of run 08_release_rebuild gave the figures in the following table for the RTL as
-frozen.
+frozen, except ``record_cycles``, which comes from the present capacity case
+(``signoff run signoff/cpa.toml --only design,bench``).
 
 ==================================  ===============  =====================
 Figure                              Result           Limit
 ==================================  ===============  =====================
 ``latency_cycles`` (workload)       359 cycles       700 cycles
-``record_cycles`` (capacity)        533 cycles       560 cycles
+``record_cycles`` (capacity)        560 cycles       560 cycles
 line coverage                       98.6%            90%
 branch coverage                     97.2%            90%
 mutants caught, all modules         26 of 30         85%

@@ -13,7 +13,7 @@ Every target of the requirements is given in the following table against its mea
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
 | Record-to-result latency | 700 core cycles | 359 | yes | run 20, bench run test=workload |
-| Throughput (capacity run) | 560 core cycles | 533 | yes | run 20, bench run test=capacity |
+| Throughput (capacity run, longest walk) | 560 core cycles | 560 | yes | `signoff run signoff/cpa.toml --only design,bench`, bench run test=capacity |
 | Coverage, lines and branches | 90% | 98.7%, 97.4% | yes | run 20 |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% (28 of 30, 18 of 20) | yes | run 20 |
 | Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.0% | yes | run 20, `scripts/check_floorplan.py` |
@@ -63,6 +63,7 @@ It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants`
 | `early` | `signoff run --early` on the placed database |
 | `clock-report`, `reset-report` | insertion and skew per domain tree, recovery and removal per mode and corner |
 | `scan-shift`, `stop-report`, `xcheck`, `sram-gate`, `check-floorplan`, `check-keepout`, `long` | the project's own checks |
+| `stage2-timing` | stage 1, stage 2 and pair hold cycles on the capacity case, from a probe bound into the RTL |
 | `power-breakdown` | every cell's power on the workload by group, unit, clock tree part and SRAM at tt and ss, after `make signoff`, whose activity file it reads |
 | `clock-nets`, `worst-endpoints` | clock-tree nets at three stages with those that the ECO's clock rules change, and the 20 worst func setup endpoints at ss |
 | `feed-points`, `layout-picture` | `signoff/cpa_feed.toml` from the power grid, and `doc/images/cpa_routed.png` |
