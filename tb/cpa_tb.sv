@@ -36,11 +36,16 @@ module cpa_tb;
     end
   end
 
-  // The ADC clock stops low, after a whole high phase
+  // The ADC clock stops low, after a whole high phase. Edges are placed
+  // from their running total, so that a period finer than the time
+  // precision does not drift.
   initial begin
+    realtime adc_edge;
     wait (clocks_on);
+    adc_edge = $realtime;
     forever begin
-      #(adc_period / 2.0);
+      adc_edge += adc_period / 2.0;
+      #(adc_edge - $realtime);
       if (adc_clock_on || clk_adc) begin
         clk_adc = ~clk_adc;
       end
@@ -701,6 +706,7 @@ module cpa_tb;
   int      records_ended   = 0;
 
   bit      hold_triggers   = 1'b0;
+  bit      trigger_held    = 1'b0;
   bit      traffic_on      = 1'b0;
   bit      adc_idle        = 1'b1;
 
@@ -829,7 +835,7 @@ module cpa_tb;
         outcome = 1;
         break;
       end
-      adc_trigger = (i == 0);
+      adc_trigger = trigger_held || (i == 0);
       adc_data    = sample(n, i);
       if (i == 0) begin
         record_start[n] = $realtime - 1.0 + adc_period;
@@ -980,6 +986,7 @@ module cpa_tb;
   int      next_result   = 0;
   int      next_record   = 0;
   realtime result_time[$];
+  int      result_skips[$];
   real     latency_worst = 0.0;
   real     latency_limit = 0.0;
 
@@ -1104,6 +1111,7 @@ module cpa_tb;
       fail($sformatf("result %0d (expected.hex line %0d) differs\n  expected%s\n  seen    %s",
                      next_result, start + 1, expected_text(start, terms + 2), words_text(packet)));
     end
+    result_skips.push_back(int'(packet[terms + 1][7:0]));
     if (packet[terms + 1][7:0] != 8'd0) begin
       fail($sformatf("result %0d reports %0d skipped triggers", next_result, packet[terms + 1][7:0]));
     end
@@ -1231,6 +1239,7 @@ module cpa_tb;
     status          = packet[terms + 1];
     lost_count      = int'(status[7:0]) + int'(status[15:8]);
     skipped_total  += int'(status[7:0]);
+    result_skips.push_back(int'(status[7:0]));
     aborted_total  += int'(status[15:8]);
 
     if (packet[0][27:24] != 4'(terms) || packet[0][23:12] != 12'd0) begin
@@ -1725,6 +1734,42 @@ module cpa_tb;
     print_tracking();
   endtask
 
+  // Sink held while records keep coming. Once the output FIFO and the
+  // output register refuse a result, it waits in the packer, and the next
+  // two averages complete into the two pairs and wait for stage 2, because a
+  // pair is free once its walk has read it. Only then are triggers skipped.
+  task automatic stalled_sink_event();
+    int burst;
+    int first;
+    int clean;
+    burst      = 33 / (terms + 2) + 1;
+    first      = result_skips.size();
+    deadline   = $realtime + 600000.0;
+    sink_hold  = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(burst + 5);
+    #(3000.0);
+    $display("%0.1f ns: sink released after %0d records", $realtime, burst + 5);
+    sink_hold = 1'b0;
+    wait_records(4);
+    drain_tracked(200000.0);
+
+    clean = 0;
+    while (first + clean < result_skips.size() && result_skips[first + clean] == 0) begin
+      clean++;
+    end
+    if (first + clean >= result_skips.size()) begin
+      fail("no trigger was skipped behind the held sink");
+    end
+    else if (clean != burst + 2) begin
+      fail($sformatf("%0d results before the first skip behind the held sink, expected %0d", clean, burst + 2));
+    end
+    print_tracking();
+  endtask
+
   // Core reset inside a basis load that rewrites the loaded row of term 0
   // with packet types in the ignored bits [31:28]. The tail left in the input
   // FIFO must be discarded up to the next first word, so the row, the
@@ -1932,6 +1977,7 @@ module cpa_tb;
     source_gap = 20;
     run_ordered();
     stalled_error_event();
+    stalled_sink_event();
     cut_basis_event();
     host_waiting_row_event();
     host_cut_basis_event();
@@ -1940,13 +1986,32 @@ module cpa_tb;
     print_tracking();
   endtask
 
+  // Records of exactly 560 core cycles with the trigger held high. The
+  // spacing is taken in whole picoseconds, so that an exact 560 cycles is
+  // not rounded up by the division.
   task automatic run_capacity();
-    real spacing;
-    adc_period = 13.0;
+    string  skips;
+    longint span;
+    longint cycle;
+    longint intervals;
+    adc_period   = 13.671875;
+    trigger_held = 1'b1;
     run_ordered();
+
+    skips = "";
+    foreach (result_skips[i]) begin
+      skips = {skips, $sformatf(" %0d", result_skips[i])};
+    end
+    $display("capacity skipped triggers per result:%s", skips);
+    if (next_result < records_ended / avg_count) begin
+      fail($sformatf("capacity run: %0d results for %0d records captured", next_result, records_ended));
+    end
+
     if (result_time.size() >= 2) begin
-      spacing = (result_time[result_time.size() - 1] - result_time[0]) / (result_time.size() - 1) / core_period;
-      $display("FIGURE record_cycles %0d", int'($ceil(spacing)));
+      intervals = result_time.size() - 1;
+      span      = longint'((result_time[intervals] - result_time[0]) * 1000.0 + 0.5);
+      cycle     = longint'(core_period * 1000.0 + 0.5);
+      $display("FIGURE record_cycles %0d", (span + intervals * cycle - 1) / (intervals * cycle));
     end
     else begin
       fail("capacity run saw fewer than two results");
