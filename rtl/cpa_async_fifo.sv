@@ -205,7 +205,7 @@ module cpa_async_fifo #(
       end
     end
   end else begin : g_free_on_pop
-    assign taken_next = rd_binary_next;
+    assign taken_next = head_binary;
     assign rewind     = 1'b0;
     assign rd_gray    = head_gray;
   end

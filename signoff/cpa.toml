@@ -80,10 +80,11 @@ reason = "scan flops are swapped and chains stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_adc_fifo.rd_binary[4]", "u_adc_fifo.rd_gray", "u_adc_fifo.wr_binary[4]", "u_adc_fifo.wr_gray",
-          "u_input_fifo.rd_binary[4]", "u_input_fifo.rd_gray", "u_input_fifo.wr_binary[4]", "u_input_fifo.wr_gray",
-          "u_output_fifo.rd_binary[5]", "u_output_fifo.rd_gray", "u_output_fifo.wr_binary[5]", "u_output_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers into two-flop synchronizers; the top binary bit is merged with the equal Gray bit by synthesis"
+from   = ["u_adc_fifo.head_gray", "u_adc_fifo.wr_binary[4]", "u_adc_fifo.wr_gray",
+          "u_input_fifo.head_gray", "u_input_fifo.wr_binary[4]", "u_input_fifo.wr_gray",
+          "u_output_fifo.g_keep_untaken.taken_binary[5]", "u_output_fifo.rd_gray", "u_output_fifo.wr_binary[5]",
+          "u_output_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers (the read side sends its head, or in the output FIFO its taken count); the top binary bit is merged with the equal Gray bit by synthesis"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,6 +102,11 @@ reason = "FIFO words are read only at entries that the synchronized write pointe
 scheme = "reset"
 from   = ["rst_core_n", "rst_adc_n", "rst_host_n", "rst_aon_n"]
 reason = "Each reset asserts asynchronously and deasserts through a reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_adc_core_clear.clear", "u_host_core_clear.clear"]
+reason = "The FIFO clear register in the core root clock asserts each FIFO half's reset synchronizer asynchronously, and each synchronizer releases its half on its own clock"
 
 # ------------------------------------------------------------------------------
 # Bench and mutants
