@@ -55,9 +55,11 @@ D6    A down-chirp with a fast start took 573   Serious   The walk crosses two a
                                                                                                     apart, so the bench does not hold these chirps
                                                                                                     to 560 cycles. The model gives at most 366
                                                                                                     walk cycles for them
-D7    The ADC rate of one record per 655        Serious   Capacity run at ``clk_adc`` 13.0 ns with  test=capacity, with ``record_cycles`` 533
-      cycles hid the 560-cycle throughput from            back-to-back triggers, failing on a skip  against 560 in run 08, a goal of the sign-off
-      the testbench                                       and printing the mean result spacing
+D7    The ADC rate of one record per 655        Serious   Capacity run with 560 core cycles a       test=capacity, with ``record_cycles`` 560
+      cycles hid the 560-cycle throughput from            record (``clk_adc`` 13.671875 ns), the    against 560 in run 21, a goal of the sign-off
+      the testbench                                       trigger held high and the longest walk,
+                                                          failing on a skip and printing the mean
+                                                          result spacing
 D8    A basis load right after a stop command   Serious   Packets are applied only when the core    test=basis_after_stop, with RUN = 0 and a new
       mixed old and new coefficients in the               is quiet, and the input FIFO waits until  basis sent right after a record, during its
       last fit                                            then                                      walk, and every result compared with the model
@@ -283,4 +285,36 @@ F6    Placement's first timing-driven pass      Minor     Synthesis buffers are 
 F7    The placer saw the core mux at the die    Minor     The floorplan places the mux at its       run 20's placement
       centre, which the clock-tree stage then             ports and the root gate where the tree
       moved to its ports                                  keeps it
+====  ========================================  ========  ========================================  ==============================================
+
+6. Reset crossings and throughput for release 1.7
+=================================================
+
+Release 1.6 lost or delayed data when one domain was reset alone in mid-traffic, and its capacity
+run walked only 278 cycles. The cases, the fix of each and the test or check that covers it are
+given in the following table (runs/21_reset_crossings.rst, section 1).
+
+====  ========================================  ========  ========================================  ==============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==============================================
+C1    A host reset lost an output packet whose  Serious   The output FIFO frees a word only when    test=resets, with a host reset while a result's
+      first word was offered and not taken,               it is taken, and while the host is in     first word is offered and while a record
+      because the host port had popped it                 reset its head returns to the first word  packet's first word is loaded
+                                                          not taken
+C2    Words that the input port took before a   Serious   The skid registers are cleared with the   test=errors, with host resets inside a waiting
+      host reset never reached the core                   input FIFO's write half, not by the host  and a flowing basis load, and the 18 words that
+                                                          reset                                     the port takes while a load waits
+C3    A core reset during a sink stall left     Serious   The output FIFO's write half appends      test=resets, with a core reset in a sink stall
+      the cut output packet open until the                0xF000_0001 after the last word of a      during a record output
+      next packet                                         packet open at a core reset
+C4    A one-sided reset changed a running FIFO  Serious   Each half samples the writer's and the    ``make reset-crossings``, which fails on
+      half's enable at any point of its clock             reader's logic only through one sample    release 1.6 with 24 FIFO findings
+      period, so pointer bits could disagree              register per bit on its own clock
+C5    Two reset ports OR-ed ahead of the FIFO   Serious   One register in the core root clock,      ``make reset-crossings``, which fails on
+      reset synchronizers gave a runt when one            fed by a synchronizer per port, clears    release 1.6 with 12 reset findings
+      asserted as the other released                      both halves of a FIFO pair
+C6    A pair was held until its result packet   Serious   A pair is released when stage 2 has read  test=capacity on the longest walk, and
+      was complete, so at 560 cycles a record             its last gas-cell entry, and stage 2      test=errors with two averages waiting behind a
+      the longest walk skipped every second               queues two completed averages             stalled sink
+      trigger
 ====  ========================================  ========  ========================================  ==============================================

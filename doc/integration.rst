@@ -228,23 +228,23 @@ clocks of the following table running. It is derived in the Bergamot-CPA Specifi
 ===========  ===============================================  ===========================================
 Reset        Clears                                           Clocks that must run while it is held
 ===========  ===============================================  ===========================================
-rst_core_n   core domain, and with the other side's reset     clk_core, clk_host and clk_aon
+rst_core_n   core domain, and with the other side's reset     clk_core and clk_aon
              the FIFO halves on clk_core
 rst_adc_n    capture, and with the core's reset the ADC       clk_adc and clk_core. If clk_adc is
              FIFO's write half                                stopped in sleep, the domain leaves
                                                               reset once it runs
-rst_host_n   host ports, and with the core's reset the        clk_host and clk_aon
-             FIFO halves on clk_host
+rst_host_n   host ports, and with the core's reset the        clk_host and clk_aon, and clk_core with the
+             FIFO halves on clk_host                          core's reset
 rst_aon_n    power sequencer and the root gates' enable       clk_aon, and clk_core and clk_host
              synchronizers                                    ahead of their root gates
 ===========  ===============================================  ===========================================
 
 The core synchronizer runs on the gated core clock, so a core reset held during a stop is
-released only after the restart. A core reset is signalled into the host domain and an ADC reset
-into the core domain, which is why those clocks must run too.
+released only after the restart. An ADC reset is signalled into the core domain, and the FIFO
+clear registers run on the core root clock, which is why clk_core must run too.
 
-Each FIFO half is cleared only while the resets of both its sides are asserted, so a reset of one
-domain alone leaves the FIFO to the other side. The resets may be released in any order. Both
+Each FIFO half is cleared only while the resets of both its sides are asserted together for at
+least four core cycles, so a reset of one domain alone leaves the FIFO to the other side. The resets may be released in any order. Both
 stop requests must be low while ``rst_aon_n`` is asserted and when it is released, and a
 testbench assertion checks the release. The recommended power-up sequence is as follows.
 
