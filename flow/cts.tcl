@@ -942,7 +942,7 @@ proc balance_domain {name groups} {
         set cell sky130_fd_sc_hd__clkbuf_2
       }
       if {$cell ne ""} {
-        set load [$block findITerm [get_full_name [lindex $group 0 0]]]
+        set load [sta::sta_to_db_pin [lindex $group 0 0]]
         lassign [centre_of [$load getInst]] x y
         set buffer ${name}_balance_${round}_$inserted
         insert_buffer -load_pins [lindex $group 0] -buffer_cell $cell \
