@@ -337,7 +337,7 @@ Result against record packets        Result sent at the next record packet bound
 
 At 100 kHz a record output holds its pair for about 34 to 38 us after its trigger. With N = 1 the
 second trigger after it is skipped, because the record of the first trigger holds the other pair
-until its result packet is complete, and the third trigger writes that pair again. With N >= 2 the
+until stage 2 has read it, and the third trigger writes that pair again. With N >= 2 the
 second and third triggers are skipped, because the records after the first of an average need the
 held pair. The rule is part of this design, and the skips appear in bits [7:0] of the next status
 word.
