@@ -726,6 +726,11 @@ module cpa_tb;
   bit      adc_reset_done    = 1'b0;
   int      adc_reset_count   = 0;
 
+  // With adc_reset_written set, the reset at sample 0 falls after the ADC
+  // FIFO has taken the start word, and the record must be counted
+  bit      adc_reset_written = 1'b0;
+  int      counted_record    = -1;
+
   bit      excuse_open = 1'b0;
 
   // Reset release followed by a record on the first cycle that may start one
@@ -746,11 +751,21 @@ module cpa_tb;
     return record_words[(record % record_count) * RECORD_LENGTH + index];
   endfunction
 
-  // Assert rst_adc_n at a random point of the present clk_adc cycle
-  task automatic adc_reset_now();
+  // Assert rst_adc_n at a random point of the present clk_adc cycle, or
+  // 0.5 to 3.5 ns after the second edge, at which the ADC FIFO's sample
+  // register takes the present sample. A core edge then falls between the
+  // reset and the storage write, so a FIFO clear wrongly taken from this
+  // reset alone would remove the word before the core reads it.
+  task automatic adc_reset_now(bit written);
     fork
       begin
-        #($urandom_range(int'(adc_period) - 3) + 0.5);
+        if (written) begin
+          repeat (2) @(posedge clk_adc);
+          #(($urandom_range(2999) + 500) / 1000.0);
+        end
+        else begin
+          #($urandom_range(int'(adc_period) - 3) + 0.5);
+        end
         reset_pulse(RESET_ADC);
         adc_reset_done = 1'b1;
         adc_reset_count++;
@@ -842,7 +857,10 @@ module cpa_tb;
       end
       if (adc_reset_request && adc_reset_at == i) begin
         adc_reset_request = 1'b0;
-        adc_reset_now();
+        if (adc_reset_written && i == 0) begin
+          counted_record = n;
+        end
+        adc_reset_now(adc_reset_written && i == 0);
       end
     end
     if (outcome != 0 && record_start[n] == 0.0) begin
@@ -969,7 +987,7 @@ module cpa_tb;
         adc_gap_cycle();
         if (adc_reset_request && adc_reset_at < 0 && i == gap / 2) begin
           adc_reset_request = 1'b0;
-          adc_reset_now();
+          adc_reset_now(1'b0);
         end
       end
     end
@@ -1342,6 +1360,13 @@ module cpa_tb;
     if (verbose) begin
       $display("  result %0d completes record %0d, counts %0d skipped %0d aborted", sequence_number, found,
                status[7:0], status[15:8]);
+    end
+    if (counted_record >= 0 && found > counted_record) begin
+      if (status[15:0] == 16'd0) begin
+        fail($sformatf("result %0d counts record %0d neither as aborted nor as skipped, though its start word was in the ADC FIFO before rst_adc_n asserted",
+                       sequence_number, counted_record));
+      end
+      counted_record = -1;
     end
     sequence_record[sequence_number] = found;
     result_record = found;
@@ -2052,6 +2077,19 @@ module cpa_tb;
     recover(RESET_ADC);
   endtask
 
+  // ADC reset once the ADC FIFO holds the start word of a record. The core
+  // reads the words already written, so it opens that record and closes it
+  // as aborted, and the next result counts it.
+  task automatic adc_written_reset_event();
+    adc_reset_written = 1'b1;
+    adc_reset_event(0);
+    adc_reset_written = 1'b0;
+    if (counted_record >= 0) begin
+      fail($sformatf("no result after record %0d, cut by rst_adc_n after its start word", counted_record));
+      counted_record = -1;
+    end
+  endtask
+
   // Host reset in word `word` of an input packet
   task automatic host_input_reset_event(int word);
     int base;
@@ -2346,6 +2384,9 @@ module cpa_tb;
     $display("%0.1f ns: ADC resets", $realtime);
     for (int i = 0; i < 8; i++) begin
       adc_reset_event(i == 7 ? -1 : (i < 3 ? i : (i == 3 ? 255 : 506 + i - 1)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      adc_written_reset_event();
     end
 
     $display("%0.1f ns: records at ADC reset release", $realtime);
