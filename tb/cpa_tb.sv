@@ -2316,6 +2316,35 @@ module cpa_tb;
     recover(RESET_CORE);
   endtask
 
+  // Core reset in record output with the output FIFO full and the sink held
+  // until results of new records wait behind the cut packet. The abort word
+  // needs a free entry like any other word, so no word may be lost or
+  // passed, and the results must leave whole once the sink resumes. They
+  // leave long after their records, so the match window is off.
+  task automatic core_full_fifo_reset_event(output bit cut);
+    int  seen;
+    int  base;
+    real window;
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    seen = records_seen;
+    wait (records_seen > seen + 2);
+    sink_hold = 1'b1;
+    #(1000.0 + $urandom_range(1000));
+    base   = cut_packets;
+    window = match_window;
+    match_window = 0.0;
+    $display("%0.1f ns: rst_core_n in record output with the output FIFO full", $realtime);
+    reset_pulse(RESET_CORE);
+    recover(RESET_CORE);
+    #(typical_latency * core_period + 2000.0);
+    $display("%0.1f ns: sink released with results waiting", $realtime);
+    sink_hold = 1'b0;
+    wait_records(4);
+    cut          = (cut_packets > base);
+    match_window = window;
+  endtask
+
   // Aon reset in mid-traffic, then a stop request in its first cycle after
   task automatic aon_reset_event();
     bit stopped;
@@ -2430,6 +2459,13 @@ module cpa_tb;
     end
     if (!cut) begin
       fail("three core resets in stalled record output cut no packet");
+    end
+    cut = 1'b0;
+    for (int attempt = 0; attempt < 3 && !cut; attempt++) begin
+      core_full_fifo_reset_event(cut);
+    end
+    if (!cut) begin
+      fail("three core resets with the output FIFO full cut no packet");
     end
 
     $display("%0.1f ns: aon resets", $realtime);
