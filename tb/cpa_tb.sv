@@ -1056,9 +1056,13 @@ module cpa_tb;
 
     // packet cut by a core reset
     // (no status or record data word can equal 0xF0000001)
+    if (n == 1 && packet[0] == ABORT_CORE_RESET) begin
+      fail("0xF0000001 closes no packet: no word of a packet came before it");
+      return;
+    end
     if (packet[n - 1] == ABORT_CORE_RESET &&
         ((packet[0][31:28] == OUT_RESULT && n <= terms + 2) ||
-         (packet[0][31:28] == OUT_RECORD && n <= 17) || n == 1)) begin
+         (packet[0][31:28] == OUT_RECORD && n <= 17))) begin
       if (core_resets == 0) begin
         fail($sformatf("packet closed by 0xF0000001 without a core reset:%s", words_text(packet)));
       end
@@ -2372,6 +2376,37 @@ module cpa_tb;
     recover(mask);
   endtask
 
+  // Core and host resets together in record output with the output FIFO
+  // full, the host reset released first. The FIFO is cleared, so the output
+  // must start with 0xF0000002 and go on with whole packets, with no abort
+  // word for the cut packet.
+  task automatic together_staggered_event();
+    int seen;
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    seen = records_seen;
+    wait (records_seen > seen + 2);
+    sink_hold = 1'b1;
+    #(500.0 + $urandom_range(500));
+    $display("%0.1f ns: rst_core_n and rst_host_n in record output, rst_host_n released first", $realtime);
+    reset_assert_time = $realtime;
+    last_io_reset     = reset_assert_time;
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    core_resets++;
+    core_resets_pending++;
+    core_reset_seen = 1'b1;
+    host_reset_seen = 1'b1;
+    excuse_from(reset_assert_time, RESET_CORE | RESET_HOST);
+    #(4.0 * aon_period);
+    sink_hold  = 1'b0;
+    rst_host_n = 1'b1;
+    #(1000.0 + $urandom_range(2000));
+    rst_core_n = 1'b1;
+    reset_release_time = $realtime;
+    recover(RESET_CORE | RESET_HOST);
+  endtask
+
   // Resets of all domains after single-word packets of an unknown type.
   // The input FIFO may still hold them, and they must not reach the core
   // after the resets, so the next result reports no input error.
@@ -2476,6 +2511,7 @@ module cpa_tb;
     for (int i = 0; i < 6; i++) begin
       together_event();
     end
+    together_staggered_event();
     stale_input_event(12);
     stale_input_event(11);
 
