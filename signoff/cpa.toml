@@ -136,6 +136,12 @@ plusargs  = ["+test=test_clock"]
 #   store_index only ahead of the first write flags, and both are used only
 #   with add_write or store_write high (bank_wr_en masks the bank address and
 #   et_valid qualifies et_index).
+# u_output_fifo.g_close_cut.packet_open never reset: it can differ only until
+#   the first write after the write half's reset, which only a FIFO clear
+#   gives, so a stale high appends 0xF0000001 only as the first word after a
+#   clear. cpa_host_tx is in reset during that clear and drops a word that
+#   is neither a first word nor inside a packet, so the word never reaches
+#   m_axis and frees its entry right after 0xF0000002 is loaded.
 # u_config header test with word_first stuck at 1: it differs only with a word
 #   that is not first at the head in WAIT_FIRST while packet_waiting is high,
 #   which is the cycle after a packet ended or was cut. cpa_host_rx flags as
