@@ -726,6 +726,11 @@ module cpa_tb;
   bit      adc_reset_done    = 1'b0;
   int      adc_reset_count   = 0;
 
+  // With adc_reset_written set, the reset at sample 0 falls after the ADC
+  // FIFO has taken the start word, and the record must be counted
+  bit      adc_reset_written = 1'b0;
+  int      counted_record    = -1;
+
   bit      excuse_open = 1'b0;
 
   // Reset release followed by a record on the first cycle that may start one
@@ -746,11 +751,21 @@ module cpa_tb;
     return record_words[(record % record_count) * RECORD_LENGTH + index];
   endfunction
 
-  // Assert rst_adc_n at a random point of the present clk_adc cycle
-  task automatic adc_reset_now();
+  // Assert rst_adc_n at a random point of the present clk_adc cycle, or
+  // 0.5 to 3.5 ns after the second edge, at which the ADC FIFO's sample
+  // register takes the present sample. A core edge then falls between the
+  // reset and the storage write, so a FIFO clear wrongly taken from this
+  // reset alone would remove the word before the core reads it.
+  task automatic adc_reset_now(bit written);
     fork
       begin
-        #($urandom_range(int'(adc_period) - 3) + 0.5);
+        if (written) begin
+          repeat (2) @(posedge clk_adc);
+          #(($urandom_range(2999) + 500) / 1000.0);
+        end
+        else begin
+          #($urandom_range(int'(adc_period) - 3) + 0.5);
+        end
         reset_pulse(RESET_ADC);
         adc_reset_done = 1'b1;
         adc_reset_count++;
@@ -842,7 +857,10 @@ module cpa_tb;
       end
       if (adc_reset_request && adc_reset_at == i) begin
         adc_reset_request = 1'b0;
-        adc_reset_now();
+        if (adc_reset_written && i == 0) begin
+          counted_record = n;
+        end
+        adc_reset_now(adc_reset_written && i == 0);
       end
     end
     if (outcome != 0 && record_start[n] == 0.0) begin
@@ -969,7 +987,7 @@ module cpa_tb;
         adc_gap_cycle();
         if (adc_reset_request && adc_reset_at < 0 && i == gap / 2) begin
           adc_reset_request = 1'b0;
-          adc_reset_now();
+          adc_reset_now(1'b0);
         end
       end
     end
@@ -1038,9 +1056,13 @@ module cpa_tb;
 
     // packet cut by a core reset
     // (no status or record data word can equal 0xF0000001)
+    if (n == 1 && packet[0] == ABORT_CORE_RESET) begin
+      fail("0xF0000001 closes no packet: no word of a packet came before it");
+      return;
+    end
     if (packet[n - 1] == ABORT_CORE_RESET &&
         ((packet[0][31:28] == OUT_RESULT && n <= terms + 2) ||
-         (packet[0][31:28] == OUT_RECORD && n <= 17) || n == 1)) begin
+         (packet[0][31:28] == OUT_RECORD && n <= 17))) begin
       if (core_resets == 0) begin
         fail($sformatf("packet closed by 0xF0000001 without a core reset:%s", words_text(packet)));
       end
@@ -1342,6 +1364,13 @@ module cpa_tb;
     if (verbose) begin
       $display("  result %0d completes record %0d, counts %0d skipped %0d aborted", sequence_number, found,
                status[7:0], status[15:8]);
+    end
+    if (counted_record >= 0 && found > counted_record) begin
+      if (status[15:0] == 16'd0) begin
+        fail($sformatf("result %0d counts record %0d neither as aborted nor as skipped, though its start word was in the ADC FIFO before rst_adc_n asserted",
+                       sequence_number, counted_record));
+      end
+      counted_record = -1;
     end
     sequence_record[sequence_number] = found;
     result_record = found;
@@ -2052,6 +2081,19 @@ module cpa_tb;
     recover(RESET_ADC);
   endtask
 
+  // ADC reset once the ADC FIFO holds the start word of a record. The core
+  // reads the words already written, so it opens that record and closes it
+  // as aborted, and the next result counts it.
+  task automatic adc_written_reset_event();
+    adc_reset_written = 1'b1;
+    adc_reset_event(0);
+    adc_reset_written = 1'b0;
+    if (counted_record >= 0) begin
+      fail($sformatf("no result after record %0d, cut by rst_adc_n after its start word", counted_record));
+      counted_record = -1;
+    end
+  endtask
+
   // Host reset in word `word` of an input packet
   task automatic host_input_reset_event(int word);
     int base;
@@ -2278,6 +2320,35 @@ module cpa_tb;
     recover(RESET_CORE);
   endtask
 
+  // Core reset in record output with the output FIFO full and the sink held
+  // until results of new records wait behind the cut packet. The abort word
+  // needs a free entry like any other word, so no word may be lost or
+  // passed, and the results must leave whole once the sink resumes. They
+  // leave long after their records, so the match window is off.
+  task automatic core_full_fifo_reset_event(output bit cut);
+    int  seen;
+    int  base;
+    real window;
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    seen = records_seen;
+    wait (records_seen > seen + 2);
+    sink_hold = 1'b1;
+    #(1000.0 + $urandom_range(1000));
+    base   = cut_packets;
+    window = match_window;
+    match_window = 0.0;
+    $display("%0.1f ns: rst_core_n in record output with the output FIFO full", $realtime);
+    reset_pulse(RESET_CORE);
+    recover(RESET_CORE);
+    #(typical_latency * core_period + 2000.0);
+    $display("%0.1f ns: sink released with results waiting", $realtime);
+    sink_hold = 1'b0;
+    wait_records(4);
+    cut          = (cut_packets > base);
+    match_window = window;
+  endtask
+
   // Aon reset in mid-traffic, then a stop request in its first cycle after
   task automatic aon_reset_event();
     bit stopped;
@@ -2303,6 +2374,37 @@ module cpa_tb;
       #(40.0 * adc_period);
     end
     recover(mask);
+  endtask
+
+  // Core and host resets together in record output with the output FIFO
+  // full, the host reset released first. The FIFO is cleared, so the output
+  // must start with 0xF0000002 and go on with whole packets, with no abort
+  // word for the cut packet.
+  task automatic together_staggered_event();
+    int seen;
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    seen = records_seen;
+    wait (records_seen > seen + 2);
+    sink_hold = 1'b1;
+    #(500.0 + $urandom_range(500));
+    $display("%0.1f ns: rst_core_n and rst_host_n in record output, rst_host_n released first", $realtime);
+    reset_assert_time = $realtime;
+    last_io_reset     = reset_assert_time;
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    core_resets++;
+    core_resets_pending++;
+    core_reset_seen = 1'b1;
+    host_reset_seen = 1'b1;
+    excuse_from(reset_assert_time, RESET_CORE | RESET_HOST);
+    #(4.0 * aon_period);
+    sink_hold  = 1'b0;
+    rst_host_n = 1'b1;
+    #(1000.0 + $urandom_range(2000));
+    rst_core_n = 1'b1;
+    reset_release_time = $realtime;
+    recover(RESET_CORE | RESET_HOST);
   endtask
 
   // Resets of all domains after single-word packets of an unknown type.
@@ -2347,6 +2449,9 @@ module cpa_tb;
     for (int i = 0; i < 8; i++) begin
       adc_reset_event(i == 7 ? -1 : (i < 3 ? i : (i == 3 ? 255 : 506 + i - 1)));
     end
+    for (int i = 0; i < 3; i++) begin
+      adc_written_reset_event();
+    end
 
     $display("%0.1f ns: records at ADC reset release", $realtime);
     for (int i = 0; i < 2; i++) begin
@@ -2390,6 +2495,13 @@ module cpa_tb;
     if (!cut) begin
       fail("three core resets in stalled record output cut no packet");
     end
+    cut = 1'b0;
+    for (int attempt = 0; attempt < 3 && !cut; attempt++) begin
+      core_full_fifo_reset_event(cut);
+    end
+    if (!cut) begin
+      fail("three core resets with the output FIFO full cut no packet");
+    end
 
     $display("%0.1f ns: aon resets", $realtime);
     aon_reset_event();
@@ -2399,6 +2511,7 @@ module cpa_tb;
     for (int i = 0; i < 6; i++) begin
       together_event();
     end
+    together_staggered_event();
     stale_input_event(12);
     stale_input_event(11);
 
