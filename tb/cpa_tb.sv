@@ -2664,6 +2664,57 @@ module cpa_tb;
     adc_sleep_event(at, $urandom_range(3000, 200));
   endtask
 
+  // ADC sleep inside the first record of an average, then the case's CONFIG
+  // packets while the ADC sleeps and triggers are held. The aborted record
+  // leaves no average in progress, so the core is quiet and must take the
+  // packets before the triggers resume. The sleep falls at sample 40 or
+  // later, so that the phase chain has begun the record's axis and must
+  // drop it at the abort to become idle.
+  task automatic sleep_config_event();
+    int      whole;
+    int      at;
+    int      cut;
+    realtime limit;
+    do begin
+      wait_records(1);
+      whole = 0;
+      for (int q = track_next; q < records_ended; q++) begin
+        whole += !record_cut[q];
+      end
+    end while (whole % avg_count != 0);
+    at = $urandom_range(500, 40);
+    $display("%0.1f ns: ADC sleep at sample %0d of the first record of an average, CONFIG packets in the sleep",
+             $realtime, at);
+    sleep_at      = at;
+    sleep_run     = $urandom_range(20, 8);
+    sleep_done    = 1'b0;
+    sleep_request = 1'b1;
+    wait (adc_asleep);
+    hold_triggers = 1'b1;
+    send_config();
+    wait_input_sent(20000.0);
+    #($urandom_range(3000, 1000));
+    wake_sleep_edge = $urandom_range(3);
+    wake_triggers   = 0;
+    wake_permit     = 1'b1;
+    wait (sleep_done);
+    sleeps_done++;
+
+    cut   = records_ended - 1;
+    limit = $realtime + (avg_count + 3) * trigger_spacing * adc_period + 20000.0;
+    hold_triggers = 1'b0;
+    while (track_next <= cut && $realtime < limit) begin
+      #(500.0);
+    end
+    if (track_next <= cut) begin
+      fail($sformatf("no result after record %0d, aborted by an ADC sleep in which CONFIG packets were sent", cut));
+    end
+    else if (result_skips[result_skips.size() - 1] != 0) begin
+      fail($sformatf("result after CONFIG packets sent in an ADC sleep counts %0d skipped triggers, the packets must be taken before the triggers resume",
+                     result_skips[result_skips.size() - 1]));
+    end
+  endtask
+
   task automatic run_stops();
     int order[$];
     tracked    = 1'b1;
@@ -2704,6 +2755,7 @@ module cpa_tb;
     wait (host_stops_done);
     wait_records(1);
     aon_reset_in_stop_event();
+    sleep_config_event();
     wait_records(3);
     drain_tracked(200000.0);
     print_tracking();
