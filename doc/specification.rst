@@ -980,10 +980,12 @@ Run                                      Checks
                                          takes while a load waits
 ``+test=resets +case=steep``             each reset alone in mid-traffic and at each word of a transfer,
                                          an access in the first cycle after it, host resets with a first
-                                         output word offered, a core reset in stalled record output, and
-                                         resets together
+                                         output word offered, ADC resets just after a start word is
+                                         written, core resets in stalled record output and with the output
+                                         FIFO full, and resets together
 ``+test=stops +case=steep``              12 random stops per domain, host resets while stopped, a core stop
-                                         during ADC sleep and ``rst_aon_n`` during a stop, counting records
+                                         during ADC sleep, ``rst_aon_n`` during a stop, and CONFIG packets
+                                         sent while an ADC sleep aborts the first record of an average
 ``+test=wake +case=steep``               ADC wake-up with the core stopped, where early triggers must not
                                          start a record
 ``+test=stops +case=average``            the stop regression at N = 4, with an ADC sleep in each record
