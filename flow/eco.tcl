@@ -117,6 +117,28 @@ if {$::env(FLOW_STEP) eq "repair"} {
     puts "eco: leaves resized: $resized_names"
     puts "eco: leaves split: $split_names"
 
+    # The balance cells of a root's own group drive the synchronizers that
+    # stand beside the root gate. In run 21 one clkdlybuf4s50_2 drove the
+    # twelve gate enable and FIFO clear flops and left them at 202 ps at
+    # tt, so a balance net over the leaf target is split like a leaf, its
+    # new half placed on it. Every slew is read before the first split.
+    set balance_actions {}
+    foreach net [$block getNets] {
+      if {![regexp {^(core|host)_balance_\d+_\d+_net} [$net getName]]} continue
+      set entries [clock_net_entries $net]
+      set worst [lindex [clock_net_loads $net] 0]
+      if {$worst > 0.20 && [llength $entries] >= 2} {
+        lappend balance_actions [list [[$net getFirstOutput] getInst] $net $entries $worst]
+      }
+    }
+    set balance_names {}
+    foreach action $balance_actions {
+      lassign $action driver net entries worst
+      lappend balance_names "[$driver getName] ([format %.3f $worst] ns)"
+      split_clock_driver $driver $net $entries [$driver getName]_half [$net getName]_half {A} 0
+    }
+    puts "eco: [llength $balance_names] balance cells split: $balance_names"
+
     # Hold is repaired with 0.05 ns in hand: the typical corner, which the
     # session does not load, lies between the two, and the route of the new
     # wires moves the slack a little. Slew takes a margin of 5% for the
