@@ -110,3 +110,8 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 20_flow_rules,final,make signoff at 7bfb11a from an empty build folder (8 threads),func,0.588,,0,0.102,,0,,,three antenna rounds (68/5/1 nets) left none; latest shift core sink 3.268 ns and 0.536 ns skew
 20_flow_rules,signoff,make signoff at 7bfb11a from an empty build folder (8 threads),func,0.590,,0,0.099,0,0,738037,,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.166/3.268 ns; skew 0.529 ns; block power 59.11 mW; ECO clock steps 0/2/4; no ECO setup or hold repair
 20_flow_rules,signoff,make signoff at 7bfb11a from an empty build folder (8 threads),shift,14.008,,0,0.066,0,0,738037,,
+21_reset_crossings,place,make signoff at c510dab from an empty build folder (8 threads),func,1.348,,0,0.003,,,,,reset mends and the stage-2 hold release in the RTL; 8152 scan flops
+21_reset_crossings,global_route,make signoff at d0550c6 in the same build folder from the clock-tree stage (8 threads),func,0.572,,0,0.113,0,,,,five tree buffers split in two rounds; trunk 963.9 um with a 959.1 um met4 guide
+21_reset_crossings,final,make signoff at d0550c6 (8 threads),func,0.350,,0,0.108,,0,,,detailed route converged to 0 violations; four data pins over the slew limit left to the ECO
+21_reset_crossings,signoff,make signoff at 7517c6d from the ECO stages (8 threads),func,0.511,,0,0.107,0,0,746913,,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.183/3.286 ns; skew 0.496 ns; block power 60.60 mW; ECO split one balance cell and five leaves and resized two
+21_reset_crossings,signoff,make signoff at 7517c6d from the ECO stages (8 threads),shift,14.311,,0,0.052,0,0,746913,,
