@@ -20,7 +20,8 @@ Release  Tag   Commit   Run                                 Result
 1.3      v1.3  df4923d  14_one_chain                        signed off, first release built in one chain
 1.4      v1.4  bf19238  16_clock_trunks                     signed off
 1.5      v1.5  5c7fa35  19_core_mux                         signed off
-1.6      v1.6  tagged   20_flow_rules                       signed off
+1.6      v1.6  b2919a9  20_flow_rules                       signed off
+1.7      v1.7  tagged   21_reset_crossings                  signed off
 =======  ====  =======  ==================================  ============================================
 
 2. Sign-off runs
@@ -48,6 +49,8 @@ Release  ``make signoff`` at  Verdict                   Release run at          
                               passed                                            passed
 1.6      7bfb11a              ``SIGNOFF PASS``, 29      7b96739                 ``SIGNOFF PASS``, 30      19       27/30, 18/20
                               passed                                            passed
+1.7      7517c6d              ``SIGNOFF PASS``, 29      03557d2                 ``SIGNOFF PASS``, 30      19       27/30, 18/20
+                              passed                                            passed
 =======  ===================  ========================  ======================  ========================  =======  =============
 
 In releases 1.0 and 1.1 the project's clock report failed on the core tree, so ``make signoff``
@@ -73,6 +76,7 @@ Release  Run     Setup      Hold (ns)                   clk_core, func   Core sk
 1.4      16      0.203      0.043 (shift, ff)           3.230 / 3.366    0.479      0.34 / 0.35%    124.25      60.25       104,925
 1.5      19      0.413      0.058 (shift, ff)           3.194 / 3.296    0.482      0.34 / 0.35%    123.59      59.59       104,326
 1.6      20      0.590      0.066 (shift, ff)           3.166 / 3.268    0.529      0.34 / 0.35%    123.11      59.11       103,968
+1.7      21      0.511      0.052 (shift, ff)           3.183 / 3.286    0.496      0.34 / 0.35%    124.60      60.60       104,865
 =======  ======  =========  ==========================  ===============  =========  ==============  ==========  ==========  ========
 
 The limits are 4.0 ns of insertion on clk_core in func, 3.5 ns in shift and 0.6 ns of skew. The
@@ -98,10 +102,12 @@ Release             Run     power_mw  Block's own  SRAM Liberty  Std. cells   Cl
 not released        17      123.53    59.53        10.72         48.81        21.56     18.77
 1.5                 19      123.59    59.59        10.72         48.87        21.63     18.77
 1.6                 20      123.11    59.11        10.72         48.39        21.06     18.87
+1.7                 21      124.60    60.60        10.71         49.89        22.10     19.43
 ==================  ======  ========  ===========  ============  ===========  ========  ===============
 
 In every row ``power_mw`` includes the limits' 64 mW of ``macro_mw`` entries. From release 1.4 on a
-goal holds ``power_mw`` at 124.25 mW or less.
+goal held ``power_mw`` at 124.25 mW or less. Release 1.7's reset mends add 149 registers clocked on
+every cycle, and the goal stands at 124.75 mW from then on.
 
 5. RTL freeze
 =============
@@ -109,8 +115,9 @@ goal holds ``power_mw`` at 124.25 mW or less.
 The RTL was frozen at commit b80ccb6. The outline, 3037.38 by 2026.40 um (6.155 mm2), puts the
 frozen netlist's 594,234 um2 of cells and 2,088,656 um2 of macros at 45% utilization, and
 ``flow/settings.tcl`` holds it as numbers (specification, section 9.1). Since the freeze the RTL
-has changed once, for the SRAM port clock gates of release 1.4 (commits 54e8e1d and a25066f),
-after the change was read against the requirements (design review, section 4). An RTL change
+has changed twice, for the SRAM port clock gates of release 1.4 (commits 54e8e1d and a25066f),
+after the change was read against the requirements (design review, section 4), and for the reset
+crossings and the pair hold of release 1.7 (design review, section 6). An RTL change
 needs a reason from a report, a review or a failing test.
 
 6. Changes by release
@@ -220,6 +227,24 @@ clock steps changed six leaves against an aim of none, and the detailed route's 
 three against an aim of two. The chain took 2 hours 27 minutes and the release run 38
 minutes. The commits after 7b96739 change records and documents only.
 
+6.8 Release 1.7
+---------------
+
+Release 1.7 mends five reset faults of release 1.6 and the pair hold that skipped every second
+trigger on the longest walk (runs/21_reset_crossings.rst, design review, section 6). Each FIFO
+half reaches the writer's and the reader's logic only through sample registers on its own clock,
+the output FIFO frees a word only when the host port takes it and closes a packet cut by a core
+reset with 0xF000_0001, the input port's skid registers keep their words across a host reset, one
+register in the core root clock clears both halves of a FIFO pair, and a pair is released when
+stage 2 has read it, with two completed averages queued for stage 2. Each fault has a bench test or
+a ``make reset-crossings`` finding that fails on release 1.6, and the capacity run now walks the
+longest walk. Run 21_reset_crossings built the block from an empty build folder and took the
+clock-tree stage again after a fix to its balance and the ECO again after a balance split and the
+new power goal. It kept every floor of release 1.6, with func setup at 0.511 ns and the latest
+shift-mode core sink at 3.286 ns; the block's own power rose to 60.60 mW. The ECO's clock steps
+changed seven leaves and one balance cell, and the detailed route's antenna rounds took two. The
+release run took 35 minutes. The commits after 03557d2 change records and documents only.
+
 7. CI times
 ===========
 
@@ -238,5 +263,6 @@ Commit   Form of CI                                                  Total (s)  
 75ed0d4  present form                                                1,353      1,161
 acf601c  present form                                                1,205      1,020
 7b96739  present form, synthesis buffers removed before placement    756        527
-7b96739  the same, second run                                        858  607
+7b96739  the same, second run                                        858        607
+7b0d887  the same, with run 21's chain running beside it              902        661
 =======  ==========================================================  =========  =============
