@@ -275,7 +275,9 @@ the twelve runs alone read 27 of 30 and 18 of 20; the ADC clock mux's test
 input survives there, since only the test-clock run catches it. One run of
 ``.ci/run`` at 7b0d887 from a clean clone with an empty HOME took 902 s, of
 which placement took 661 s, while the chain ran beside it on 8 threads, so
-the time is not one of a quiet machine.
+the time is not one of a quiet machine. At a4eb792, the release commit,
+with nothing else running, it passed in 618 s, of which placement took 443
+s.
 
 7. Not done
 -----------
