@@ -330,6 +330,7 @@ Record readout against bank reuse    The output pair stays held until its readou
 Trigger while paused (stop, sleep)   Ignored, not counted
 Trigger during a record              Ignored, not counted
 Trigger with RUN = 0                 Record discarded, not counted, also while a packet waits
+                                     or is processed
 Trigger with the ADC FIFO full       The open record is cut and closed with an abort word once
                                      there is room. Triggers are ignored until then
 Result against record packets        Result sent at the next record packet boundary
