@@ -768,10 +768,10 @@ reset-crossings-bad:
 	    --out build/reset_crossings_bad > $(RESET_CROSSINGS_BAD)
 	grep -q "^FAIL u_adc_fifo_wr_reset_sync.stage1 reset depends on rst_adc_n, rst_core_n " $(RESET_CROSSINGS_BAD)
 	grep -q "^FAIL u_adc_fifo_wr_reset_sync.stage2 reset depends on rst_adc_n, rst_core_n " $(RESET_CROSSINGS_BAD)
-	grep -q "^FAIL u_adc_fifo.wr_binary\[0\] samples u_adc_capture.abort_pending$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_adc_fifo.wr_binary\[0\] samples u_adc_reset_sync.stage2$$" $(RESET_CROSSINGS_BAD)
 	grep -q "^FAIL u_input_fifo.wr_gray\[0\] samples u_host_rx.main_valid$$" $(RESET_CROSSINGS_BAD)
-	grep -q "^FAIL u_output_fifo.full_now samples u_result_packer.buffer_count\[0\]$$" $(RESET_CROSSINGS_BAD)
-	grep -q "^RESET CROSSINGS FAIL (2 reset inputs, 12 FIFO samples)$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_output_fifo.full_now samples u_result_packer.out_valid$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^RESET CROSSINGS FAIL (2 reset inputs, 13 FIFO samples)$$" $(RESET_CROSSINGS_BAD)
 
 # SRAM port clock gates in Icarus on the kit's models, and the same with a
 # 512x32 copy whose gates pass only the selected edges, which must fail

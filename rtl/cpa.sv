@@ -296,6 +296,8 @@ module cpa
   cpa_adc_capture u_adc_capture (
     .clk          (adc_clk),
     .rst_n        (adc_rst_n),
+    .reset_in_n   (rst_adc_n),
+    .word_rst_n   (adc_fifo_wr_rst_n),
     .adc_data     (adc_data),
     .adc_trigger  (adc_trigger),
     .adc_sleep    (adc_sleep),
@@ -307,19 +309,20 @@ module cpa
   );
 
   cpa_async_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) u_adc_fifo (
-    .wr_clk       (adc_clk),
-    .wr_rst_n     (adc_fifo_wr_rst_n),
-    .writer_rst_n (1'b1),
-    .wr_en        (adc_fifo_wr_en),
-    .wr_data      (adc_fifo_wr_data),
-    .wr_full      (adc_fifo_full),
-    .rd_clk       (core_clk),
-    .rd_rst_n     (adc_fifo_rd_rst_n),
-    .reader_rst_n (1'b1),
-    .rd_en        (adc_fifo_pop),
-    .rd_take      (1'b0),
-    .rd_data      (adc_fifo_word),
-    .rd_empty     (adc_fifo_empty)
+    .wr_clk         (adc_clk),
+    .wr_rst_n       (adc_fifo_wr_rst_n),
+    .writer_rst_n   (1'b1),
+    .wr_en          (adc_fifo_wr_en),
+    .wr_data        (adc_fifo_wr_data),
+    .wr_full        (adc_fifo_full),
+    .wr_full_staged (),
+    .rd_clk         (core_clk),
+    .rd_rst_n       (adc_fifo_rd_rst_n),
+    .reader_rst_n   (1'b1),
+    .rd_en          (adc_fifo_pop),
+    .rd_take        (1'b0),
+    .rd_data        (adc_fifo_word),
+    .rd_empty       (adc_fifo_empty)
   );
 
   // --------------------------------------------------------------------------
@@ -367,43 +370,46 @@ module cpa
   );
 
   cpa_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) u_input_fifo (
-    .wr_clk       (host_clk),
-    .wr_rst_n     (input_fifo_wr_rst_n),
-    .writer_rst_n (1'b1),
-    .wr_en        (input_fifo_wr_en),
-    .wr_data      (input_fifo_wr_data),
-    .wr_full      (input_fifo_full),
-    .rd_clk       (core_clk),
-    .rd_rst_n     (input_fifo_rd_rst_n),
-    .reader_rst_n (1'b1),
-    .rd_en        (input_fifo_pop),
-    .rd_take      (1'b0),
-    .rd_data      (input_fifo_word),
-    .rd_empty     (input_fifo_empty)
+    .wr_clk         (host_clk),
+    .wr_rst_n       (input_fifo_wr_rst_n),
+    .writer_rst_n   (1'b1),
+    .wr_en          (input_fifo_wr_en),
+    .wr_data        (input_fifo_wr_data),
+    .wr_full        (input_fifo_full),
+    .wr_full_staged (),
+    .rd_clk         (core_clk),
+    .rd_rst_n       (input_fifo_rd_rst_n),
+    .reader_rst_n   (1'b1),
+    .rd_en          (input_fifo_pop),
+    .rd_take        (1'b0),
+    .rd_data        (input_fifo_word),
+    .rd_empty       (input_fifo_empty)
   );
 
   // A core reset inside an output packet closes it in the FIFO with the core
   // reset abort word, and a host reset offers again a word not yet taken.
   cpa_async_fifo #(
-    .WIDTH        (34),
-    .DEPTH_LOG2   (5),
-    .CLOSE_CUT    (1'b1),
-    .CUT_WORD     ({1'b1, 1'b0, ABORT_CORE_RESET}),
-    .KEEP_UNTAKEN (1'b1)
+    .WIDTH         (34),
+    .DEPTH_LOG2    (5),
+    .CLOSE_CUT     (1'b1),
+    .CUT_WORD      ({1'b1, 1'b0, ABORT_CORE_RESET}),
+    .KEEP_UNTAKEN  (1'b1),
+    .STAGED_WRITER (1'b1)
   ) u_output_fifo (
-    .wr_clk       (core_clk),
-    .wr_rst_n     (output_fifo_wr_rst_n),
-    .writer_rst_n (core_rst_n),
-    .wr_en        (output_fifo_wr_en),
-    .wr_data      (output_fifo_wr_data),
-    .wr_full      (output_fifo_full),
-    .rd_clk       (host_clk),
-    .rd_rst_n     (output_fifo_rd_rst_n),
-    .reader_rst_n (host_rst_n),
-    .rd_en        (output_fifo_pop),
-    .rd_take      (output_fifo_take),
-    .rd_data      (output_fifo_word),
-    .rd_empty     (output_fifo_empty)
+    .wr_clk         (core_clk),
+    .wr_rst_n       (output_fifo_wr_rst_n),
+    .writer_rst_n   (core_rst_n),
+    .wr_en          (output_fifo_wr_en),
+    .wr_data        (output_fifo_wr_data),
+    .wr_full        (),
+    .wr_full_staged (output_fifo_full),
+    .rd_clk         (host_clk),
+    .rd_rst_n       (output_fifo_rd_rst_n),
+    .reader_rst_n   (host_rst_n),
+    .rd_en          (output_fifo_pop),
+    .rd_take        (output_fifo_take),
+    .rd_data        (output_fifo_word),
+    .rd_empty       (output_fifo_empty)
   );
 
   cpa_host_tx u_host_tx (

@@ -6,6 +6,8 @@
 module cpa_adc_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_in_n,
+  input  logic        word_rst_n,
   input  logic [23:0] adc_data,
   input  logic        adc_trigger,
   input  logic        adc_sleep,
@@ -24,6 +26,7 @@ module cpa_adc_capture (
   logic [8:0]  index;
   logic        abort_pending;
   logic [1:0]  release_count;
+  logic        reset_released;
 
   logic        start;
   logic        write_sample;
@@ -35,8 +38,8 @@ module cpa_adc_capture (
   // Input registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
       sample  <= '0;
       trigger <= 1'b0;
       sleep   <= 1'b0;
@@ -49,9 +52,25 @@ module cpa_adc_capture (
 
   cpa_sync #(.RESET_VALUE(1'b0)) u_pause_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (word_rst_n),
     .d     (pause_req),
     .q     (pause_synced)
+  );
+
+  // ==========================================================================
+  // ADC reset
+  // ==========================================================================
+
+  // Capture is cleared with the FIFO's write half. The ADC reset reaches it
+  // only through the write enable, gated by rst_n, and through this
+  // synchronizer, which releases in the same edge as rst_n. The words that
+  // the FIFO samples then come from flops that the reset leaves alone, so a
+  // reset at the FIFO's edge can change only whether a whole word is written.
+  cpa_sync #(.RESET_VALUE(1'b0)) u_reset_sync (
+    .clk   (clk),
+    .rst_n (word_rst_n),
+    .d     (reset_in_n),
+    .q     (reset_released)
   );
 
   // ==========================================================================
@@ -66,11 +85,15 @@ module cpa_adc_capture (
   assign write_abort  = !fifo_full && (abort_pending || (record_open && sleep));
   assign boundary     = !record_open && !abort_pending;
 
-  assign fifo_wr_en   = write_sample || write_abort;
+  assign fifo_wr_en   = (write_sample || write_abort) && rst_n;
   assign fifo_wr_data = write_abort ? {1'b1, 26'd0} : {1'b0, index == 9'd511, start, sample};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      record_open   <= 1'b0;
+      index         <= '0;
+      abort_pending <= 1'b0;
+    end else if (!reset_released) begin
       record_open   <= 1'b0;
       index         <= '0;
       abort_pending <= 1'b0;
@@ -97,8 +120,11 @@ module cpa_adc_capture (
 
   // After a clock stop the synchronizer can hold two stale reads, so paused
   // falls only on the third consecutive low read with sleep low.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      paused        <= 1'b1;
+      release_count <= '0;
+    end else if (!reset_released) begin
       paused        <= 1'b1;
       release_count <= '0;
     end else begin

@@ -8,7 +8,8 @@ module cpa_async_fifo #(
   parameter int               DEPTH_LOG2   = 4,
   parameter bit               CLOSE_CUT    = 1'b0,
   parameter logic [WIDTH-1:0] CUT_WORD     = '0,
-  parameter bit               KEEP_UNTAKEN = 1'b0
+  parameter bit               KEEP_UNTAKEN = 1'b0,
+  parameter bit               STAGED_WRITER = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -16,6 +17,7 @@ module cpa_async_fifo #(
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_full_staged,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   input  logic             reader_rst_n,
@@ -104,6 +106,37 @@ module cpa_async_fifo #(
     if (push_sample) begin
       storage[wr_binary[DEPTH_LOG2-1:0]] <= word_sample;
     end
+  end
+
+  // Writer with an output register
+  // A writer that registers its word ahead of the FIFO decides one cycle
+  // early, so the word in its register takes a place as well and wr_en is
+  // never refused.
+  if (STAGED_WRITER) begin : g_staged_writer
+    logic [DEPTH_LOG2:0] wr_binary_two;
+    logic                full_two;
+
+    assign wr_binary_two  = wr_binary_next + (DEPTH_LOG2 + 1)'(2);
+    assign wr_full_staged = cut_pending
+                         || full_now
+                         || ((push_sample || wr_en) && full_ahead)
+                         || (push_sample && wr_en && full_two);
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        full_two <= 1'b1;
+      end else begin
+        full_two <= (wr_binary_two ^ (wr_binary_two >> 1)) == full_pattern;
+      end
+    end
+
+    always @(posedge wr_clk) begin
+      if (wr_rst_n && wr_en) begin
+        assert (!wr_full) else $error("word refused from a staged writer");
+      end
+    end
+  end else begin : g_plain_writer
+    assign wr_full_staged = wr_full;
   end
 
   // Cut packet close

@@ -43,10 +43,19 @@ module cpa_host_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discarding <= 1'b1;
-      in_packet  <= 1'b0;
     end else if (accept) begin
       discarding <= discarding && !s_axis_tlast;
-      in_packet  <= !discarding && !s_axis_tlast;
+    end
+  end
+
+  // The first flag of a word comes from in_packet, so in_packet is cleared
+  // with the word registers and not by rst_n. After a host reset it is written
+  // again by the discarded beats before any beat is kept.
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      in_packet <= 1'b0;
+    end else if (accept) begin
+      in_packet <= !discarding && !s_axis_tlast;
     end
   end
 
@@ -55,9 +64,11 @@ module cpa_host_rx (
   // ==========================================================================
 
   // Two word registers keep tready a plain flop at full rate. The second one
-  // fills only when the FIFO refuses the first while a beat is accepted. They
-  // are cleared with the FIFO's write half and not by rst_n, so that a host
-  // reset keeps the words already taken.
+  // holds a beat only when the FIFO refuses the first while a beat is
+  // accepted. They are cleared with the FIFO's write half and not by rst_n, so
+  // that a host reset keeps the words already taken. The word registers load
+  // on the valid flags and the FIFO's full flag alone, and the accept, which
+  // rst_n can change at the edge, sets only the one-bit valid flags.
   assign main_free       = !main_valid || !fifo_full;
   assign fifo_wr_en      = main_valid && !fifo_full;
   assign fifo_wr_data    = main_word;
@@ -84,7 +95,7 @@ module cpa_host_rx (
       if (main_free) begin
         main_word <= skid_valid ? skid_word : beat;
       end
-      if (!main_free && keep) begin
+      if (!main_free && !skid_valid) begin
         skid_word <= beat;
       end
     end

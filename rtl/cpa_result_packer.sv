@@ -294,8 +294,30 @@ module cpa_result_packer
 
   assign write_now  = want_write && !ofifo_full;
   assign buffer_pop = write_now && (out_state == SEND_RECORD_DATA);
-  assign ofifo_wr   = write_now;
-  assign ofifo_data = {packet_end, out_first, out_data};
+
+  // Output register
+  // The FIFO samples the word from a register that rst_n does not clear, so a
+  // core reset at that edge can change only the one-bit valid. ofifo_full
+  // counts the word held here.
+  logic        out_valid;
+  logic [33:0] out_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      out_word <= {packet_end, out_first, out_data};
+    end
+  end
+
+  assign ofifo_wr   = out_valid;
+  assign ofifo_data = out_word;
 
   // A waiting result goes out at the next record packet boundary.
   always_ff @(posedge clk or negedge rst_n) begin
