@@ -753,14 +753,18 @@ xcheck:
 xcheck-bad:
 	! scripts/xcheck.sh tests/cases/xcheck_bad/lost_tvalid_reset.patch > /dev/null
 
-# Sources of every asynchronous reset input, and what the FIFO halves sample,
-# on the flattened RTL with the scan controls tied low
+# Sources of every asynchronous reset input, what the FIFO halves sample, and
+# the words that a one-sided reset can split, on the flattened RTL with the
+# scan controls tied low
 reset-crossings:
 	python3 scripts/reset_crossings.py
 
 # The check must fail on a copy with two reset ports OR-ed ahead of one FIFO
-# reset synchronizer and the write pointers stepped by the writer's enable
-RESET_CROSSINGS_BAD := build/reset_crossings_bad.txt
+# reset synchronizer and the write pointers stepped by the writer's enable,
+# and on a copy in which each writer's word comes from flops that its own
+# reset clears
+RESET_CROSSINGS_BAD   := build/reset_crossings_bad.txt
+RESET_CROSSINGS_SPLIT := build/reset_crossings_split.txt
 
 reset-crossings-bad:
 	@mkdir -p build
@@ -771,7 +775,18 @@ reset-crossings-bad:
 	grep -q "^FAIL u_adc_fifo.wr_binary\[0\] samples u_adc_reset_sync.stage2$$" $(RESET_CROSSINGS_BAD)
 	grep -q "^FAIL u_input_fifo.wr_gray\[0\] samples u_host_rx.main_valid$$" $(RESET_CROSSINGS_BAD)
 	grep -q "^FAIL u_output_fifo.full_now samples u_result_packer.out_valid$$" $(RESET_CROSSINGS_BAD)
-	grep -q "^RESET CROSSINGS FAIL (2 reset inputs, 13 FIFO samples)$$" $(RESET_CROSSINGS_BAD)
+	grep -q "^FAIL u_output_fifo.wr_gray (6 bits) survives rst_core_n alone and samples u_result_packer.out_valid$$" \
+	    $(RESET_CROSSINGS_BAD)
+	grep -q "^RESET CROSSINGS FAIL (2 reset inputs, 13 FIFO samples, 4 split words)$$" $(RESET_CROSSINGS_BAD)
+	! python3 scripts/reset_crossings.py --patch tests/cases/reset_crossings_bad/split_words.patch \
+	    --out build/reset_crossings_split > $(RESET_CROSSINGS_SPLIT)
+	grep -q "^FAIL u_adc_fifo.word_sample (27 bits) survives rst_adc_n alone and samples u_adc_capture.index\[0\]$$" \
+	    $(RESET_CROSSINGS_SPLIT)
+	grep -q "^FAIL u_output_fifo.word_sample (34 bits) survives rst_core_n alone and samples u_result_packer\." \
+	    $(RESET_CROSSINGS_SPLIT)
+	grep -q "^FAIL u_host_rx.skid_word (34 bits) survives rst_host_n alone and samples u_host_rx.discarding$$" \
+	    $(RESET_CROSSINGS_SPLIT)
+	grep -q "^RESET CROSSINGS FAIL (0 reset inputs, 0 FIFO samples, 3 split words)$$" $(RESET_CROSSINGS_SPLIT)
 
 # SRAM port clock gates in Icarus on the kit's models, and the same with a
 # 512x32 copy whose gates pass only the selected edges, which must fail

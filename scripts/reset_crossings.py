@@ -408,6 +408,222 @@ def sample_findings(netlist):
 
 
 # ==============================================================================
+# Rule C: words that a one-sided reset can split
+# ==============================================================================
+
+# Steady-state value of a bit with one reset port asserted and the others
+# released: '0', '1' or 'x'. Flops pass their asynchronous value while it is
+# asserted and their D input otherwise, as after enough clock edges.
+class ResetState:
+    def __init__(self, netlist, reset_ports, asserted):
+        self.netlist = netlist
+        self.reset_ports = reset_ports
+        self.asserted = asserted
+        self.values = {}
+
+    def value(self, bit):
+        if isinstance(bit, str):
+            return bit if bit in "01" else "x"
+        if bit in self.values:
+            return self.values[bit]
+        self.values[bit] = "x"
+        self.values[bit] = self.evaluate(bit)
+        return self.values[bit]
+
+    def evaluate(self, bit):
+        netlist = self.netlist
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            return "x"
+        cell_name, port, index = driver
+        if cell_name == "port":
+            if port in self.reset_ports:
+                return "0" if port == self.asserted else "1"
+            return "x"
+        cell = netlist.cells[cell_name]
+        cell_type = cell["type"]
+        connections = cell["connections"]
+        if cell_type in FLOPS:
+            active = self.asynchronous(cell, index)
+            if active[0] == "1":
+                return active[1]
+            if active[0] == "x":
+                return "x"
+            if "EN" in connections and self.value(connections["EN"][0]) != polarity(cell, "EN"):
+                return "x"
+            return self.value(connections["D"][index])
+        values = [self.value(input_bit) for input_bit in netlist.dependencies(bit)]
+        if cell_type in ("$not", "$logic_not") or kit_kind(cell_type)[1] in ("sky130_fd_sc_hd__inv",
+                                                                          "sky130_fd_sc_hd__clkinv"):
+            return invert(any_of(values) if cell_type == "$logic_not" else values[0])
+        if cell_type in ("$pos", "$buf") or kit_kind(cell_type)[1] in ("sky130_fd_sc_hd__buf",
+                                                                     "sky130_fd_sc_hd__clkbuf"):
+            return values[0]
+        if cell_type in ("$and", "$logic_and", "$reduce_and"):
+            if cell_type == "$logic_and":
+                values = [any_of(self.bits(connections["A"])), any_of(self.bits(connections["B"]))]
+            return "0" if "0" in values else ("1" if all(v == "1" for v in values) else "x")
+        if cell_type in ("$or", "$logic_or", "$reduce_or", "$reduce_bool"):
+            return any_of(values)
+        if cell_type in ("$mux", "sky130_fd_sc_hd__mux2") or kit_kind(cell_type)[1] == "sky130_fd_sc_hd__mux2":
+            if len(values) == 1:
+                return values[0]
+            low, high, select = values
+            if select == "x":
+                return low if low == high else "x"
+            return high if select == "1" else low
+        return "x"
+
+    def bits(self, bits):
+        return [self.value(bit) for bit in bits]
+
+    # (asserted, value) of a flop bit's asynchronous inputs
+    def asynchronous(self, cell, index):
+        connections = cell["connections"]
+        cell_type = cell["type"]
+        if "ALOAD" in connections:
+            load = self.value(connections["ALOAD"][0])
+            if load == "x":
+                return ("x", "x")
+            if load != polarity(cell, "ALOAD"):
+                return ("0", None)
+            return ("1", self.value(connections["AD"][index]))
+        if "ARST" in connections:
+            reset = self.value(connections["ARST"][0])
+            if reset == "x":
+                return ("x", "x")
+            if reset != polarity(cell, "ARST"):
+                return ("0", None)
+            value = str(cell["parameters"]["ARST_VALUE"])
+            return ("1", value[len(value) - 1 - index] if index < len(value) else "0")
+        if "SET" in connections:
+            clear = self.value(connections["CLR"][index])
+            preset = self.value(connections["SET"][index])
+            clear_on = clear == polarity(cell, "CLR")
+            preset_on = preset == polarity(cell, "SET")
+            if "x" in (clear, preset):
+                return ("x", "x")
+            if clear_on:
+                return ("1", "0")
+            return ("1", "1") if preset_on else ("0", None)
+        return ("0", None)
+
+
+def polarity(cell, pin):
+    return "1" if number(cell["parameters"].get(f"{pin}_POLARITY", 1)) else "0"
+
+
+def invert(value):
+    return {"0": "1", "1": "0"}.get(value, "x")
+
+
+def any_of(values):
+    return "1" if "1" in values else ("0" if all(v == "0" for v in values) else "x")
+
+
+def base_name(label):
+    head, _, tail = label.rpartition("[")
+    return head if head and tail.endswith("]") and tail[:-1].isdigit() else label
+
+
+def split_findings(netlist, reset_ports):
+    # Registers by name, with their flop bits, and the storage write ports
+    registers = {}
+    for cell_name, cell in netlist.cells.items():
+        if cell["type"] in FLOPS:
+            for index in range(len(cell["connections"]["Q"])):
+                name = base_name(netlist.register_name(cell_name, cell, index))
+                registers.setdefault(name, []).append((cell_name, index))
+    memories = {}
+    for cell_name, cell in netlist.cells.items():
+        if cell["type"] == "$memwr_v2" or (cell["type"] == "$memrd_v2" and number(cell["parameters"]["CLK_ENABLE"])):
+            memories.setdefault(clean_name(cell["parameters"]["MEMID"]), []).append(cell_name)
+
+    findings = []
+    words = 0
+    for asserted in sorted(reset_ports):
+        state = ResetState(netlist, reset_ports, asserted)
+
+        # Flops that the reset clears, by output bit
+        cleared = {}
+        running = {}
+        for cell_name, cell in netlist.cells.items():
+            if cell["type"] not in FLOPS or not FLOPS[cell["type"]][1]:
+                continue
+            for index, bit in enumerate(cell["connections"]["Q"]):
+                active = state.asynchronous(cell, index)[0]
+                if active == "x":
+                    register = netlist.register_name(cell_name, cell, index)
+                    raise CheckError(f"the reset of {register} with {asserted} asserted alone is not decided")
+                (cleared if active == "1" else running)[(cell_name, index)] = bit
+        cleared_bits = {bit: key for key, bit in cleared.items()}
+        if not cleared_bits:
+            raise CheckError(f"{asserted} asserted alone clears no flop")
+
+        def split_source(bits):
+            nearest = None
+            for depth, bit in flop_sources(netlist, bits):
+                if bit in cleared_bits:
+                    cell_name, index = cleared_bits[bit]
+                    label = netlist.register_name(cell_name, netlist.cells[cell_name], index)
+                    if nearest is None or (depth, label) < nearest:
+                        nearest = (depth, label)
+            return None if nearest is None else nearest[1]
+
+        # Registers of more than one bit that the reset leaves running
+        for name, members in sorted(registers.items()):
+            kept = [member for member in members if member in running]
+            if len(members) < 2 or not kept:
+                continue
+            words += 1
+            bits = []
+            for cell_name, index in kept:
+                cell = netlist.cells[cell_name]
+                sampled = FLOPS[cell["type"]][0]
+                bits += [cell["connections"][pin][index if len(cell["connections"][pin]) > 1 else 0]
+                         for pin in sampled]
+            source = split_source(bits)
+            if source is not None:
+                findings.append(f"FAIL {name} ({len(members)} bits) survives {asserted} alone and samples {source}")
+
+        # Storage, which no reset clears
+        for memory, cell_names in sorted(memories.items()):
+            words += 1
+            bits = []
+            for cell_name in cell_names:
+                connections = netlist.cells[cell_name]["connections"]
+                bits += [bit for pin in ("EN", "ADDR", "DATA") for bit in connections.get(pin, [])]
+            source = split_source(bits)
+            if source is not None:
+                findings.append(f"FAIL {memory} survives {asserted} alone and samples {source}")
+    return findings, words
+
+
+# Flop outputs that a cone samples, nearest first
+def flop_sources(netlist, start):
+    found = []
+    seen = set()
+    queue = deque((bit, 0) for bit in start)
+    while queue:
+        bit, depth = queue.popleft()
+        if isinstance(bit, str) or bit in seen:
+            continue
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if driver is None or driver[0] == "port":
+            continue
+        cell = netlist.cells[driver[0]]
+        if cell["type"] in FLOPS:
+            found.append((depth, bit))
+            continue
+        if netlist.source(bit) is not None:
+            continue
+        for input_bit in netlist.dependencies(bit):
+            queue.append((input_bit, depth + 1))
+    return found
+
+
+# ==============================================================================
 # Netlist from the RTL
 # ==============================================================================
 
@@ -496,18 +712,20 @@ def main():
         if reset_inputs == 0:
             raise CheckError("no flop with an asynchronous reset found")
         samples, flops, writes = sample_findings(netlist)
+        splits, words = split_findings(netlist, reset_ports)
     except (CheckError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"FAIL {error}")
         print("RESET CROSSINGS FAIL (check did not run)")
         return 1
 
-    for line in resets + samples:
+    for line in resets + samples + splits:
         print(line)
-    if resets or samples:
-        print(f"RESET CROSSINGS FAIL ({len(resets)} reset inputs, {len(samples)} FIFO samples)")
+    if resets or samples or splits:
+        print(f"RESET CROSSINGS FAIL ({len(resets)} reset inputs, {len(samples)} FIFO samples, "
+              f"{len(splits)} split words)")
         return 1
     print(f"RESET CROSSINGS PASS ({reset_inputs} reset inputs, {len(netlist.fifos)} FIFOs with {flops} flops "
-          f"and {writes} storage ports)")
+          f"and {writes} storage ports, {words} word registers under {len(reset_ports)} one-sided resets)")
     return 0
 
 
