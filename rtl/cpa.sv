@@ -296,7 +296,6 @@ module cpa
   cpa_adc_capture u_adc_capture (
     .clk          (adc_clk),
     .rst_n        (adc_rst_n),
-    .reset_in_n   (rst_adc_n),
     .word_rst_n   (adc_fifo_wr_rst_n),
     .adc_data     (adc_data),
     .adc_trigger  (adc_trigger),

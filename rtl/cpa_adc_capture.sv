@@ -6,7 +6,6 @@
 module cpa_adc_capture (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        reset_in_n,
   input  logic        word_rst_n,
   input  logic [23:0] adc_data,
   input  logic        adc_trigger,
@@ -62,16 +61,17 @@ module cpa_adc_capture (
   // ==========================================================================
 
   // Capture is cleared with the FIFO's write half. The ADC reset reaches it
-  // only through the write enable, gated by rst_n, and through this
-  // synchronizer, which releases in the same edge as rst_n. The words that
+  // only through the write enable, which rst_n gates, and through this
+  // one-bit register, which holds framing and pause cleared. The words that
   // the FIFO samples then come from flops that the reset leaves alone, so a
   // reset at the FIFO's edge can change only whether a whole word is written.
-  cpa_sync #(.RESET_VALUE(1'b0)) u_reset_sync (
-    .clk   (clk),
-    .rst_n (word_rst_n),
-    .d     (reset_in_n),
-    .q     (reset_released)
-  );
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      reset_released <= 1'b0;
+    end else begin
+      reset_released <= rst_n;
+    end
+  end
 
   // ==========================================================================
   // Framing

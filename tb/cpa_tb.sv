@@ -885,9 +885,10 @@ module cpa_tb;
 
   // rst_adc_n is asserted and released a quarter period after a clk_adc
   // edge, so the edges after release are counted exactly. The synchronizer
-  // takes two edges and paused falls on the third low pause read, two edges
-  // later, so the trigger driven after the fourth edge starts the record.
-  // The one driven a cycle earlier, with other data, must be ignored.
+  // takes two edges, capture's register of its output one more, and paused
+  // falls on the third low pause read, two edges later, so the trigger
+  // driven after the fifth edge starts the record. The one driven a cycle
+  // earlier, with other data, must be ignored.
   task automatic adc_release_record();
     int outcome;
     adc_tick();
@@ -902,7 +903,7 @@ module cpa_tb;
     end
     #(adc_period / 4.0 - 1.0);
     rst_adc_n = 1'b1;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       adc_tick();
       adc_gap_cycle();
     end
