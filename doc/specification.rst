@@ -73,7 +73,9 @@ The figures below follow from the budgets and clocks.
   pipelines. The model estimates 278 to 285 cycles for the realistic chirps of the test cases,
   342 for the steepest down-chirp and 495 for the capacity case. On the RTL
   (``make stage2-timing``) the capacity case takes 500 cycles from the start of stage 2 to its
-  last grid point, 518 to the release of its pair and 525 to the fit result.
+  last grid point, 518 to the release of its pair and 525 to the fit result. The result stage
+  then takes 8 cycles, its whole budget, from the fit result to the last word of the result packet
+  in the output FIFO's sample register, one of them in the packer's output register.
 * Pair hold: stage 1 (29 cycles on the RTL, 48 budgeted), one cycle to start stage 2, stage 2 up
   to the release and one cycle to clear the hold. The next record into the same pair starts one
   record period after the last accumulate, so at the required rate the hold must end within 560
@@ -697,7 +699,8 @@ Each reset must be held for 4 clk_aon cycles (334 ns) with the clocks running th
 slowest path that a reset must pass is a two-flop synchronizer in ``clk_aon``, which carries the
 drained and gate echo levels of a domain in reset to the sequencer. Sampling the change takes up to
 one cycle and the synchronizer two more, 3 x 83.3 ns = 250 ns, and one cycle of margin gives four.
-In 334 ns the other clocks give at least 16 cycles (``clk_host``), which covers every reset
+Capture raises its paused level two ``clk_adc`` edges after an ADC reset asserts (32 ns at the
+nominal period, section 8.1), which takes part of that margin. In 334 ns the other clocks give at least 16 cycles (``clk_host``), which covers every reset
 synchronizer and the indication of a one-sided reset into each FIFO half. The clocks that each
 reset needs are listed in the Bergamot-CPA Integration Notes, section 6.1.
 
@@ -756,11 +759,41 @@ takes the other logic's enables and words only through its sample registers (``p
 ``word_sample``, ``pop_sample``, ``take_sample``, ``rewind_sample`` and ``writer_reset_sample``),
 one flop per bit on the half's own clock. The pointers, the full and empty state and the storage
 see only these registers, so a change caused by the reset reaches them on the half's edge. A
-sample register that the reset catches within its setup and hold window resolves within one
-period of its clock before anything else uses it, and the transfer in that cycle is the one that
-the reset cut. The head of a FIFO moves in the cycle after a pop from ``pop_sample``, so the
-reader keeps first-word fall-through. A written word reaches the storage one write-clock cycle
-after it is offered. A half in reset reads full to its writer and empty to its reader.
+one-bit sample register that the reset catches within its setup and hold window resolves within
+one period of its clock before anything else uses it. The head of a FIFO moves in the cycle after
+a pop from ``pop_sample``, so the reader keeps first-word fall-through. A written word reaches the
+storage one write-clock cycle after it is offered. A half in reset reads full to its writer and
+empty to its reader.
+
+The bits of a word caught in that window would settle separately, so the enable and the word could
+disagree. Every word that a running register samples therefore comes from flops that the one-sided
+reset does not clear, and the reset can change only a one-bit enable in that edge. The word
+offered in that edge is then written whole or not at all. The writers are arranged as given in the
+following table.
+
+=================  ====================================  =========================================
+Writer             Word taken from                       Reset reaches the word path through
+=================  ====================================  =========================================
+cpa_adc_capture    input registers, framing and pause    the write enable, gated by the ADC reset
+                   state, cleared with the ADC FIFO's    synchronizer's output, and
+                   write half                            ``reset_released``, its one-bit register,
+                                                         which clears framing and pause
+cpa_result_packer  ``out_word``, a register without      ``out_valid``, cleared by the core reset.
+                   reset                                 The output FIFO's full flag to the packer
+                                                         counts the word in ``out_word``, so the
+                                                         FIFO never refuses it
+cpa_host_rx        ``main_word`` and ``skid_word``,      ``main_valid`` and ``skid_valid``, set by
+                   loaded on the valid flags and the     the accept (``s_axis_tready`` and the
+                   input FIFO's full flag, and           discard state, cleared by the host reset)
+                   ``in_packet``, all cleared with the
+                   input FIFO's write half
+=================  ====================================  =========================================
+
+An ADC reset therefore leaves capture through ``reset_released``, one ``clk_adc`` edge after the
+domain's synchronizer releases. ``in_packet`` may resolve either way at a host reset, but the port
+discards the beats up to the next ``s_axis_tlast`` after the reset and each discarded beat writes
+it again, so the first word kept after the reset is flagged as first. The packer's output register
+adds one core cycle to the result stage (section 2.2).
 
 The output FIFO frees a word only when ``cpa_host_tx`` takes it, that is, when it is transferred
 on ``m_axis`` or dropped as the tail of a cut packet. While ``rst_host_n`` is asserted the head
@@ -784,8 +817,13 @@ any reset that cleared them would either clear a FIFO under one running side or 
 at power-up, and they take their inputs' value within two cycles of the core clock. In scan, the
 two reset ports drive both halves directly.
 
-``make reset-crossings`` holds both rules on the RTL: every reset pin has one source, a reset port
-or a flop, and every FIFO flop other than a sample register samples only flops of its own FIFO.
+``make reset-crossings`` holds three rules on the RTL. Every reset pin has one source, a reset port
+or a flop. Every FIFO flop other than a sample register samples only flops of its own FIFO. With
+each reset port asserted alone, no register of more than one bit that the reset leaves running, and
+no FIFO storage port, samples a flop that the reset clears. The check finds what each reset clears
+from the steady state of every asynchronous input, and it counts a register without reset
+(``out_word``, the FIFO clear registers, the SRAM read registers) as neither cleared nor running.
+That ``out_word`` is used only with ``out_valid`` follows from the RTL and is not checked.
 
 9. Floorplan and power grid
 ===========================

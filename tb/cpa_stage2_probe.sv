@@ -21,6 +21,8 @@ module cpa_stage2_probe;
   longint fit_result    = 0;
   longint hold          = 0;
   longint reuse         = -1;
+  longint fit_cycle     = -1;
+  longint result        = 0;
 
   always @(posedge cpa.core_clk) begin
     cycle++;
@@ -46,6 +48,18 @@ module cpa_stage2_probe;
         hold = cycle + 1 - accumulate[cpa.walk_bank];
       end
     end
+    // fit result to the last word of its packet in the output FIFO's sample
+    // register, which the capacity case's packets are alone in
+    if (fit_cycle >= 0 && cpa.u_output_fifo.push_sample && cpa.u_output_fifo.word_sample[33]) begin
+      if (cycle - fit_cycle > result) begin
+        result = cycle - fit_cycle;
+      end
+      fit_cycle = -1;
+    end
+    if (cpa.fit_valid) begin
+      fit_cycle = cycle;
+    end
+
     if (cpa.fit_valid && cycle - stage2_start > fit_result) begin
       fit_result = cycle - stage2_start;
     end
@@ -62,6 +76,7 @@ module cpa_stage2_probe;
     $display("stage2 last_point_cycles %0d", last_point);
     $display("stage2 release_cycles %0d", release_point);
     $display("stage2 fit_result_cycles %0d", fit_result);
+    $display("stage2 result_cycles %0d", result);
     $display("stage2 pair_hold_cycles %0d", hold);
     $display("stage2 pair_reuse_cycles %0d", reuse);
   end
