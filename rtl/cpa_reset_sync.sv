@@ -23,7 +23,13 @@ module cpa_reset_sync (
     end
   end
 
-  // The port drives the domain directly in scan
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The port drives the domain directly in scan. The bypass is a kit mux, so
+  // that synthesis keeps it as the one root of the domain's reset tree.
+  sky130_fd_sc_hd__mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
