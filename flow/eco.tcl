@@ -66,8 +66,6 @@ if {$::env(FLOW_STEP) eq "repair"} {
     dict set pins_before [$net getName] [llength [$net getITerms]]
   }
 
-  global_route -start_incremental
-
   # The first session, in func mode, mends orientation, the clock tree,
   # slew and setup. The shift-mode session reads the same extraction, which
   # no longer fits the nets that the first one changed, so it repairs hold
@@ -238,15 +236,52 @@ if {$::env(FLOW_STEP) eq "repair"} {
     }
   }
   puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
-  global_route -end_incremental
-  lift_eco_clock_routes
   global_connect
 
-  # The placed database, with the guides of the touched nets, is what the
+  # The placed database, with the touched nets' wires removed, is what the
   # route step reads
   write_db $::env(FLOW_OUT)
   exit
 }
+
+# ------------------------------------------------------------------------------
+# Guides of the repaired nets
+# ------------------------------------------------------------------------------
+
+# The nets that the repair sessions left without wires are routed globally
+# in a session of their own, each created anew so that it is routed whole.
+# In run 22 the func session's own incremental route stopped on the pin of
+# a cell that it had not touched (GRT-0263, a pin on a gcell edge of a net
+# that had gained a leaf half), while the same nets routed in a new session
+# did not. A port stays with the net's name across the change.
+set repaired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend repaired [list [$net getName] [$net getSigType] [$net getITerms] [$net getBTerms]]
+}
+global_route -start_incremental
+foreach entry $repaired {
+  lassign $entry name type iterms bterms
+  set net [$block findNet $name]
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+global_route -end_incremental
+lift_eco_clock_routes
+global_connect
+puts "eco: [llength $repaired] repaired nets routed globally"
+
 
 # ------------------------------------------------------------------------------
 # Route
