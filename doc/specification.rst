@@ -1034,29 +1034,28 @@ Run                                      Checks
                                          of the phase and of the interpolation fraction reach the fit
 =======================================  ======================================================================
 
-The sign-off of run 21_reset_crossings gave the figures in the following table. The mutant
+The sign-off of run 22_split_words gave the figures in the following table. The mutant
 figures count the bench's twelve runs and the extra test-clock run, and the release bar counts the
 twelve alone.
 
 ==================================  ===============  =====================
 Figure                              Result           Limit
 ==================================  ===============  =====================
-``latency_cycles`` (workload)       357 cycles       700 cycles
+``latency_cycles`` (workload)       359 cycles       700 cycles
 ``record_cycles`` (capacity)        560 cycles       560 cycles
 line coverage                       98.7%            90%
-branch coverage                     97.7%            90%
+branch coverage                     97.8%            90%
 mutants caught, all modules         28 of 30         85%
-mutants caught, control logic       18 of 20         70%
+mutants caught, control logic       19 of 20         70%
 ==================================  ===============  =====================
 
-Two more control mutants were proved equivalent, and three were set aside by the tool's rule for
-idle RAM pins. The four survivors are two lost resets of registers that are written before they
-are read after any reset (``word_count``, ``readout_done``), a lost reset of the output FIFO's
-``packet_open``, whose stale value can only add a word that the host port drops after a FIFO
-clear, and the configuration decoder's header test, whose differing state no port sequence was
-found to reach. ``signoff/cpa.toml`` gives the reason for each. At the release the twelve runs alone
-catch 27 of 30, since the ADC clock mux's test input, which acts only with ``test_mode`` high, is
-caught only by the test-clock run.
+Three more control mutants were proved equivalent, and three were set aside by the tool's rule for
+idle RAM pins. The three survivors are a lost reset of ``word_count``, which is written before it
+is read after any reset, a lost reset of the output FIFO's ``packet_open``, whose stale value can
+only add a word that the host port drops after a FIFO clear, and the configuration decoder's
+header test, whose differing state no port sequence was found to reach. ``signoff/cpa.toml`` gives
+the reason for each. At the release the twelve runs alone catch 27 of 30, since the ADC clock
+mux's test input, which acts only with ``test_mode`` high, is caught only by the test-clock run.
 
 Two checks stand outside the sign-off bench. An average at N = 4,096 takes about 3.3 million core
 cycles, beyond the bench's time limit, so ``make long`` runs it separately with full-scale input,

@@ -115,3 +115,8 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 21_reset_crossings,final,make signoff at d0550c6 (8 threads),func,0.350,,0,0.108,,0,,,detailed route converged to 0 violations; four data pins over the slew limit left to the ECO
 21_reset_crossings,signoff,make signoff at 7517c6d from the ECO stages (8 threads),func,0.511,,0,0.107,0,0,746913,,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.183/3.286 ns; skew 0.496 ns; block power 60.60 mW; ECO split one balance cell and five leaves and resized two
 21_reset_crossings,signoff,make signoff at 7517c6d from the ECO stages (8 threads),shift,14.311,,0,0.052,0,0,746913,,
+22_split_words,place,make signoff at ead9c29 in a build folder that started empty at 0bb1943 (8 threads),func,1.323,,0,0.013,,,,,whole words at one-sided resets in the RTL; 8189 scan flops
+22_split_words,global_route,make signoff at ead9c29 in the same build folder (8 threads),func,0.642,,0,0.111,0,,,,eight tree buffers split in two rounds
+22_split_words,final,make signoff at ead9c29 (8 threads),func,0.439,,0,0.095,,0,,,detailed route converged to 0 violations; antenna repair left 14 nets after five rounds
+22_split_words,signoff,make signoff at 1656ddb from the ECO stages (8 threads),func,0.431,,0,0.096,0,0,756457,,SIGNOFF FAIL (28 passed; failed: goals; power_mw 124.98 against 124.75); every project check passed; clk_core 3.197/3.301 ns; skew 0.497 ns; block power 60.98 mW; ECO split one balance cell and nine leaves and resized four
+22_split_words,signoff,make signoff at 1656ddb from the ECO stages (8 threads),shift,14.223,,0,0.077,0,0,756457,,

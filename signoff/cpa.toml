@@ -16,13 +16,15 @@ workload = "test=workload"
 # Power on the workload may not rise unseen. Release 1.4 set 124.25 mW.
 # Release 1.7's reset mends add 149 registers that are clocked on every
 # cycle (FIFO sample registers, the output FIFO's taken count and cut
-# close, the stage-2 queue), which took run 21 to 124.59 mW: 0.56 mW in
-# the registers and 1.03 mW in the clock network at tt. The goal stands
-# 0.16 mW above that. The block's own power leaves out the eight fixed
-# SRAM entries (64 mW).
+# close, the stage-2 queue), which took run 21 to 124.60 mW. Release 1.8
+# adds 37 more (the packer's output register of 34 bits, the output FIFO's
+# second full flag and capture's reset register), which took run 22 to
+# 124.98 mW: 0.15 mW in the registers and 0.16 mW in the clock network at
+# tt. The goal stands 0.17 mW above that. The block's own power leaves
+# out the eight fixed SRAM entries (64 mW).
 [[goal]]
 figure = "power_mw"
-max    = 124.75
+max    = 125.15
 
 [[goal]]
 figure = "block_power_mw"
