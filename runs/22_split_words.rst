@@ -212,3 +212,24 @@ The project's goal on ``power_mw`` (124.75 mW since release 1.7) failed at
 ``signoff/cpa.toml``. The clock slew at tt rose to 138.8 ps at
 ``u_adc_core_clear.clear``, within its limit of 150 ps, since the root's
 balance cell is split only by the ECO.
+
+5. Release run and CI
+---------------------
+
+``signoff run signoff/cpa.toml -j 14 --release --out
+build/flow/signoff-release`` at 84179e8, which adds the records of section 4
+and the new power goal to the signed files, ran from 23:46 to 00:11 and gave
+``SIGNOFF PASS cpa: 30 passed``. The record check passed 19 of 19 figures,
+and the mutant bars by the twelve runs alone read 27 of 30 and 19 of 20; the
+ADC clock mux's test input survives there, since only the test-clock run
+catches it.
+
+6. Not done
+-----------
+
+The testbench changed only in the ADC reset-release run's timing, so the
+weaknesses that run 21 listed in it stay. No zero-delay simulation shows a
+word split at a reset, and the one-bit registers' resolution is stated, not
+simulated. The detailed route's widening antenna margin, the cause of
+GRT-0263 inside the router, the worst func path in ``u_resampler`` and the
+ECO's clock steps on 13 leaves were read and not changed.

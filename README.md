@@ -41,7 +41,7 @@ The requirements' estimate of 38,000 cells came before any synthesis. The planne
 
 ## Status
 
-Run 22_split_words lays out the mend of release 1.7's one-sided reset fault, in which a word of many bits was taken into a running FIFO half in the same edge as its enable, from flops that the writer's reset clears. Every word that a running register samples now comes from flops that the one-sided reset does not clear, and `make reset-crossings` checks it. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` in a fresh clone, every layout stage on 8 threads, built synthesis to the detailed route at ead9c29, in a build folder that started empty at 0bb1943, and the ECO at 1656ddb, each time from the stage whose inputs had changed. Every project check passed and every `-bad` target failed as it must, and the sign-off gave `SIGNOFF FAIL cpa: 28 passed; failed: goals`: `power_mw` read 124.98 mW against the project's goal of 124.75 mW. The mend's 37 registers are clocked on every cycle, and the goal moved to 125.15 mW with that reason (`signoff/cpa.toml`). Every floor is kept (func setup at ss 0.431 ns against 0.3 ns, the latest shift-mode core sink 3.301 ns against 3.40 ns, hold at or above 0 in both modes at every corner). `signoff/pending` is empty. Release 1.7, the commit tagged `v1.7`, is the latest release, signed off on run 21_reset_crossings. Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
+Release 1.8, the commit tagged `v1.8`, is signed off on run 22_split_words. It mends release 1.7's one-sided reset fault, in which a word of many bits was taken into a running FIFO half in the same edge as its enable, from flops that the writer's reset clears. Every word that a running register samples now comes from flops that the one-sided reset does not clear, and `make reset-crossings` checks it. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` in a fresh clone, every layout stage on 8 threads, built synthesis to the detailed route at ead9c29, in a build folder that started empty at 0bb1943, and the ECO at 1656ddb, each time from the stage whose inputs had changed. Every project check passed and every `-bad` target failed as it must, and its sign-off gave `SIGNOFF FAIL cpa: 28 passed; failed: goals`, since `power_mw` read 124.98 mW against the project's goal of 124.75 mW. The mend's 37 registers are clocked on every cycle, and the goal moved to 125.15 mW with that reason (`signoff/cpa.toml`). `signoff run --release` at 84179e8, which adds the records and the new goal, gave `SIGNOFF PASS cpa: 30 passed`, with the record check 19 of 19 and the mutant bars 27 of 30 and 19 of 20 by the bench's twelve runs alone. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.431 ns against 0.3 ns, the latest shift-mode core sink 3.301 ns against 3.40 ns, hold at or above 0 in both modes at every corner). Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
 
 ## Build and test
 
