@@ -222,7 +222,9 @@ and the new power goal to the signed files, ran from 23:46 to 00:11 and gave
 ``SIGNOFF PASS cpa: 30 passed``. The record check passed 19 of 19 figures,
 and the mutant bars by the twelve runs alone read 27 of 30 and 19 of 20; the
 ADC clock mux's test input survives there, since only the test-clock run
-catches it.
+catches it. One run of ``.ci/run`` at 0297ffd, the release commit, from a
+clean clone with an empty HOME and nothing else running, passed in 549 s,
+of which placement took 372 s.
 
 6. Not done
 -----------
