@@ -242,16 +242,6 @@ module cpa
     .rst_out_n (output_fifo_rd_rst_n)
   );
 
-  // One-sided reset indication
-  logic adc_reset_seen;
-
-  cpa_sync u_adc_reset_seen_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (!rst_adc_n),
-    .q     (adc_reset_seen)
-  );
-
   // --------------------------------------------------------------------------
   // Power sequencer
   // --------------------------------------------------------------------------
@@ -292,6 +282,7 @@ module cpa
   logic        adc_fifo_pop;
   logic [26:0] adc_fifo_word;
   logic        adc_fifo_empty;
+  logic        adc_fifo_paused;
 
   cpa_adc_capture u_adc_capture (
     .clk          (adc_clk),
@@ -307,21 +298,34 @@ module cpa
     .fifo_full    (adc_fifo_full)
   );
 
-  cpa_async_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) u_adc_fifo (
+  // An ADC reset while the words written leave a record open closes it in
+  // the FIFO with an abort word right after its last written word. Capture's
+  // paused level crosses with the write pointer, so the core sees it only
+  // with every word written before it.
+  cpa_async_fifo #(
+    .WIDTH       (27),
+    .DEPTH_LOG2  (4),
+    .CLOSE_CUT   (1'b1),
+    .CUT_WORD    ({1'b1, 26'd0}),
+    .CLOSE_FLAGS ({2'b11, 25'd0}),
+    .CARRY_LEVEL (1'b1)
+  ) u_adc_fifo (
     .wr_clk         (adc_clk),
     .wr_rst_n       (adc_fifo_wr_rst_n),
-    .writer_rst_n   (1'b1),
+    .writer_rst_n   (adc_rst_n),
     .wr_en          (adc_fifo_wr_en),
     .wr_data        (adc_fifo_wr_data),
     .wr_full        (adc_fifo_full),
     .wr_full_staged (),
+    .wr_level       (adc_paused),
     .rd_clk         (core_clk),
     .rd_rst_n       (adc_fifo_rd_rst_n),
     .reader_rst_n   (1'b1),
     .rd_en          (adc_fifo_pop),
     .rd_take        (1'b0),
     .rd_data        (adc_fifo_word),
-    .rd_empty       (adc_fifo_empty)
+    .rd_empty       (adc_fifo_empty),
+    .rd_level       (adc_fifo_paused)
   );
 
   // --------------------------------------------------------------------------
@@ -376,13 +380,15 @@ module cpa
     .wr_data        (input_fifo_wr_data),
     .wr_full        (input_fifo_full),
     .wr_full_staged (),
+    .wr_level       (1'b0),
     .rd_clk         (core_clk),
     .rd_rst_n       (input_fifo_rd_rst_n),
     .reader_rst_n   (1'b1),
     .rd_en          (input_fifo_pop),
     .rd_take        (1'b0),
     .rd_data        (input_fifo_word),
-    .rd_empty       (input_fifo_empty)
+    .rd_empty       (input_fifo_empty),
+    .rd_level       ()
   );
 
   // A core reset inside an output packet closes it in the FIFO with the core
@@ -402,13 +408,15 @@ module cpa
     .wr_data        (output_fifo_wr_data),
     .wr_full        (),
     .wr_full_staged (output_fifo_full),
+    .wr_level       (1'b0),
     .rd_clk         (host_clk),
     .rd_rst_n       (output_fifo_rd_rst_n),
     .reader_rst_n   (host_rst_n),
     .rd_en          (output_fifo_pop),
     .rd_take        (output_fifo_take),
     .rd_data        (output_fifo_word),
-    .rd_empty       (output_fifo_empty)
+    .rd_empty       (output_fifo_empty),
+    .rd_level       ()
   );
 
   cpa_host_tx u_host_tx (
@@ -519,7 +527,6 @@ module cpa
     .adc_empty        (adc_fifo_empty),
     .adc_word         (adc_fifo_word),
     .adc_pop          (adc_fifo_pop),
-    .adc_reset_seen   (adc_reset_seen),
     .cfg_run          (cfg_run),
     .cfg_avg_exp      (cfg_avg_exp),
     .cfg_record_every (cfg_record_every),
@@ -552,7 +559,9 @@ module cpa
     .record_open      (record_open)
   );
 
-  // Core drained, registered ahead of its synchronizer
+  // Core drained, registered ahead of its synchronizer. Capture's paused
+  // level comes through the ADC FIFO, so the FIFO reads empty only after
+  // every word written before capture paused.
   logic core_drain_sync;
 
   cpa_sync u_core_drain_sync (
@@ -566,7 +575,7 @@ module cpa
     if (!core_rst_n) begin
       core_drained <= 1'b0;
     end else begin
-      core_drained <= core_drain_sync && adc_fifo_empty && !record_open;
+      core_drained <= core_drain_sync && adc_fifo_paused && adc_fifo_empty && !record_open;
     end
   end
 

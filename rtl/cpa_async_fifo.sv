@@ -8,6 +8,8 @@ module cpa_async_fifo #(
   parameter int               DEPTH_LOG2   = 4,
   parameter bit               CLOSE_CUT    = 1'b0,
   parameter logic [WIDTH-1:0] CUT_WORD     = '0,
+  parameter logic [WIDTH-1:0] CLOSE_FLAGS  = {1'b1, {(WIDTH - 1){1'b0}}},
+  parameter bit               CARRY_LEVEL  = 1'b0,
   parameter bit               KEEP_UNTAKEN = 1'b0,
   parameter bit               STAGED_WRITER = 1'b0
 ) (
@@ -18,13 +20,15 @@ module cpa_async_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic             wr_full_staged,
+  input  logic             wr_level,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   input  logic             reader_rst_n,
   input  logic             rd_en,
   input  logic             rd_take,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_empty
+  output logic             rd_empty,
+  output logic             rd_level
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -146,8 +150,9 @@ module cpa_async_fifo #(
     logic open_ahead;
 
     // The writer's reset inside a packet appends the cut word after the last
-    // word written, and further writes wait for it.
-    assign open_ahead = push_sample ? !word_sample[WIDTH-1] : packet_open;
+    // word written, and further writes wait for it. A written word with any
+    // of CLOSE_FLAGS set ends the packet, and any other word leaves it open.
+    assign open_ahead = push_sample ? ((word_sample & CLOSE_FLAGS) == '0) : packet_open;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
       if (!wr_rst_n) begin
@@ -166,6 +171,41 @@ module cpa_async_fifo #(
     end
   end else begin : g_no_close_cut
     assign cut_pending = 1'b0;
+  end
+
+  // Writer's level carried with the write pointer
+  if (CARRY_LEVEL) begin : g_carry_level
+    logic level_sample;
+    logic carried_level;
+
+    // The level changes only in an edge in which the pointer does not, so
+    // the pointer and the level form one code that changes by one bit per
+    // edge. The reader then sees a level only together with every word
+    // written before the writer raised it.
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        level_sample  <= 1'b1;
+        carried_level <= 1'b1;
+      end else begin
+        level_sample <= wr_level;
+        if (!push_sample) begin
+          carried_level <= level_sample;
+        end
+      end
+    end
+
+    cpa_sync #(.RESET_VALUE(1'b1)) u_level_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (carried_level),
+      .q     (rd_level)
+    );
+  end else begin : g_no_level
+    assign rd_level = 1'b0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_level;
+    assign unused_level = wr_level;
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
   // Read pointer into the write clock

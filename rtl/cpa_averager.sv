@@ -11,7 +11,6 @@ module cpa_averager (
   input  logic             adc_empty,
   input  logic [26:0]      adc_word,
   output logic             adc_pop,
-  input  logic             adc_reset_seen,
 
   input  logic             cfg_run,
   input  logic [3:0]       cfg_avg_exp,
@@ -118,10 +117,9 @@ module cpa_averager (
   assign record_end    = sample_accept && at_last;
   assign average_end   = record_end && record_final;
 
-  // A start word inside a record, a misplaced end flag, an abort word, or the
-  // ADC side in reset with nothing left in the FIFO all cut the open record.
-  assign record_cut = accumulating && (word_present ? (word_start || word_abort || (word_end != at_last))
-                                                    : adc_reset_seen);
+  // A start word inside a record, a misplaced end flag or an abort word cuts
+  // the open record. An ADC reset reaches the core as an abort word.
+  assign record_cut = accumulating && word_present && (word_start || word_abort || (word_end != at_last));
 
   // A start word found inside a record stays in the FIFO and is decoded again
   // once the cut record is closed.

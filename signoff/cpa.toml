@@ -86,11 +86,11 @@ reason = "scan flops are swapped and chains stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_adc_fifo.head_gray", "u_adc_fifo.wr_binary[4]", "u_adc_fifo.wr_gray",
+from   = ["u_adc_fifo.g_carry_level.carried_level", "u_adc_fifo.head_gray", "u_adc_fifo.wr_binary[4]", "u_adc_fifo.wr_gray",
           "u_input_fifo.head_gray", "u_input_fifo.wr_binary[4]", "u_input_fifo.wr_gray",
           "u_output_fifo.g_keep_untaken.taken_binary[5]", "u_output_fifo.rd_gray", "u_output_fifo.wr_binary[5]",
           "u_output_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers into two-flop synchronizers (the read side sends its head, or in the output FIFO its taken count); the top binary bit is merged with the equal Gray bit by synthesis"
+reason = "Gray-coded FIFO pointers into two-flop synchronizers (the read side sends its head, or in the output FIFO its taken count); the top binary bit is merged with the equal Gray bit by synthesis. The ADC FIFO's write half sends capture's paused level with its pointer, changed only in an edge in which the pointer does not change"
 
 [[crossing]]
 scheme = "synchroniser"

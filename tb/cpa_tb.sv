@@ -733,6 +733,23 @@ module cpa_tb;
 
   bit      excuse_open = 1'b0;
 
+  // With adc_reset_end set, the reset falls adc_reset_offset ns after the
+  // clk_adc edge at which the ADC FIFO takes the record's last word (the
+  // edge after sample 511 is registered, interface section 2), before it
+  // when negative. The record must then give its result with nothing
+  // aborted, or be counted as aborted when the reset came first.
+  bit      adc_reset_end    = 1'b0;
+  real     adc_reset_offset = 0.0;
+  int      sweep_expect[int];
+  real     sweep_offset[int];
+  real     sweep_phase[int];
+  int      sweep_first      = -1;
+  realtime core_edge_at     = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge_at = $realtime;
+  end
+
   // Reset release followed by a record on the first cycle that may start one
   bit      release_request = 1'b0;
   bit      release_done    = 1'b0;
@@ -766,6 +783,24 @@ module cpa_tb;
         else begin
           #($urandom_range(int'(adc_period) - 3) + 0.5);
         end
+        reset_pulse(RESET_ADC);
+        adc_reset_done = 1'b1;
+        adc_reset_count++;
+      end
+    join_none
+  endtask
+
+  // Sample 511 is driven now, 1 ns after an edge. It is registered at the
+  // next edge and its word is taken one edge later.
+  task automatic adc_reset_at_end(int record);
+    sweep_expect[record] = (adc_reset_offset > 0.0) ? 1 : 2;
+    sweep_offset[record] = adc_reset_offset;
+    fork
+      begin
+        #(2.0 * adc_period - 1.0 + adc_reset_offset);
+        sweep_phase[record] = $realtime - core_edge_at;
+        $display("%0.1f ns: rst_adc_n %0.1f ns from the edge that takes record %0d's last word, %0.1f ns after a clk_core edge",
+                 $realtime, adc_reset_offset, record, sweep_phase[record]);
         reset_pulse(RESET_ADC);
         adc_reset_done = 1'b1;
         adc_reset_count++;
@@ -860,7 +895,12 @@ module cpa_tb;
         if (adc_reset_written && i == 0) begin
           counted_record = n;
         end
-        adc_reset_now(adc_reset_written && i == 0);
+        if (adc_reset_end && i == RECORD_LENGTH - 1) begin
+          adc_reset_at_end(n);
+        end
+        else begin
+          adc_reset_now(adc_reset_written && i == 0);
+        end
       end
     end
     if (outcome != 0 && record_start[n] == 0.0) begin
@@ -1245,6 +1285,35 @@ module cpa_tb;
     return packet[terms + 1][17:16] == status[17:16];
   endfunction
 
+  // Records of the ADC reset sweep: a record whose last word the ADC FIFO
+  // took before the reset must be the one that a result completes, with no
+  // record aborted, and each record whose last word was not taken must be
+  // counted as aborted by the next result.
+  function automatic void sweep_check(int found, logic [31:0] status, int sequence_number);
+    int cut;
+    if (sweep_first < 0 || track_next < sweep_first) begin
+      return;
+    end
+    cut = 0;
+    for (int q = track_next; q < found; q++) begin
+      if (sweep_expect.exists(q) && sweep_expect[q] == 1) begin
+        fail($sformatf("no result for record %0d, whose last word the ADC FIFO took %0.1f ns before rst_adc_n asserted (clk_core edge %0.1f ns before the reset); result %0d completes record %0d and counts %0d aborted",
+                       q, sweep_offset[q], sweep_phase[q], sequence_number, found, status[15:8]));
+      end
+      if (sweep_expect.exists(q) && sweep_expect[q] == 2) begin
+        cut++;
+      end
+    end
+    if (sweep_expect.exists(found) && sweep_expect[found] == 2) begin
+      fail($sformatf("result %0d completes record %0d, whose last word rst_adc_n stopped %0.1f ns before the ADC FIFO's edge",
+                     sequence_number, found, -sweep_offset[found]));
+    end
+    if (int'(status[15:8]) != cut) begin
+      fail($sformatf("result %0d completes record %0d and counts %0d aborted, but %0d records of the ADC reset sweep before it lost their last word to the reset",
+                     sequence_number, found, status[15:8], cut));
+    end
+  endfunction
+
   function automatic void track_result(realtime offered);
     int          sequence_number;
     logic [31:0] status;
@@ -1362,6 +1431,7 @@ module cpa_tb;
       end
       return;
     end
+    sweep_check(found, status, sequence_number);
     if (verbose) begin
       $display("  result %0d completes record %0d, counts %0d skipped %0d aborted", sequence_number, found,
                status[7:0], status[15:8]);
@@ -1387,8 +1457,13 @@ module cpa_tb;
 
   // Record packets carry the sums of the average that the result with the
   // same sequence number completed.
-  int readout_sequence = -1;
-  int readout_next     = 0;
+  // A core or host reset between two record packets may cut the readout,
+  // and the same sequence number can start a new readout after the core
+  // reset, so the order is checked only between packets with no such reset
+  // between them.
+  int      readout_sequence = -1;
+  int      readout_next     = 0;
+  realtime readout_time     = -1.0e9;
 
   function automatic void track_record();
     int sequence_number;
@@ -1405,10 +1480,11 @@ module cpa_tb;
       return;
     end
     if (readout_sequence == sequence_number && channel * 512 + offset != readout_next &&
-        !core_reset_seen && !host_reset_seen) begin
+        !core_reset_seen && !host_reset_seen && readout_time > last_io_reset) begin
       fail($sformatf("record packet %08h out of order (expected position %0d)", packet[0], readout_next));
     end
     readout_sequence = sequence_number;
+    readout_time     = $realtime;
     readout_next     = channel * 512 + offset + 16;
     if (!sequence_record.exists(sequence_number)) begin
       return;
@@ -2095,6 +2171,40 @@ module cpa_tb;
     end
   endtask
 
+  // rst_adc_n at 2 ns steps through the two clk_adc cycles around the edge
+  // at which the ADC FIFO takes a record's last word, three times over, so
+  // that each offset meets clk_core at other phases.
+  task automatic adc_reset_sweep();
+    int  base;
+    int  taken;
+    int  phases[int];
+    sweep_first = records_driven;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int step = 0; step < 16; step++) begin
+        base             = adc_reset_count;
+        adc_reset_offset = -15.0 + 2.0 * step;
+        adc_reset_end    = 1'b1;
+        adc_reset_at     = RECORD_LENGTH - 1;
+        adc_reset_request = 1'b1;
+        wait (adc_reset_count > base);
+        adc_reset_end = 1'b0;
+        #(40.0 * adc_period);
+        // the next trial waits a pass-dependent number of clk_adc cycles
+        #((pass * 5 + step % 3) * adc_period);
+        recover(RESET_ADC);
+      end
+    end
+    wait_records(2);
+    taken = 0;
+    foreach (sweep_expect[q]) begin
+      taken += (sweep_expect[q] == 1);
+      phases[int'(sweep_phase[q] * 2.0)] = 1;
+    end
+    $display("%s adc_reset_sweep_trials %0d", test_name, sweep_expect.size());
+    $display("%s adc_reset_sweep_taken %0d", test_name, taken);
+    $display("%s adc_reset_sweep_core_phases %0d", test_name, phases.size());
+  endtask
+
   // Host reset in word `word` of an input packet
   task automatic host_input_reset_event(int word);
     int base;
@@ -2438,7 +2548,7 @@ module cpa_tb;
     set_excuse_window();
     sink_stall = 20;
     source_gap = 10;
-    deadline   = 1.0e6 * (avg_count + 2);
+    deadline   = 1.0e6 * (avg_count + 4);
     start_up();
     traffic_on = 1'b1;
     fork
@@ -2453,6 +2563,9 @@ module cpa_tb;
     for (int i = 0; i < 3; i++) begin
       adc_written_reset_event();
     end
+
+    $display("%0.1f ns: ADC resets around the last word of a record", $realtime);
+    adc_reset_sweep();
 
     $display("%0.1f ns: records at ADC reset release", $realtime);
     for (int i = 0; i < 2; i++) begin
