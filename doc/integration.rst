@@ -240,8 +240,9 @@ rst_aon_n    power sequencer and the root gates' enable       clk_aon, and clk_c
 ===========  ===============================================  ===========================================
 
 The core synchronizer runs on the gated core clock, so a core reset held during a stop is
-released only after the restart. An ADC reset is signalled into the core domain, and the FIFO
-clear registers run on the core root clock, which is why clk_core must run too.
+released only after the restart. An ADC reset reaches the core domain as an abort word that the
+ADC FIFO appends to a record left open, which the core must read, and the FIFO clear registers run
+on the core root clock, which is why clk_core must run too.
 
 Each FIFO half is cleared only while the resets of both its sides are asserted together for at
 least four core cycles, so a reset of one domain alone leaves the FIFO to the other side. The resets may be released in any order. Both

@@ -370,10 +370,12 @@ FIFO uncleared, and each side then acts as for its own reset alone.
 ===========  ================================================================================
 Reset        Effect
 ===========  ================================================================================
-rst_adc_n    Capture returns to paused with no record open. The core reads the words already
-             written, then closes an open record as aborted. After the reset capture waits for
-             the pause request to read low 3 times, and the core discards words up to the next
-             start word
+rst_adc_n    Capture returns to paused with no record open. When the words written before the
+             reset leave a record open, the ADC FIFO closes it with an abort word right after
+             its last written word. The core reads every word written before the reset and
+             counts that record as aborted, and a record whose last word was written is
+             completed. After the reset capture waits for the pause request to read low 3
+             times, and the core discards words up to the next start word
 rst_core_n   Registers return to their reset values (RUN = 0), the sequence number to 0 and
              the average in progress is lost. The skip and abort counts and the error flag
              pending for the next result are cleared. The basis memory keeps its contents,

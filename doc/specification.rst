@@ -712,7 +712,9 @@ The power sequencer in ``clk_aon`` runs one handshake per gated domain.
 1. The request is registered. The sequencer raises the domain's drain request and, for the core,
    the capture pause request.
 2. Capture pauses at the next record boundary, or at once if idle. The core is drained when
-   capture is paused, the ADC FIFO is empty and no record is open. The host is drained when
+   capture's paused level has reached it through the ADC FIFO (section 8.1), the ADC FIFO is
+   empty and no record is open, so it reads empty only after every word written before capture
+   paused. The host is drained when
    ``s_axis_tready`` is held low and no output word is offered. Each drained level returns through
    a synchronizer.
 3. The sequencer clears the root gate's enable, which passes a synchronizer on the ungated clock
@@ -722,9 +724,11 @@ The power sequencer in ``clk_aon`` runs one handshake per gated domain.
 The restart takes about 6 clk_aon cycles (request register, sequencer state, enable synchronizer of
 well under one clk_aon cycle, two-flop echo synchronizer, acknowledge register) against the limit
 of 16. The stop and restart regression of run 08_release_rebuild measured at most 5 cycles on the
-core and 6 on the host. ``clk_adc`` may stop after ``adc_sleep`` rises with 8 cycles of warning. Capture needs 5 of
-them for the input register, the abort word, the paused level and the FIFO pointer update, so a core
-stop during ADC sleep still completes. ``rst_aon_n`` cancels any stop, with gates open and
+core and 6 on the host. ``clk_adc`` may stop after ``adc_sleep`` rises with 8 cycles of warning. Capture and the ADC FIFO
+need 4 of them: the input register takes the sleep at the first edge, the abort word and the paused
+level are registered at the second, the word and the write pointer at the third, and the paused
+level's register beside the pointer at the fourth. A core stop during ADC sleep therefore still
+completes. ``rst_aon_n`` cancels any stop, with gates open and
 acknowledges low.
 
 8. Crossings
@@ -741,7 +745,9 @@ clk_host to clk_core             async FIFO, 16 x 34                   input wor
 clk_core to clk_host             async FIFO, 32 x 34                   output words with first and last flags
 clk_aon to the other domains     two-flop synchronizers                drain request, pause request, gate enable
 other domains to clk_aon         two-flop synchronizers                drained, paused, gate echo
-clk_adc reset to clk_core        two-flop synchronizer (level)         ADC reset indication for the averager
+paused level to clk_core         two-flop synchronizer beside the      capture's paused level for the core's
+                                 ADC FIFO's write pointer              drained level, changed only in an edge
+                                                                       in which the pointer does not change
 reset ports to clk_core          two-flop synchronizers, one register  FIFO clear while both sides are in reset
 ===============================  ====================================  ===========================================
 
@@ -756,8 +762,8 @@ The pointers of each FIFO half are cleared only when both sides are in reset, so
 never clears state that the running side is using. A one-sided reset clears the writer's or the
 reader's logic asynchronously, at any point of the running half's clock period. Each half therefore
 takes the other logic's enables and words only through its sample registers (``push_sample``,
-``word_sample``, ``pop_sample``, ``take_sample``, ``rewind_sample`` and ``writer_reset_sample``),
-one flop per bit on the half's own clock. The pointers, the full and empty state and the storage
+``word_sample``, ``pop_sample``, ``take_sample``, ``rewind_sample``, ``writer_reset_sample`` and
+``level_sample``), one flop per bit on the half's own clock. The pointers, the full and empty state and the storage
 see only these registers, so a change caused by the reset reaches them on the half's edge. A
 one-bit sample register that the reset catches within its setup and hold window resolves within
 one period of its clock before anything else uses it. The head of a FIFO moves in the cycle after
@@ -800,7 +806,21 @@ on ``m_axis`` or dropped as the tail of a cut packet. While ``rst_host_n`` is as
 returns to the first word not taken and the FIFO reads empty, so a packet whose first word was
 offered and not taken leaves whole after 0xF000_0002. When ``rst_core_n`` asserts while the words
 written so far leave an output packet open, the write half appends 0xF000_0001 with the last flag
-and holds further writes until it is in. The skid registers of ``cpa_host_rx`` are cleared with the
+and holds further writes until it is in.
+
+The ADC FIFO closes a record in the same way. Its write half takes the ADC reset synchronizer's
+output through ``writer_reset_sample``, and when the words written so far leave a record open (a
+start word written and no end or abort word after it), it appends the abort word {1, 26'd0} right
+after the record's last written word and holds further writes until it is in. The write half
+decides from the words that it wrote, so a record whose last word was written before the reset is
+complete, and one whose last word was not is closed as aborted. The core learns of an ADC reset
+only from that word, behind every word written before the reset. The write half also takes
+capture's paused level through ``level_sample`` into ``carried_level``, a register that changes
+only in an edge in which the write pointer does not change, and ``carried_level`` crosses into
+``clk_core`` through a two-flop synchronizer beside the pointer's. The pointer and the level then
+change by one bit an edge, as one Gray code, so the core sees capture paused only together with
+every word written before the pause, and its drained level (section 7) cannot be raised while a
+word written before the pause is still crossing. The skid registers of ``cpa_host_rx`` are cleared with the
 input FIFO's write half, so a host reset keeps the words that the port has taken.
 
 8.2 FIFO clear
@@ -1019,8 +1039,12 @@ Run                                      Checks
 ``+test=resets +case=steep``             each reset alone in mid-traffic and at each word of a transfer,
                                          an access in the first cycle after it, host resets with a first
                                          output word offered, ADC resets just after a start word is
-                                         written, core resets in stalled record output and with the output
-                                         FIFO full, and resets together
+                                         written, ADC resets at 2 ns steps through the two ``clk_adc``
+                                         cycles around the edge that takes a record's last word (48
+                                         trials over 25 ``clk_core`` phases: completed with nothing
+                                         aborted when the word was taken, counted as aborted when not),
+                                         core resets in stalled record output and with the output FIFO
+                                         full, and resets together
 ``+test=stops +case=steep``              12 random stops per domain, host resets while stopped, a core stop
                                          during ADC sleep, ``rst_aon_n`` during a stop, and CONFIG packets
                                          sent while an ADC sleep aborts the first record of an average

@@ -2829,6 +2829,52 @@ module cpa_tb;
     end
   endtask
 
+  // Input during a core stop: with clk_core stopped the core takes nothing,
+  // so the port takes 18 words (16 in the input FIFO and 2 in the port,
+  // interface section 6) and holds s_axis_tready low until the restart.
+  task automatic core_stop_input_event();
+    bit stopped;
+    int base;
+    int low;
+    int cycles;
+    int whole;
+    // at an average boundary, so that the packets are taken at once after
+    // the restart and no trigger meets them waiting
+    do begin
+      wait_records(1);
+      whole = 0;
+      for (int q = track_next; q < records_ended; q++) begin
+        whole += !record_cut[q];
+      end
+    end while (whole % avg_count != 0);
+    hold_triggers = 1'b1;
+    // and with the core quiet, so that a running core would take them all
+    wait (track_next >= records_ended);
+    #(2000.0);
+    stop_domain(0, stopped);
+    base = host_words_sent;
+    for (int i = 0; i < 24; i++) begin
+      host_queue.push_back({1'b1, PKT_NULL, 28'd0});
+    end
+    low    = 0;
+    cycles = 0;
+    while (low < 40 && cycles < 3000 && host_queue.size() > 0) begin
+      @(posedge clk_host);
+      #2;
+      low = s_axis_tready ? 0 : low + 1;
+      cycles++;
+    end
+    $display("%0.1f ns: %0d NULL packets taken while clk_core is stopped", $realtime, host_words_sent - base);
+    if (stopped && host_words_sent - base != 18) begin
+      fail($sformatf("s_axis took %0d words while clk_core was stopped, expected 18 (16 in the input FIFO and 2 in the port)",
+                     host_words_sent - base));
+    end
+    restart_domain(0);
+    wait_input_sent(100000.0);
+    #(20.0 * adc_period + 2.0 * aon_period);
+    hold_triggers = 1'b0;
+  endtask
+
   task automatic run_stops();
     int order[$];
     tracked    = 1'b1;
@@ -2867,6 +2913,8 @@ module cpa_tb;
     wait_records(1);
     core_stop_in_sleep_event();
     wait (host_stops_done);
+    wait_records(1);
+    core_stop_input_event();
     wait_records(1);
     aon_reset_in_stop_event();
     sleep_config_event();
