@@ -744,6 +744,7 @@ module cpa_tb;
   real     sweep_offset[int];
   real     sweep_phase[int];
   int      sweep_first      = -1;
+  int      sweep_end        = 1 << 30;
   realtime core_edge_at     = 0.0;
 
   always @(posedge clk_core) begin
@@ -1308,7 +1309,9 @@ module cpa_tb;
       fail($sformatf("result %0d completes record %0d, whose last word rst_adc_n stopped %0.1f ns before the ADC FIFO's edge",
                      sequence_number, found, -sweep_offset[found]));
     end
-    if (int'(status[15:8]) != cut) begin
+    // the count is exact only among the sweep's records, where no other
+    // reset falls
+    if (found < sweep_end && int'(status[15:8]) != cut) begin
       fail($sformatf("result %0d completes record %0d and counts %0d aborted, but %0d records of the ADC reset sweep before it lost their last word to the reset",
                      sequence_number, found, status[15:8], cut));
     end
@@ -2195,6 +2198,7 @@ module cpa_tb;
       end
     end
     wait_records(2);
+    sweep_end = records_driven;
     taken = 0;
     foreach (sweep_expect[q]) begin
       taken += (sweep_expect[q] == 1);
