@@ -91,5 +91,6 @@ Every stage saves a database under `build/flow/` and reruns only when its inputs
 - The drop analysis adds the limits' 8 mW `macro_mw` entry to each SRAM's Liberty power, whose clock pins take 13.81 pJ (2 kB macro) or 9.59 pJ (1 kB) on every edge whatever the access. On run 13's database `u_bank_gas_0/u_macro` took 12.441 mW with the entry and 4.441 mW without, and the worst drop fell from 0.446% to 0.278% on VDD, so the figures are on the safe side (runs/14_one_chain.rst, section 8).
 - Record output at 100 kHz costs one trigger per output at N = 1 and two at larger N, because a readout holds its bank pair for about 34 to 38 us while the next records need a free pair. The skipped triggers are counted (interface, section 6).
 - Three mutants survive in run 22's draw (28 of 30 and 19 of 20), and the release bar reads 27 of 30 without the extra bench, where the ADC clock mux's test input also survives. `signoff/cpa.toml` gives the reason for each.
-- In the stops runs a host reset inside a host stop sets the bench's excuse for open records and nothing clears it, so after the first such reset the runs do not report lost records. The older reset events of the resets run take a random phase that can land on the monitor's sampling edge, about once in a thousand. Neither was changed, since the testbench changed only for the reset faults' tests.
+- In the stops runs a host reset inside a host stop sets the bench's excuse for open records and nothing clears it, so after the first such reset the runs do not report lost records. The older reset events of the resets run take a random phase that can land on the output monitor's sampling edge: with the ADC reset sweep in place, seed 3 of the resets run fails that way in the staggered core-and-host reset event (`rst_host_n low with m_axis_tvalid 1` at 3757260 ns), while the sign-off seed 1 and seeds 2, 4, 5 and 6 pass. Neither was changed, since the testbench changed only for the tests of the reset and stop faults (runs/23_abort_word.rst, section 2).
+- The core stop's mend, capture's paused level carried with the ADC FIFO's write pointer, has no effect that a port sequence within the interface can see: a core stopped with a start and an abort word still crossing reads them after the restart and counts the same aborted record. No bench run tests it, and a mutant that holds the carried level at 1 would survive (runs/23_abort_word.rst, section 1).
 - An RTL-only bench started with `+verilator+rand+reset+1` or `+2` stops at time 0 on the assertion of `cpa_clock_gate` on its output phase. The sign-off bench starts from zeros and its netlist runs are not affected.
