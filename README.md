@@ -2,9 +2,9 @@
 
 Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrared laser gas-analyzer SoC. It captures a gas-cell and an etalon detector at 62.5 MS/s in records of 512 samples framed by the laser trigger, and sums 1 to 4,096 records coherently. The etalon sum gives the optical-frequency axis (Hilbert filter pair, CORDIC, unwrap and scaling), and the gas-cell sum is resampled onto a uniform 256-point grid of that axis and projected onto K = 3 basis rows. Configuration, basis loads, results and averaged records travel over 32-bit AXI4-Stream ports. The block is one flat level in sky130hd at an 80 MHz core clock, on a die of 3037.38 by 2026.40 um with eight SRAM macros (six of 512x32, two of 256x32). It has four functional clocks (`clk_core`, `clk_adc`, `clk_host`, `clk_aon`), a scan clock (`clk_test`) and two modes (`func`, `shift`). The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and its boundary in `doc/integration.rst`.
 
-<img src="doc/images/cpa_routed.png" alt="Routed layout of cpa, run 22_split_words" width="480">
+<img src="doc/images/cpa_routed.png" alt="Routed layout of cpa, run 23_abort_word" width="480">
 
-The picture shows met3 and met4 of the ECO's database of run 22_split_words (`make layout-picture`). The etalon banks and axis map 1 lie along the north edge east of the keep-out, the gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
+The picture shows met3 and met4 of the ECO's database of run 23_abort_word (`make layout-picture`). The etalon banks and axis map 1 lie along the north edge east of the keep-out, the gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
 
 ## Targets and results
 
@@ -12,30 +12,30 @@ Every target of the requirements is given in the following table against its mea
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Record-to-result latency | 700 core cycles | 359 | yes | run 22, bench run test=workload |
-| Throughput (capacity run, longest walk) | 560 core cycles | 560 | yes | run 22, bench run test=capacity |
-| Coverage, lines and branches | 90% | 98.7%, 97.8% | yes | run 22 |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 95.0% (28 of 30, 19 of 20) | yes | run 22 |
-| Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.2% | yes | run 22, `scripts/check_floorplan.py` |
-| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 22, `make check-keepout` on the ECO's database |
-| Layers | signals met1 to met4 | no net above met4 | yes | run 22 |
-| Setup at ss, both modes | 0 | 0.431 ns (func), 14.223 ns (shift) | yes | run 22 |
-| Hold at ss, tt and ff | 0 | func 0.485 ns (ss), 0.192 ns (tt), 0.096 ns (ff); shift 0.466 ns (ss), 0.192 ns (tt), 0.077 ns (ff) | yes | run 22 |
-| Reset recovery and removal, both modes, ss and ff | met | all 5,621 pins met, worst removal 0.141 ns (ff) | yes | run 22, `runs/22_recovery_removal.txt` |
-| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.00 to 2.38 ns ss, 0.81 to 1.01 ns ff, 0.309 ns | yes | run 22, clock-tree stage |
-| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.197 ns (func), 3.301 ns (shift); others 1.37 to 3.01 ns | yes | run 22, `make clock-report` on the kit's extraction |
-| Core tree from the root mux (architecture) | 3.0 ns | 2.865 ns, core trunk included | yes | same |
-| Clock skew within each domain | 0.6 ns | clk_core 0.497 ns; others 0.01 to 0.52 ns | yes | same |
-| Clock slew at tt, port skew | 150 ps; per clock | 138.8 ps; shift 0.847 ns of 1.2 | yes | run 22 |
-| Static IR drop per rail | 3% (54 mV) | VDD 0.34% (6.17 mV), VSS 0.35% (6.31 mV) | yes | run 22, fed at both ends of every met5 strap |
-| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 22, `make stop-report`, RTL and final netlist |
-| Each reset alone in mid-traffic | no completed record lost, duplicated or corrupted | none, with the reset faults of release 1.6 each tested, and no word that a one-sided reset can split | yes | run 22, bench runs test=resets and test=errors, `make reset-crossings` |
-| Scan | 8 core chains, 1 in each other domain | 11 chains, 8,189 of 8,189 flops, shift passes | yes | run 22, `make scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown | yes | run 22, `make xcheck` |
-| DRC, LVS, antennas | clean | 0 markers, matched (573,003 instances, 101,771 nets), 0 nets | yes | run 22 |
-| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 22 |
-| Power on the workload | none set; goal at most 125.15 mW | 124.98 mW, of which 64 mW are the SRAMs' `macro_mw` entries; the block's own 60.98 mW | - | run 22, `signoff run` |
-| Cells | about 38,000 (estimate) | 94,198 synthesized, 107,661 placed, of which 7,670 antenna diodes | - | run 22 |
+| Record-to-result latency | 700 core cycles | 359 | yes | run 23, bench run test=workload |
+| Throughput (capacity run, longest walk) | 560 core cycles | 560 | yes | run 23, bench run test=capacity |
+| Coverage, lines and branches | 90% | 98.7%, 97.8% | yes | run 23 |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% (27 of 30, 19 of 20) | yes | run 23, `make signoff` at c388258 |
+| Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.2% | yes | run 23, `scripts/check_floorplan.py` |
+| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 23, `make check-keepout` on the ECO's database |
+| Layers | signals met1 to met4 | no net above met4 | yes | run 23 |
+| Setup at ss, both modes | 0 | 0.468 ns (func), 14.178 ns (shift) | yes | run 23 |
+| Hold at ss, tt and ff | 0 | func 0.374 ns (ss), 0.189 ns (tt), 0.103 ns (ff); shift 0.481 ns (ss), 0.207 ns (tt), 0.093 ns (ff) | yes | run 23 |
+| Reset recovery and removal, both modes, ss and ff | met | all 5,626 pins met, worst removal 0.113 ns (ff) | yes | run 23, `runs/23_recovery_removal.txt` |
+| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.06 to 2.45 ns ss, 0.84 to 1.03 ns ff, 0.345 ns | yes | run 23, clock-tree stage |
+| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.126 ns (func), 3.226 ns (shift); others 1.38 to 2.98 ns | yes | run 23, `make clock-report` on the kit's extraction |
+| Core tree from the root mux (architecture) | 3.0 ns | 2.794 ns, core trunk included | yes | same |
+| Clock skew within each domain | 0.6 ns | clk_core 0.429 ns; others 0.02 to 0.47 ns | yes | same |
+| Clock slew at tt, port skew | 150 ps; per clock | 137.4 ps; shift 0.836 ns of 1.2 | yes | run 23 |
+| Static IR drop per rail | 3% (54 mV) | VDD 0.34% (6.15 mV), VSS 0.35% (6.29 mV) | yes | run 23, fed at both ends of every met5 strap |
+| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 23, `make stop-report`, RTL and final netlist |
+| Each reset alone in mid-traffic | no completed record lost, duplicated or corrupted | none, with the reset faults of release 1.6 each tested, no word that a one-sided reset can split, and every record whose last word the ADC FIFO took before an ADC reset completed (48 resets at 2 ns steps around that edge) | yes | run 23, bench runs test=resets and test=errors, `make reset-crossings` |
+| Scan | 8 core chains, 1 in each other domain | 11 chains, 8,194 of 8,194 flops, shift passes | yes | run 23, `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown | yes | run 23, `make xcheck` |
+| DRC, LVS, antennas | clean | 0 markers, matched (572,865 instances, 101,468 nets), 0 nets | yes | run 23 |
+| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 23 |
+| Power on the workload | none set; goal at most 125.15 mW | 124.04 mW, of which 64 mW are the SRAMs' `macro_mw` entries; the block's own 60.04 mW | - | run 23, `signoff run` |
+| Cells | about 38,000 (estimate) | 94,064 synthesized, 107,241 placed, of which 7,479 antenna diodes | - | run 23 |
 
 The requirements' estimate of 38,000 cells came before any synthesis. The planned size at K = 3 is about 93,000 synthesized cells, most of them in the adders and multipliers of the phase chain, line fit and resampler, and the specification, section 3.1, gives the count of each unit. The design is neither padded nor cut for its count. The power, the IR drop and every timing figure through an SRAM rest on the kit's typical-only SRAM views and are estimates.
 
@@ -73,19 +73,19 @@ Every stage saves a database under `build/flow/` and reruns only when its inputs
 
 ## Known weaknesses
 
-- A one-sided reset that lands inside the setup and hold window of a one-bit register that samples the reset's logic (a FIFO half's enable samples, capture's `reset_released`, the input port's valid flags and `in_packet`) leaves that register to resolve within one clock period. Every word beside it comes from flops that the reset does not clear, so the word offered in that edge is written whole or not at all. This rests on the resolution time of one flop, which is stated and not simulated, and no zero-delay simulation can show the case (specification, section 8.1).
+- A one-sided reset that lands inside the setup and hold window of a one-bit register that samples the reset's logic (a FIFO half's enable samples, the ADC FIFO's reset and level samples, capture's `reset_released`, the input port's valid flags and `in_packet`) leaves that register to resolve within one clock period. Every word beside it comes from flops that the reset does not clear, so the word offered in that edge is written whole or not at all. This rests on the resolution time of one flop, which is stated and not simulated, and no zero-delay simulation can show the case (specification, section 8.1).
 - `make reset-crossings` takes a FIFO's sample registers by their `_sample` names and traces cones structurally. It counts registers without a reset (the packer's `out_word`, the FIFO clear registers and the SRAM read registers) as neither cleared nor running, so that `out_word` is used only with its valid flag rests on the RTL and is not checked. The FIFO clear registers have no reset, and a FIFO whose two resets overlap by less than four core cycles may stay uncleared (specification, section 8.2).
-- The core root's own balance group (the gate enable synchronizers and the ten FIFO clear flops) comes out of the clock-tree stage on one `clkdlybuf4s50_2`, and only the ECO's balance step splits it, at 0.346 ns in run 22 (runs/22_split_words.rst, section 3).
-- The ECO's clock steps changed 13 leaves in run 22 (four resized, nine split at 0.200 to 0.206 ns against 0.20 ns) against an aim of none. The clock-tree stage's estimate reads leaves up to 0.025 ns under the extraction, and global route, whose estimate reads short nets high, does not mend leaves (runs/20_flow_rules.rst, sections 2.2 and 4).
-- Func setup at ss fell from 0.511 ns (run 21) to 0.431 ns (run 22). The worst path runs from `u_resampler` `grid_point` to `walk_overshoot`, in logic that did not change, and it was not changed (runs/22_split_words.rst, section 3).
+- The core root's own balance group (the gate enable synchronizers and the ten FIFO clear flops) comes out of the clock-tree stage on one `clkdlybuf4s50_2`, and only the ECO's balance step splits it, at 0.332 ns in run 23 (runs/23_abort_word.rst, section 3).
+- The ECO's clock steps changed nine leaves and one second-level tree buffer in run 23 (five leaves resized, four split at 0.200 to 0.202 ns against 0.20 ns, `core_tree_2_79` split at 0.406 ns) against an aim of none. The clock-tree stage's estimate reads leaves up to 0.025 ns under the extraction, and global route, whose estimate reads short nets high, does not mend leaves (runs/20_flow_rules.rst, sections 2.2 and 4).
+- Func setup at ss reads 0.468 ns in run 23 (0.431 ns in run 22, 0.511 ns in run 21), and the detailed route alone left 0.369 ns. The worst path runs from `u_resampler` `grid_point[7]` to `queue[427]`, in logic that did not change, and it was not changed (runs/23_abort_word.rst, section 3).
 - The capacity run shows that the block keeps up with one record every 560 cycles, not by how much. The pair hold ends 12 cycles before the next record needs the pair because stage 1 takes 29 of its 48 cycles (runs/21_reset_crossings.rst, section 3).
-- The detailed route's antenna repair did not converge in run 22: 73, 10, 3 and 1 nets, then 7 and 14 after the rounds at 40% and 50% margin, which added diodes to every net near the limit (7,670 diodes against 4,919 in run 21). The ECO's antenna steps closed the 14 nets (2, then 1, then one pin diode). The widening margin was not changed (runs/22_split_words.rst, section 3).
-- The ECO's repair session stopped in its own incremental global route (GRT-0263) on a pin of an untouched cell, and the repaired nets are now routed globally in a session of their own, each created anew. The cause inside the router was not found (runs/22_split_words.rst, section 3).
+- The detailed route's antenna repair did not converge in run 23, as in run 22: 70 nets after the route, 7, 2 and 2 after the rounds at 10 to 30% margin, then 11 and 14 after the rounds at 40% and 50%, which added 784 and 1,236 diodes to nets near the limit (7,479 diodes in all, against 4,919 in run 21). The ECO's antenna steps closed the 14 nets (1, then none). The widening margin was not changed (runs/23_abort_word.rst, section 3).
+- The ECO's repair session stopped in its own incremental global route (GRT-0263) on a pin of an untouched cell, and the repaired nets are now routed globally in a session of their own, each created anew (48 nets in run 23, without error). The cause inside the router was not found (runs/22_split_words.rst, section 3).
 - The clock-tree stage still pulls far second-level drivers into macros, and global route mends their branches in up to two rounds with full routes, which took that stage from 337 to 510 s. Four rules at the clock-tree stage made the branch slower and were not kept (runs/20_flow_rules.rst, section 2.2).
 - The core trunk's layer and length are held by a check at global route, but its track within the met4 guide, and so its coupling (0.125 of 0.225 pF), remain the router's (runs/20_flow_rules.rst, sections 2.3 and 3).
 - The SRAM-pin antenna buffer was shown on trial L's database and did not arise in runs 20 and 21; it adds 0.31 ns to that SRAM input (runs/20_flow_rules.rst, section 2.4).
 - The SRAM port gates' saving (22.08 mW at tt) is a figure of the macros' typical view, and the saving in silicon is smaller and unknown. The basis macros' port 1 keeps its ungated clock (runs/15_sram_clock_gates.rst, section 11).
-- The clock network and the registers take 41.84 of the block's own 60.98 mW (run 22) against release 1.5's aim of 37.0 mW. FIFO storage gating by entry needs an RTL change and was not made, and the reset mends' sample and output registers are clocked on every cycle (runs/22_split_words.rst, section 4).
+- The clock network and the registers take 41.14 of the block's own 60.04 mW (run 23) against release 1.5's aim of 37.0 mW. FIFO storage gating by entry needs an RTL change and was not made, and the reset mends' sample and output registers are clocked on every cycle (runs/23_abort_word.rst, section 4).
 - The ECO releases nets that end on a detailed-route window edge inside a pin, to avoid DRT-1231. The window geometry is inferred from failing passes, and the Makefile's retry stays (runs/14_one_chain.rst, section 3).
 - Shift-mode hold at the host stream outputs is met only by the ECO, since the SDC cannot be read again in the global-route repair (runs/11_eco_closure.rst, section 1). The ECO's hold repair loads ss and ff, not tt, and its shift-mode session repairs hold alone (runs/14_one_chain.rst, section 10).
 - The drop analysis adds the limits' 8 mW `macro_mw` entry to each SRAM's Liberty power, whose clock pins take 13.81 pJ (2 kB macro) or 9.59 pJ (1 kB) on every edge whatever the access. On run 13's database `u_bank_gas_0/u_macro` took 12.441 mW with the entry and 4.441 mW without, and the worst drop fell from 0.446% to 0.278% on VDD, so the figures are on the safe side (runs/14_one_chain.rst, section 8).
