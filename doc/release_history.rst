@@ -22,7 +22,8 @@ Release  Tag   Commit   Run                                 Result
 1.5      v1.5  5c7fa35  19_core_mux                         signed off
 1.6      v1.6  b2919a9  20_flow_rules                       signed off
 1.7      v1.7  a4eb792  21_reset_crossings                  signed off
-1.8      v1.8  tagged   22_split_words                      signed off
+1.8      v1.8  0297ffd  22_split_words                      signed off
+1.9      -     -        23_abort_word                       signed off by ``make signoff``
 =======  ====  =======  ==================================  ============================================
 
 2. Sign-off runs
@@ -54,6 +55,8 @@ Release  ``make signoff`` at  Verdict                   Release run at          
                               passed                                            passed
 1.8      1656ddb              ``SIGNOFF FAIL``, 28      84179e8                 ``SIGNOFF PASS``, 30      19       27/30, 19/20
                               passed, failed: goals                             passed
+1.9      c388258              ``SIGNOFF PASS``, 29      not yet run             -                         -        -
+                              passed
 =======  ===================  ========================  ======================  ========================  =======  =============
 
 In releases 1.0 and 1.1 the project's clock report failed on the core tree, so ``make signoff``
@@ -82,6 +85,7 @@ Release  Run     Setup      Hold (ns)                   clk_core, func   Core sk
 1.6      20      0.590      0.066 (shift, ff)           3.166 / 3.268    0.529      0.34 / 0.35%    123.11      59.11       103,968
 1.7      21      0.511      0.052 (shift, ff)           3.183 / 3.286    0.496      0.34 / 0.35%    124.60      60.60       104,865
 1.8      22      0.431      0.077 (shift, ff)           3.197 / 3.301    0.497      0.34 / 0.35%    124.98      60.98       107,661
+1.9      23      0.468      0.093 (shift, ff)           3.126 / 3.226    0.429      0.34 / 0.35%    124.04      60.04       107,241
 =======  ======  =========  ==========================  ===============  =========  ==============  ==========  ==========  ========
 
 The limits are 4.0 ns of insertion on clk_core in func, 3.5 ns in shift and 0.6 ns of skew. The
@@ -109,12 +113,14 @@ not released        17      123.53    59.53        10.72         48.81        21
 1.6                 20      123.11    59.11        10.72         48.39        21.06     18.87
 1.7                 21      124.60    60.60        10.71         49.89        22.10     19.43
 1.8                 22      124.98    60.98        10.71         50.27        22.26     19.58
+1.9                 23      124.04    60.04        10.71         49.33        21.54     19.60
 ==================  ======  ========  ===========  ============  ===========  ========  ===============
 
 In every row ``power_mw`` includes the limits' 64 mW of ``macro_mw`` entries. From release 1.4 on a
 goal held ``power_mw`` at 124.25 mW or less. Release 1.7's reset mends add 149 registers clocked on
 every cycle, and the goal stood at 124.75 mW from then on. Release 1.8's mend adds 37 more, and the
-goal stands at 125.15 mW from then on.
+goal stands at 125.15 mW from then on. Release 1.9's mend adds five registers net, and the goal was
+not changed.
 
 5. RTL freeze
 =============
@@ -122,10 +128,12 @@ goal stands at 125.15 mW from then on.
 The RTL was frozen at commit b80ccb6. The outline, 3037.38 by 2026.40 um (6.155 mm2), puts the
 frozen netlist's 594,234 um2 of cells and 2,088,656 um2 of macros at 45% utilization, and
 ``flow/settings.tcl`` holds it as numbers (specification, section 9.1). Since the freeze the RTL
-has changed three times, for the SRAM port clock gates of release 1.4 (commits 54e8e1d and a25066f),
+has changed four times, for the SRAM port clock gates of release 1.4 (commits 54e8e1d and a25066f),
 after the change was read against the requirements (design review, section 4), for the reset
-crossings and the pair hold of release 1.7 (design review, section 6), and for the words at
-one-sided resets of release 1.8 (runs/22_split_words.rst, section 1). An RTL change
+crossings and the pair hold of release 1.7 (design review, section 6), for the words at
+one-sided resets of release 1.8 (runs/22_split_words.rst, section 1), and for the ADC reset and
+the core stop of release 1.9, which now reach the core through the ADC FIFO
+(runs/23_abort_word.rst, section 1). An RTL change
 needs a reason from a report, a review or a failing test.
 
 6. Changes by release
@@ -269,6 +277,23 @@ release 1.7, with func setup at 0.431 ns and the latest shift-mode core sink at 
 block's own power rose to 60.98 mW and the project's power goal moved to 125.15 mW. The detailed
 route's antenna repair took five rounds and left 14 nets to the ECO. The
 release run took 25 minutes. The commits after 84179e8 change records and documents only.
+
+6.10 Release 1.9
+----------------
+
+Release 1.9 mends release 1.8's loss of a completed record when ``rst_adc_n`` asserted just after
+the ADC FIFO had taken the record's last word (runs/23_abort_word.rst). The core closed the open
+record on a synchronized copy of the reset while that word was still crossing. The ADC FIFO's write
+half now closes a record that the reset leaves open with an abort word right after its last
+written word, and the core learns of the reset only from that word. The core stop had the same
+shape, and capture's paused level now crosses with the ADC FIFO's write pointer, so the core reads
+the FIFO empty only after every word written before the pause. The resets run sweeps the ADC reset
+at 2 ns steps around the edge that takes a record's last word and fails on release 1.8, and the
+stops run checks that the port takes 18 words while ``clk_core`` is stopped. Run 23_abort_word
+built the block from an empty build folder in one chain. It kept every floor of release 1.8, with
+func setup at 0.468 ns and the latest shift-mode core sink at 3.226 ns; the block's own power read
+60.04 mW. The detailed route's antenna repair left 14 nets to the ECO, as in run 22, and the ECO's
+clock steps changed nine leaves, one tree buffer and one balance cell.
 
 7. CI times
 ===========

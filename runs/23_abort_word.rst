@@ -120,3 +120,118 @@ still raises its paused level two ``clk_adc`` edges after an ADC reset
 asserts. An ADC sleep now needs 4 of its 8 cycles of warning, the fourth
 for the paused level's register beside the pointer (specification, section
 7).
+
+3. The chain
+------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7`` ran in a
+fresh clone at c388258, in a build folder that started empty, every layout
+stage on 8 threads, from 01:06 to 03:27. The commits after c388258 up to
+the sign-off change the bench, the documents and the records only, so the
+chain's own sign-off judged c388258's bench; the release run (section 5)
+judged the final bench. The stage times are given in the following table,
+from ``build/flow/logs/stage_times.txt``, 6,030 s in all.
+
+================  =========  ================  =========
+Stage             Time (s)   Stage             Time (s)
+================  =========  ================  =========
+synth             62         global_route      390
+floorplan         4          final             3494
+pdn               5          eco_names         57
+place             323        eco_placed_func   297
+cts_tree          216        eco_placed        41
+cts_repair        83         eco               1029
+cts               29
+================  =========  ================  =========
+
+Placed func setup at ss read 1.238 ns, the clock-tree stage 1.002 ns,
+global route 0.612 ns with no overflow, the detailed route 0.369 ns and the
+sign-off 0.468 ns. The worst func path runs from
+``u_resampler/grid_point[7]`` to ``u_resampler/queue[427]``. The detailed
+route converged to 0 violations, and its antenna repair did not converge,
+as in run 22: 70 nets after the route, 7, 2 and 2 after the rounds at 10,
+20 and 30% margin, then 11 and 14 after the rounds at 40% and 50%, which
+inserted 784 and 1,236 diodes. The design carries 7,479 diodes (7,670 in
+run 22). The ECO's antenna steps closed the 14 nets in two rounds (1 net,
+then none). The ECO split one second-level tree buffer (``core_tree_2_79``
+at 0.406 ns) and the root's balance cell (0.332 ns), resized five leaves,
+split four (0.200 to 0.202 ns), added seven hold buffers (six in func, one
+in shift) and buffered no net for slew. The route step routed the 48
+repaired nets globally in its own session without error.
+
+4. Sign-off and power
+---------------------
+
+The sign-off of ``make signoff`` ran from 02:57 to 03:27 and gave
+``SIGNOFF PASS cpa: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``. Every project check passed and every ``-bad`` target
+failed as it must. Its main figures are given against run 22's in the
+following table.
+
+=================================  ===============  ===============
+Figure                             Run 22           Run 23
+=================================  ===============  ===============
+Func setup at ss (ns)              0.431            0.468
+Worst hold, shift at ff (ns)       0.077            0.093
+clk_core, func / shift at ss (ns)  3.197 / 3.301    3.126 / 3.226
+Core tree from the root mux (ns)   2.865            2.794
+Core skew at ss (ns)               0.497            0.429
+Clock slew at tt (ps)              138.8            137.4
+Reset pins, worst removal (ns)     5,621, 0.141     5,626, 0.113
+IR drop, VDD / VSS                 0.34 / 0.35%     0.34 / 0.35%
+power_mw                           124.98           124.04
+Block's own power (mW)             60.98            60.04
+Registers                          8,189            8,194
+Synthesized cells                  94,198           94,064
+Placed cells                       107,661          107,241
+=================================  ===============  ===============
+
+LVS matched 572,865 instances, 101,468 nets and 135 ports, DRC gave 0
+markers over 236 rules, and no net breaks an antenna rule. The mutant
+figures of this sign-off, on c388258's bench, read 27 of 30 and 19 of 20
+with the extra bench, and 26 of 30 by the twelve runs alone, where the
+mutant of the core root gate's enable survived (section 2).
+
+``make stop-report`` ran again in the chain's clone at 78665c3, whose bench
+is the final one, on the signed database (03:33 to 03:52), and
+``runs/stop_restart.rst`` comes from that run: ``STOP REPORT PASS (8 runs,
+2 pulse width tables, 0 faults)``, 14 core stops in each stops run, none
+lost, duplicated or corrupted on the RTL or the final netlist, and restarts
+within 5 (core) and 6 (host) clk_aon cycles.
+
+The power of the clock network and the registers at tt on the workload
+(``make power-breakdown`` on the signed database) is given against run 22's
+in the following table, in mW.
+
+========================  ======  ======
+Group                     Run 22  Run 23
+========================  ======  ======
+Clock network             22.258  21.537
+Flip-flops and latches    19.583  19.603
+Together                  41.841  41.140
+========================  ======  ======
+
+The mend adds seven flops in the ADC FIFO (the reset and level samples,
+the open and cut flags, the carried level and its two synchronizer stages)
+and removes the two of ``u_adc_reset_seen_sync``. The clock network came
+out 0.72 mW lower in this layout; its parts were not compared with run 22's
+tree by tree. ``power_mw`` stays under the project's goal of 125.15 mW, and
+the goal was not changed.
+
+5. Release run and CI
+---------------------
+
+Not yet run at the commit that adds these records.
+
+6. Not done
+-----------
+
+The core stop's mend has no effect that a port sequence within the
+interface can see, so no bench run tests it (section 1), and a mutant that
+held the carried level at 1 would survive. The one-bit sample registers'
+resolution at a reset inside their window is stated, not simulated. The
+older reset events' phase weakness was seen at seed 3 and not changed
+(section 2). The detailed route's widening antenna margin, the cause of
+GRT-0263 inside the router, the worst func path in ``u_resampler`` and the
+ECO's clock steps were read and not changed, and the clock network's lower
+power in this layout was not traced to its parts.

@@ -120,3 +120,8 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 22_split_words,final,make signoff at ead9c29 (8 threads),func,0.439,,0,0.095,,0,,,detailed route converged to 0 violations; antenna repair left 14 nets after five rounds
 22_split_words,signoff,make signoff at 1656ddb from the ECO stages (8 threads),func,0.431,,0,0.096,0,0,756457,,SIGNOFF FAIL (28 passed; failed: goals; power_mw 124.98 against 124.75); every project check passed; clk_core 3.197/3.301 ns; skew 0.497 ns; block power 60.98 mW; ECO split one balance cell and nine leaves and resized four
 22_split_words,signoff,make signoff at 1656ddb from the ECO stages (8 threads),shift,14.223,,0,0.077,0,0,756457,,
+23_abort_word,place,make signoff at c388258 in a build folder that started empty (8 threads),func,1.238,,0,0.020,,,,,ADC reset closed in the ADC FIFO and paused level carried with its pointer in the RTL; 8194 scan flops
+23_abort_word,global_route,make signoff at c388258 in the same build folder (8 threads),func,0.612,,0,0.117,0,,,,five tree buffers split in two rounds
+23_abort_word,final,make signoff at c388258 (8 threads),func,0.369,,0,0.107,,0,,,detailed route converged to 0 violations; antenna repair left 14 nets after five rounds
+23_abort_word,signoff,make signoff at c388258 (8 threads),func,0.468,,0,0.103,0,0,750953,,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.126/3.226 ns; skew 0.429 ns; block power 60.04 mW; ECO split one tree buffer and one balance cell and four leaves and resized five
+23_abort_word,signoff,make signoff at c388258 (8 threads),shift,14.178,,0,0.093,0,0,750953,,

@@ -41,7 +41,7 @@ The requirements' estimate of 38,000 cells came before any synthesis. The planne
 
 ## Status
 
-Release 1.8, the commit tagged `v1.8`, is signed off on run 22_split_words. It mends release 1.7's one-sided reset fault, in which a word of many bits was taken into a running FIFO half in the same edge as its enable, from flops that the writer's reset clears. Every word that a running register samples now comes from flops that the one-sided reset does not clear, and `make reset-crossings` checks it. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` in a fresh clone, every layout stage on 8 threads, built synthesis to the detailed route at ead9c29, in a build folder that started empty at 0bb1943, and the ECO at 1656ddb, each time from the stage whose inputs had changed. Every project check passed and every `-bad` target failed as it must, and its sign-off gave `SIGNOFF FAIL cpa: 28 passed; failed: goals`, since `power_mw` read 124.98 mW against the project's goal of 124.75 mW. The mend's 37 registers are clocked on every cycle, and the goal moved to 125.15 mW with that reason (`signoff/cpa.toml`). `signoff run --release` at 84179e8, which adds the records and the new goal, gave `SIGNOFF PASS cpa: 30 passed`, with the record check 19 of 19 and the mutant bars 27 of 30 and 19 of 20 by the bench's twelve runs alone. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.431 ns against 0.3 ns, the latest shift-mode core sink 3.301 ns against 3.40 ns, hold at or above 0 in both modes at every corner). Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
+Release 1.9 is being declared on run 23_abort_word. It mends release 1.8's loss of a completed record when `rst_adc_n` asserted just after the ADC FIFO had taken the record's last word: the ADC FIFO now closes a record that the reset leaves open with an abort word right after its last written word, and the core learns of an ADC reset only from that word. The core stop had the same fault, and capture's paused level now crosses with the ADC FIFO's write pointer. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` at c388258, in a fresh clone whose build folder started empty, every layout stage on 8 threads, built every stage in one chain and gave `SIGNOFF PASS cpa: 29 passed`; every project check passed and every `-bad` target failed as it must. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.468 ns against 0.3 ns, the latest shift-mode core sink 3.226 ns against 3.40 ns, hold at or above 0 in both modes at every corner). No ECO script or metal patch stays in the tree for an older commit, since the block was laid out again. Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
 
 ## Build and test
 
@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants` beside the four-state reset check, the reset crossings check (`scripts/reset_crossings.py`), the SRAM gate check, the failing variant of each, and the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl` and `flow/place.tcl` with scan). On the placed database `signoff run --early` then runs beside `scripts/check_floorplan.py`, the scan shift simulation of the placed netlist, the failing variants of those two, of the clock, reset and stop reports and of the views check, and the keep-out check with a wire added in the square, which must fail. Placement runs on the pinned 8 threads, as in `make signoff`, so CI places exactly as the sign-off chain does. A run of `.ci/run` at 0297ffd, the commit of release 1.8, from a clean clone with an empty HOME and nothing else running, took 549 s, of which placement took 372 s (runs/22_split_words.rst, section 5). Earlier timings are given in `doc/release_history.rst`, section 7.
 
-`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs `signoff run` with the project's checks beside it. A failure to build the signed database stops it. A failing view or check is recorded, and the rest still run. The layout stages (placement, the trees and their repair, both routes and the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` and held in every stage signature. A database built on another count is rebuilt, not kept. `THREADS` sets the parallelism of reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. The stages of run 22_split_words took 7,657 s on 8 threads, its ECO stages counted once, and its sign-off about 28 minutes (runs/22_split_words.rst, section 3), and each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. The other targets are given in the following table.
+`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs `signoff run` with the project's checks beside it. A failure to build the signed database stops it. A failing view or check is recorded, and the rest still run. The layout stages (placement, the trees and their repair, both routes and the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` and held in every stage signature. A database built on another count is rebuilt, not kept. `THREADS` sets the parallelism of reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. The stages of run 23_abort_word took 6,030 s on 8 threads and its sign-off about 30 minutes (runs/23_abort_word.rst, section 3), and each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. The other targets are given in the following table.
 
 | Target | Result |
 |---|---|
