@@ -23,7 +23,7 @@ Release  Tag   Commit   Run                                 Result
 1.6      v1.6  b2919a9  20_flow_rules                       signed off
 1.7      v1.7  a4eb792  21_reset_crossings                  signed off
 1.8      v1.8  0297ffd  22_split_words                      signed off
-1.9      -     -        23_abort_word                       signed off by ``make signoff``
+1.9      v1.9  tagged   23_abort_word                       signed off
 =======  ====  =======  ==================================  ============================================
 
 2. Sign-off runs
@@ -55,8 +55,8 @@ Release  ``make signoff`` at  Verdict                   Release run at          
                               passed                                            passed
 1.8      1656ddb              ``SIGNOFF FAIL``, 28      84179e8                 ``SIGNOFF PASS``, 30      19       27/30, 19/20
                               passed, failed: goals                             passed
-1.9      c388258              ``SIGNOFF PASS``, 29      not yet run             -                         -        -
-                              passed
+1.9      c388258              ``SIGNOFF PASS``, 29      5ba36c4                 ``SIGNOFF PASS``, 30      19       27/30, 19/20
+                              passed                                            passed
 =======  ===================  ========================  ======================  ========================  =======  =============
 
 In releases 1.0 and 1.1 the project's clock report failed on the core tree, so ``make signoff``
@@ -293,7 +293,8 @@ stops run checks that the port takes 18 words while ``clk_core`` is stopped. Run
 built the block from an empty build folder in one chain. It kept every floor of release 1.8, with
 func setup at 0.468 ns and the latest shift-mode core sink at 3.226 ns; the block's own power read
 60.04 mW. The detailed route's antenna repair left 14 nets to the ECO, as in run 22, and the ECO's
-clock steps changed nine leaves, one tree buffer and one balance cell.
+clock steps changed nine leaves, one tree buffer and one balance cell. The release run took 33 minutes.
+The commits after 5ba36c4 change records and documents only.
 
 7. CI times
 ===========

@@ -1082,7 +1082,8 @@ differing state no port sequence was found to reach, and the core root gate's en
 ``signoff/cpa.toml`` gives the reason for the first three. The fourth is caught since commit
 7e12a63 by the stops run, in which the port must take 18 words while ``clk_core`` is stopped. The
 ADC clock mux's test input acts only with ``test_mode`` high and is caught only by the test-clock
-run.
+run. The release run of release 1.9, on the final bench, drew the same thirty and its twelve runs
+alone caught 27 of 30 and 19 of 20, the ADC clock mux's test input and the first three surviving.
 
 Two checks stand outside the sign-off bench. An average at N = 4,096 takes about 3.3 million core
 cycles, beyond the bench's time limit, so ``make long`` runs it separately with full-scale input,

@@ -221,7 +221,14 @@ the goal was not changed.
 5. Release run and CI
 ---------------------
 
-Not yet run at the commit that adds these records.
+``signoff run signoff/cpa.toml -j 14 --release --out
+build/flow/signoff-release`` at 5ba36c4, which adds the records of sections
+3 and 4, ran from 03:52 to 04:25 and gave ``SIGNOFF PASS cpa: 30 passed``.
+The record check passed 19 of 19 figures, and the mutant bars by the twelve
+runs alone read 27 of 30 and 19 of 20, with line and branch coverage at
+98.7% and 97.6%. The survivors are the ADC clock mux's test input, which
+only the extra test-clock run catches, and the three that
+``signoff/cpa.toml`` explains.
 
 6. Not done
 -----------

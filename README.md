@@ -41,7 +41,7 @@ The requirements' estimate of 38,000 cells came before any synthesis. The planne
 
 ## Status
 
-Release 1.9 is being declared on run 23_abort_word. It mends release 1.8's loss of a completed record when `rst_adc_n` asserted just after the ADC FIFO had taken the record's last word: the ADC FIFO now closes a record that the reset leaves open with an abort word right after its last written word, and the core learns of an ADC reset only from that word. The core stop had the same fault, and capture's paused level now crosses with the ADC FIFO's write pointer. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` at c388258, in a fresh clone whose build folder started empty, every layout stage on 8 threads, built every stage in one chain and gave `SIGNOFF PASS cpa: 29 passed`; every project check passed and every `-bad` target failed as it must. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.468 ns against 0.3 ns, the latest shift-mode core sink 3.226 ns against 3.40 ns, hold at or above 0 in both modes at every corner). No ECO script or metal patch stays in the tree for an older commit, since the block was laid out again. Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
+Release 1.9, the commit tagged `v1.9`, is signed off on run 23_abort_word. It mends release 1.8's loss of a completed record when `rst_adc_n` asserted just after the ADC FIFO had taken the record's last word: the ADC FIFO now closes a record that the reset leaves open with an abort word right after its last written word, and the core learns of an ADC reset only from that word. The core stop had the same fault, and capture's paused level now crosses with the ADC FIFO's write pointer. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` at c388258, in a fresh clone whose build folder started empty, every layout stage on 8 threads, built every stage in one chain and gave `SIGNOFF PASS cpa: 29 passed`; every project check passed and every `-bad` target failed as it must. `signoff run --release` at 5ba36c4, which adds the records, gave `SIGNOFF PASS cpa: 30 passed` (03:52 to 04:25), with the record check 19 of 19 and the mutant bars 27 of 30 and 19 of 20 by the bench's twelve runs alone. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.468 ns against 0.3 ns, the latest shift-mode core sink 3.226 ns against 3.40 ns, hold at or above 0 in both modes at every corner). No ECO script or metal patch stays in the tree for an older commit, since the block was laid out again. Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
 
 ## Build and test
 
@@ -90,7 +90,7 @@ Every stage saves a database under `build/flow/` and reruns only when its inputs
 - Shift-mode hold at the host stream outputs is met only by the ECO, since the SDC cannot be read again in the global-route repair (runs/11_eco_closure.rst, section 1). The ECO's hold repair loads ss and ff, not tt, and its shift-mode session repairs hold alone (runs/14_one_chain.rst, section 10).
 - The drop analysis adds the limits' 8 mW `macro_mw` entry to each SRAM's Liberty power, whose clock pins take 13.81 pJ (2 kB macro) or 9.59 pJ (1 kB) on every edge whatever the access. On run 13's database `u_bank_gas_0/u_macro` took 12.441 mW with the entry and 4.441 mW without, and the worst drop fell from 0.446% to 0.278% on VDD, so the figures are on the safe side (runs/14_one_chain.rst, section 8).
 - Record output at 100 kHz costs one trigger per output at N = 1 and two at larger N, because a readout holds its bank pair for about 34 to 38 us while the next records need a free pair. The skipped triggers are counted (interface, section 6).
-- Three mutants survive in run 22's draw (28 of 30 and 19 of 20), and the release bar reads 27 of 30 without the extra bench, where the ADC clock mux's test input also survives. `signoff/cpa.toml` gives the reason for each.
+- Three mutants survive the twelve runs in the release run's draw of run 23 (27 of 30 and 19 of 20): the ADC clock mux's test input, which only the extra test-clock run catches, and the two lost resets and the header test whose reasons `signoff/cpa.toml` gives. In the chain's own sign-off, on c388258's bench, the mutant that holds the core root gate's enable at 1 also survived; the stops run has caught it since 7e12a63 (runs/23_abort_word.rst, section 2).
 - In the stops runs a host reset inside a host stop sets the bench's excuse for open records and nothing clears it, so after the first such reset the runs do not report lost records. The older reset events of the resets run take a random phase that can land on the output monitor's sampling edge: with the ADC reset sweep in place, seed 3 of the resets run fails that way in the staggered core-and-host reset event (`rst_host_n low with m_axis_tvalid 1` at 3757260 ns), while the sign-off seed 1 and seeds 2, 4, 5 and 6 pass. Neither was changed, since the testbench changed only for the tests of the reset and stop faults (runs/23_abort_word.rst, section 2).
 - The core stop's mend, capture's paused level carried with the ADC FIFO's write pointer, has no effect that a port sequence within the interface can see: a core stopped with a start and an abort word still crossing reads them after the restart and counts the same aborted record. No bench run tests it, and a mutant that holds the carried level at 1 would survive (runs/23_abort_word.rst, section 1).
 - An RTL-only bench started with `+verilator+rand+reset+1` or `+2` stops at time 0 on the assertion of `cpa_clock_gate` on its output phase. The sign-off bench starts from zeros and its netlist runs are not affected.
