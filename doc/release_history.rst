@@ -318,4 +318,5 @@ acf601c  present form                                                1,205      
 7b0d887  the same, with run 21's chain running beside it              902        661
 a4eb792  the same                                                    618        443
 0297ffd  the same                                                    549        372
+1c69a98  the same                                                    551        372
 =======  ==========================================================  =========  =============

@@ -228,7 +228,9 @@ The record check passed 19 of 19 figures, and the mutant bars by the twelve
 runs alone read 27 of 30 and 19 of 20, with line and branch coverage at
 98.7% and 97.6%. The survivors are the ADC clock mux's test input, which
 only the extra test-clock run catches, and the three that
-``signoff/cpa.toml`` explains.
+``signoff/cpa.toml`` explains. One run of ``.ci/run`` at 1c69a98, the release
+commit, from a clean clone with an empty HOME and nothing else running,
+passed in 551 s, of which placement took 372 s.
 
 6. Not done
 -----------
