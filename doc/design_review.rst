@@ -40,8 +40,9 @@ D4    Record output at N = 1 and 100 kHz        Serious   Record packets of 16 w
       delayed the next result to about 1,400              results sent at packet boundaries,        third average output at N = 1, results
       cycles and overran the stream                       output at 100 kHz for every third         interleaved, and latency held within 700
                                                           average at most                           cycles plus one record packet and a full
-                                                                                                    output FIFO. Its triggers are 20.8 us apart,
-                                                                                                    so output at 100 kHz is not driven (R6)
+                                                                                                    output FIFO, at triggers 20.8 us apart. The
+                                                                                                    run then outputs every average at 100 kHz
+                                                                                                    (R6)
 D5    ``rst_aon_n`` alone either stopped both   Serious   Gate enables reset open, acknowledges     test=resets, with ``rst_aon_n`` in mid-traffic
       clocks without a drain or dropped an                reset low, ``rst_aon_n`` cancels any      and a stop request in the first cycle after.
       acknowledge during a stop                           stop, the power manager lowers its        test=stops, with ``rst_aon_n`` during stops
@@ -137,11 +138,12 @@ R5    A host reset lost the packet position on  Serious   Input is discarded thr
                                                                                                     reset
 R6    Record output at 100 kHz costs triggers,  Minor     The first record of an average may        open. The rule is stated in the Bergamot-CPA
       because a readout of 1,088 host cycles              write the pair of the previous record,    Interface, section 6, and skipped triggers
-      holds its bank pair past the next                   so one trigger per output is skipped at   are counted in the status. No bench run drives
-      triggers that need it                               N = 1 and two at larger N. Avoiding the   record output at 100 kHz
-                                                          rest would need a third bank pair or a
-                                                          much faster readout, which the
-                                                          architecture does not have
+      holds its bank pair past the next                   so one trigger per output is skipped at   are counted in the status. The run
+      triggers that need it                               N = 1 and two at larger N. Avoiding the   test=records +case=record_pairs outputs every
+                                                          rest would need a third bank pair or a    average at 100 kHz at N = 1, where each result
+                                                          much faster readout, which the            must be followed by its 64 record packets
+                                                          architecture does not have                carrying its own record while later triggers
+                                                                                                    are skipped
 ====  ========================================  ========  ========================================  ==============================================
 
 3. Review of the core clock tree

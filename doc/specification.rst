@@ -1012,7 +1012,9 @@ long wire ends on a standard cell's gate (runs/20_flow_rules.rst, section 1.4).
 ================
 
 The bit-exact Python model and its generated cases come before the RTL, and the self-checking
-testbench is written from this specification and the Bergamot-CPA Interface, not from the RTL. The
+testbench is written from this specification and the Bergamot-CPA Interface, not from the RTL. It
+takes K, the register addresses and the packet and abort codes from the interface and does not
+import the RTL package, so that a wrong code in the package shows at the ports. The
 sign-off bench consists of the twelve runs in the following table, each named by its plusargs. A run
 without ``+case`` uses the case of its own name.
 
@@ -1028,7 +1030,9 @@ Run                                      Checks
                                          sink held for three trigger periods so that results queue behind it
 ``+test=records +case=record_pairs``     record output of every third average from both bank pairs, with
                                          results interleaved and latency held within 700 cycles plus one
-                                         record packet and a full output FIFO
+                                         record packet and a full output FIFO; then every average output
+                                         at 100 kHz, where each result must be followed by its 64 record
+                                         packets carrying its own record while later triggers are skipped
 ``+test=basis_after_stop``               RUN = 0 and a new basis load sent right after a record, during the
                                          walk, so that no result mixes old and new rows
 ``+test=errors``                         every malformed input packet, an error packet waiting behind a

@@ -7,7 +7,28 @@
 
 module cpa_tb;
 
-  import cpa_pkg::*;
+  // ==========================================================================
+  // Interface codes
+  // ==========================================================================
+
+  // Taken from the Bergamot-CPA Interface, not from the RTL package, so that
+  // a wrong code in the package shows at the ports. K is 3 in this design
+  // (introduction), the register addresses are those of section 3 and the
+  // packet codes those of sections 5.1 to 5.4.
+  localparam int FIT_TERMS = 3;
+
+  localparam logic [7:0] REG_RUN          = 8'h00;
+  localparam logic [7:0] REG_RECORD_EVERY = 8'h05;
+
+  localparam logic [3:0] PKT_NULL   = 4'h0;
+  localparam logic [3:0] PKT_CONFIG = 4'h1;
+  localparam logic [3:0] PKT_BASIS  = 4'h2;
+
+  localparam logic [3:0] OUT_RESULT = 4'hA;
+  localparam logic [3:0] OUT_RECORD = 4'hB;
+
+  localparam logic [31:0] ABORT_CORE_RESET = 32'hF000_0001;
+  localparam logic [31:0] ABORT_HOST_RESET = 32'hF000_0002;
 
   // ==========================================================================
   // Clocks
@@ -310,7 +331,7 @@ module cpa_tb;
 
     // Consistency of the case
     if (terms != FIT_TERMS) begin
-      fail($sformatf("case has K = %0d, the design has %0d", terms, FIT_TERMS));
+      fail($sformatf("case has K = %0d, the interface gives %0d", terms, FIT_TERMS));
     end
     if (record_words.size() != record_count * RECORD_LENGTH) begin
       fail($sformatf("records.hex has %0d words for %0d records", record_words.size(), record_count));
@@ -1467,6 +1488,7 @@ module cpa_tb;
   int      readout_sequence = -1;
   int      readout_next     = 0;
   realtime readout_time     = -1.0e9;
+  int      readout_packets[int];
 
   function automatic void track_record();
     int sequence_number;
@@ -1489,6 +1511,12 @@ module cpa_tb;
     readout_sequence = sequence_number;
     readout_time     = $realtime;
     readout_next     = channel * 512 + offset + 16;
+    if (readout_packets.exists(sequence_number)) begin
+      readout_packets[sequence_number]++;
+    end
+    else begin
+      readout_packets[sequence_number] = 1;
+    end
     if (!sequence_record.exists(sequence_number)) begin
       return;
     end
@@ -1800,6 +1828,68 @@ module cpa_tb;
     latency_limit = 700.0 + (17.0 + 32.0) * host_period / core_period;
     run_ordered();
     $display("records latency_cycles %0d (limit %0d)", int'($ceil(latency_worst)), int'(latency_limit));
+    record_hold_event();
+  endtask
+
+  // Record output of every average (RECORD_EVERY = 1) with triggers at
+  // 100 kHz. An output takes 1,088 host cycles, longer than two trigger
+  // periods, so by the Bergamot-CPA Specification, section 2.1, a pair
+  // stays held until its readout has ended and the triggers that find both
+  // pairs held are skipped and counted. Every result must be followed by
+  // its 64 record packets in order, each carrying the samples of the record
+  // that the result completed (track_record), with no later record written
+  // over a pair that is still being read.
+  task automatic record_hold_event();
+    int first_sequence;
+    int first_record;
+    int outputs;
+    int skipped_before;
+    tracked         = 1'b1;
+    track_next      = records_ended;
+    first_record    = records_ended;
+    last_sequence   = int'(expected_result_word(next_result - 1, 0) & 32'hFFF);
+    first_sequence  = last_sequence + 1;
+    skipped_before  = skipped_total;
+    trigger_spacing = 625;
+    deadline        = $realtime + 800000.0;
+    send_register(REG_RECORD_EVERY, 32'd1);
+    wait_input_sent(100000.0);
+    #(3000.0);
+    $display("%0.1f ns: every average output, triggers at 100 kHz", $realtime);
+    traffic_on = 1'b1;
+    fork
+      adc_tracked();
+    join_none
+    wait_records(24);
+    // Skipped triggers are counted by the next result, so records follow
+    // once the readouts in progress have ended.
+    hold_triggers = 1'b1;
+    #(3.0 * 1088.0 * host_period);
+    hold_triggers = 1'b0;
+    wait_records(2);
+    drain_tracked(200000.0);
+    #(3.0 * 1088.0 * host_period);
+    outputs = 0;
+    for (int s = first_sequence; s <= last_sequence; s++) begin
+      outputs++;
+      if (!readout_packets.exists(s & 12'hFFF)) begin
+        fail($sformatf("result %0d was output with RECORD_EVERY = 1, but no record packet of its average came", s & 12'hFFF));
+      end
+      else if (readout_packets[s & 12'hFFF] != 64) begin
+        fail($sformatf("result %0d was output with RECORD_EVERY = 1, but %0d record packets of its average came, expected 64",
+                       s & 12'hFFF, readout_packets[s & 12'hFFF]));
+      end
+    end
+    if (outputs < 4) begin
+      fail($sformatf("%0d results from %0d records at 100 kHz with every average output", outputs,
+                     records_ended - first_record));
+    end
+    if (skipped_total == skipped_before) begin
+      fail("no trigger was skipped at 100 kHz with every average output, which the stream cannot carry");
+    end
+    $display("%0d averages output from %0d records at 100 kHz, %0d triggers skipped", outputs,
+             records_ended - first_record, skipped_total - skipped_before);
+    print_tracking();
   endtask
 
   // Input error sent once the output FIFO (32 words) and the output register
