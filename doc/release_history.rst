@@ -86,6 +86,7 @@ Release  Run     Setup      Hold (ns)                   clk_core, func   Core sk
 1.7      21      0.511      0.052 (shift, ff)           3.183 / 3.286    0.496      0.34 / 0.35%    124.60      60.60       104,865
 1.8      22      0.431      0.077 (shift, ff)           3.197 / 3.301    0.497      0.34 / 0.35%    124.98      60.98       107,661
 1.9      23      0.468      0.093 (shift, ff)           3.126 / 3.226    0.429      0.34 / 0.35%    124.04      60.04       107,241
+1.10     24      0.468      0.093 (shift, ff)           3.126 / 3.226    0.429      0.34 / 0.35%    124.04      60.04       107,241
 =======  ======  =========  ==========================  ===============  =========  ==============  ==========  ==========  ========
 
 The limits are 4.0 ns of insertion on clk_core in func, 3.5 ns in shift and 0.6 ns of skew. The
@@ -114,13 +115,14 @@ not released        17      123.53    59.53        10.72         48.81        21
 1.7                 21      124.60    60.60        10.71         49.89        22.10     19.43
 1.8                 22      124.98    60.98        10.71         50.27        22.26     19.58
 1.9                 23      124.04    60.04        10.71         49.33        21.54     19.60
+1.10                24      124.04    60.04        10.71         49.33        21.54     19.60
 ==================  ======  ========  ===========  ============  ===========  ========  ===============
 
 In every row ``power_mw`` includes the limits' 64 mW of ``macro_mw`` entries. From release 1.4 on a
 goal held ``power_mw`` at 124.25 mW or less. Release 1.7's reset mends add 149 registers clocked on
 every cycle, and the goal stood at 124.75 mW from then on. Release 1.8's mend adds 37 more, and the
 goal stands at 125.15 mW from then on. Release 1.9's mend adds five registers net, and the goal was
-not changed.
+not changed. Release 1.10 changes no RTL, and run 24 repeated run 23's power to the last digit.
 
 5. RTL freeze
 =============
@@ -295,6 +297,19 @@ func setup at 0.468 ns and the latest shift-mode core sink at 3.226 ns; the bloc
 60.04 mW. The detailed route's antenna repair left 14 nets to the ECO, as in run 22, and the ECO's
 clock steps changed nine leaves, one tree buffer and one balance cell. The release run took 33 minutes.
 The commits after 5ba36c4 change records and documents only.
+
+6.11 Release 1.10
+-----------------
+
+Release 1.10 changes the testbench only (runs/24_interface_codes.rst). Two one-line faults in the
+RTL passed every run of release 1.9's bench. The bench imported the RTL package, so a wrong abort
+code there changed the block and the bench's expectation alike; it now takes K, the register
+addresses and the packet and abort codes from the interface. No run drove record output faster
+than the stream carries it, so a readout hold that never held passed; the records run now outputs
+every average at 100 kHz and checks that each result is followed by its 64 record packets carrying
+its own record. Run 24_interface_codes built the block again from an empty build folder at the
+RTL and flow of release 1.9, and every stage and every sign-off figure, the layout picture and the
+recovery and removal table repeated run 23's.
 
 7. CI times
 ===========

@@ -1062,10 +1062,10 @@ Run                                      Checks
                                          of the phase and of the interpolation fraction reach the fit
 =======================================  ======================================================================
 
-The sign-off of run 23_abort_word gave the figures in the following table, on the bench of commit
-c388258, which did not yet hold the stops run's input check during a core stop. The mutant figures
-count the bench's twelve runs and the extra test-clock run, and the release bar counts the twelve
-alone.
+The sign-off of run 24_interface_codes gave the figures in the following table, on the bench of
+commit 4b27271, which did not yet take its codes from the interface or output every average at
+100 kHz in the records run. The mutant figures count the bench's twelve runs and the extra
+test-clock run, and the release bar counts the twelve alone.
 
 ==================================  ===============  =====================
 Figure                              Result           Limit
@@ -1074,20 +1074,21 @@ Figure                              Result           Limit
 ``record_cycles`` (capacity)        560 cycles       560 cycles
 line coverage                       98.7%            90%
 branch coverage                     97.8%            90%
-mutants caught, all modules         27 of 30         85%
+mutants caught, all modules         28 of 30         85%
 mutants caught, control logic       19 of 20         70%
 ==================================  ===============  =====================
 
 Three more control mutants were proved equivalent, and three were set aside by the tool's rule for
 idle RAM pins. The survivors are a lost reset of ``word_count``, which is written before it is read
 after any reset, a lost reset of the output FIFO's ``packet_open``, whose stale value can only add
-a word that the host port drops after a FIFO clear, the configuration decoder's header test, whose
-differing state no port sequence was found to reach, and the core root gate's enable held at 1.
-``signoff/cpa.toml`` gives the reason for the first three. The fourth is caught since commit
-7e12a63 by the stops run, in which the port must take 18 words while ``clk_core`` is stopped. The
-ADC clock mux's test input acts only with ``test_mode`` high and is caught only by the test-clock
-run. The release run of release 1.9, on the final bench, drew the same thirty and its twelve runs
-alone caught 27 of 30 and 19 of 20, the ADC clock mux's test input and the first three surviving.
+a word that the host port drops after a FIFO clear, and the configuration decoder's header test,
+whose differing state no port sequence was found to reach. ``signoff/cpa.toml`` gives the reason
+for each. The ADC clock mux's test input acts only with ``test_mode`` high and is caught only by
+the test-clock run, so the twelve runs alone catch 27 of 30 and 19 of 20. The bench of commit
+612ae40 gave the same verdicts on the same draw. Two faults made by hand passed every run of the
+bench of 4b27271 and fail it since 612ae40: the host reset's abort code declared 31 bits wide in
+the RTL package, which every run catches, and the readout hold cleared on every edge but its
+readout's end, which the records run catches (runs/24_interface_codes.rst, section 1).
 
 Two checks stand outside the sign-off bench. An average at N = 4,096 takes about 3.3 million core
 cycles, beyond the bench's time limit, so ``make long`` runs it separately with full-scale input,

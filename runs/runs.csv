@@ -125,3 +125,8 @@ run,stage,rtl,mode,wns_ns,tns_ns,failing_endpoints,hold_ns,overflow,drc,std_cell
 23_abort_word,final,make signoff at c388258 (8 threads),func,0.369,,0,0.107,,0,,,detailed route converged to 0 violations; antenna repair left 14 nets after five rounds
 23_abort_word,signoff,make signoff at c388258 (8 threads),func,0.468,,0,0.103,0,0,750953,,SIGNOFF PASS (29 passed); every project check passed; clk_core 3.126/3.226 ns; skew 0.429 ns; block power 60.04 mW; ECO split one tree buffer and one balance cell and four leaves and resized five
 23_abort_word,signoff,make signoff at c388258 (8 threads),shift,14.178,,0,0.093,0,0,750953,,
+24_interface_codes,place,make signoff at 4b27271 in a build folder that started empty (8 threads),func,1.238,,0,0.020,,,,,RTL and flow of run 23; bench with interface codes of its own after the chain's commit; 8194 scan flops
+24_interface_codes,global_route,make signoff at 4b27271 in the same build folder (8 threads),func,0.612,,0,0.117,0,,,,"five tree buffers split in two rounds, as in run 23"
+24_interface_codes,final,make signoff at 4b27271 (8 threads),func,0.369,,0,0.107,,0,,,"detailed route converged to 0 violations; antenna repair left 14 nets, as in run 23"
+24_interface_codes,signoff,make signoff at 4b27271 (8 threads),func,0.468,,0,0.103,0,0,750953,,SIGNOFF PASS (29 passed); every figure equal to run 23; runs/signoff.csv unchanged
+24_interface_codes,signoff,make signoff at 4b27271 (8 threads),shift,14.178,,0,0.093,0,0,750953,,

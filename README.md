@@ -2,9 +2,9 @@
 
 Bergamot-CPA (top module `cpa`) is the intrapulse chirp analyzer of a mid-infrared laser gas-analyzer SoC. It captures a gas-cell and an etalon detector at 62.5 MS/s in records of 512 samples framed by the laser trigger, and sums 1 to 4,096 records coherently. The etalon sum gives the optical-frequency axis (Hilbert filter pair, CORDIC, unwrap and scaling), and the gas-cell sum is resampled onto a uniform 256-point grid of that axis and projected onto K = 3 basis rows. Configuration, basis loads, results and averaged records travel over 32-bit AXI4-Stream ports. The block is one flat level in sky130hd at an 80 MHz core clock, on a die of 3037.38 by 2026.40 um with eight SRAM macros (six of 512x32, two of 256x32). It has four functional clocks (`clk_core`, `clk_adc`, `clk_host`, `clk_aon`), a scan clock (`clk_test`) and two modes (`func`, `shift`). The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and its boundary in `doc/integration.rst`.
 
-<img src="doc/images/cpa_routed.png" alt="Routed layout of cpa, run 23_abort_word" width="480">
+<img src="doc/images/cpa_routed.png" alt="Routed layout of cpa, run 24_interface_codes" width="480">
 
-The picture shows met3 and met4 of the ECO's database of run 23_abort_word (`make layout-picture`). The etalon banks and axis map 1 lie along the north edge east of the keep-out, the gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
+The picture shows met3 and met4 of the ECO's database of run 24_interface_codes (`make layout-picture`), equal byte for byte to run 23's. The etalon banks and axis map 1 lie along the north edge east of the keep-out, the gas-cell banks and axis map 0 along the south edge, and the two basis macros at the east.
 
 ## Targets and results
 
@@ -12,30 +12,30 @@ Every target of the requirements is given in the following table against its mea
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Record-to-result latency | 700 core cycles | 359 | yes | run 23, bench run test=workload |
-| Throughput (capacity run, longest walk) | 560 core cycles | 560 | yes | run 23, bench run test=capacity |
-| Coverage, lines and branches | 90% | 98.7%, 97.8% | yes | run 23 |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% (27 of 30, 19 of 20) | yes | run 23, `make signoff` at c388258 |
-| Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.2% | yes | run 23, `scripts/check_floorplan.py` |
-| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 23, `make check-keepout` on the ECO's database |
-| Layers | signals met1 to met4 | no net above met4 | yes | run 23 |
-| Setup at ss, both modes | 0 | 0.468 ns (func), 14.178 ns (shift) | yes | run 23 |
-| Hold at ss, tt and ff | 0 | func 0.374 ns (ss), 0.189 ns (tt), 0.103 ns (ff); shift 0.481 ns (ss), 0.207 ns (tt), 0.093 ns (ff) | yes | run 23 |
-| Reset recovery and removal, both modes, ss and ff | met | all 5,626 pins met, worst removal 0.113 ns (ff) | yes | run 23, `runs/23_recovery_removal.txt` |
-| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.06 to 2.45 ns ss, 0.84 to 1.03 ns ff, 0.345 ns | yes | run 23, clock-tree stage |
-| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.126 ns (func), 3.226 ns (shift); others 1.38 to 2.98 ns | yes | run 23, `make clock-report` on the kit's extraction |
+| Record-to-result latency | 700 core cycles | 359 | yes | run 24, bench run test=workload |
+| Throughput (capacity run, longest walk) | 560 core cycles | 560 | yes | run 24, bench run test=capacity |
+| Coverage, lines and branches | 90% | 98.7%, 97.8% | yes | run 24 |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% (27 of 30, 19 of 20) | yes | run 24, `make signoff` at c388258 |
+| Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.2% | yes | run 24, `scripts/check_floorplan.py` |
+| Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 24, `make check-keepout` on the ECO's database |
+| Layers | signals met1 to met4 | no net above met4 | yes | run 24 |
+| Setup at ss, both modes | 0 | 0.468 ns (func), 14.178 ns (shift) | yes | run 24 |
+| Hold at ss, tt and ff | 0 | func 0.374 ns (ss), 0.189 ns (tt), 0.103 ns (ff); shift 0.481 ns (ss), 0.207 ns (tt), 0.093 ns (ff) | yes | run 24 |
+| Reset recovery and removal, both modes, ss and ff | met | all 5,626 pins met, worst removal 0.113 ns (ff) | yes | run 24, `runs/24_recovery_removal.txt` |
+| Reset tree delay (architecture) | 1.5 ns ss, 0.5 ns ff, 0.5 ns transition | 2.06 to 2.45 ns ss, 0.84 to 1.03 ns ff, 0.345 ns | yes | run 24, clock-tree stage |
+| Clock insertion | 3.5 ns, 4.0 ns on clk_core | clk_core 3.126 ns (func), 3.226 ns (shift); others 1.38 to 2.98 ns | yes | run 24, `make clock-report` on the kit's extraction |
 | Core tree from the root mux (architecture) | 3.0 ns | 2.794 ns, core trunk included | yes | same |
 | Clock skew within each domain | 0.6 ns | clk_core 0.429 ns; others 0.02 to 0.47 ns | yes | same |
-| Clock slew at tt, port skew | 150 ps; per clock | 137.4 ps; shift 0.836 ns of 1.2 | yes | run 23 |
-| Static IR drop per rail | 3% (54 mV) | VDD 0.34% (6.15 mV), VSS 0.35% (6.29 mV) | yes | run 23, fed at both ends of every met5 strap |
-| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 23, `make stop-report`, RTL and final netlist |
-| Each reset alone in mid-traffic | no completed record lost, duplicated or corrupted | none, with the reset faults of release 1.6 each tested, no word that a one-sided reset can split, and every record whose last word the ADC FIFO took before an ADC reset completed (48 resets at 2 ns steps around that edge) | yes | run 23, bench runs test=resets and test=errors, `make reset-crossings` |
-| Scan | 8 core chains, 1 in each other domain | 11 chains, 8,194 of 8,194 flops, shift passes | yes | run 23, `make scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown | yes | run 23, `make xcheck` |
-| DRC, LVS, antennas | clean | 0 markers, matched (572,865 instances, 101,468 nets), 0 nets | yes | run 23 |
-| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 23 |
-| Power on the workload | none set; goal at most 125.15 mW | 124.04 mW, of which 64 mW are the SRAMs' `macro_mw` entries; the block's own 60.04 mW | - | run 23, `signoff run` |
-| Cells | about 38,000 (estimate) | 94,064 synthesized, 107,241 placed, of which 7,479 antenna diodes | - | run 23 |
+| Clock slew at tt, port skew | 150 ps; per clock | 137.4 ps; shift 0.836 ns of 1.2 | yes | run 24 |
+| Static IR drop per rail | 3% (54 mV) | VDD 0.34% (6.15 mV), VSS 0.35% (6.29 mV) | yes | run 24, fed at both ends of every met5 strap |
+| Stop and restart regression | no record lost, restart within 16 clk_aon cycles, pulse widths met | none lost, 6 cycles at most, every width met at ss and ff, every gate copy included | yes | run 24, `make stop-report`, RTL and final netlist |
+| Each reset alone in mid-traffic | no completed record lost, duplicated or corrupted | none, with the reset faults of release 1.6 each tested, no word that a one-sided reset can split, and every record whose last word the ADC FIFO took before an ADC reset completed (48 resets at 2 ns steps around that edge) | yes | run 24, bench runs test=resets and test=errors, `make reset-crossings` |
+| Scan | 8 core chains, 1 in each other domain | 11 chains, 8,194 of 8,194 flops, shift passes | yes | run 24, `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown | yes | run 24, `make xcheck` |
+| DRC, LVS, antennas | clean | 0 markers, matched (572,865 instances, 101,468 nets), 0 nets | yes | run 24 |
+| Slew and capacitance limits | met | no pin over at ss, tt or ff in either mode | yes | run 24 |
+| Power on the workload | none set; goal at most 125.15 mW | 124.04 mW, of which 64 mW are the SRAMs' `macro_mw` entries; the block's own 60.04 mW | - | run 24, `signoff run` |
+| Cells | about 38,000 (estimate) | 94,064 synthesized, 107,241 placed, of which 7,479 antenna diodes | - | run 24 |
 
 The requirements' estimate of 38,000 cells came before any synthesis. The planned size at K = 3 is about 93,000 synthesized cells, most of them in the adders and multipliers of the phase chain, line fit and resampler, and the specification, section 3.1, gives the count of each unit. The design is neither padded nor cut for its count. The power, the IR drop and every timing figure through an SRAM rest on the kit's typical-only SRAM views and are estimates.
 
