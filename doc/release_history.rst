@@ -11,20 +11,21 @@ declared after ``signoff run --release`` passed on the same files and recorded f
 release 1.2 on the commits between the sign-off commit and the tag change records and documents
 only. The releases are given in the following table.
 
-=======  ====  =======  ==================================  ============================================
-Release  Tag   Commit   Run                                 Result
-=======  ====  =======  ==================================  ============================================
-1.0      v1.0  5bf0979  10_release, on run 09's database    not signed off, ``SIGNOFF OPEN``
-1.1      v1.1  c359e46  11_eco_closure                      ``SIGNOFF PASS``, core clock tree pending
-1.2      v1.2  1a2950b  13_kit_extraction                   signed off, every target met
-1.3      v1.3  df4923d  14_one_chain                        signed off, first release built in one chain
-1.4      v1.4  bf19238  16_clock_trunks                     signed off
-1.5      v1.5  5c7fa35  19_core_mux                         signed off
-1.6      v1.6  b2919a9  20_flow_rules                       signed off
-1.7      v1.7  a4eb792  21_reset_crossings                  signed off
-1.8      v1.8  0297ffd  22_split_words                      signed off
-1.9      v1.9  tagged   23_abort_word                       signed off
-=======  ====  =======  ==================================  ============================================
+=======  =====  =======  ==================================  ============================================
+Release  Tag    Commit   Run                                 Result
+=======  =====  =======  ==================================  ============================================
+1.0      v1.0   5bf0979  10_release, on run 09's database    not signed off, ``SIGNOFF OPEN``
+1.1      v1.1   c359e46  11_eco_closure                      ``SIGNOFF PASS``, core clock tree pending
+1.2      v1.2   1a2950b  13_kit_extraction                   signed off, every target met
+1.3      v1.3   df4923d  14_one_chain                        signed off, first release built in one chain
+1.4      v1.4   bf19238  16_clock_trunks                     signed off
+1.5      v1.5   5c7fa35  19_core_mux                         signed off
+1.6      v1.6   b2919a9  20_flow_rules                       signed off
+1.7      v1.7   a4eb792  21_reset_crossings                  signed off
+1.8      v1.8   0297ffd  22_split_words                      signed off
+1.9      v1.9   1c69a98  23_abort_word                       signed off
+1.10     v1.10  tagged   24_interface_codes                  signed off
+=======  =====  =======  ==================================  ============================================
 
 2. Sign-off runs
 ================
@@ -56,6 +57,8 @@ Release  ``make signoff`` at  Verdict                   Release run at          
 1.8      1656ddb              ``SIGNOFF FAIL``, 28      84179e8                 ``SIGNOFF PASS``, 30      19       27/30, 19/20
                               passed, failed: goals                             passed
 1.9      c388258              ``SIGNOFF PASS``, 29      5ba36c4                 ``SIGNOFF PASS``, 30      19       27/30, 19/20
+                              passed                                            passed
+1.10     4b27271              ``SIGNOFF PASS``, 29      3014225                 ``SIGNOFF PASS``, 30      19       27/30, 19/20
                               passed                                            passed
 =======  ===================  ========================  ======================  ========================  =======  =============
 
@@ -309,7 +312,8 @@ than the stream carries it, so a readout hold that never held passed; the record
 every average at 100 kHz and checks that each result is followed by its 64 record packets carrying
 its own record. Run 24_interface_codes built the block again from an empty build folder at the
 RTL and flow of release 1.9, and every stage and every sign-off figure, the layout picture and the
-recovery and removal table repeated run 23's.
+recovery and removal table repeated run 23's. The release run at 3014225 judged the final bench
+and took 38 minutes. The commits after 3014225 change records and documents only.
 
 7. CI times
 ===========

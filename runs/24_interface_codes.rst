@@ -123,8 +123,14 @@ run 23.
 4. Release run and CI
 ---------------------
 
-The release run's figures are given in section 4 of the release history
-once it has run.
+``signoff run signoff/cpa.toml -j 14 --release --out
+build/flow/signoff-release`` at 3014225, which adds the records of sections
+2 and 3 to the bench of 612ae40, ran in the chain's clone from 19:42 to
+20:20 and gave ``SIGNOFF PASS cpa: 30 passed``. The record check passed 19
+of 19 figures, and the mutant bars by the twelve runs alone read 27 of 30
+and 19 of 20, with line and branch coverage at 98.7% and 97.6%. The
+survivors are the ADC clock mux's test input, which only the extra
+test-clock run catches, and the three that ``signoff/cpa.toml`` explains.
 
 5. Not done
 -----------

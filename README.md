@@ -15,7 +15,7 @@ Every target of the requirements is given in the following table against its mea
 | Record-to-result latency | 700 core cycles | 359 | yes | run 24, bench run test=workload |
 | Throughput (capacity run, longest walk) | 560 core cycles | 560 | yes | run 24, bench run test=capacity |
 | Coverage, lines and branches | 90% | 98.7%, 97.8% | yes | run 24 |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% (27 of 30, 19 of 20) | yes | run 24, `make signoff` at c388258 |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% (27 of 30, 19 of 20) | yes | run 24, `signoff run --release` at 3014225 |
 | Outline | 3:2 at 45%, fixed at freeze | 3037.38 x 2026.40 um, 6.155 mm2, 45.2% | yes | run 24, `scripts/check_floorplan.py` |
 | Keep-out | no cells, no met1 to met4 | none inside, 2 um margin blocked too | yes | run 24, `make check-keepout` on the ECO's database |
 | Layers | signals met1 to met4 | no net above met4 | yes | run 24 |
@@ -41,7 +41,7 @@ The requirements' estimate of 38,000 cells came before any synthesis. The planne
 
 ## Status
 
-Release 1.9, the commit tagged `v1.9`, is signed off on run 23_abort_word. It mends release 1.8's loss of a completed record when `rst_adc_n` asserted just after the ADC FIFO had taken the record's last word: the ADC FIFO now closes a record that the reset leaves open with an abort word right after its last written word, and the core learns of an ADC reset only from that word. The core stop had the same fault, and capture's paused level now crosses with the ADC FIFO's write pointer. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` at c388258, in a fresh clone whose build folder started empty, every layout stage on 8 threads, built every stage in one chain and gave `SIGNOFF PASS cpa: 29 passed`; every project check passed and every `-bad` target failed as it must. `signoff run --release` at 5ba36c4, which adds the records, gave `SIGNOFF PASS cpa: 30 passed` (03:52 to 04:25), with the record check 19 of 19 and the mutant bars 27 of 30 and 19 of 20 by the bench's twelve runs alone. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.468 ns against 0.3 ns, the latest shift-mode core sink 3.226 ns against 3.40 ns, hold at or above 0 in both modes at every corner). No ECO script or metal patch stays in the tree for an older commit, since the block was laid out again. Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
+Release 1.10, the commit tagged `v1.10`, is signed off on run 24_interface_codes. It changes the testbench only: the bench takes K, the register addresses and the packet and abort codes from the interface instead of the RTL package, so that a wrong code in the package shows at the ports, and the records run now outputs every average at 100 kHz, where each result must be followed by its 64 record packets carrying its own record while later triggers are skipped. Two one-line faults in the RTL, a 31-bit host reset abort code and a readout hold that never held, passed every run of release 1.9's bench and fail this one (runs/24_interface_codes.rst, section 1). `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 STEP_THREADS=7` at 4b27271, which holds release 1.9's RTL and flow, in a fresh clone whose build folder started empty, every layout stage on 8 threads, built every stage in one chain and gave `SIGNOFF PASS cpa: 29 passed`, with every figure equal to run 23's; every project check passed and every `-bad` target failed as it must. `signoff run --release` at 3014225, which adds the bench and the records, gave `SIGNOFF PASS cpa: 30 passed` (19:42 to 20:20), with the record check 19 of 19 and the mutant bars 27 of 30 and 19 of 20 by the bench's twelve runs alone. `signoff/pending` is empty, and the hand-off views (`make views`) come from the ECO's routed database of that run. Every floor is kept (func setup at ss 0.468 ns against 0.3 ns, the latest shift-mode core sink 3.226 ns against 3.40 ns, hold at or above 0 in both modes at every corner). No ECO script or metal patch stays in the tree for an older commit, since the block was laid out again. Earlier releases, their runs and figures, and the power of each release are given in `doc/release_history.rst`.
 
 ## Build and test
 
@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants` beside the four-state reset check, the reset crossings check (`scripts/reset_crossings.py`), the SRAM gate check, the failing variant of each, and the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl` and `flow/place.tcl` with scan). On the placed database `signoff run --early` then runs beside `scripts/check_floorplan.py`, the scan shift simulation of the placed netlist, the failing variants of those two, of the clock, reset and stop reports and of the views check, and the keep-out check with a wire added in the square, which must fail. Placement runs on the pinned 8 threads, as in `make signoff`, so CI places exactly as the sign-off chain does. A run of `.ci/run` at 1c69a98, the commit of release 1.9, from a clean clone with an empty HOME and nothing else running, took 551 s, of which placement took 372 s (runs/23_abort_word.rst, section 5). Earlier timings are given in `doc/release_history.rst`, section 7.
 
-`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs `signoff run` with the project's checks beside it. A failure to build the signed database stops it. A failing view or check is recorded, and the rest still run. The layout stages (placement, the trees and their repair, both routes and the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` and held in every stage signature. A database built on another count is rebuilt, not kept. `THREADS` sets the parallelism of reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. The stages of run 23_abort_word took 6,030 s on 8 threads and its sign-off about 30 minutes (runs/23_abort_word.rst, section 3), and each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. The other targets are given in the following table.
+`make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs `signoff run` with the project's checks beside it. A failure to build the signed database stops it. A failing view or check is recorded, and the rest still run. The layout stages (placement, the trees and their repair, both routes and the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` and held in every stage signature. A database built on another count is rebuilt, not kept. `THREADS` sets the parallelism of reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. The stages of run 24_interface_codes took 8,832 s on 8 threads, on a slower machine and partly beside other runs (6,030 s in run 23), and its sign-off about 30 minutes (runs/24_interface_codes.rst, section 2), and each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. The other targets are given in the following table.
 
 | Target | Result |
 |---|---|
@@ -90,7 +90,8 @@ Every stage saves a database under `build/flow/` and reruns only when its inputs
 - Shift-mode hold at the host stream outputs is met only by the ECO, since the SDC cannot be read again in the global-route repair (runs/11_eco_closure.rst, section 1). The ECO's hold repair loads ss and ff, not tt, and its shift-mode session repairs hold alone (runs/14_one_chain.rst, section 10).
 - The drop analysis adds the limits' 8 mW `macro_mw` entry to each SRAM's Liberty power, whose clock pins take 13.81 pJ (2 kB macro) or 9.59 pJ (1 kB) on every edge whatever the access. On run 13's database `u_bank_gas_0/u_macro` took 12.441 mW with the entry and 4.441 mW without, and the worst drop fell from 0.446% to 0.278% on VDD, so the figures are on the safe side (runs/14_one_chain.rst, section 8).
 - Record output at 100 kHz costs one trigger per output at N = 1 and two at larger N, because a readout holds its bank pair for about 34 to 38 us while the next records need a free pair. The skipped triggers are counted (interface, section 6).
-- Three mutants survive the twelve runs in the release run's draw of run 23 (27 of 30 and 19 of 20): the ADC clock mux's test input, which only the extra test-clock run catches, and the two lost resets and the header test whose reasons `signoff/cpa.toml` gives. In the chain's own sign-off, on c388258's bench, the mutant that holds the core root gate's enable at 1 also survived; the stops run has caught it since 7e12a63 (runs/23_abort_word.rst, section 2).
+- Three mutants survive the twelve runs in the release run's draw of run 24 (27 of 30 and 19 of 20): the ADC clock mux's test input, which only the extra test-clock run catches, and the two lost resets and the header test whose reasons `signoff/cpa.toml` gives (runs/24_interface_codes.rst, section 1).
+- The records run's output of every average at 100 kHz checks that at least one trigger is skipped, not the interface's one skipped trigger per output at N = 1, which the design met (13 triggers skipped for 13 outputs on the bench of 612ae40). The bench's own register addresses cover RUN and RECORD_EVERY, which it writes itself; the other registers are written from the case files (runs/24_interface_codes.rst, section 5).
 - In the stops runs a host reset inside a host stop sets the bench's excuse for open records and nothing clears it, so after the first such reset the runs do not report lost records. The older reset events of the resets run take a random phase that can land on the output monitor's sampling edge: with the ADC reset sweep in place, seed 3 of the resets run fails that way in the staggered core-and-host reset event (`rst_host_n low with m_axis_tvalid 1` at 3757260 ns), while the sign-off seed 1 and seeds 2, 4, 5 and 6 pass. Neither was changed, since the testbench changed only for the tests of the reset and stop faults (runs/23_abort_word.rst, section 2).
 - The core stop's mend, capture's paused level carried with the ADC FIFO's write pointer, has no effect that a port sequence within the interface can see: a core stopped with a start and an abort word still crossing reads them after the restart and counts the same aborted record. No bench run tests it, and a mutant that holds the carried level at 1 would survive (runs/23_abort_word.rst, section 1).
 - An RTL-only bench started with `+verilator+rand+reset+1` or `+2` stops at time 0 on the assertion of `cpa_clock_gate` on its output phase. The sign-off bench starts from zeros and its netlist runs are not affected.
