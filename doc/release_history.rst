@@ -338,4 +338,5 @@ acf601c  present form                                                1,205      
 a4eb792  the same                                                    618        443
 0297ffd  the same                                                    549        372
 1c69a98  the same                                                    551        372
+309684d  the same, on the slower machine of run 24                   1,065      764
 =======  ==========================================================  =========  =============

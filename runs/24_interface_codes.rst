@@ -131,6 +131,10 @@ of 19 figures, and the mutant bars by the twelve runs alone read 27 of 30
 and 19 of 20, with line and branch coverage at 98.7% and 97.6%. The
 survivors are the ADC clock mux's test input, which only the extra
 test-clock run catches, and the three that ``signoff/cpa.toml`` explains.
+One run of ``.ci/run`` at 309684d, the release commit, from a clean clone
+with an empty HOME and nothing else running, passed in 1,065 s, of which
+placement took 764 s, against 551 s and 372 s at release 1.9 (section 2
+gives the slower machine).
 
 5. Not done
 -----------

@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants` beside the four-state reset check, the reset crossings check (`scripts/reset_crossings.py`), the SRAM gate check, the failing variant of each, and the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl` and `flow/place.tcl` with scan). On the placed database `signoff run --early` then runs beside `scripts/check_floorplan.py`, the scan shift simulation of the placed netlist, the failing variants of those two, of the clock, reset and stop reports and of the views check, and the keep-out check with a wire added in the square, which must fail. Placement runs on the pinned 8 threads, as in `make signoff`, so CI places exactly as the sign-off chain does. A run of `.ci/run` at 1c69a98, the commit of release 1.9, from a clean clone with an empty HOME and nothing else running, took 551 s, of which placement took 372 s (runs/23_abort_word.rst, section 5). Earlier timings are given in `doc/release_history.rst`, section 7.
+It runs `signoff run signoff/cpa.toml --only lock,design,bench,coverage,mutants` beside the four-state reset check, the reset crossings check (`scripts/reset_crossings.py`), the SRAM gate check, the failing variant of each, and the flow through placement (ORFS synthesis, then `flow/floorplan.tcl`, `flow/pdn.tcl` and `flow/place.tcl` with scan). On the placed database `signoff run --early` then runs beside `scripts/check_floorplan.py`, the scan shift simulation of the placed netlist, the failing variants of those two, of the clock, reset and stop reports and of the views check, and the keep-out check with a wire added in the square, which must fail. Placement runs on the pinned 8 threads, as in `make signoff`, so CI places exactly as the sign-off chain does. A run of `.ci/run` at 309684d, the commit of release 1.10, from a clean clone with an empty HOME and nothing else running, took 1,065 s, of which placement took 764 s (runs/24_interface_codes.rst, section 4); the same run at 1c69a98 took 551 s (placement 372 s) on the machine of run 23, and on this machine the layout stages of run 24 that ran alone also took 34 to 70% longer than run 23's (section 2 of that record). Earlier timings are given in `doc/release_history.rst`, section 7.
 
 `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs `signoff run` with the project's checks beside it. A failure to build the signed database stops it. A failing view or check is recorded, and the rest still run. The layout stages (placement, the trees and their repair, both routes and the ECO) give results that depend on their thread count, so they run on 8 threads, pinned as `LAYOUT_THREADS` and held in every stage signature. A database built on another count is rebuilt, not kept. `THREADS` sets the parallelism of reports and checks, and `SIGNOFF_JOBS` and `STEP_THREADS` that of the sign-off run and the project's checks. The stages of run 24_interface_codes took 8,832 s on 8 threads, on a slower machine and partly beside other runs (6,030 s in run 23), and its sign-off about 30 minutes (runs/24_interface_codes.rst, section 2), and each stage's time is written to `build/flow/logs/stage_times.txt`. The run stays out of CI. The other targets are given in the following table.
 
