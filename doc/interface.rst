@@ -67,8 +67,9 @@ record are ignored. A trigger held high starts records back to back, so that the
 When the registered ``adc_sleep`` is high, an open record is closed as aborted and capture pauses.
 A record whose sample 511 is registered together with ``adc_sleep`` is aborted, and a trigger
 registered together with ``adc_sleep`` starts no record. The ADC must keep ``clk_adc`` running for
-at least 8 cycles after ``adc_sleep`` rises at the port. Capture needs 5 of them. Capture leaves the
-pause at the third consecutive read of the pause request low with the registered ``adc_sleep`` low.
+at least 8 cycles after ``adc_sleep`` rises at the port. Capture and the ADC FIFO need 4 of them.
+Capture leaves the pause at the third consecutive read of the pause request low with the registered
+``adc_sleep`` low.
 
 2.2 Averaging
 -------------
